@@ -1,0 +1,386 @@
+..
+   ----------------------------------------------------------------------------
+   interface.rst   dp_bam ports, registers and formats
+   ----------------------------------------------------------------------------
+
+================
+dp_bam interface
+================
+
+dp_bam connects to the router's switch and lane adapter on core_clk, to two DP
+OUT adapters on their link clocks and to the fabric's AHB-Lite bus on hclk. All
+outputs except scan_out come straight from flip-flops of their clock. The
+quantities E, L and P of the bandwidth manager are defined in dp_bam block
+specification, section 6.1.
+
+-------
+1 Ports
+-------
+
+The ports are listed below. A budget is the delay outside the block, counted
+from the mean clock arrival at the block's registers, and its minimum is zero.
+Inputs are driven by BUFx2_ASAP7_75t_R, clocks by BUFx4_ASAP7_75t_R, and outputs
+drive 4 fF. The scan budgets apply in mode shift against each chain's clock, and
+in mode func scan_en and scan_mode are held at 0.
+
+=============  ===  =====  ========  ==========  ==================================================================
+port           dir  width  clock     budget      meaning
+=============  ===  =====  ========  ==========  ==================================================================
+core_clk       in   1                clock       core clock, 1.0 GHz
+core_rst_n     in   1      async                 core reset, active low
+sw_rx_valid    in   1      core_clk  in 450 ps   beat valid
+sw_rx_sop      in   1      core_clk  in 450 ps   first beat of a packet (header beat)
+sw_rx_eop      in   1      core_clk  in 450 ps   last beat of a packet
+sw_rx_data     in   128    core_clk  in 450 ps   beat
+sw_crd_valid   out  1      core_clk  out 450 ps  credit beat valid
+sw_crd_hopid   out  11     core_clk  out 450 ps  path (HopID) of the credit beat
+sw_crd_count   out  10     core_clk  out 450 ps  credits granted by the beat, 1 to 512, or 0 for a path clear
+la_gen         in   1      core_clk  in 550 ps   lane generation, 0 Gen2 (10 Gb/s a lane), 1 Gen3 (20 Gb/s a lane)
+la_width       in   1      core_clk  in 550 ps   lane width, 0 x1, 1 x2
+la_up          in   1      core_clk  in 550 ps   lane adapter up, link bandwidth 0 while low
+dp0_clk        in   1                clock       DP OUT 0 link clock, 81 to 405 MHz
+dp0_rst_n      in   1      async                 DP OUT 0 reset, active low
+dp0_tx_data    out  64     dp0_clk   out 990 ps  eight symbols, symbol i in bits [8i+7:8i], symbol 0 first
+dp0_tx_k       out  8      dp0_clk   out 990 ps  bit i set when symbol i is a control (K) symbol
+dp0_tx_valid   out  1      dp0_clk   out 990 ps  a word is presented in this cycle (no back-pressure)
+dp1_clk        in   1                clock       DP OUT 1 link clock, 81 to 405 MHz
+dp1_rst_n      in   1      async                 DP OUT 1 reset, active low
+dp1_tx_data    out  64     dp1_clk   out 990 ps  eight symbols, symbol i in bits [8i+7:8i], symbol 0 first
+dp1_tx_k       out  8      dp1_clk   out 990 ps  bit i set when symbol i is a control (K) symbol
+dp1_tx_valid   out  1      dp1_clk   out 990 ps  a word is presented in this cycle (no back-pressure)
+hclk           in   1                clock       AHB clock, 250 MHz
+hresetn        in   1      hclk      in 1.8 ns   AHB reset, active low, asserted and released synchronously to hclk
+ahb_hsel       in   1      hclk      in 1.8 ns   slave select
+ahb_haddr      in   12     hclk      in 1.8 ns   byte address in the 4 KB window
+ahb_htrans     in   2      hclk      in 1.8 ns   transfer type
+ahb_hwrite     in   1      hclk      in 1.8 ns   write
+ahb_hsize      in   3      hclk      in 1.8 ns   transfer size, only 3'b010 (word) is legal
+ahb_hwdata     in   32     hclk      in 1.8 ns   write data
+ahb_hready     in   1      hclk      in 1.8 ns   bus HREADY
+ahb_hrdata     out  32     hclk      out 1.8 ns  read data
+ahb_hreadyout  out  1      hclk      out 1.8 ns  slave ready
+ahb_hresp      out  1      hclk      out 1.8 ns  0 OKAY, 1 ERROR
+ahb_irq        out  1      hclk      out 1.8 ns  level interrupt, OR of IRQ_STATUS AND IRQ_ENABLE
+scan_en        in   1      chains    in 40%      shift enable, also the test enable of all clock gates
+scan_mode      in   1      chains    in 40%      test mode, bypasses the reset synchronizers and gates scan_out
+scan_in        in   10     chains    in 40%      chain inputs, chains 0 to 6 core_clk, 7 dp0_clk, 8 dp1_clk, 9 hclk
+scan_out       out  10     chains    out 40%     chain outputs, 0 in mode func
+=============  ===  =====  ========  ==========  ==================================================================
+
+-------------
+2 Switch port
+-------------
+
+2.1 Beats and packets
+~~~~~~~~~~~~~~~~~~~~~
+
+The switch port carries packets as beats of 128 bits under the rules below.
+
+- A beat is taken on each core_clk edge with sw_rx_valid at 1. There is no
+  back-pressure, and the switch sends a beat only when it holds a credit for the
+  beat's path.
+- A packet is a header beat (sw_rx_sop at 1) followed by 1 to 16 payload beats,
+  the last with sw_rx_eop at 1. A header beat does not carry eop. Idle cycles
+  may appear anywhere inside a packet.
+- Framing follows sop and eop. A beat with no open packet and no sop counts in
+  LOST_BEATS only. A sop while a packet is open ends that packet there, keeping
+  its stored beats, and starts a new one.
+- Each beat of an accepted packet, header included, is stored as one 128-bit
+  buffer entry and takes one credit. The re-pacer strips the header entry.
+
+2.2 Header beat
+~~~~~~~~~~~~~~~
+
+The USB4 tunneled packet header takes bits [31:0] of the header beat, as listed
+below. Bits [127:32] are ignored.
+
+=======  ======  ===============================
+bits     field   use
+=======  ======  ===============================
+[31:28]  PDF     packet type, section 2.3
+[27]     SuppID  not used, covered by the HEC
+[26:16]  HopID   path, selects the tunnel
+[15:8]   Length  covered by the HEC, not checked
+[7:0]    HEC     header check
+=======  ======  ===============================
+
+The HEC is a CRC-8 with the polynomial x^8 + x^2 + x + 1 (0x07), initial value 0
+and no final XOR, computed over bits [31:8] with bit 31 first. Taken bytewise it
+covers bits [31:24], then [23:16], then [15:8]. Its check value for the ASCII
+string 123456789 is 0xF4. Examples are listed below.
+
+=============  ===  =====  ======  ===========================
+header [31:0]  PDF  HopID  Length  outcome
+=============  ===  =====  ======  ===========================
+0x100840CD     1    8      0x40    accepted, HEC 0xCD
+0x1008000A     1    8      0x00    accepted, HEC 0x0A
+0x2009108E     2    9      0x10    accepted, HEC 0x8E
+0x100940CD     1    9      0x40    dropped, HEC should be 0xD8
+=============  ===  =====  ======  ===========================
+
+2.3 Packet types
+~~~~~~~~~~~~~~~~
+
+The packet types are handled as listed below.
+
+=====  ==========  ===============================================================
+PDF    packet      handling
+=====  ==========  ===============================================================
+4'h1   video       Each payload beat holds two 64-bit link words, word 0 in bits
+                   [63:0], sent first, and word 1 in bits [127:64]. Each word is
+                   sent as eight data symbols (k = 0).
+
+4'h2   clock sync  The first payload beat sets the stream's data words per TU from
+                   bits [6:0] (1 to 64, where 0 and values above 64 mean 64) and
+                   the fill symbol code from bits [15:8]. Other bits and further
+                   payload beats are ignored, and the packet sends no word.
+
+other              Stored and read like any packet, with credits flowing. The
+                   re-pacer discards the payload.
+=====  ==========  ===============================================================
+
+2.4 Dropped packets
+~~~~~~~~~~~~~~~~~~~
+
+A packet is dropped when its HEC is wrong or its HopID matches no enabled
+tunnel. TUN0_HOPID counts only while CTRL.TUN0_EN is 1 and TUN1_HOPID only while
+CTRL.TUN1_EN is 1. When both tunnels have the same HopID, tunnel 0 takes the
+packet. The beats of a dropped packet are not stored and no credit is returned
+for them, because its HopID cannot be trusted. DROP_PACKETS counts 1, LOST_BEATS
+counts each of its beats, header included, and IRQ_STATUS.DROP is set.
+
+--------------
+3 Credit beats
+--------------
+
+A credit beat is presented for one cycle with sw_crd_valid at 1 and carries a
+path (sw_crd_hopid, the tunnel's TUNn_HOPID) and a count. For each path, L is
+the credit limit and O the outstanding credits, the credits granted to the
+switch and not yet returned or withheld. O includes the beats in the buffer and
+the credits of dropped beats. The rules are listed below.
+
+- Enable. When CTRL bit n goes from 0 to 1, tunnel n's path gets one beat of
+  L - O credits if that is positive, and O becomes L.
+- Return. Each buffer read frees one entry. While O <= L its credit is returned
+  and O stays. While O > L, after L has been lowered, it is withheld and O falls
+  by 1. Credits already granted are never revoked.
+- Raised limit. When L rises above O, L - O credits are sent at once and O
+  becomes L.
+- Beats. At most one beat is presented per cycle, and it carries all credits
+  pending for its path, up to 512. When both paths have credits pending, their
+  beats alternate, path 0 first after reset.
+- Latency. From the edge on which the buffer issues the SRAM read command to the
+  edge that presents sw_crd_valid for that credit, at most 5 core cycles when
+  only that path has credits pending.
+- Path clear. When CTRL bit n goes from 1 to 0, one beat with count 0 is sent on
+  the path, and credits pending for the path are discarded. The switch must set
+  its count for the path to 0 and stop sending on it within 16 core cycles of
+  that beat. While the tunnel is disabled no credit is returned.
+- Guard. An open packet of the tunnel is closed at once, and its later beats
+  count in LOST_BEATS. During the 16 cycles after the clear beat, beats on the
+  path are dropped.
+- Re-enable. An enable waits for the end of the guard, then sets O to the buffer
+  occupancy and advertises L - O if positive.
+- Core reset. O, pending returns and both buffers are cleared. The switch shares
+  core_rst_n and clears its own counts, and no tunnel is enabled after reset.
+
+With these rules the credits held by the switch plus the entries in the buffer
+stay within O, and O stays within 512.
+
+-------------
+4 Link output
+-------------
+
+4.1 Words
+~~~~~~~~~
+
+Each link word is 64 bits with 8 K flags. Data words and fill words are formed
+as listed below.
+
+====  ========  ========================================================
+word  dpN_tx_k  dpN_tx_data
+====  ========  ========================================================
+data  8'h00     eight data symbols from the video payload
+fill  8'hFF     eight copies of the fill symbol code (8'hBC after reset)
+====  ========  ========================================================
+
+4.2 Transfer units
+~~~~~~~~~~~~~~~~~~
+
+The re-pacer forms the stream from transfer units (TU) under the rules below.
+
+- A TU is 64 words. In each TU the re-pacer sends D data words and then 64 - D
+  fill words, with D = min(stream words per TU, P). The stream words per TU are
+  64 after reset.
+- Data words are taken in order from the video payload, and each is sent exactly
+  once.
+- When a data word is due and no video word is available, a fill word is sent in
+  its place, TUNn_UNDERRUNS counts 1 and IRQ_STATUS.UNDERRUNn is set. The TU
+  keeps its length.
+- A new pacing limit and a new clock-sync setting apply from the next TU
+  boundary. A new pacing limit is taken at once when the re-pacer is not
+  streaming.
+- Streaming starts when the tunnel is enabled and its buffer holds an entry. It
+  ends at a TU boundary once the buffer has been empty for 256 consecutive core
+  cycles. This idle timer restarts on each tunnel wake and each buffer write.
+  Disabling a tunnel does not stop a stream, which ends through the idle timer
+  once the buffer has drained.
+
+4.3 Link FIFO and valid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The link FIFO holds DEPTH words (16 as planned, 8 to 32, a power of two),
+written in core_clk and read in dpN_clk. The link side reads a word in each
+dpN_clk cycle in which the FIFO is not empty and presents it with dpN_tx_valid
+at 1 in the next cycle. dpN_tx_data and dpN_tx_k hold their last value while
+dpN_tx_valid is 0. While the re-pacer is not streaming it writes nothing, and
+dpN_tx_valid falls once the FIFO has drained. In steady streaming every dpN_clk
+cycle carries a word.
+
+---------------------
+5 Lane-adapter inputs
+---------------------
+
+la_gen, la_width and la_up are sampled on each core_clk edge. A change of any of
+them starts a recomputation of the bandwidth manager and sets IRQ_STATUS.LANE.
+The state present when a core reset ends is taken as the starting state and sets
+no LANE bit. LINK_STATUS shows the sampled state.
+
+-----------
+6 Registers
+-----------
+
+6.1 Access
+~~~~~~~~~~
+
+The registers are reached as an AHB-Lite slave under the rules below.
+
+- The window is 4 KB (ahb_haddr[11:0]). A transfer is taken when ahb_hsel,
+  ahb_hready and ahb_htrans[1] are 1. SEQ is handled like NONSEQ, and IDLE and
+  BUSY get an OKAY without wait states.
+- A transfer with ahb_hsize other than 3'b010 or with ahb_haddr[1:0] other than
+  0 gets ERROR and has no effect. ERROR takes two cycles, the first with
+  ahb_hreadyout low.
+- Transfers are served with wait states while the request crosses into core_clk
+  and back, at most 16 wait states.
+- Offsets with no register read 0 and ignore writes, with OKAY. Writes to
+  read-only registers are ignored with OKAY. Unused bits read 0.
+- IRQ_STATUS bits are cleared by writing 1, and bits written 0 are left. A write
+  is answered only after the clear has been taken, so a later read shows the bit
+  cleared unless its event has occurred again.
+- ahb_irq is the OR of IRQ_STATUS AND IRQ_ENABLE, synchronized to hclk. It
+  follows them within 4 hclk cycles and is 0 while hresetn is asserted.
+
+6.2 Register map
+~~~~~~~~~~~~~~~~
+
+The registers are listed below. Offsets are byte addresses.
+
+======  ==============  ======  ==========  =========================================================
+offset  name            access  reset       fields
+======  ==============  ======  ==========  =========================================================
+0x00    ID              RO      0x0DBA0001  [31:0] block identifier
+0x04    CTRL            RW      0           [0] TUN0_EN, [1] TUN1_EN
+0x08    TUN0_HOPID      RW      8           [10:0] HopID of tunnel 0
+0x0C    TUN1_HOPID      RW      9           [10:0] HopID of tunnel 1
+0x10    TUN0_BW_REQ     RW      0           [11:0] requested bandwidth, 10 Mb/s units
+0x14    TUN1_BW_REQ     RW      0           [11:0] requested bandwidth, 10 Mb/s units
+0x18    BW_RESERVED     RW      0           [11:0] reserved bandwidth, 10 Mb/s units
+0x1C    LINK_STATUS     RO      note        [0] UP, [1] GEN, [2] WIDTH, [4] BUSY, [27:16] available A
+0x20    TUN0_BW_EST     RO      0           [11:0] E_0
+0x24    TUN1_BW_EST     RO      0           [11:0] E_1
+0x28    TUN0_LIMITS     RO      0           [9:0] L_0, [22:16] P_0 in use by the re-pacer
+0x2C    TUN1_LIMITS     RO      0           [9:0] L_1, [22:16] P_1 in use by the re-pacer
+0x30    TUN0_CREDITS    RO      0           [9:0] O_0, [25:16] buffer occupancy
+0x34    TUN1_CREDITS    RO      0           [9:0] O_1, [25:16] buffer occupancy
+0x38    IRQ_STATUS      W1C     0           [0] DROP, [1] UNDERRUN0, [2] UNDERRUN1, [3] LANE
+0x3C    IRQ_ENABLE      RW      0           [3:0] one enable per IRQ_STATUS bit
+0x40    DROP_PACKETS    RO      0           [31:0] dropped packets, wraps
+0x44    LOST_BEATS      RO      0           [31:0] lost beats, wraps
+0x48    TUN0_UNDERRUNS  RO      0           [31:0] fill words sent in place of data, wraps
+0x4C    TUN1_UNDERRUNS  RO      0           [31:0] fill words sent in place of data, wraps
+======  ==============  ======  ==========  =========================================================
+
+LINK_STATUS shows the sampled lane state in UP, GEN and WIDTH. BUSY is 1 while a
+recomputation runs, including the one after a core reset, and A is the value of
+the last completed recomputation, 0 until the first one completes. A write to
+CTRL, TUN0_BW_REQ, TUN1_BW_REQ or BW_RESERVED starts a recomputation even when
+the value is unchanged. L in TUNn_LIMITS changes when a recomputation completes,
+and P when the re-pacer takes it at a TU boundary. A tunnel's HopID should be
+changed only while the tunnel is disabled. A change while it is enabled applies
+from the next header and to later credit beats.
+
+--------------------
+7 Requests that meet
+--------------------
+
+The outcome wherever two requests meet on one address or resource is listed
+below, or the table states that their order is free.
+
+========================================  ======================================================================
+case                                      outcome
+========================================  ======================================================================
+bank written and read in one cycle        The write wins and the read is retried in the next cycle, when the
+                                          write has moved to the other bank. No entry is lost or read twice.
+
+credit returns of both paths at once      Both paths are pending. Their beats alternate, path 0 first after
+                                          reset, and each beat carries all credits pending for its path. The
+                                          second path's beat follows one cycle later.
+
+return while L changes                    The credit unit uses the new L from the edge after the recomputation
+                                          completes. A read decided on that edge or later is judged against the
+                                          new L.
+
+path clear with credits pending           The pending credits are discarded and the clear beat is the path's
+                                          next beat.
+
+both tunnels enabled or disabled at once  The two paths' beats are sent in the round-robin order.
+
+register write during a recomputation     The write is taken and the recomputation restarts. Reads in between
+                                          return the old E, L and P.
+
+lane change during a recomputation        The recomputation restarts with the new state, and IRQ_STATUS.LANE is
+                                          set. BUSY stays 1 while changes arrive less than 64 cycles apart.
+
+lane change and register write together   One restart, and the results follow both.
+
+TUNn_LIMITS read before the TU boundary   L is new and P is still the value in use by the re-pacer.
+
+W1C clear as its event sets the bit       The bit stays set, and ahb_irq stays asserted if the bit is enabled.
+                                          The clear acts on the edge at which the bit's region takes it, and an
+                                          event on that edge wins.
+
+counter read while it counts              Order free. The read returns the value before or after the increment.
+
+tunnel disabled with a packet open        The packet is closed on the edge that takes the disable. Its stored
+                                          beats stay, and its later beats, which carry no sop, count in
+                                          LOST_BEATS. New packets on the path are dropped.
+
+AHB transfer during core reset            Answered ERROR. A write has no effect.
+
+AHB transfer in flight at core reset      Answered ERROR if it is still waiting when the AHB side sees the
+                                          reset. A write is never executed after the reset ends.
+
+AHB transfer near an edge of core_rst_n   Within 4 hclk cycles of the edge, order free between ERROR and normal
+                                          service, since the edge reaches hclk through a synchronizer. A write
+                                          takes effect at most once and not after the reset.
+
+AHB transfer after core reset             Served, with wait states, from 4 hclk cycles after core_rst_n rises.
+
+AHB transfer during hresetn               Ignored. ahb_hreadyout is 1, ahb_hresp 0 and ahb_irq 0.
+
+AHB transfer just after hresetn           Served, with wait states, even in the first hclk cycle after release.
+
+core access in flight at hresetn          Done whole or not at all. The registers keep their values.
+
+sw_rx beat during core reset              Ignored and not counted, until the internal reset ends two to three
+                                          core cycles after core_rst_n rises.
+
+sw_rx beat for tunnel N in dpN reset      Stored as usual against the switch's credits.
+
+register access during dpN reset          Served as usual.
+
+dpN_tx during and after dpN reset         dpN_tx_valid is 0 from the first dpN_clk edge after dpN_rst_n falls.
+                                          After release the stream starts a new TU with the word that the FIFO
+                                          had not taken, and no word is repeated.
+========================================  ======================================================================

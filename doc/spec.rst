@@ -1,0 +1,910 @@
+..
+   ----------------------------------------------------------------------------
+   spec.rst   dp_bam block specification
+   ----------------------------------------------------------------------------
+
+==========================
+dp_bam block specification
+==========================
+
+--------
+1 Design
+--------
+
+dp_bam manages the bandwidth of the two DisplayPort tunnels of a USB4 dock
+router. It takes tunneled DP packets from the router's switch on a 128-bit
+credit-based port, one beat per core cycle, and steers them by HopID into two
+tunnels. Each tunnel stores its traffic in SRAM credit buffers, and a re-pacer
+regenerates the DP main-link stream for its DP OUT adapter. A bandwidth manager
+follows the lane adapter's generation and width, recomputes the estimated
+bandwidth of each tunnel and changes its pacing and credit limit without
+dropping or repeating a symbol. A credit unit returns path credits to the
+switch.
+
+The block is one flat level on ASAP7, timed at the SS corner (0.63 V, 100 C)
+with a 1.0 GHz core clock. It holds about 50,000 standard cells and eight
+fakeram_256x64 macros. The clock trunk and its four regional gates span the
+whole block, which is why it is not split into partitions.
+
+The names below are fixed because the sign-off limits use them.
+
+===================================  ==========================================================
+item                                 name
+===================================  ==========================================================
+level and top module                 dp_bam
+sign-off configuration               signoff/dp_bam.toml, signoff/dp_bam.limits.toml
+modes                                func, shift
+clocks (SDC names equal port names)  core_clk, dp0_clk, dp1_clk, hclk
+resets (active low)                  core_rst_n, dp0_rst_n, dp1_rst_n, hresetn
+port prefixes                        sw_rx_*, sw_crd_*, la_*, dp0_tx_*, dp1_tx_*, ahb_*, scan_*
+regions of core_clk                  ingress, tunnel0, tunnel1, manager
+===================================  ==========================================================
+
+--------------------
+2 Units and pipeline
+--------------------
+
+Each unit is one module in one file. SRAMs, clock gates and synchronizers are
+used only through their wrappers (bam_sram_256x64, bam_clock_gate, bam_sync and
+bam_reset_sync). The units are listed below.
+
+==================  ============================  =========================================================
+unit                clock, region                 function
+==================  ============================  =========================================================
+bam_ingress         core_clk, ingress             input register, header register, HEC check, hop-ID
+                                                  compare, steering, tunnel wake, drop and lost-beat
+                                                  counters
+
+bam_credit          core_clk, ingress             credit counters and limits per path, advertisement, path
+                                                  clear, return arbitration, credit beat register
+
+bam_buffer (x2)     core_clk, tunnelN             write register, even and odd bank scheduling, four SRAMs,
+                                                  header flags, read register, occupancy
+
+bam_repacer (x2)    core_clk, tunnelN             header strip, clock-sync decode, 128 to 64 bit gearbox,
+                                                  transfer units (TU) with fill, pacing limit, underrun
+                                                  counter
+
+bam_link_fifo (x2)  core_clk in tunnelN, dpN_clk  asynchronous FIFO of DEPTH entries (64 data bits, 8 K
+                                                  flags), Gray pointers, output register
+
+bam_bwmgr           core_clk, manager             lane-state tracking, estimated bandwidth, credit and
+                                                  pacing limits, update handshakes
+
+bam_regs            core_clk, manager             register file, core side of the AHB handshake, IRQ status
+                                                  clears into other regions
+
+bam_ahb             hclk                          AHB-Lite slave, hclk side of the access and core-reset
+                                                  handshakes, interrupt output
+
+bam_clock_ctrl      core_clk, ungated             regional gates and their enables, reset and request
+                                                  synchronizers, lane-state sampling
+==================  ============================  =========================================================
+
+2.1 Write pipeline
+~~~~~~~~~~~~~~~~~~
+
+A beat takes four core_clk edges from the switch port to the SRAM, as listed
+below.
+
+====  ===============  ======================  =======================================================
+edge  register         place                   action
+====  ===============  ======================  =======================================================
+C0    input register   ingress                 sw_rx_* captured
+
+C1    header register  ingress                 HEC check and hop-ID compare select the tunnel and open
+                                               its gate for the next edge (one-cycle wake)
+
+C2    write register   tunnelN, macro channel  beat captured beside its macros
+
+C3    SRAM             tunnelN                 entry n written to bank n[0], row n[8:1]
+====  ===============  ======================  =======================================================
+
+Each bit of a write register drives two macro pins, the even and the odd bank of
+its half. No ingress register drives the eight macros directly.
+
+2.2 Read and credit pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffer read and the credit it frees follow the edges below.
+
+====  ====================================  ================  =======================================================
+edge  register                              place             action
+====  ====================================  ================  =======================================================
+R0    SRAM read command                     tunnelN           read issued, read-issued flag captured
+R1    read register, credit input register  tunnelN, ingress  entry offered to the re-pacer, flag taken by bam_credit
+R2    path counter                          ingress           credit counted as pending or withheld
+R3    credit beat register                  ingress           sw_crd_* presented
+====  ====================================  ================  =======================================================
+
+2.3 Bank conflicts
+~~~~~~~~~~~~~~~~~~
+
+Single-port macros cannot read and write in one cycle. Consecutive entries
+alternate between the even and the odd bank. When a write and a read address the
+same bank, the write wins and the read is retried in the next cycle, when the
+write has moved to the other bank. A read therefore waits one cycle at most, and
+a buffer reads at least 0.5 entries per cycle while the switch writes a beat in
+each cycle. A re-pacer needs at most 0.2025 entries per cycle, since a 405 MHz
+link takes 405 million words a second and an entry holds two words.
+
+--------------------
+3 Memories and sizes
+--------------------
+
+3.1 SRAM macros
+~~~~~~~~~~~~~~~
+
+Each tunnel holds four fakeram_256x64 macros. Their figures below come from the
+macro's abstract and its typical-only timing view, and figures in this document
+that depend on them are estimates.
+
+=====================  ==========================================================
+item                   value
+=====================  ==========================================================
+size                   16.72 x 42.0 um (702 um2), 5,618 um2 for the eight macros
+pins                   west edge on M4, clock and control at the top of that edge
+organization           256 words of 64 bits, single port
+read, clock to rd_out  218 ps, 240 ps with a 10% derate
+input setup and hold   50 ps each, hold 55 ps with a 10% derate
+active power           1.2 mW, as assumed for the power grid
+=====================  ==========================================================
+
+3.2 Credit buffer
+~~~~~~~~~~~~~~~~~
+
+Each tunnel has 512 entries of 128 bits. Two macros side by side (low and high
+64 bits) form a bank of 256 entries, and the even bank (u_even_low, u_even_high)
+and the odd bank (u_odd_low, u_odd_high) together hold the 512. Entry n lives in
+bank n[0] at row n[8:1]. The buffer is a FIFO, written and read in order. One
+entry is one credit, and the credit limit is at most 512. A flag per entry, 512
+flops per tunnel beside the macros, marks header entries. The occupancy counter
+runs from 0 to 512 and takes 10 bits.
+
+3.3 Link FIFO depth
+~~~~~~~~~~~~~~~~~~~
+
+The link FIFO must offer a word in each dpN_clk cycle while its pointers cross
+between the clocks. A word written in core_clk is seen by the reader after at
+most three dpN_clk edges, and a freed entry is seen by the writer after at most
+three core_clk edges. At 405 MHz that round trip spans about 3 + 3 x 0.405 = 4.2
+link cycles. Eight entries therefore keep a word ready in each link cycle, and
+throughput does not depend on DEPTH between 8 and 32.
+
+DEPTH is a power of two, for the Gray pointers, and is the size lever of the
+block. It is 16 as planned and is set after the first synthesis to the value
+that brings the cell count nearest 50,000. Each entry holds 72 bits, so going
+from 16 to 32 entries adds 2 x 16 x 72 = 2,304 flops.
+
+------------
+4 Interfaces
+------------
+
+The ports are placed by edge as listed below, following the data flow from west
+to east. Their budgets and meanings are given in dp_bam interface, section 1.
+
+================  ============================================================
+edge              ports
+================  ============================================================
+west, middle      core_clk, core_rst_n
+
+west              sw_rx_valid, sw_rx_sop, sw_rx_eop, sw_rx_data, sw_crd_valid,
+                  sw_crd_hopid, sw_crd_count
+
+west, north part  la_gen, la_width, la_up
+
+east, north half  dp0_clk, dp0_rst_n, dp0_tx_data, dp0_tx_k, dp0_tx_valid
+
+east, south half  dp1_clk, dp1_rst_n, dp1_tx_data, dp1_tx_k, dp1_tx_valid
+
+north, west part  hclk, hresetn, ahb_*
+
+south, west part  scan_en, scan_mode, scan_in, scan_out
+================  ============================================================
+
+Port delays count from the mean clock arrival at the registers. The time left
+inside the block is the period less the outside delay, the setup uncertainty and
+the distance of the port register from the mean arrival. For core_clk that
+distance is at most 35 ps, half of the 280 to 350 ps insertion window. For the
+other clocks it is taken as half of the 80 ps skew target. The margins are
+derived below in ps.
+
+======================  ======  =======  ===========  ======  ======
+interface               period  outside  uncertainty  offset  inside
+======================  ======  =======  ===========  ======  ======
+sw_rx inputs            1,000   450      30           35      485
+sw_crd outputs          1,000   450      30           35      485
+la inputs               1,000   550      30           35      385
+dpN_tx outputs          2,469   990      74           40      1,365
+AHB inputs and outputs  4,000   1,800    120          40      2,040
+scan ports, mode shift  10,000  4,000    300          40      5,660
+======================  ======  =======  ===========  ======  ======
+
+The inside figure covers the register's setup or clock-to-Q and the wire to the
+pin. The lane-state inputs have the least, and their sampling register sits in
+the ungated group close to their pins.
+
+-----------------
+5 Credit protocol
+-----------------
+
+The credit loop is the link protocol of the block. The switch sends a beat only
+when it holds a credit for the beat's path, one credit per buffer entry, and the
+block returns a credit for each entry that it frees. Its rules at the port, with
+the credit limit L and the outstanding credits O of each path, are given in
+dp_bam interface, section 3. This section gives the timing of the loop, the path
+restart and the invariants.
+
+5.1 Return latency
+~~~~~~~~~~~~~~~~~~
+
+A credit follows the read pipeline of section 2.2. The flag captured at R0
+travels up to about 150 um from the tunnel row to the ingress strip, and
+bam_credit takes it in an input register at R1 rather than using it in the same
+cycle. The counter updates at R2 and the beat register presents sw_crd_valid at
+R3. An uncontended return therefore takes 3 cycles against the limit of 5. When
+both paths have credits pending, their beats alternate and each carries all
+credits pending for its path. A return then waits one more cycle at most and
+takes 4.
+
+5.2 Path clear and restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Credits that the switch still holds when a tunnel is disabled must be cleared
+before the tunnel advertises again, or a disable and enable could grant them
+twice. For example, with a limit of 512 and an empty buffer the switch holds 512
+credits. A 17-beat packet with a bad HEC is dropped and its credits are not
+returned, which leaves the switch 495. An enable that advertised 512 again would
+give the switch 1,007 credits for 512 entries. The restart is therefore the
+sequence below.
+
+==============  ====================================================  ==============================
+step            block                                                 switch
+==============  ====================================================  ==============================
+1 disable       CTRL bit n written 0. One beat with count 0 (path     receives the clear beat
+                clear) is sent on the path's HopID, credits pending
+                for the path are discarded, and no credit is
+                returned while the tunnel is disabled. An open
+                packet of the tunnel is closed at once, and its
+                later beats count as lost beats.
+
+2 guard         For 16 core cycles after the clear beat, beats of     sets its count for the path to
+                the path are dropped, because their HopID matches     0 and stops sending on it
+                no enabled tunnel.                                    within the 16 cycles
+
+3 end of guard  The switch holds no credit for the path.              holds no credit for the path
+
+4 enable        CTRL bit n written 1. The unit waits for the end of   adds the advertised credits
+                the guard, sets O to the buffer occupancy and
+                advertises L - O if positive.
+==============  ====================================================  ==============================
+
+After step 4 the credits held by the switch plus the entries in the buffer equal
+L. The enable's write also starts a recomputation, so L may still be 0 at step
+4, and the credits then follow as soon as the new L arrives, by the rule for a
+raised limit.
+
+5.3 Invariants
+~~~~~~~~~~~~~~
+
+The protocol keeps the invariants below, which the models of section 15.2 check.
+
+- O stays within 512, and the credits held by the switch plus the entries in the
+  buffer stay within O. The buffer therefore cannot overflow.
+- O exceeds L only after L has been lowered, and then falls by one at each read
+  until it reaches L. Credits already granted are never revoked.
+- Credits of dropped beats stay counted in O and are not returned. Only a path
+  restart recovers them.
+- Once the guard of a disabled tunnel has ended, the switch holds no credit for
+  its path.
+
+-------------------
+6 Bandwidth manager
+-------------------
+
+6.1 Formulas
+~~~~~~~~~~~~
+
+Bandwidth is counted in units of 10 Mb/s. The manager computes the quantities
+below for each tunnel n.
+
+================  ===============================================================
+quantity          value
+================  ===============================================================
+link              0 while la_up is 0, else 1,000 x (1 + la_gen) x (1 + la_width)
+available A       max(0, link - BW_RESERVED)
+request R_n       TUNn_BW_REQ while tunnel n is enabled, else 0
+estimate E_n      R_n if R_0 + R_1 <= A, else floor(A x R_n / (R_0 + R_1))
+credit limit L_n  min(512, 32 + floor(E_n / 8)) while tunnel n is enabled, else 0
+pacing limit P_n  min(64, ceil(E_n x 64 / 2,592))
+================  ===============================================================
+
+The link bandwidth of each lane state is listed below.
+
+======  ========  ==========  ===============
+la_gen  la_width  lane state  link
+======  ========  ==========  ===============
+0       0         Gen2 x1     1,000 (10 Gb/s)
+0       1         Gen2 x2     2,000 (20 Gb/s)
+1       0         Gen3 x1     2,000 (20 Gb/s)
+1       1         Gen3 x2     4,000 (40 Gb/s)
+======  ========  ==========  ===============
+
+When the requests exceed A, the link is shared in proportion to them, and
+rounding down keeps E_0 + E_1 within A.
+
+6.2 Recomputation and updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A recomputation starts when core reset is released, when la_gen, la_width or
+la_up changes, and on any write to CTRL, TUN0_BW_REQ, TUN1_BW_REQ or
+BW_RESERVED. A trigger during a recomputation restarts it, and the results
+follow the latest inputs, and LINK_STATUS.BUSY is 1 meanwhile. The manager uses
+a sequential divider and finishes within 64 core cycles. A divider that yields
+one quotient bit per cycle needs at most 12 cycles for each of the four
+quotients, which are all below 4,096, and 48 cycles cover them.
+
+On completion E, L and P are updated together. The credit unit uses the new L
+from the next edge. P reaches the re-pacer through a toggle handshake and is
+taken at its next TU boundary, or at once when it is not streaming.
+
+6.3 Credit limit and pacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry holds 128 bits, and a tunnel with estimate E drains E x 10 Mb/s, that
+is E / 12,800 entries per core cycle. The variable part of the credit limit, E /
+8 entries, therefore holds 1.6 us of the tunnel's stream at any estimate. The
+fixed 32 entries cover one packet of 17 entries plus about 15 entries in flight
+around the credit loop at one beat per cycle. A tunnel can use at most 2,592,
+one 64-bit word per 405 MHz cycle, which gives L = 356 and leaves 156 entries of
+the buffer unused. The cap of 512 is reached only for an estimate of 3,840 or
+more.
+
+The pacing limit is the number of data words in a TU of 64. A word per cycle at
+405 MHz is 2,592, so E x 64 / 2,592 is the share of word slots that the estimate
+needs. It is rounded up so that pacing does not fall below the estimate.
+
+-----------
+7 Lane drop
+-----------
+
+A lane drop from Gen3 x2 to x1 halves the link while both tunnels stream. The
+example below has both tunnels enabled, each requesting 1,296 (12.96 Gb/s), and
+no reserved bandwidth.
+
+==========  =======  =======
+quantity    Gen3 x2  Gen3 x1
+==========  =======  =======
+link and A  4,000    2,000
+E_0, E_1    1,296    1,000
+L_0, L_1    194      157
+P_0, P_1    32       25
+==========  =======  =======
+
+The drop proceeds as listed below, from the core_clk edge t on which la_width is
+first sampled at 0.
+
+====  ================  ==================================================================
+step  when              what happens
+====  ================  ==================================================================
+1     edge t            la_width sampled at 0 in the ungated group
+
+2     by t + 2          the change opens the manager gate, starts a recomputation and sets
+                        BUSY and IRQ_STATUS.LANE
+
+3     within 64 cycles  the divider computes E, L and P for the new state. A further
+                        change restarts it.
+
+4     completion        E, L and P update together, BUSY falls, the pacing handshake
+                        starts
+
+5     next edge         the credit unit uses L = 157. With O = 194 the next 37 reads of
+                        the tunnel are withheld, and returns resume one for one when O
+                        reaches 157.
+
+6     next TU boundary  the re-pacer takes P = 25, TUNn_LIMITS shows it and the handshake
+                        completes. This is at most 64 words after step 4.
+
+7     steps 1 to 6      the re-pacer still sends 32 data words per TU while the narrower
+                        link delivers about 25. The buffer absorbs the difference, a few
+                        entries per TU. If it runs empty, a fill word takes the data
+                        word's place and an underrun is counted.
+====  ================  ==================================================================
+
+Data words leave the buffer once and in order throughout. The credit limit falls
+at once without revoking a credit. The pacing changes only at a TU boundary, and
+the link sees whole TUs. No symbol is dropped or repeated.
+
+--------
+8 Clocks
+--------
+
+The clocks of mode func are listed below. Setup uncertainty is 3% of the period
+and hold uncertainty 8 ps. In mode shift all clocks run at 100 MHz with 300 ps
+setup and 8 ps hold uncertainty.
+
+========  ===========================  ================  ========  =======  ====
+clock     source                       pin               period    setup    hold
+========  ===========================  ================  ========  =======  ====
+core_clk  router PLL                   west, middle      1.000 ns  30 ps    8 ps
+dp0_clk   DP OUT 0 PHY, 81 to 405 MHz  east, north half  2.469 ns  74.1 ps  8 ps
+dp1_clk   DP OUT 1 PHY, 81 to 405 MHz  east, south half  2.469 ns  74.1 ps  8 ps
+hclk      fabric, 250 MHz              north, west part  4.000 ns  120 ps   8 ps
+========  ===========================  ================  ========  =======  ====
+
+The link clocks are timed at 405 MHz, the fastest link rate. core_clk is
+synchronous to the switch and the lane adapter. The other clocks are
+asynchronous to core_clk and to each other, and no path joins dp0_clk and
+dp1_clk. The crossings are listed below.
+
+===========================  =================  =================  ==============================================
+signal                       from               to                 method
+===========================  =================  =================  ==============================================
+link FIFO pointers           core_clk, dpN_clk  dpN_clk, core_clk  Gray code through bam_sync
+
+AHB request and acknowledge  hclk, core_clk     core_clk, hclk     toggle handshake through bam_sync, address and
+                                                                   data held while pending
+
+interrupt                    core_clk           hclk               bam_sync on the OR of enabled status bits
+
+resets                                                             section 9.1
+===========================  =================  =================  ==============================================
+
+Each crossing is constrained by a maximum delay that ignores clock latency and
+is excluded from hold, with its reason written in the constraints.
+
+---------------------------
+9 Resets and regional gates
+---------------------------
+
+9.1 Resets
+~~~~~~~~~~
+
+Every flop outside bam_reset_sync has a synchronous reset, because the ASAP7
+scan flops have no asynchronous reset pin. A reset that clears a whole domain
+asserts at once at its reset synchronizer and is released after two edges of the
+domain's clock. A reset that must leave running logic intact reaches that logic
+only through a plain two-flop synchronizer (bam_sync) without asynchronous pins,
+and only the synchronizer's output drives synchronous resets, stalls and gate
+enables. This keeps an asynchronous edge away from the D pins of flops that go
+on running, where it could land inside their setup window and be taken by some
+flops and not by others. The resulting structure is listed below.
+
+========================  ========  =======================  ===================================================
+reset                     into      synchronizer             acts on
+========================  ========  =======================  ===================================================
+core_rst_n                core_clk  bam_reset_sync           all core_clk flops
+
+core_rst_n and dpN_rst_n  dpN_clk   bam_reset_sync           read side of link FIFO N
+
+dpN_rst_n                 core_clk  bam_sync                 write side of link FIFO N, re-pacer N, tunnelN gate
+                                                             enable
+
+hresetn                   hclk      none, synchronous input  bam_ahb
+
+hresetn                   core_clk  bam_sync                 core side of the AHB handshake, manager gate enable
+
+core reset                hclk      bam_sync                 hclk side of the AHB handshake
+========================  ========  =======================  ===================================================
+
+In mode shift scan_mode bypasses the reset synchronizers.
+
+9.2 Regional gates
+~~~~~~~~~~~~~~~~~~
+
+core_clk reaches four regions, each through one bam_clock_gate
+(ICGx2_ASAP7_75t_R) at a tap of the trunk. The test enable of each gate is
+scan_en, which opens all gates during shift. A gate is open while any of the
+terms listed below holds.
+
+=======  =======================  ==============================================================
+region   units                    gate is open while
+=======  =======================  ==============================================================
+ingress  bam_ingress, bam_credit  core reset, either tunnel enabled, credits outstanding on
+                                  either path, a credit return or credit beat pending, or an IRQ
+                                  clear pending for the region
+
+tunnelN  bam_buffer N,            core reset, synchronized dpN reset, the header register
+         bam_repacer N, write     holding the first beat of an accepted packet for tunnel N
+         side of bam_link_fifo N  (wake), a packet for tunnel N open, the write register or an
+                                  SRAM write pending, buffer not empty, re-pacer streaming, a
+                                  pacing update handshake incomplete, or an IRQ clear pending
+                                  for the region
+
+manager  bam_bwmgr, bam_regs      core reset, synchronized hresetn, an AHB request not yet
+                                  acknowledged, a lane-state change, a recomputation in
+                                  progress, an update handshake incomplete, or an IRQ clear
+                                  pending for the region
+=======  =======================  ==============================================================
+
+bam_clock_ctrl stays on the trunk with the reset and request synchronizers, the
+lane-state sampling and the gate-enable logic. This ungated group must hold
+under 15% of the core_clk flops, leaving at least 85% behind a regional gate.
+
+The wake is the tightest enable. The hop-ID compare, HEC check and tunnel-enable
+test of the header register open the gate of the tunnel for the edge that loads
+the write register (C2). Its timing budget is derived in section 12.3. Because
+the re-pacer's idle timer restarts on each wake and each write, the gate stays
+open until the buffer has been empty for 256 cycles.
+
+Event counters and their interrupt status bits sit in the region that produces
+the events. DROP_PACKETS, LOST_BEATS and DROP are in ingress, TUNn_UNDERRUNS and
+UNDERRUNn in tunnelN, and LANE in manager. No event then depends on another
+region's clock. bam_regs reads them directly, because the flops of a closed
+region hold still on the same clock. The only writes into another region are IRQ
+status clears. Each is held as a pending level, which keeps the target region's
+gate open until the region answers with a one-cycle done pulse.
+
+----------------------------------
+10 Reset of one clock domain alone
+----------------------------------
+
+Each reset can assert and release alone, at any time and in mid-traffic. The
+widths and release rules are given in dp_bam integration notes, section 2, and
+the outcomes of port accesses during and after each reset in dp_bam interface,
+section 7.
+
+10.1 Core reset
+~~~~~~~~~~~~~~~
+
+A core reset returns all core_clk flops to their reset values. Both buffers are
+emptied, O is cleared on both paths, no tunnel is enabled and the registers take
+their reset values. Both link FIFOs are held in reset on both sides, and
+dp0_tx_valid and dp1_tx_valid fall. The switch shares core_rst_n and clears its
+credit counts. Beats on sw_rx are ignored until the internal reset ends, two to
+three core_clk cycles after core_rst_n rises, and the bandwidth manager then
+recomputes once.
+
+The AHB side keeps running through a core reset, and the access handshake must
+come out of it clean. A write answered ERROR has no effect. No write held in the
+handshake when the reset asserts is executed after it ends, and no stale
+acknowledge completes a later transfer. The AHB side answers ERROR until both
+sides of the handshake are cleared and the core is out of reset, and then serves
+the next transfer with wait states.
+
+The AHB side sees the core's internal reset through bam_sync in hclk and clears
+its request while it sees the reset. The core side clears its acknowledge and
+its copy of the request with the reset. The handshake is idle again only when
+both sides agree.
+
+10.2 Link reset (dpN_rst_n)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A dpN reset acts on the link output of tunnel N only. The buffer, the credits
+and the registers go on working.
+
+- The dpN_clk side of link FIFO N enters reset through its reset synchronizer,
+  and dpN_tx_valid is 0 from the first dpN_clk edge after dpN_rst_n falls.
+- The core side of the FIFO enters reset when the synchronized copy of dpN_rst_n
+  asserts, two to three core_clk cycles later. The words then held in the FIFO
+  are discarded.
+- On that same edge re-pacer N stops reading the buffer and writing the FIFO. A
+  word counts as taken by the FIFO only on an edge where it is written, the FIFO
+  is not full and the synchronized reset is low. The word not taken is kept,
+  with the rest of its entry. The TU count, the idle timer and underrun counting
+  stop while the re-pacer is stopped.
+- After release the re-pacer starts a new TU with the kept word, followed by the
+  next words of buffer N in order. Settings that wait for a TU boundary apply
+  from this TU.
+- The switch may go on sending for tunnel N, and buffer N stores the beats
+  against the credits that the switch holds. No credit is freed while the
+  re-pacer is stopped.
+- The tunnelN gate is open while the synchronized dpN reset is asserted, and the
+  write side of the FIFO resets even when the tunnel was idle.
+
+The link therefore loses the words that were in the FIFO and repeats none.
+
+10.3 AHB reset (hresetn)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+bam_ahb takes hresetn directly as a synchronous reset, because the fabric
+asserts and releases it synchronously to hclk. The AHB side returns to its reset
+state on the next hclk edge, and a transfer in the first hclk cycle after
+release is served. The core side of the handshake is cleared through bam_sync,
+and the manager gate is open while that copy is asserted. The registers in
+core_clk keep their values, and an access that had reached the core side is done
+whole or not at all. A transfer that arrives before the core side is clear is
+held with wait states.
+
+------------
+11 Floorplan
+------------
+
+11.1 Outline
+~~~~~~~~~~~~
+
+The core is a rectangle of 1.4:1 with its long sides north and south, sized for
+a starting utilization of 54% (standard cells, tap cells and macros over the
+core area). For a cell area C and the macro area M of 5,618 um2, the core area
+is (C + M) / 0.54, its width sqrt(1.4 x area) and its height the width divided
+by 1.4. The height is rounded to whole 0.27 um rows and the width to the 0.054
+um site.
+
+Until RTL freeze the outline is recomputed from each synthesis, after DEPTH is
+set and with the area of the SDFH scan flops that replace the plain flops. At
+RTL freeze it is fixed and joins the sign-off limits. The two macro rows are
+42.0 um tall, and the center band between them takes the rest of the height,
+which grows with DEPTH. The figures below are estimates. The first column is the
+first estimate, the second the case of DEPTH 32 with scan flops, and the last is
+filled in from the frozen scan netlist.
+
+========================  ==============  ==============  ======
+item                      first estimate  DEPTH 32, scan  frozen
+========================  ==============  ==============  ======
+cell area (um2)           6,500           8,200           -
+macro area (um2)          5,618           5,618           5,618
+core area (um2)           22,440          25,590          -
+core width x height (um)  177.3 x 126.6   189.3 x 135.2   -
+center band height (um)   42.6            51.2            -
+utilization               54%             54%             -
+========================  ==============  ==============  ======
+
+Had the outline stayed at the first estimate, the second case would have reached
+about 62% utilization.
+
+11.2 Regions
+~~~~~~~~~~~~
+
+The data flows from west to east. The ingress region fills a west strip about 45
+um wide, with the credit unit beside the switch pins. The manager region sits in
+the north-west corner under the AHB pins, and bam_clock_ctrl near the core_clk
+pin. Tunnel 0's four macros form a row flush with the north edge and tunnel 1's
+a mirrored row flush with the south edge, both between x = 50 and 160 um. The
+center band between the rows holds the re-pacers and the write sides of the link
+FIFOs, tunnel 0 north of the trunk and tunnel 1 south of it. The FIFO read sides
+and their output registers sit at the east edge beside their pins. Signals are
+routed on M1 to M7.
+
+11.3 Macro rows
+~~~~~~~~~~~~~~~
+
+In each row the even and odd macros of one half face each other across a channel
+of 10 um, which holds that half's write register, read register and read
+multiplexer. The pins of both macros face the channel, and their clock and
+control pins face the center band. The halves are 23 um apart, and the tunnel
+taps of the trunk pass through that gap. The placement is listed below, with x
+the west edge of each macro in um.
+
+===============  ======  ===============  ===========
+row              x       macro            orientation
+===============  ======  ===============  ===========
+north, tunnel 0  50.00   even, low half   S
+north, tunnel 0  76.72   odd, low half    FS
+north, tunnel 0  116.56  even, high half  S
+north, tunnel 0  143.28  odd, high half   FS
+south, tunnel 1  50.00   even, low half   FN
+south, tunnel 1  76.72   odd, low half    N
+south, tunnel 1  116.56  even, high half  FN
+south, tunnel 1  143.28  odd, high half   N
+===============  ======  ===============  ===========
+
+The north row is the south row mirrored about x. The scripts find the macros by
+query and place them from these rules.
+
+-----------------------------------
+12 Clock trunk and insertion budget
+-----------------------------------
+
+12.1 Trunk and taps
+~~~~~~~~~~~~~~~~~~~
+
+The trunk runs from the core_clk pin east along the center line on M6 and M7,
+with placed buffers. The ingress tap is near x = 20 um, the manager tap branches
+north near x = 25 um, and the two tunnel taps branch north and south near x =
+105 um, between the macro halves. Each tap carries the gate of its region. Below
+each gate the tree builder balances the flops and macro clock pins of the
+region.
+
+12.2 Insertion window
+~~~~~~~~~~~~~~~~~~~~~
+
+The core_clk targets are listed below.
+
+========================================  ==============
+segment                                   target
+========================================  ==============
+core_clk pin to each regional gate        at most 150 ps
+core_clk pin to flop and SRAM clock pins  280 to 350 ps
+skew within each clock                    at most 80 ps
+core_clk flops behind a regional gate     at least 85%
+========================================  ==============
+
+The switch and the lane adapter are balanced to the block's insertion delay.
+Every core_clk sink, gated or not, must therefore land in the 280 to 350 ps
+window. The window is 70 ps wide and so keeps the skew inside 80 ps by itself.
+With the gate at up to 150 ps, the tree below a gate has 130 to 200 ps, enough
+to buffer the longest branch, from a tunnel tap near x = 105 um to a macro near
+x = 50 or 160 um. The tree builder delays the ungated flops into the same
+window. Within it the macros are clocked early (near 280 ps) and their input
+registers late (near 330 ps), as section 12.4 derives.
+
+12.3 Gate enable budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The wake enable is launched by the header register near 300 ps and captured by
+the tunnel gate at up to 150 ps in the next cycle. Its budget is derived below.
+Clock-to-Q and the enable setup of the gate are read from the SS library at a
+typical slew and load.
+
+===================================================  =========
+item                                                 ps
+===================================================  =========
+next core_clk edge at the gate (1,000 + 150)         1,150
+launch clock at the header register                  -300
+5% OCV, launch late and capture early                -23
+clock-to-Q of the header register                    -85
+enable setup of the ICG                              -60
+setup uncertainty                                    -30
+left for the compare, the enable logic and the wire  about 650
+===================================================  =========
+
+The budget assumes that the clock arrives at the gate near its 150 ps limit. A
+gate clocked earlier takes the difference from the enable, and the trunk should
+therefore not place the gates much earlier than that limit. The other enables
+come from bam_clock_ctrl and have the same budget. In mode shift scan_en opens
+all gates and the 10 ns period leaves the enables ample time.
+
+12.4 SRAM hold and read
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro inputs need 55 ps of hold with the derate on their typical-only view,
+at all corners. The hold check at SS for a macro clocked at 280 ps and its input
+register at 330 ps is derived below. The figures are estimates.
+
+=====================================  ===
+item                                   ps
+=====================================  ===
+input register clock, 330 less 5% OCV  314
+clock-to-Q and wire                    +71
+data arrival                           385
+macro clock, 280 plus 5% OCV           294
+hold, derated                          +55
+hold uncertainty                       +8
+required                               357
+slack                                  +28
+=====================================  ===
+
+With the clocks the other way round (register at 300 ps, macro at 340 ps) the
+same sum gives -64 ps, which is why the macros take the early end of the window.
+At FF the tree and the registers are faster while the macro's hold figure stays.
+The slack is smaller there, and hold buffers in the macro channels cover what
+remains. The first clock-tree run reports hold at FF on every SRAM input pin and
+the number of hold buffers.
+
+The read takes 240 ps derated and has a full cycle to the read register. Data
+launched at 294 ps is at the macro output at 534 ps, and a read register clocked
+as early as 280 ps (266 ps with OCV) captures at 1,266 ps. After the 30 ps
+uncertainty about 700 ps remain for the register's setup, the read multiplexer
+and the wire. The write into the macros has the opposite skew and a similar
+margin.
+
+-------------
+13 Power grid
+-------------
+
+The M1 follow-pin rails are strapped on M2, M5 and M6, and a mesh on M8 and M9
+carries the supply over the block. The supply pins are the M9 straps. Static IR
+drop must stay within 3% per rail, 18.9 mV of the 0.63 V supply for VDD and VSS
+each, with 1.2 mW per active SRAM. The estimate for the grid is 30 to 40 mW over
+about 0.022 mm2, about 64 mA at 40 mW. The eight SRAMs take 9.6 mW (15 mA) of
+it, drawn along the north and south edges. Since the block is one level, the
+whole 3% applies to its own grid, measured from its M9 straps. The power figures
+are estimates until the workload run gives the activity.
+
+-------
+14 Scan
+-------
+
+The flow replaces the flops by SDFH scan flops after the floorplan and stitches
+the chains by location after the first global placement. A chain holds the flops
+of one clock only, at most about 1,500 of them, and does not end on the first
+stage of a synchronizer. The chains are listed below.
+
+======  ========  =================================================
+chain   clock     contents
+======  ========  =================================================
+0 to 6  core_clk  all core_clk flops, at most about 1,500 per chain
+7       dp0_clk   read side of link FIFO 0
+8       dp1_clk   read side of link FIFO 1
+9       hclk      bam_ahb
+======  ========  =================================================
+
+The seven core_clk chains take up to about 10,500 flops. In mode shift scan_en
+and scan_mode are 1 and all clocks run at 100 MHz. Loading a chain of 1,500
+flops takes 15 us. scan_en is the test enable of all clock gates and gets a
+buffer tree. scan_mode bypasses the reset synchronizers and gates scan_out,
+which is therefore constant in mode func. The RTL drives scan_out to 0 and the
+flow connects the chains to it. The scan ports are budgeted at 40% of the shift
+period against each chain's clock.
+
+---------------
+15 Verification
+---------------
+
+15.1 Testbench
+~~~~~~~~~~~~~~
+
+The specification and a Python reference model come before the RTL. The
+self-checking top-level testbench is written from this specification and dp_bam
+interface by someone other than the RTL's author. It runs in Verilator with a
+watchdog, and its runs are listed below. The review cases named in the last
+column are those of dp_bam design review.
+
+=============  ==================================================================  ==================
+run            checks                                                              covers
+=============  ==================================================================  ==================
+workload       both tunnels at 405 MHz, sustained. Prints FIGURE link_words_pct    throughput
+               (goal 100) and gives the activity for power.
+
+lane_drop      Gen3 x2 to x1 with both tunnels streaming. Data words in order      R3, exit criterion
+               with none lost or repeated, E, L and P as in section 7, update
+               handshake complete. Also run on the routed netlist.
+
+bank_conflict  back-to-back beats with reads on the same bank, each entry read     section 2.3
+               once and in order
+
+wake           one- and two-beat packets into an idle tunnel with gaps just        R2
+               below, at and above the idle timeout
+
+credits        limits lowered and raised with credits in flight, disable with      R6, S2
+               credits outstanding, path clear and re-enable against a switch
+               that clears only on the clear beat
+
+reset_core     core_rst_n alone in mid-traffic after an odd count of accesses      S5
+               ending in a write, access in the first hclk cycle after it
+
+reset_link     dp0_rst_n and dp1_rst_n alone, in mid-TU at swept phases to         R1, S1, S4
+               core_clk and with the tunnel idle and its gate closed, access
+               after release
+
+reset_ahb      hresetn alone with the manager idle, write and read in the first    R1, R4
+               hclk cycle after release
+
+registers      every register and field, ERROR cases, W1C, back-to-back accesses   R3, S3
+               after the manager idles, IRQ clears with the tunnel and ingress
+               gates closed
+
+errors         bad HEC from a HopID bit flip while re-pacer 1 is stopped by a dp1  R3, R5
+               reset, counters and interrupts without register traffic, then read
+=============  ==================================================================  ==================
+
+15.2 Model checks
+~~~~~~~~~~~~~~~~~
+
+The credit loop is model-checked in Murphi before the RTL of bam_credit and
+bam_buffer is written, and make model runs the models outside CI. Each model is
+cut to the smallest size at which requests collide, two paths with a few entries
+and short packets.
+
+- The message model holds the switch and the credit unit, with data beats,
+  credit beats, path clears, limit changes, disables, enables and core resets. A
+  message that a state does not expect is an error. It checks that the credits
+  stay within the buffer's free space, that each freed entry's credit is
+  returned or withheld as specified, that beats stay in order and that no state
+  deadlocks.
+- The pipeline model holds the buffer and credit pipeline cycle by cycle from C0
+  to C3 and R0 to R3, with the bank-conflict retry and the round-robin
+  arbitration and no other stalls or bypasses.
+
+The models leave out data values, the HEC, the TU timing of the re-pacer and the
+bandwidth manager, which only changes L. Their results and the decisions they
+force are recorded in runs/, and each counterexample becomes a bench run.
+
+15.3 Sign-off and project scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command runs on the one level in both modes at the SS, TT and FF
+corners. CI runs the lock, design and bench checks (mutants from the first
+passing testbench, coverage from RTL freeze), the flow through global placement,
+equivalence of that netlist with the RTL and the early sign-off checks. The
+project's scripts measure the rest:
+
+- insertion delay and skew per region, and the share of gated core_clk flops
+- the SLVT share of cells (at most 35%) and the starting utilization
+- the credit-return latency
+- a scan shift simulation through every chain
+- a four-state simulation in which no control output is unknown after reset
+- the placed design and flow settings against the floorplan and scan rules
+
+This specification is written ahead of the RTL, and none of these runs has been
+made yet. Their results are kept in runs/.
