@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# shift.sdc   scan shift mode constraints of dp_bam
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# The tester runs every clock at the shift rate and in phase, so paths between
+# them are timed as synchronous in this mode.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name dp0_clk  -period 10000 [get_ports dp0_clk]
+create_clock -name dp1_clk  -period 10000 [get_ports dp1_clk]
+create_clock -name hclk     -period 10000 [get_ports hclk]
+
+set_clock_uncertainty -setup 300.0 [all_clocks]
+set_clock_uncertainty -hold    8.0 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Test mode bypasses the reset synchronisers and opens scan_out for the
+# whole of the shift.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Shift holds every flop on its scan input and every clock gate open. A layout
+# run may set ::scan_enable_free to leave scan_en switching, because a clock
+# gate whose test enable is held at 1 passes no edge in the layout timer and
+# its flops would get no hold repair there.
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] common.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan controls
+# ----------------------------------------------------------------------------
+
+set shift_budget [expr {0.4 * [get_property [get_clocks core_clk] period]}]
+set_input_delay {*}$outside(core_clk) -max $shift_budget [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside(core_clk) -min 0             [get_ports {scan_en scan_mode}]
+
+# ----------------------------------------------------------------------------
+# Functional ports
+# ----------------------------------------------------------------------------
+
+# The tester holds the functional ports and the resets still through the
+# shift, so the specification gives them no budget in this mode. Each is
+# bounded to one shift period and has no hold check. The resets reach every
+# flop here, because test mode bypasses their synchronisers.
+set held_inputs  [get_ports {core_rst_n dp0_rst_n dp1_rst_n hresetn sw_rx_* la_* ahb_*} -filter "direction == input"]
+set held_outputs [get_ports {sw_crd_* dp0_tx_* dp1_tx_* ahb_*} -filter "direction == output"]
+set_max_delay 10000 -ignore_clock_latency -from $held_inputs
+set_false_path -hold                      -from $held_inputs
+set_max_delay 10000 -ignore_clock_latency -to   $held_outputs
+set_false_path -hold                      -to   $held_outputs
