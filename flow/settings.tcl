@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------------
+# settings.tcl   layout settings of dp_bam by flow stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design and files
+# ----------------------------------------------------------------------------
+
+set design_name     dp_bam
+set flow_dir        [file dirname [file normalize [info script]]]
+set repo_dir        [file dirname $flow_dir]
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform_dir    [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set results_dir     [env_or RESULTS_DIR  $repo_dir/build/pnr]
+set reports_dir     [env_or REPORTS_DIR  $results_dir/reports]
+set netlist_file    [env_or SYNTH_NETLIST_FILES $repo_dir/build/synth/$design_name.synth.v]
+set sdc_file        [env_or SDC_FILE     $repo_dir/constraints/func.sdc]
+set thread_count    [env_or NUM_CORES    8]
+
+file mkdir $results_dir $reports_dir
+set_thread_count $thread_count
+
+# ----------------------------------------------------------------------------
+# Libraries (slow corner, every threshold voltage)
+# ----------------------------------------------------------------------------
+
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs       [list \
+                      $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                      $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                      $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs      [list $platform_dir/lef/fakeram_256x64.lef]
+
+set lib_dir         $platform_dir/lib/NLDM
+set slow_libs       {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO OA SIMPLE INVBUF SEQ} {
+    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+# The SRAM view is typical only and comes last, since the first file sets the units.
+set macro_libs      [list $lib_dir/fakeram_256x64.lib]
+
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name       asap7sc7p5t
+set utilization     0.54
+set aspect_ratio    1.4
+set core_margin     1.08
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macro_master    fakeram_256x64
+set ingress_share   0.28
+set east_share      0.095
+set macro_channel   10.0
+set macro_halo      1.08
+set macro_row_halo  0.54
+
+# ----------------------------------------------------------------------------
+# Pins (fractions of the die edge, from its south-west end)
+# ----------------------------------------------------------------------------
+
+set pin_layer_hor   M4
+set pin_layer_ver   M5
+set pin_corner_gap  3.0
+
+set pin_groups {
+  {left   0.47 0.53  {core_clk core_rst_n}}
+  {left   0.04 0.82  {sw_rx_* sw_crd_*}}
+  {left   0.86 0.96  {la_*}}
+  {right  0.52 0.97  {dp0_*}}
+  {right  0.03 0.48  {dp1_*}}
+  {top    0.02 0.26  {hclk hresetn ahb_*}}
+  {bottom 0.02 0.26  {scan_*}}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width      0.018
+set m5_width        0.12
+set m5_spacing      0.072
+set m5_pitch        5.4
+set m5_offset       0.300
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        5.4
+set m6_offset       0.513
+set mesh_width      1.6
+set mesh_pitch      21.6
+set m8_offset       2.75
+set m9_offset       2.0
+set via_cut_pitch_m6 0.078
+set via_cut_pitch_m9 0.114
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk dp0_clk dp1_clk hclk}
+set scan_chain_limit  1500
+set scan_and_master   AND2x2_ASAP7_75t_R
+set scan_inv_master   INVx2_ASAP7_75t_R
+
+# Ports that a synchronizer's first stage may sample, by clock; others are asynchronous.
+set port_clocks {
+  core_clk {sw_rx_* la_*}
+  hclk     {ahb_* hresetn}
+}
+
+# Plain flops and their scan twins. A twin with only QN needs an inverter behind it.
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+    return [list SDFHx${drive}_ASAP7_75t_$vt 0]
+  }
+  if {[regexp {^DFFHQx4_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} {
+    return [list SDFHx4_ASAP7_75t_$vt 1]
+  }
+  if {[regexp {^DFFLQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+    return [list SDFLx${drive}_ASAP7_75t_$vt 0]
+  }
+  if {[regexp {^DFFLQx4_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} {
+    return [list SDFLx4_ASAP7_75t_$vt 1]
+  }
+  return {}
+}
+
+# ----------------------------------------------------------------------------
+# Placement and timing
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set place_density   0.62
