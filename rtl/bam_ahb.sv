@@ -32,8 +32,7 @@ module bam_ahb (
 );
 
   localparam logic [2:0] WORD_SIZE    = 3'b010;
-  localparam int         SETTLE_EDGES = 4;
-  localparam int         LATE_EDGES   = 8;
+  localparam int         SETTLE_EDGES = 5;
 
   typedef enum logic [1:0] {
     BUS_IDLE,
@@ -79,46 +78,41 @@ module bam_ahb (
   // --------------------------------------------------------------------------
 
   // The history holds the last values of ahb_link_ready and has no reset of
-  // its own, so it also counts the edges since hresetn dropped the link. For
-  // SETTLE_EDGES edges after a drop the echo is not trusted: the core side
-  // answers within three core_clk cycles, well inside one hclk cycle, and the
-  // echo of an earlier level has left the synchronizer by then.
-  logic [LATE_EDGES-1:0] ready_history;
-  logic                  link_down;
-  logic                  link_down_late;
+  // its own, so it counts the edges since hresetn dropped the link. The echo
+  // and the acknowledge are trusted only SETTLE_EDGES edges after a drop.
+  // The core side answers a drop within four core_clk cycles, well inside
+  // one hclk cycle, and older values have left the synchronizers by then.
+  logic [SETTLE_EDGES-1:0] ready_history;
+  logic                    link_down;
 
   always_ff @(posedge hclk) begin
-    ready_history <= {ready_history[LATE_EDGES-2:0], ahb_link_ready};
+    ready_history <= {ready_history[SETTLE_EDGES-2:0], ahb_link_ready};
   end
 
-  assign link_down = ~|ready_history[SETTLE_EDGES-1:0];
-  assign link_down_late = ~|ready_history;
+  assign link_down = ~|ready_history;
 
   logic link_clear;
   logic link_cleared;
   logic link_open;
-  logic link_settled;
   logic link_idle;
 
-  // The toggle and its fields are cleared once the core has stopped taking
-  // requests and has answered the last one, or after LATE_EDGES edges, which
-  // also gives them a known value at power-up. ahb_link_ready rises only
-  // after the acknowledge has followed the cleared toggle, so the core finds
-  // nothing pending when it takes requests again.
-  assign link_settled = ahb_request == acknowledge_seen;
-  assign link_clear = ~ahb_link_ready & link_down & ~link_ready_seen & (link_settled | link_down_late) & (~hresetn | ~link_cleared);
-  assign link_idle = link_open & link_settled;
+  // Once the core has stopped taking requests and holds its acknowledge at
+  // 0, the toggle and its fields are cleared to match, which also gives them
+  // a known value at power-up. ahb_link_ready rises on the next edge, so the
+  // cleared toggle reaches the core first.
+  assign link_clear = ~ahb_link_ready & link_down & ~link_ready_seen & ~acknowledge_seen & ~link_cleared;
+  assign link_idle = link_open & (ahb_request == acknowledge_seen);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       ahb_link_ready <= 1'b0;
       link_open      <= 1'b0;
-      link_cleared   <= link_clear;
+      link_cleared   <= 1'b0;
     end else if (!ahb_link_ready) begin
       if (link_clear) begin
         link_cleared <= 1'b1;
       end
-      if (link_cleared & link_settled) begin
+      if (link_cleared) begin
         ahb_link_ready <= 1'b1;
       end
     end else if (link_ready_seen) begin

@@ -19,7 +19,6 @@ module bam_clock_ctrl (
   input  logic       ahb_link_ready,
   input  logic       ahb_acknowledge,
 
-  input  logic       sw_rx_valid,
   input  logic [1:0] tunnel_enable,
   input  logic       ingress_active,
   input  logic       credit_active,
@@ -142,9 +141,7 @@ module bam_clock_ctrl (
 
   assign core_reset_term = reset | reset_tail;
 
-  // A beat at the port opens the ingress gate, so that a stray beat with no
-  // credits outstanding is still counted as lost.
-  assign ingress_enable = core_reset_term | sw_rx_valid | |tunnel_enable | ingress_active | credit_active | |read_issued | irq_clear_ingress;
+  assign ingress_enable = core_reset_term | |tunnel_enable | ingress_active | credit_active | |read_issued | irq_clear_ingress;
 
   // wake is the late term, straight from the ingress header register
   assign tunnel0_enable = core_reset_term | link_reset[0] | wake[0] | packet_open[0] | buffer_active[0] | repacer_active[0] | irq_clear_tunnel0;

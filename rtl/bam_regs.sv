@@ -99,18 +99,22 @@ module bam_regs (
   end
 
   // The synchronized ready level is also the echo that the AHB side waits
-  // for, so a request is never taken after the AHB side saw it low.
-  logic link_usable;
+  // for. While it is low the core takes no request and holds the
+  // acknowledge at 0, which the AHB side matches by clearing its toggle
+  // before it raises ready again. Nothing on this side then depends on the
+  // toggle's state from before, including an unknown one at power-up.
+  logic link_up;
 
-  assign link_usable = ahb_link_ready_sync;
+  assign link_up = ahb_link_ready_sync;
 
   logic        request_pending;
   logic        decode_pending;
   logic        respond_pending;
   logic        access_busy;
   logic        access_take;
-  logic        access_follow;
+  logic        access_refuse;
   logic        access_done;
+  logic        link_lost;
   logic        clears_idle;
   logic        command_toggle;
   logic [9:0]  command_address;
@@ -120,8 +124,8 @@ module bam_regs (
 
   assign request_pending = ahb_request_sync != ahb_acknowledge;
   assign access_busy = decode_pending | respond_pending;
-  assign access_take = ~access_reset & link_usable & request_pending & ~access_busy;
-  assign access_follow = access_reset | (~access_busy & ~link_usable);
+  assign access_take = ~access_reset & link_up & request_pending & ~access_busy;
+  assign access_refuse = access_reset & link_up;
   assign clears_idle = ~irq_clear_ingress & ~(|irq_clear_tunnel) & ~irq_clear_manager;
   assign access_done = ~access_reset & respond_pending & clears_idle;
 
@@ -154,14 +158,25 @@ module bam_regs (
     end
   end
 
-  // A request that cannot be taken (core reset, or the AHB side not ready)
-  // is acknowledged at once with ERROR. The acknowledge follows the request
-  // unconditionally there, so it also settles from an unknown start.
+  // An access taken before the link went down still runs to its end, but
+  // answers with the acknowledge at 0 like the rest of the link-down state.
   always_ff @(posedge clk) begin
-    if (access_done) begin
-      ahb_acknowledge <= command_toggle;
-    end else if (access_follow) begin
+    if (access_reset | access_take) begin
+      link_lost <= 1'b0;
+    end else if (access_busy & ~link_up) begin
+      link_lost <= 1'b1;
+    end
+  end
+
+  // During a core reset a request is answered at once with ERROR, by letting
+  // the acknowledge follow the toggle.
+  always_ff @(posedge clk) begin
+    if (access_refuse) begin
       ahb_acknowledge <= ahb_request_sync;
+    end else if (access_done) begin
+      ahb_acknowledge <= command_toggle & ~link_lost & link_up;
+    end else if (~access_busy & ~link_up) begin
+      ahb_acknowledge <= 1'b0;
     end
   end
 
@@ -177,10 +192,10 @@ module bam_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (access_done) begin
-      ahb_error <= 1'b0;
-    end else if (access_follow & request_pending) begin
+    if (access_refuse & request_pending) begin
       ahb_error <= 1'b1;
+    end else if (access_done) begin
+      ahb_error <= 1'b0;
     end
   end
 
@@ -328,6 +343,6 @@ module bam_regs (
   // Gate request
   // --------------------------------------------------------------------------
 
-  assign regs_active = access_reset | request_pending | access_busy | config_write | ~clears_idle | (irq_pending != irq_level);
+  assign regs_active = access_reset | (link_up ? request_pending : ahb_acknowledge) | access_busy | config_write | ~clears_idle | (irq_pending != irq_level);
 
 endmodule

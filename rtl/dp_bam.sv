@@ -149,7 +149,6 @@ module dp_bam #(
     .ahb_request         (ahb_request),
     .ahb_link_ready      (ahb_link_ready),
     .ahb_acknowledge     (ahb_acknowledge),
-    .sw_rx_valid         (sw_rx_valid),
     .tunnel_enable       (tunnel_enable),
     .ingress_active      (ingress_active),
     .credit_active       (credit_active),
