@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# Makefile   build, check and sign off dp_bam
+# ----------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+CONFIG  := signoff/dp_bam.toml
+DEPTH   ?= 16
+THREADS ?= 8
+
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: all lint model model-test bench early check-floorplan ci signoff clean
+
+all: place
+
+include tools/*.mk
+
+# ----------------------------------------------------------------------------
+# RTL and models
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module dp_bam $(RTL_FILES)
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+early: $(PNR_DIR)/dp_bam.place.def
+	signoff run $(CONFIG) --early $(PNR_DIR)/dp_bam.place.def --out build/signoff_early
+
+check-floorplan: $(PNR_DIR)/dp_bam.place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/dp_bam.place.def
+
+clean:
+	rm -rf build/*
