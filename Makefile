@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG  := signoff/dp_bam.toml
-DEPTH   ?= 16
+DEPTH   ?= 32
 THREADS ?= 8
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module dp_bam #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 32
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
