@@ -105,9 +105,12 @@ module bam_link_fifo #(
     end
   end
 
-  // Output register holds its word while no word is read
+  // Output register holds its word while no word is read. It is cleared in
+  // reset so that the DP OUT adapter never sees an unknown symbol.
   always_ff @(posedge read_clk) begin
-    if (pop) begin
+    if (read_reset) begin
+      {tx_k, tx_data} <= '0;
+    end else if (pop) begin
       {tx_k, tx_data} <= words[read_binary[ADDRESS_BITS-1:0]];
     end
   end
