@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# checks.mk   credit latency, four-state and scan shift simulations
+# ----------------------------------------------------------------------------
+
+SIM          ?= poppy
+PYTHON       ?= python3
+CHECKS_DIR   ?= build/checks
+CHECK_SEED   ?= 1
+CHECK_RTL    ?= $(RTL_FILES)
+SCAN_NETLIST ?= build/pnr/dp_bam.place.v
+
+CELL_MODELS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+RTL_MODELS      = $(if $(DEPTH),-G DEPTH=$(DEPTH)) -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/fakeram_256x64.sv
+NETLIST_MODELS  = $(addprefix -v ,$(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)) tb/fakeram_256x64.sv
+SIM_OPTIONS     = --seed $(CHECK_SEED) --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify
+TWO_STATE       = --two-state=random:$(CHECK_SEED) --two-state-module dp_bam
+
+# $(call simulate,TOP,LOG,FILES): passes on exit code 0 with the PASS line
+define simulate
+$(SIM) sim --top $(1) $(SIM_OPTIONS) $(3) > $(2) 2>&1; status=$$?; \
+grep -v '^poppy: note' $(2); \
+test $$status -eq 0 && grep -q ': PASS' $(2)
+endef
+
+.PHONY: credit-latency four-state scan-shift simulator-present
+
+simulator-present:
+	@command -v $(SIM) > /dev/null || { echo "simulator $(SIM) not found"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+
+credit-latency: simulator-present
+	@mkdir -p $(CHECKS_DIR)
+	@$(call simulate,credit_latency_tb,$(CHECKS_DIR)/credit_latency.log,$(RTL_MODELS) $(CHECK_RTL) scripts/credit_latency.sv)
+
+four-state: simulator-present
+	@mkdir -p $(CHECKS_DIR)
+	@$(call simulate,four_state_tb,$(CHECKS_DIR)/four_state.log,$(RTL_MODELS) $(CHECK_RTL) scripts/four_state.sv)
+
+# ----------------------------------------------------------------------------
+# Scan chains of the stitched netlist
+# ----------------------------------------------------------------------------
+
+# The netlist is not a prerequisite, so that a check never starts the layout
+# flow. Its chains are traced first. Both runs go to the end, so that a
+# fault shows in each.
+scan-shift: simulator-present
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift: $(SCAN_NETLIST) not found"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --cells $(CELL_MODELS) \
+	    --plusargs $(CHECKS_DIR)/scan_shift/chains.f --copy $(CHECKS_DIR)/scan_shift/netlist.v
+	@echo "four states, from unknown"; \
+	( $(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan_shift/four_state.log,$(NETLIST_MODELS) \
+	    $(CHECKS_DIR)/scan_shift/netlist.v scripts/scan_shift.sv -f $(CHECKS_DIR)/scan_shift/chains.f +start=unknown) ); \
+	four_state=$$?; \
+	echo "two states, from random values"; \
+	( $(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan_shift/two_state.log,$(TWO_STATE) $(NETLIST_MODELS) \
+	    $(CHECKS_DIR)/scan_shift/netlist.v scripts/scan_shift.sv -f $(CHECKS_DIR)/scan_shift/chains.f +start=known) ); \
+	two_state=$$?; \
+	test $$four_state -eq 0 -a $$two_state -eq 0
