@@ -24,7 +24,20 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module dp_bam $(RTL_FILES)
 
 model-test:
-	$(PYTHON) -m pytest -q model
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# Murphi models of the credit loop, run outside CI (Debian package rumur)
+MODELS = credit_messages credit_pipeline
+
+model: $(MODELS:%=build/model/%.log)
+
+build/model/%.log: model/murphi/%.m
+	mkdir -p build/model
+	rumur --threads 4 --deadlock-detection off $< --output build/model/$*.c
+	cc -O2 -mcx16 -o build/model/$* build/model/$*.c -lpthread
+	timeout 300 build/model/$* > $@.part || { tail -30 $@.part; exit 1; }
+	mv $@.part $@
+	tail -4 $@
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -89,7 +89,7 @@ module bam_credit (
     logic       raise;
     logic [9:0] sum_kept;
     logic [9:0] sum_sent;
-    logic [3:0] guard_count;
+    logic [4:0] guard_count;
 
     assign open = state[n] == PATH_OPEN;
     assign within_limit = outstanding[n] <= limit[n];
@@ -122,8 +122,11 @@ module bam_credit (
             end
           end
           default: begin
-            guard_count <= guard_count + 4'd1;
-            if (guard_count == 4'd15) begin
+            // The switch's last beat may reach the input register 16 edges
+            // after the clear beat; it is judged in the header register one
+            // edge later, so the path opens no earlier than edge 18.
+            guard_count <= guard_count + 5'd1;
+            if (guard_count == 5'd16) begin
               state[n] <= PATH_IDLE;
             end
           end
