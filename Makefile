@@ -54,3 +54,10 @@ check-floorplan: $(PNR_DIR)/dp_bam.place.def
 
 clean:
 	rm -rf build/*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh

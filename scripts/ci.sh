@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh   continuous integration steps of dp_bam
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+
+passed=0
+failed=0
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+step "reference model"      make model-test
+step "sign-off function"    make bench
+step "synthesis"            make synth
+step "placement"            make place
+step "equivalence"          make equiv
+step "sign-off early"       make early
+step "floorplan and scan"   make check-floorplan
+step "credit latency"       make credit-latency
+step "four-state reset"     make four-state
+step "scan shift"           make scan-shift
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
