@@ -53,7 +53,7 @@
   "spec": "doc/spec.rst",
   "model": "model/dp_bam_model.py",
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_link_words_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

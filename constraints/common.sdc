@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# common.sdc   drivers, derates and scan ports of both modes
+# common.sdc   drivers, loads, derates and clock arrival
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
@@ -31,19 +31,4 @@ source /opt/signoff/sdc.tcl
 
 foreach clock {core_clk dp0_clk dp1_clk hclk} {
     set outside($clock) [at_mean_arrival $clock]
-}
-
-# ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
-
-# Chains 0 to 6 shift on core_clk, 7 on dp0_clk, 8 on dp1_clk and 9 on hclk.
-set chain 0
-foreach clock {core_clk core_clk core_clk core_clk core_clk core_clk core_clk dp0_clk dp1_clk hclk} {
-    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-    set_input_delay  {*}$outside($clock) -max $budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$outside($clock) -min 0       [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside($clock) -max $budget [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside($clock) -min 0       [get_ports "scan_out\[$chain\]"]
-    incr chain
 }

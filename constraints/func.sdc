@@ -65,6 +65,16 @@ set_output_delay {*}$outside(hclk) -max 1800 [get_ports ahb_* -filter "direction
 set_output_delay {*}$outside(hclk) -min    0 [get_ports ahb_* -filter "direction == output"]
 
 # ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# scan_in reaches only scan inputs, which scan_en = 0 deselects in this mode,
+# and the specification budgets it in mode shift alone. It is bounded to one
+# core period with no hold check. scan_out is held at 0 by scan_mode.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold                     -from [get_ports scan_in*]
+
+# ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 

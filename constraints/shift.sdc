@@ -60,3 +60,18 @@ set_max_delay 10000 -ignore_clock_latency -from $held_inputs
 set_false_path -hold                      -from $held_inputs
 set_max_delay 10000 -ignore_clock_latency -to   $held_outputs
 set_false_path -hold                      -to   $held_outputs
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 6 shift on core_clk, 7 on dp0_clk, 8 on dp1_clk and 9 on hclk.
+set chain 0
+foreach clock {core_clk core_clk core_clk core_clk core_clk core_clk core_clk dp0_clk dp1_clk hclk} {
+    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    set_input_delay  {*}$outside($clock) -max $budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$outside($clock) -min 0       [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside($clock) -max $budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside($clock) -min 0       [get_ports "scan_out\[$chain\]"]
+    incr chain
+}
