@@ -8,6 +8,7 @@ module bam_buffer (
   input  logic [127:0] write_data,
   input  logic         write_first,
   input  logic         entry_ready,
+  input  logic         read_enable,
   output logic         entry_valid,
   output logic [127:0] entry_data,
   output logic         entry_first,
@@ -78,7 +79,9 @@ module bam_buffer (
   // 512 entries stored, which credits allow while the read slots hold two.
   assign entry_stored  = occupancy != {9'd0, read_issued};
   assign bank_conflict = read_pointer[0] ? write_odd : write_even;
-  assign read_go       = entry_stored & ~bank_conflict & (~slots_reserved | entry_taken);
+  // No read while the re-pacer is stopped by a link reset, because each read
+  // frees a credit and the stopped link must not free any.
+  assign read_go       = read_enable & entry_stored & ~bank_conflict & (~slots_reserved | entry_taken);
 
   assign read_even  = read_go & ~read_pointer[0];
   assign read_odd   = read_go & read_pointer[0];

@@ -56,8 +56,9 @@ module bam_credit (
   // Input register (R1)
   // --------------------------------------------------------------------------
 
-  // Occupancy is sampled with the read flag of the same buffer edge, so a
-  // read is either in the sampled occupancy or still to come as a flag.
+  // Occupancy is sampled with the read flag of the same buffer edge. The
+  // buffer drops its occupancy one edge after the flag, so the sampled
+  // occupancy still holds the entry of a sampled flag.
   logic [1:0] read_sampled;
   logic [1:0] enable_sampled;
   logic [9:0] occupancy_sampled [2];
@@ -89,6 +90,7 @@ module bam_credit (
     logic       raise;
     logic [9:0] sum_kept;
     logic [9:0] sum_sent;
+    logic [9:0] occupancy_left;
     logic [4:0] guard_count;
 
     assign open = state[n] == PATH_OPEN;
@@ -135,12 +137,16 @@ module bam_credit (
     end
 
     // Outside the open state the count follows the buffer, so that an
-    // enable grants only the entries that are free.
+    // enable grants only the entries that are free. A flag seen while the
+    // path is closed is never returned, so its entry is taken off the count.
+    // A flag that arrives after the path opens is returned instead.
+    assign occupancy_left = occupancy_sampled[n] - {9'd0, read_sampled[n]};
+
     always_ff @(posedge clk) begin
       if (reset) begin
         outstanding[n] <= '0;
       end else if (~open) begin
-        outstanding[n] <= occupancy_sampled[n];
+        outstanding[n] <= occupancy_left;
       end else if (raise) begin
         outstanding[n] <= limit[n];
       end else if (withhold) begin

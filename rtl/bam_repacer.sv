@@ -57,6 +57,8 @@ module bam_repacer (
   // --------------------------------------------------------------------------
   packet_kind_t packet_kind;
   logic         sync_pending;
+  logic [1:0]   sync_fence;
+  logic         sync_ready;
   logic [6:0]   sync_words;
   logic [7:0]   sync_fill;
   logic         sync_capture;
@@ -98,10 +100,12 @@ module bam_repacer (
       sync_pending <= 1'b0;
     end else if (sync_capture) begin
       sync_pending <= 1'b1;
-    end else if (tu_boundary) begin
+    end else if (tu_boundary && sync_ready) begin
       sync_pending <= 1'b0;
     end
   end
+
+  assign sync_ready = sync_pending & (sync_fence == 2'b00);
 
   // --------------------------------------------------------------------------
   // Gearbox, two entries of two words
@@ -146,6 +150,24 @@ module bam_repacer (
           slot_valid[commit_word[1]] <= 1'b0;
         end
       end
+    end
+  end
+
+  // A clock-sync setting waits for the video words ahead of it in the stream,
+  // which are the gearbox entries held when it is captured. It applies from
+  // the first TU boundary after the last of them has left.
+  logic [1:0] slot_release;
+
+  assign slot_release[0] = out_pending & out_taken & commit_word[0] & ~commit_word[1];
+  assign slot_release[1] = out_pending & out_taken & commit_word[0] & commit_word[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sync_fence <= '0;
+    end else if (sync_capture) begin
+      sync_fence <= slot_valid & ~slot_release;
+    end else begin
+      sync_fence <= sync_fence & ~slot_release;
     end
   end
 
@@ -215,8 +237,8 @@ module bam_repacer (
   assign tu_boundary = tu_stopped | (load & tu_last);
 
   assign next_pace       = (pace_req_seen != pace_ack) ? pace_limit_seen : pace_in_use;
-  assign next_words      = sync_pending ? sync_words : stream_words;
-  assign next_fill       = sync_pending ? sync_fill : fill_code;
+  assign next_words      = sync_ready ? sync_words : stream_words;
+  assign next_fill       = sync_ready ? sync_fill : fill_code;
   assign next_data_words = (next_words < next_pace) ? next_words : next_pace;
 
   always_ff @(posedge clk) begin

@@ -236,15 +236,48 @@ module dp_bam #(
   // --------------------------------------------------------------------------
 
   logic         dp_clk      [2];
-  logic         dp_rst_n    [2];
   logic [63:0]  tx_data     [2];
   logic [7:0]   tx_k        [2];
   logic [1:0]   tx_valid;
+  logic [1:0]   link_pin_rst_n;
+  logic [1:0]   link_core_rst_n;
+  logic [1:0]   link_read_reset;
 
   assign dp_clk[0] = dp0_clk;
   assign dp_clk[1] = dp1_clk;
-  assign dp_rst_n[0] = dp0_rst_n;
-  assign dp_rst_n[1] = dp1_rst_n;
+
+  // The link and core resets each have their own synchronizer, fed straight
+  // from the pin. The simulator did not re-evaluate an AND of the two pins
+  // as the testbench drives them, which held the read side in reset.
+  bam_reset_sync u_dp0_link_reset (
+    .clk         (dp0_clk),
+    .async_rst_n (dp0_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (link_pin_rst_n[0])
+  );
+
+  bam_reset_sync u_dp0_core_reset (
+    .clk         (dp0_clk),
+    .async_rst_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (link_core_rst_n[0])
+  );
+
+  bam_reset_sync u_dp1_link_reset (
+    .clk         (dp1_clk),
+    .async_rst_n (dp1_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (link_pin_rst_n[1])
+  );
+
+  bam_reset_sync u_dp1_core_reset (
+    .clk         (dp1_clk),
+    .async_rst_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (link_core_rst_n[1])
+  );
+
+  assign link_read_reset = ~(link_pin_rst_n & link_core_rst_n);
 
   for (genvar n = 0; n < 2; n++) begin : g_tunnel
     logic         entry_valid;
@@ -254,8 +287,6 @@ module dp_bam #(
     logic         fifo_full;
     logic         fifo_write;
     logic [71:0]  fifo_word;
-    logic         link_rst_n;
-    logic         link_read_rst_n;
 
     bam_buffer u_buffer (
       .clk           (tunnel_clk[n]),
@@ -264,6 +295,7 @@ module dp_bam #(
       .write_data    (write_data),
       .write_first   (write_first),
       .entry_ready   (entry_ready),
+      .read_enable   (~link_reset[n]),
       .entry_valid   (entry_valid),
       .entry_data    (entry_data),
       .entry_first   (entry_first),
@@ -298,16 +330,6 @@ module dp_bam #(
       .repacer_active (repacer_active[n])
     );
 
-    // link side reset, held while either the link or the core is in reset
-    assign link_rst_n = dp_rst_n[n] & core_rst_n;
-
-    bam_reset_sync u_link_reset (
-      .clk         (dp_clk[n]),
-      .async_rst_n (link_rst_n),
-      .scan_mode   (scan_mode),
-      .rst_n       (link_read_rst_n)
-    );
-
     bam_link_fifo #(
       .DEPTH (DEPTH)
     ) u_link_fifo (
@@ -317,7 +339,7 @@ module dp_bam #(
       .write_word  (fifo_word),
       .full        (fifo_full),
       .read_clk    (dp_clk[n]),
-      .read_reset  (~link_read_rst_n),
+      .read_reset  (link_read_reset[n]),
       .tx_data     (tx_data[n]),
       .tx_k        (tx_k[n]),
       .tx_valid    (tx_valid[n])
