@@ -20,8 +20,11 @@ include tools/*.mk
 # RTL and models
 # ----------------------------------------------------------------------------
 
+CELL_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module dp_bam $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	    --top-module dp_bam scripts/lint.vlt $(RTL_FILES) tb/fakeram_256x64.sv $(CELL_MODEL)
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model

@@ -28,6 +28,7 @@ step() {
 }
 
 step "reference model"      make model-test
+step "RTL lint"             make lint
 step "sign-off function"    make bench
 step "synthesis"            make synth
 step "placement"            make place
