@@ -47,7 +47,7 @@ build/model/%.log: model/murphi/%.m
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 early: $(PNR_DIR)/dp_bam.place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/dp_bam.place.def --out build/signoff_early
