@@ -13,6 +13,9 @@ cases through it and recomputed its budgets, and reported only faults that they
 could show. Findings R1 to R9 come from that review. A second review of the plan
 gave cases S1 to S5. Each fault was fixed in the plan, and dp_bam block
 specification states the fix. A row stays open until its test or run has passed.
+The bench rows passed on commit 346f8a3, R8 on the floorplan check of run 2 and
+R9 on the early sign-off of commit a00d345. R7 waits for the first clock-tree
+run, and S1 for the sign-off crossing check, although its bench run passes.
 
 The findings are listed below. The runs are those of dp_bam block specification,
 section 15.1.
@@ -20,38 +23,38 @@ section 15.1.
 ====  ==============================================  ========  ========================================  ==================================  ======
 item  failing case                                    severity  fix                                       test or run                         status
 ====  ==============================================  ========  ========================================  ==================================  ======
-R1    A dpN or hclk reset does not reach gated        high      The tunnelN gate is open while the        reset_link and reset_ahb runs with  open
+R1    A dpN or hclk reset does not reach gated        high      The tunnelN gate is open while the        reset_link and reset_ahb runs with  passed
       flops. With tunnel 0 idle and its gate closed,            synchronized dpN reset is asserted, and   the region idle and its gate
       the FIFO read side resets to 0 while the write            the manager gate while the synchronized   closed, then traffic or an access
       side keeps 13, and entries 0 to 12 are sent               hresetn is asserted.
       again. hresetn leaves the core side of the AHB
       handshake unreset in the same way.
 
-R2    The tunnel gate closes one cycle after a wake.  high      The gate is also open while a packet is   wake run, one- and two-beat         open
+R2    The tunnel gate closes one cycle after a wake.  high      The gate is also open while a packet is   wake run, one- and two-beat         passed
       For a one-beat packet into an idle tunnel all             open and while the write register or an   packets with gaps just below, at
       close conditions hold between C2 and C3. The              SRAM write is pending, and the idle       and above the idle timeout
       SRAM write gets no edge, and the beat and its             timer restarts on wake.
       credit are lost.
 
-R3    The manager gate stops counters, interrupts     high      Counters and their status bits sit in     errors run without register         open
+R3    The manager gate stops counters, interrupts     high      Counters and their status bits sit in     errors run without register         passed
       and handshakes. An underrun without a register            the region that produces the events. The  traffic, then all counters and
       access is not counted, a four-phase AHB                   manager gate is open while any request    status read. registers run with
       handshake hangs, and a late update acknowledge            or update handshake is incomplete.        back-to-back accesses after the
       is missed.                                                                                          manager idles. lane_drop run
                                                                                                           checks that the update completes.
 
-R4    The first AHB access after hresetn is lost.     high      bam_ahb takes hresetn directly as a       reset_ahb run, a write and a read   open
+R4    The first AHB access after hresetn is lost.     high      bam_ahb takes hresetn directly as a       reset_ahb run, a write and a read   passed
       With a two-flop release bam_ahb is still in               synchronous reset, timed as an AHB        in the first hclk cycle after
       reset when a NONSEQ arrives in the first                  input. Only its copy into core_clk        release
       cycle, answers OKAY, and the write vanishes.              passes a synchronizer.
 
-R5    Credits of a bad-HEC packet go to an untrusted  high      A dropped packet returns no credit. Its   errors run with that bit flip       open
+R5    Credits of a bad-HEC packet go to an untrusted  high      A dropped packet returns no credit. Its   errors run with that bit flip       passed
       HopID. A flip of HopID bit 0 turns a 10-beat              beats count as lost and an interrupt is   while re-pacer 1 is stopped. No
       tunnel 0 packet into tunnel 1 credits, and                raised. A path restart recovers the       overflow, tunnel 1 credits within
       with re-pacer 1 stopped the switch can send               credits.                                  its limit, counts and interrupt as
       522 entries into 512.                                                                               specified.
 
-R6    The ingress gate closes while the switch holds  medium    The ingress gate is open while either     credits run, a tunnel disabled      open
+R6    The ingress gate closes while the switch holds  medium    The ingress gate is open while either     credits run, a tunnel disabled      passed
       credits. With both tunnels disabled and 480               path has credits outstanding.             with credits outstanding while the
       credits at the switch, the next packet meets                                                        switch sends. Each beat stored or
       an unclocked input register.                                                                        counted, no credit leaked.
@@ -62,12 +65,12 @@ R7    A late macro clock worsens SRAM input hold.     medium    The macros are c
       SS and -66 ps at FF, about 1,800 hold buffers             buffers cover the rest.
       in the macro channels.
 
-R8    The die is sized before DEPTH and scan are      medium    The outline is recomputed from each       CI floorplan check, utilization     open
+R8    The die is sized before DEPTH and scan are      medium    The outline is recomputed from each       CI floorplan check, utilization     passed
       known. Sized at DEPTH 16 without scan, it                 synthesis after DEPTH is set, with scan   from the scan netlist, seen
       reaches 61.7% at DEPTH 32 with scan flops, and            flop area, and fixed at RTL freeze. The   failing once on a wrong outline
       the center band about 76%.                                center band follows DEPTH.
 
-R9    The scan ports have no budget. In mode shift    medium    scan_in and scan_out are budgeted at 40%  early sign-off checks pass sdc and  open
+R9    The scan ports have no budget. In mode shift    medium    scan_in and scan_out are budgeted at 40%  early sign-off checks pass sdc and  passed
       the paths from scan_in and to scan_out are                of the shift period against each chain's  constrained in both modes
       unconstrained, and in mode func scan_out                  clock, and scan_out is gated by
       toggles without an output delay.                          scan_mode.
@@ -80,30 +83,30 @@ S1    An asynchronously asserted reset corrupts       high      The core copies 
       while the gearbox holds, and an entry is lost.            enables.
       hresetn can upset the manager gate's latch.
 
-S2    A disable and enable grant credits that the     high      Path clear. A disable sends a count-0     credits run, a dropped packet then  open
+S2    A disable and enable grant credits that the     high      Path clear. A disable sends a count-0     credits run, a dropped packet then  passed
       switch already holds. With a limit of 512, a              beat, on which the switch clears its      disable and enable against a
       dropped 17-beat packet leaves the switch 495              count and stops within 16 cycles. An      switch that clears only on the
       credits, and an enable that advertises 512                enable waits for that guard, sets O to    clear beat. The message model's
       again gives it 1,007 for 512 entries.                     the buffer occupancy and advertises       restart sequence.
                                                                 L - O.
 
-S3    An interrupt in an idle tunnel cannot be        high      A gate is open while an IRQ clear for     registers run, UNDERRUN0 and DROP   open
+S3    An interrupt in an idle tunnel cannot be        high      A gate is open while an IRQ clear for     registers run, UNDERRUN0 and DROP   passed
       cleared. After an underrun at the end of a                its region is pending, and the clear is   cleared with the tunnel0 and
       stream the tunnel0 gate closes, the W1C write             held as a level until the region takes    ingress gates closed
       reaches a stopped status flop, and ahb_irq                it.
       stays asserted or the transfer hangs. Ingress
       has the same gap.
 
-S4    A dpN reset in the middle of a TU has two       high      The re-pacer stops at once, keeps the     reset_link run, dp0_rst_n after 10  open
+S4    A dpN reset in the middle of a TU has two       high      The re-pacer stops at once, keeps the     reset_link run, dp0_rst_n after 10  passed
       conflicting outcomes. If the FIFO in reset                word that the FIFO had not taken, and     data words of a 32-word TU
       looks ready, words read from the buffer are               starts a new TU with it after release.
       lost. If it looks full, the adapter later gets
       the rest of a broken TU.
 
-S5    A core reset alone can repeat the last AHB      high      The AHB side sees the core reset through  reset_core run after an odd count   open
-      write. After an odd number of accesses ending             a synchronizer, clears its request and    of accesses ending in that write,
-      in a write that enables tunnel 0, the core                answers ERROR until both sides are clear  then an access in the first hclk
-      reset clears only the core side of the toggle             and the core is out of reset.             cycle after the reset
+S5    A core reset alone can repeat the last AHB      high      In reset the core side acknowledges each  reset_core run after an odd count   passed
+      write. After an odd number of accesses ending             request with ERROR and no effect, and no  of accesses ending in that write,
+      in a write that enables tunnel 0, the core                toggle is forced to a constant, so both   then an access in the first hclk
+      reset clears only the core side of the toggle             agree when the reset ends.                cycle after the reset
       handshake. The held write runs again, or a
       later access is reported done without being
       done.
