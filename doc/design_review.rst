@@ -76,11 +76,11 @@ R9    The scan ports have no budget. In mode shift    medium    scan_in and scan
       toggles without an output delay.                          scan_mode.
 
 S1    An asynchronously asserted reset corrupts       high      The core copies of dpN_rst_n and          reset_link run with dpN_rst_n at    open
-      core_clk logic that keeps running. dp0_rst_n              hresetn, and the hclk copy of the core    swept phases to core_clk while
-      falling just before a core_clk edge reaches               reset, pass plain two-flop synchronizers  streaming, and the sign-off
-      the re-pacer and FIFO control inside their                without asynchronous pins. Only their     crossing check
-      setup window. The read pointer can advance                outputs drive resets, stalls and gate
-      while the gearbox holds, and an entry is lost.            enables.
+      core_clk logic that keeps running. dp0_rst_n              hresetn pass plain two-flop               swept phases to core_clk while
+      falling just before a core_clk edge reaches               synchronizers without asynchronous pins.  streaming, and the sign-off
+      the re-pacer and FIFO control inside their                Only their outputs drive resets, stalls   crossing check
+      setup window. The read pointer can advance                and gate enables.                    
+      while the gearbox holds, and an entry is lost.
       hresetn can upset the manager gate's latch.
 
 S2    A disable and enable grant credits that the     high      Path clear. A disable sends a count-0     credits run, a dropped packet then  passed

@@ -46,9 +46,9 @@ reset       assertion            release                            asserted for
 core_rst_n  asynchronous         asynchronous, synchronized inside  4 cycles of the slowest clock running (about 50 ns at 81
                                                                     MHz)
 
-dp0_rst_n   asynchronous         asynchronous, synchronized inside  4 cycles of the slower of core_clk and dp0_clk
+dp0_rst_n   asynchronous         asynchronous, synchronized inside  one dp0_clk period plus three core_clk periods
 
-dp1_rst_n   asynchronous         asynchronous, synchronized inside  4 cycles of the slower of core_clk and dp1_clk
+dp1_rst_n   asynchronous         asynchronous, synchronized inside  one dp1_clk period plus three core_clk periods
 
 hresetn     synchronous to hclk  synchronous to hclk                4 hclk cycles
 ==========  ===================  =================================  ========================================================
@@ -70,9 +70,12 @@ control. The switch has the duties listed below.
 
 - Send a beat only when holding a credit for its path. Each beat takes one
   credit, the header beat included.
+- Send a header only when holding a credit for every beat of the packet, or
+  dropped packets can stall the port for both tunnels.
 - Add the count of each credit beat to the count of its path.
-- On a credit beat with count 0 (path clear), set the path's count to 0 and stop
-  sending on the path within 16 core cycles of that beat.
+- On a credit beat with count 0 (path clear), set the path's count to 0, so
+  that the last beat on the path is taken no later than 16 core_clk edges after
+  the edge that presents the clear beat.
 - Clear all counts with core_rst_n.
 - Frame each packet with sop and eop, with 1 to 16 payload beats after the
   header, and put the USB4 tunneled packet header with a correct HEC in bits
@@ -98,8 +101,9 @@ each with its clock and reset. The outputs have a budget of 990 ps.
 The registers take a 4 KB window (ahb_haddr[11:0]) decoded by the fabric through
 ahb_hsel. Only word transfers are legal, and others get an ERROR response.
 Transfers take wait states while they cross into core_clk, 16 at most, and get
-ERROR while the core is in reset. ahb_irq is an active-high level interrupt in
-hclk. The AHB ports and hresetn have a budget of 1.8 ns.
+ERROR while the core is in reset. The crossing assumes a core_clk period of at
+most half the hclk period. ahb_irq is an active-high level interrupt in hclk.
+The AHB ports and hresetn have a budget of 1.8 ns.
 
 ------
 6 Scan

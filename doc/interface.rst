@@ -77,8 +77,9 @@ scan_out       out  10     chains    out 40%     chain outputs, 0 in mode func
 The switch port carries packets as beats of 128 bits under the rules below.
 
 - A beat is taken on each core_clk edge with sw_rx_valid at 1. There is no
-  back-pressure, and the switch sends a beat only when it holds a credit for the
-  beat's path.
+  back-pressure. The switch sends a beat only when it holds a credit for the
+  beat's path, and a header beat only when it holds a credit for every beat of
+  the packet.
 - A packet is a header beat (sw_rx_sop at 1) followed by 1 to 16 payload beats,
   the last with sw_rx_eop at 1. A header beat does not carry eop. Idle cycles
   may appear anywhere inside a packet.
@@ -142,45 +143,50 @@ other              Stored and read like any packet, with credits flowing. The
 2.4 Dropped packets
 ~~~~~~~~~~~~~~~~~~~
 
-A packet is dropped when its HEC is wrong or its HopID matches no enabled
-tunnel. TUN0_HOPID counts only while CTRL.TUN0_EN is 1 and TUN1_HOPID only while
-CTRL.TUN1_EN is 1. When both tunnels have the same HopID, tunnel 0 takes the
-packet. The beats of a dropped packet are not stored and no credit is returned
-for them, because its HopID cannot be trusted. DROP_PACKETS counts 1, LOST_BEATS
-counts each of its beats, header included, and IRQ_STATUS.DROP is set.
+A packet is dropped when its HEC is wrong or its HopID matches no open tunnel.
+TUNn_HOPID counts only while the credit path of tunnel n is open, which takes
+CTRL bit n at 1 and the end of any guard after a path clear (section 3). When
+both tunnels have the same HopID, tunnel 0 takes the packet. The beats of a
+dropped packet are not stored and no credit is returned for them, because its
+HopID cannot be trusted. DROP_PACKETS counts 1, LOST_BEATS counts each of its
+beats, header included, and IRQ_STATUS.DROP is set. The counters change two
+cycles after the beat is decided.
 
 --------------
 3 Credit beats
 --------------
 
 A credit beat is presented for one cycle with sw_crd_valid at 1 and carries a
-path (sw_crd_hopid, the tunnel's TUNn_HOPID) and a count. For each path, L is
-the credit limit and O the outstanding credits, the credits granted to the
+path (sw_crd_hopid, the tunnel's current TUNn_HOPID) and a count. sw_crd_hopid
+and sw_crd_count hold their last value while sw_crd_valid is 0. For each path, L
+is the credit limit and O the outstanding credits, the credits granted to the
 switch and not yet returned or withheld. O includes the beats in the buffer and
 the credits of dropped beats. The rules are listed below.
 
-- Enable. When CTRL bit n goes from 0 to 1, tunnel n's path gets one beat of
-  L - O credits if that is positive, and O becomes L.
+- Enable. When CTRL bit n goes from 0 to 1, the path of tunnel n opens. On
+  opening, O is set to the buffer occupancy, one beat of L - O credits is sent
+  if that is positive, and O becomes L. Packets for the tunnel are accepted only
+  while its path is open.
 - Return. Each buffer read frees one entry. While O <= L its credit is returned
   and O stays. While O > L, after L has been lowered, it is withheld and O falls
   by 1. Credits already granted are never revoked.
-- Raised limit. When L rises above O, L - O credits are sent at once and O
-  becomes L.
+- Raised limit. When L rises above O, L - O credits are sent and O becomes L.
 - Beats. At most one beat is presented per cycle, and it carries all credits
-  pending for its path, up to 512. When both paths have credits pending, their
-  beats alternate, path 0 first after reset.
+  pending for its path, up to 512. When both paths have a beat due, their beats
+  alternate, path 0 first after reset.
 - Latency. From the edge on which the buffer issues the SRAM read command to the
-  edge that presents sw_crd_valid for that credit, at most 5 core cycles when
-  only that path has credits pending.
-- Path clear. When CTRL bit n goes from 1 to 0, one beat with count 0 is sent on
-  the path, and credits pending for the path are discarded. The switch must set
-  its count for the path to 0 and stop sending on it within 16 core cycles of
-  that beat. While the tunnel is disabled no credit is returned.
-- Guard. An open packet of the tunnel is closed at once, and its later beats
-  count in LOST_BEATS. During the 16 cycles after the clear beat, beats on the
-  path are dropped.
-- Re-enable. An enable waits for the end of the guard, then sets O to the buffer
-  occupancy and advertises L - O if positive.
+  edge that presents sw_crd_valid for that credit, 3 core cycles when only that
+  path has a beat due and 4 when both have. The limit is 5.
+- Path clear. When CTRL bit n goes from 1 to 0, the path closes, and one beat
+  with count 0 is sent on it in its turn. Credits pending for the path are
+  discarded. If that beat is presented from edge t, the switch must set its
+  count for the path to 0, and its last beat on the path must be taken no later
+  than edge t + 16.
+- Closed path. Beats on a closed path are dropped. An open packet of the tunnel
+  is closed at once, and its later beats count in LOST_BEATS only. No credit is
+  returned, and O follows the buffer occupancy, which TUNn_CREDITS[9:0]
+  shows. After a path clear presented from edge t the path opens no earlier than
+  edge t + 18.
 - Core reset. O, pending returns and both buffers are cleared. The switch shares
   core_rst_n and clears its own counts, and no tunnel is enabled after reset.
 
@@ -214,28 +220,36 @@ The re-pacer forms the stream from transfer units (TU) under the rules below.
   64 after reset.
 - Data words are taken in order from the video payload, and each is sent exactly
   once.
-- When a data word is due and no video word is available, a fill word is sent in
-  its place, TUNn_UNDERRUNS counts 1 and IRQ_STATUS.UNDERRUNn is set. The TU
-  keeps its length.
-- A new pacing limit and a new clock-sync setting apply from the next TU
-  boundary. A new pacing limit is taken at once when the re-pacer is not
-  streaming.
-- Streaming starts when the tunnel is enabled and its buffer holds an entry. It
-  ends at a TU boundary once the buffer has been empty for 256 consecutive core
-  cycles. This idle timer restarts on each tunnel wake and each buffer write.
-  Disabling a tunnel does not stop a stream, which ends through the idle timer
-  once the buffer has drained.
+- A data word that is due becomes a fill word only when the whole buffer is
+  empty, from the write register through the SRAM, a read in flight and the
+  read slots to the gearbox. TUNn_UNDERRUNS then counts 1 and
+  IRQ_STATUS.UNDERRUNn is set, one cycle after the fill word. While any of them
+  holds a word, the re-pacer waits for it. The TU keeps its length.
+- A new P is first sampled into the re-pacer, which takes one cycle. It is then
+  taken at the end of a TU, or in any cycle while the re-pacer is not streaming
+  or is stopped by a link reset. The P in use is 0 after reset.
+- A clock-sync setting applies from the first TU boundary after every data word
+  ahead of the packet has been sent. A second clock-sync packet before that
+  boundary replaces the pending setting.
+- Streaming starts when the tunnel is enabled and its buffer holds an entry. An
+  idle timer counts while the buffer and the gearbox are empty, and it restarts
+  on each tunnel wake, each buffer write and each stored entry. The stream ends
+  at the next TU boundary after 256 idle cycles. Every data word due in that
+  idle tail is an underrun.
+- Disabling a tunnel does not stop its stream. E becomes 0 and so does P, the
+  TUs carry only fill words and the buffer keeps its data until the tunnel is
+  enabled again. The stream does not time out while data waits.
 
 4.3 Link FIFO and valid
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The link FIFO holds DEPTH words (16 as planned, 8 to 32, a power of two),
-written in core_clk and read in dpN_clk. The link side reads a word in each
-dpN_clk cycle in which the FIFO is not empty and presents it with dpN_tx_valid
-at 1 in the next cycle. dpN_tx_data and dpN_tx_k hold their last value while
-dpN_tx_valid is 0. While the re-pacer is not streaming it writes nothing, and
-dpN_tx_valid falls once the FIFO has drained. In steady streaming every dpN_clk
-cycle carries a word.
+The link FIFO holds DEPTH = 32 words, written in core_clk and read in dpN_clk.
+The link side reads a word in each dpN_clk cycle in which the FIFO is not empty
+and presents it with dpN_tx_valid at 1 in the next cycle. dpN_tx_data and
+dpN_tx_k are cleared by the reset and hold their last word while dpN_tx_valid is
+0. While the re-pacer is not streaming it writes nothing, and dpN_tx_valid falls
+once the FIFO has drained. In steady streaming every dpN_clk cycle carries a
+word.
 
 ---------------------
 5 Lane-adapter inputs
@@ -262,12 +276,15 @@ The registers are reached as an AHB-Lite slave under the rules below.
   0 gets ERROR and has no effect. ERROR takes two cycles, the first with
   ahb_hreadyout low.
 - Transfers are served with wait states while the request crosses into core_clk
-  and back, at most 16 wait states.
+  and back. A normal transfer takes 5, the first transfer after hresetn up to
+  14, and none more than 16.
+- ahb_hrdata changes only on a read answered OKAY. It is left unchanged by
+  ERROR and by a write, and it is 0 after hresetn.
 - Offsets with no register read 0 and ignore writes, with OKAY. Writes to
   read-only registers are ignored with OKAY. Unused bits read 0.
 - IRQ_STATUS bits are cleared by writing 1, and bits written 0 are left. A write
-  is answered only after the clear has been taken, so a later read shows the bit
-  cleared unless its event has occurred again.
+  is answered only after every region has taken its clear, so a later read shows
+  the bit cleared unless its event has occurred again.
 - ahb_irq is the OR of IRQ_STATUS AND IRQ_ENABLE, synchronized to hclk. It
   follows them within 4 hclk cycles and is 0 while hresetn is asserted.
 
@@ -301,14 +318,16 @@ offset  name            access  reset       fields
 0x4C    TUN1_UNDERRUNS  RO      0           [31:0] fill words sent in place of data, wraps
 ======  ==============  ======  ==========  =========================================================
 
-LINK_STATUS shows the sampled lane state in UP, GEN and WIDTH. BUSY is 1 while a
-recomputation runs, including the one after a core reset, and A is the value of
-the last completed recomputation, 0 until the first one completes. A write to
-CTRL, TUN0_BW_REQ, TUN1_BW_REQ or BW_RESERVED starts a recomputation even when
-the value is unchanged. L in TUNn_LIMITS changes when a recomputation completes,
-and P when the re-pacer takes it at a TU boundary. A tunnel's HopID should be
-changed only while the tunnel is disabled. A change while it is enabled applies
-from the next header and to later credit beats.
+LINK_STATUS shows the sampled lane state in UP, GEN and WIDTH as it is now. BUSY
+is 1 while a recomputation runs, including the one after a core reset. A is the
+value of the last completed recomputation, updated with E and L, and 0 until the
+first one completes. A write to CTRL, TUN0_BW_REQ, TUN1_BW_REQ or BW_RESERVED
+starts a recomputation even when the value is unchanged. L in TUNn_LIMITS
+changes when a recomputation completes, and P when the re-pacer takes it
+(section 4.2). The buffer occupancy in TUNn_CREDITS is defined in dp_bam block
+specification, section 3.2, and O equals it while the path is closed. A tunnel's
+HopID should be changed only while the tunnel is disabled. A change while it is
+enabled applies from the next header and to later credit beats.
 
 --------------------
 7 Requests that meet
@@ -331,16 +350,17 @@ return while L changes                    The credit unit uses the new L from th
                                           completes. A read decided on that edge or later is judged against the
                                           new L.
 
-path clear with credits pending           The pending credits are discarded and the clear beat is the path's
-                                          next beat.
+path clear with credits pending           The pending credits are discarded, and the clear beat takes the
+                                          path's next turn in the round robin.
 
 both tunnels enabled or disabled at once  The two paths' beats are sent in the round-robin order.
 
-register write during a recomputation     The write is taken and the recomputation restarts. Reads in between
-                                          return the old E, L and P.
+register write during a recomputation     The write is taken and the recomputation restarts, also on the edge
+                                          on which it completes, whose result is then discarded. Reads in
+                                          between return the old E, L and P.
 
 lane change during a recomputation        The recomputation restarts with the new state, and IRQ_STATUS.LANE is
-                                          set. BUSY stays 1 while changes arrive less than 64 cycles apart.
+                                          set. BUSY stays 1 while changes arrive less than 35 cycles apart.
 
 lane change and register write together   One restart, and the results follow both.
 
@@ -358,20 +378,23 @@ tunnel disabled with a packet open        The packet is closed on the edge that 
 
 AHB transfer during core reset            Answered ERROR. A write has no effect.
 
-AHB transfer in flight at core reset      Answered ERROR if it is still waiting when the AHB side sees the
-                                          reset. A write is never executed after the reset ends.
+AHB transfer in flight at core reset      OKAY if the core completed it before it sampled the reset, ERROR
+                                          otherwise. The reset clears what it wrote either way, and nothing
+                                          held across the reset runs after it.
 
-AHB transfer near an edge of core_rst_n   Within 4 hclk cycles of the edge, order free between ERROR and normal
-                                          service, since the edge reaches hclk through a synchronizer. A write
-                                          takes effect at most once and not after the reset.
+AHB transfer near an edge of core_rst_n   Within 4 hclk cycles of the edge, order free between ERROR with no
+                                          effect and normal service, since the request reaches the core
+                                          through a synchronizer. A write takes effect at most once.
 
 AHB transfer after core reset             Served, with wait states, from 4 hclk cycles after core_rst_n rises.
 
 AHB transfer during hresetn               Ignored. ahb_hreadyout is 1, ahb_hresp 0 and ahb_irq 0.
 
-AHB transfer just after hresetn           Served, with wait states, even in the first hclk cycle after release.
+AHB transfer just after hresetn           Served, with up to 14 wait states, even in the first hclk cycle after
+                                          release.
 
-core access in flight at hresetn          Done whole or not at all. The registers keep their values.
+core access in flight at hresetn          Done whole if the core has taken it, else not done. The registers
+                                          keep their values.
 
 sw_rx beat during core reset              Ignored and not counted, until the internal reset ends two to three
                                           core cycles after core_rst_n rises.

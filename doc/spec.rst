@@ -22,9 +22,10 @@ dropping or repeating a symbol. A credit unit returns path credits to the
 switch.
 
 The block is one flat level on ASAP7, timed at the SS corner (0.63 V, 100 C)
-with a 1.0 GHz core clock. It holds about 50,000 standard cells and eight
-fakeram_256x64 macros. The clock trunk and its four regional gates span the
-whole block, which is why it is not split into partitions.
+with a 1.0 GHz core clock. It holds 32,396 standard cells, as counted by
+synthesis at DEPTH 32, and eight fakeram_256x64 macros. The clock trunk and its
+four regional gates span the whole block, which is why it is not split into
+partitions.
 
 The names below are fixed because the sign-off limits use them.
 
@@ -59,7 +60,7 @@ bam_credit          core_clk, ingress             credit counters and limits per
                                                   clear, return arbitration, credit beat register
 
 bam_buffer (x2)     core_clk, tunnelN             write register, even and odd bank scheduling, four SRAMs,
-                                                  header flags, read register, occupancy
+                                                  header flags, two-slot read register, occupancy
 
 bam_repacer (x2)    core_clk, tunnelN             header strip, clock-sync decode, 128 to 64 bit gearbox,
                                                   transfer units (TU) with fill, pacing limit, underrun
@@ -74,8 +75,8 @@ bam_bwmgr           core_clk, manager             lane-state tracking, estimated
 bam_regs            core_clk, manager             register file, core side of the AHB handshake, IRQ status
                                                   clears into other regions
 
-bam_ahb             hclk                          AHB-Lite slave, hclk side of the access and core-reset
-                                                  handshakes, interrupt output
+bam_ahb             hclk                          AHB-Lite slave, hclk side of the access handshake and
+                                                  its link state, interrupt output
 
 bam_clock_ctrl      core_clk, ungated             regional gates and their enables, reset and request
                                                   synchronizers, lane-state sampling
@@ -92,8 +93,9 @@ edge  register         place                   action
 ====  ===============  ======================  =======================================================
 C0    input register   ingress                 sw_rx_* captured
 
-C1    header register  ingress                 HEC check and hop-ID compare select the tunnel and open
-                                               its gate for the next edge (one-cycle wake)
+C1    header register  ingress                 beat captured with an HEC-good bit computed from the
+                                               input register. The hop-ID compare selects the tunnel
+                                               and opens its gate for the next edge (one-cycle wake).
 
 C2    write register   tunnelN, macro channel  beat captured beside its macros
 
@@ -112,7 +114,7 @@ A buffer read and the credit it frees follow the edges below.
 edge  register                              place             action
 ====  ====================================  ================  =======================================================
 R0    SRAM read command                     tunnelN           read issued, read-issued flag captured
-R1    read register, credit input register  tunnelN, ingress  entry offered to the re-pacer, flag taken by bam_credit
+R1    read slot, credit input register      tunnelN, ingress  entry offered to the re-pacer, flag taken by bam_credit
 R2    path counter                          ingress           credit counted as pending or withheld
 R3    credit beat register                  ingress           sw_crd_* presented
 ====  ====================================  ================  =======================================================
@@ -124,9 +126,10 @@ Single-port macros cannot read and write in one cycle. Consecutive entries
 alternate between the even and the odd bank. When a write and a read address the
 same bank, the write wins and the read is retried in the next cycle, when the
 write has moved to the other bank. A read therefore waits one cycle at most, and
-a buffer reads at least 0.5 entries per cycle while the switch writes a beat in
-each cycle. A re-pacer needs at most 0.2025 entries per cycle, since a 405 MHz
-link takes 405 million words a second and an entry holds two words.
+a buffer can read 0.5 entries per cycle while the switch writes a beat in each
+cycle, the rate that its read slots allow (section 3.2). A re-pacer needs at
+most 0.2025 entries per cycle, since a 405 MHz link takes 405 million words a
+second and an entry holds two words.
 
 --------------------
 3 Memories and sizes
@@ -158,7 +161,16 @@ Each tunnel has 512 entries of 128 bits. Two macros side by side (low and high
 and the odd bank (u_odd_low, u_odd_high) together hold the 512. Entry n lives in
 bank n[0] at row n[8:1]. The buffer is a FIFO, written and read in order. One
 entry is one credit, and the credit limit is at most 512. A flag per entry, 512
-flops per tunnel beside the macros, marks header entries. The occupancy counter
+flops per tunnel beside the macros, marks header entries.
+
+The read register is a queue of two slots in front of the re-pacer. A read is
+issued only when a slot is sure to be free when its data arrives, and at most
+one read is in flight. There is no bypass from write to read, so an entry can be
+read from the edge after its SRAM write.
+
+The occupancy counts the entries written to the SRAM that have not yet had their
+read command. The beat in the write register and the up to two entries in the
+read slots are not counted, and neither is shown in TUNn_CREDITS. The counter
 runs from 0 to 512 and takes 10 bits.
 
 3.3 Link FIFO depth
@@ -172,9 +184,11 @@ link cycles. Eight entries therefore keep a word ready in each link cycle, and
 throughput does not depend on DEPTH between 8 and 32.
 
 DEPTH is a power of two, for the Gray pointers, and is the size lever of the
-block. It is 16 as planned and is set after the first synthesis to the value
-that brings the cell count nearest 50,000. Each entry holds 72 bits, so going
-from 16 to 32 entries adds 2 x 16 x 72 = 2,304 flops.
+block. Each entry holds 72 bits, so going from 16 to 32 entries adds
+2 x 16 x 72 = 2,304 flops. The first synthesis (run 1) gave 22,150 cells at DEPTH 16 and
+32,262 at DEPTH 32. DEPTH is set to 32, the accepted value nearest the
+requirements' estimate of 50,000 cells. The block is not padded toward that
+estimate, and the floorplan follows the measured cell area.
 
 ------------
 4 Interfaces
@@ -245,7 +259,9 @@ cycle. The counter updates at R2 and the beat register presents sw_crd_valid at
 R3. An uncontended return therefore takes 3 cycles against the limit of 5. When
 both paths have credits pending, their beats alternate and each carries all
 credits pending for its path. A return then waits one more cycle at most and
-takes 4.
+takes 4. A path clear takes its turn in the round robin like any credit beat.
+When the credit unit sees a raised limit, the beat that grants the difference is
+presented two edges later.
 
 5.2 Path clear and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,23 +277,33 @@ sequence below.
 ==============  ====================================================  ==============================
 step            block                                                 switch
 ==============  ====================================================  ==============================
-1 disable       CTRL bit n written 0. One beat with count 0 (path     receives the clear beat
-                clear) is sent on the path's HopID, credits pending
-                for the path are discarded, and no credit is
-                returned while the tunnel is disabled. An open
+1 disable       CTRL bit n written 0. The path closes and the         receives the clear beat
+                ingress takes no new packet for the tunnel. An open
                 packet of the tunnel is closed at once, and its
-                later beats count as lost beats.
+                later beats count as lost beats. One beat with
+                count 0 (path clear) is presented from edge t with
+                the current TUNn_HOPID, and credits pending for the
+                path are discarded.
 
-2 guard         For 16 core cycles after the clear beat, beats of     sets its count for the path to
-                the path are dropped, because their HopID matches     0 and stops sending on it
-                no enabled tunnel.                                    within the 16 cycles
+2 guard         Edges t + 1 to t + 17. Beats of the path are          sets its count for the path to
+                dropped, because the path is closed. O follows the    0. Its last beat on the path
+                buffer occupancy.                                     reaches the input register no
+                                                                      later than edge t + 16.
 
-3 end of guard  The switch holds no credit for the path.              holds no credit for the path
+3 end of guard  No beat of the path is left in the input or header    holds no credit for the path
+                register, and the switch holds no credit for it.
 
-4 enable        CTRL bit n written 1. The unit waits for the end of   adds the advertised credits
-                the guard, sets O to the buffer occupancy and
-                advertises L - O if positive.
+4 enable        CTRL bit n written 1. The path opens no earlier than  adds the advertised credits
+                edge t + 18. On opening, O is the buffer occupancy,
+                and L - O is advertised if positive.
 ==============  ====================================================  ==============================
+
+The guard is the 16 edges that the switch is given plus one edge each for the
+input and header registers. The ingress accepts a packet for the tunnel only
+while its path is open, not from the CTRL write. While the path is closed, O
+follows the buffer occupancy, paired with the read flags still in flight so that
+each read is counted once, and TUNn_CREDITS[9:0] shows it. No credit is returned
+while the path is closed.
 
 After step 4 the credits held by the switch plus the entries in the buffer equal
 L. The enable's write also starts a recomputation, so L may still be 0 at step
@@ -297,6 +323,11 @@ The protocol keeps the invariants below, which the models of section 15.2 check.
   restart recovers them.
 - Once the guard of a disabled tunnel has ended, the switch holds no credit for
   its path.
+
+The switch must hold a credit for every beat of a packet before it sends the
+header. A switch that starts a packet short of credits waits inside it for
+credits of that path. When earlier beats of the path were dropped, those credits
+never return, and the port stalls for both tunnels.
 
 -------------------
 6 Bandwidth manager
@@ -339,14 +370,15 @@ rounding down keeps E_0 + E_1 within A.
 A recomputation starts when core reset is released, when la_gen, la_width or
 la_up changes, and on any write to CTRL, TUN0_BW_REQ, TUN1_BW_REQ or
 BW_RESERVED. A trigger during a recomputation restarts it, and the results
-follow the latest inputs, and LINK_STATUS.BUSY is 1 meanwhile. The manager uses
-a sequential divider and finishes within 64 core cycles. A divider that yields
-one quotient bit per cycle needs at most 12 cycles for each of the four
-quotients, which are all below 4,096, and 48 cycles cover them.
+follow the latest inputs. A trigger on the completion edge discards that result
+and restarts as well. The manager computes with one adder step per cycle and
+must finish within 64 core cycles. It takes 35 core cycles from the last
+trigger, and LINK_STATUS.BUSY is 1 meanwhile.
 
 On completion E, L and P are updated together. The credit unit uses the new L
-from the next edge. P reaches the re-pacer through a toggle handshake and is
-taken at its next TU boundary, or at once when it is not streaming.
+from the next edge. P reaches the re-pacer through a toggle handshake, which
+toggles only when P differs from the value last offered. The re-pacer takes it
+as dp_bam interface, section 4.2 describes.
 
 6.3 Credit limit and pacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,7 +424,7 @@ step  when              what happens
 2     by t + 2          the change opens the manager gate, starts a recomputation and sets
                         BUSY and IRQ_STATUS.LANE
 
-3     within 64 cycles  the divider computes E, L and P for the new state. A further
+3     35 cycles         the manager computes E, L and P for the new state. A further
                         change restarts it.
 
 4     completion        E, L and P update together, BUSY falls, the pacing handshake
@@ -442,16 +474,30 @@ signal                       from               to                 method
 ===========================  =================  =================  ==============================================
 link FIFO pointers           core_clk, dpN_clk  dpN_clk, core_clk  Gray code through bam_sync
 
-AHB request and acknowledge  hclk, core_clk     core_clk, hclk     toggle handshake through bam_sync, address and
-                                                                   data held while pending
+AHB request and acknowledge  hclk, core_clk     core_clk, hclk     toggles through bam_sync. Address, write flag
+                                                                   and write data are held under the request,
+                                                                   read data and ERROR under the acknowledge.
 
-interrupt                    core_clk           hclk               bam_sync on the OR of enabled status bits
+AHB link ready and its echo  hclk, core_clk     core_clk, hclk     level through bam_sync. The core's
+                                                                   synchronized flop is sent back through
+                                                                   bam_sync as the echo.
+
+interrupt                    core_clk           hclk               bam_sync on the OR of enabled status bits,
+                                                                   then an hclk flop that drives ahb_irq
 
 resets                                                             section 9.1
 ===========================  =================  =================  ==============================================
 
 Each crossing is constrained by a maximum delay that ignores clock latency and
 is excluded from hold, with its reason written in the constraints.
+
+An access crosses as a toggle handshake. The AHB side sends a request only while
+the link is open and its request toggle equals the synchronized acknowledge, and
+it changes the fields on the edge that flips the toggle. The core takes a
+request when the toggle differs from its acknowledge, the synchronized link
+ready is 1 and its sampled core reset is 0. It answers by setting the
+acknowledge equal to the toggle. A W1C write is answered only after every
+region has taken its clear.
 
 ---------------------------
 9 Resets and regional gates
@@ -470,24 +516,28 @@ enables. This keeps an asynchronous edge away from the D pins of flops that go
 on running, where it could land inside their setup window and be taken by some
 flops and not by others. The resulting structure is listed below.
 
-========================  ========  =======================  ===================================================
-reset                     into      synchronizer             acts on
-========================  ========  =======================  ===================================================
-core_rst_n                core_clk  bam_reset_sync           all core_clk flops
+==========  ========  =======================  ===================================================
+reset       into      synchronizer             acts on
+==========  ========  =======================  ===================================================
+core_rst_n  core_clk  bam_reset_sync           all core_clk flops
 
-core_rst_n and dpN_rst_n  dpN_clk   bam_reset_sync           read side of link FIFO N
+core_rst_n  dpN_clk   bam_reset_sync           read side of link FIFO N
 
-dpN_rst_n                 core_clk  bam_sync                 write side of link FIFO N, re-pacer N, tunnelN gate
-                                                             enable
+dpN_rst_n   dpN_clk   bam_reset_sync           read side of link FIFO N
 
-hresetn                   hclk      none, synchronous input  bam_ahb
+dpN_rst_n   core_clk  bam_sync                 write side of link FIFO N, re-pacer N, tunnelN gate
+                                               enable
 
-hresetn                   core_clk  bam_sync                 core side of the AHB handshake, manager gate enable
+hresetn     hclk      none, synchronous input  bam_ahb
 
-core reset                hclk      bam_sync                 hclk side of the AHB handshake
-========================  ========  =======================  ===================================================
+hresetn     core_clk  bam_sync                 manager gate enable
+==========  ========  =======================  ===================================================
 
-In mode shift scan_mode bypasses the reset synchronizers.
+Each link clock thus has two bam_reset_sync, one on dpN_rst_n and one on
+core_rst_n, and their outputs are combined after synchronization. No reset of
+the core reaches hclk. The core side of the AHB handshake follows the link
+state that bam_ahb sends, as section 10.3 describes. In mode shift scan_mode
+bypasses the reset synchronizers.
 
 9.2 Regional gates
 ~~~~~~~~~~~~~~~~~~
@@ -517,15 +567,18 @@ manager  bam_bwmgr, bam_regs      core reset, synchronized hresetn, an AHB reque
                                   pending for the region
 =======  =======================  ==============================================================
 
+The core reset term holds every gate open for one more edge after the reset
+ends.
+
 bam_clock_ctrl stays on the trunk with the reset and request synchronizers, the
 lane-state sampling and the gate-enable logic. This ungated group must hold
 under 15% of the core_clk flops, leaving at least 85% behind a regional gate.
 
-The wake is the tightest enable. The hop-ID compare, HEC check and tunnel-enable
-test of the header register open the gate of the tunnel for the edge that loads
-the write register (C2). Its timing budget is derived in section 12.3. Because
-the re-pacer's idle timer restarts on each wake and each write, the gate stays
-open until the buffer has been empty for 256 cycles.
+The wake is the tightest enable. The hop-ID compare, the HEC-good bit and the
+path-open test of the header register open the gate of the tunnel for the edge
+that loads the write register (C2). Its timing budget is derived in section
+12.3. Because the re-pacer's idle timer restarts on each wake and each write,
+the gate stays open until the stream has ended after 256 idle cycles.
 
 Event counters and their interrupt status bits sit in the region that produces
 the events. DROP_PACKETS, LOST_BEATS and DROP are in ingress, TUNn_UNDERRUNS and
@@ -555,17 +608,19 @@ credit counts. Beats on sw_rx are ignored until the internal reset ends, two to
 three core_clk cycles after core_rst_n rises, and the bandwidth manager then
 recomputes once.
 
-The AHB side keeps running through a core reset, and the access handshake must
-come out of it clean. A write answered ERROR has no effect. No write held in the
-handshake when the reset asserts is executed after it ends, and no stale
-acknowledge completes a later transfer. The AHB side answers ERROR until both
-sides of the handshake are cleared and the core is out of reset, and then serves
-the next transfer with wait states.
+The AHB side keeps running through a core reset, and the link between the two
+sides stays up. A transfer answered ERROR has no effect, no request held across
+the reset runs after it, and no stale acknowledge completes a later transfer.
 
-The AHB side sees the core's internal reset through bam_sync in hclk and clears
-its request while it sees the reset. The core side clears its acknowledge and
-its copy of the request with the reset. The handshake is idle again only when
-both sides agree.
+The core samples its reset once, into one flop, so that each request gets one
+decision even when the reset asserts between two edges. While that flop is set
+the core performs nothing and answers each request at once with ERROR, by
+letting the acknowledge follow the request toggle. Neither toggle is forced to a
+constant, so the two agree when the reset ends. A request is answered OKAY if
+and only if the core completes it out of reset, and the outcome is decided at
+the core_clk edge that answers it. A request taken just before the reset is
+answered ERROR, and a write answered OKAY just before it is cleared by the
+reset. The first transfer after the release is served.
 
 10.2 Link reset (dpN_rst_n)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,20 +630,23 @@ and the registers go on working.
 
 - The dpN_clk side of link FIFO N enters reset through its reset synchronizer,
   and dpN_tx_valid is 0 from the first dpN_clk edge after dpN_rst_n falls.
+  dpN_tx_data and dpN_tx_k are cleared.
 - The core side of the FIFO enters reset when the synchronized copy of dpN_rst_n
-  asserts, two to three core_clk cycles later. The words then held in the FIFO
-  are discarded.
-- On that same edge re-pacer N stops reading the buffer and writing the FIFO. A
-  word counts as taken by the FIFO only on an edge where it is written, the FIFO
-  is not full and the synchronized reset is low. The word not taken is kept,
-  with the rest of its entry. The TU count, the idle timer and underrun counting
-  stop while the re-pacer is stopped.
-- After release the re-pacer starts a new TU with the kept word, followed by the
-  next words of buffer N in order. Settings that wait for a TU boundary apply
-  from this TU.
-- The switch may go on sending for tunnel N, and buffer N stores the beats
-  against the credits that the switch holds. No credit is freed while the
-  re-pacer is stopped.
+  reaches the core, two to three core_clk cycles later. The words then held in
+  the FIFO are discarded, and the FIFO reads full while its write side is in
+  reset.
+- On that same edge re-pacer N stops, and the FIFO write is held low. A word
+  counts as taken by the FIFO only on an edge where it is written, the FIFO is
+  not full and the synchronized reset is low. The word not taken is kept, with
+  the rest of its entry. The TU count, the idle timer and underrun counting stop
+  while the re-pacer is stopped.
+- No SRAM read is issued while the re-pacer is stopped, so no credit is freed.
+  The switch may go on sending for tunnel N, and buffer N stores the beats
+  against the credits that the switch holds.
+- After release the re-pacer starts the next TU with the kept word at position
+  0, followed by the next words of buffer N in order. If that TU has D = 0, the
+  word waits for the next TU. Settings that wait for a TU boundary apply from
+  this TU.
 - The tunnelN gate is open while the synchronized dpN reset is asserted, and the
   write side of the FIFO resets even when the tunnel was idle.
 
@@ -598,13 +656,19 @@ The link therefore loses the words that were in the FIFO and repeats none.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 bam_ahb takes hresetn directly as a synchronous reset, because the fabric
-asserts and releases it synchronously to hclk. The AHB side returns to its reset
-state on the next hclk edge, and a transfer in the first hclk cycle after
-release is served. The core side of the handshake is cleared through bam_sync,
-and the manager gate is open while that copy is asserted. The registers in
-core_clk keep their values, and an access that had reached the core side is done
-whole or not at all. A transfer that arrives before the core side is clear is
-held with wait states.
+asserts and releases it synchronously to hclk. ahb_link_ready falls at once, and
+the request toggle and its fields are not reset. The core sees the link down
+within about 3 core_clk cycles. From then it takes no new request and holds its
+acknowledge at 0 once idle, and an access that it had already taken runs to its
+end and is done whole. The registers in core_clk keep their values, and the
+manager gate is open while the synchronized hresetn is asserted.
+
+The AHB side trusts the echo and the acknowledge only after 5 hclk edges with
+the link down. Once both read 0 it clears its toggle and fields, and it raises
+ahb_link_ready one edge later, so the cleared toggle reaches the core first. The
+link opens when the echo reads 1. A transfer accepted in the first hclk cycle
+after release is held with wait states until then and served. The sequence
+assumes a core_clk period of at most half the hclk period.
 
 ------------
 11 Floorplan
@@ -871,24 +935,53 @@ errors         bad HEC from a HopID bit flip while re-pacer 1 is stopped by a dp
 15.2 Model checks
 ~~~~~~~~~~~~~~~~~
 
-The credit loop is model-checked in Murphi before the RTL of bam_credit and
-bam_buffer is written, and make model runs the models outside CI. Each model is
-cut to the smallest size at which requests collide, two paths with a few entries
-and short packets.
+The credit loop is model-checked in Murphi by two models, and make model runs
+them outside CI. Each model is cut to the smallest size at which requests collide, 4
+entries standing for 512 and limits of 2 to 4 standing for 32 to 512. Both pass,
+with the results listed below.
 
-- The message model holds the switch and the credit unit, with data beats,
-  credit beats, path clears, limit changes, disables, enables and core resets. A
-  message that a state does not expect is an error. It checks that the credits
-  stay within the buffer's free space, that each freed entry's credit is
-  returned or withheld as specified, that beats stay in order and that no state
-  deadlocks.
-- The pipeline model holds the buffer and credit pipeline cycle by cycle from C0
-  to C3 and R0 to R3, with the bank-conflict retry and the round-robin
-  arbitration and no other stalls or bypasses.
+===============  =========  ===========  ======================================================
+model            states     run time     scope
+===============  =========  ===========  ======================================================
+credit_messages  3,946,686  about 100 s  switch and credit unit as messages, two paths, packets
+                                         of up to 2 payload beats, 4 events a run
+credit_pipeline  350,936    about 20 s   buffer and credit pipeline of tunnel 0 cycle by cycle,
+                                         tunnel 1 as a competitor for the credit beat register
+===============  =========  ===========  ======================================================
 
-The models leave out data values, the HEC, the TU timing of the re-pacer and the
-bandwidth manager, which only changes L. Their results and the decisions they
-force are recorded in runs/, and each counterexample becomes a bench run.
+The message model holds data beats, credit beats, path clears, limit changes,
+disables and enables, and its events are register writes, lane changes, bad
+headers and core resets. It checks that the credits held by the switch, in
+flight and in the buffer stay within the buffer and within the limit at grant
+time, that O accounts for every credit and that the credits can settle from
+every state. It has no time. The switch's stop window and the ingress pipeline
+become time spent in the channels, a buffer read and its credit return are one
+step, and one credit slot stands for the beat register and the switch's input
+register.
+
+The pipeline model fires one rule per core_clk edge through C0 to C3 and R0 to
+R3, with the bank-conflict retry, the round robin and the switch's stop window.
+It checks that no entry is lost, repeated or read before it is written, the same
+credit bounds, a credit beat within 5 cycles of its read, and that the pipeline
+can drain. It leaves out packets, headers, dropped packets and core resets, and
+it holds one read slot rather than two.
+
+Neither model holds data values, the HEC, the TU timing of the re-pacer or the
+bandwidth manager, which only changes L. Each model was also run with a rule
+broken, as listed below, and each variant fails.
+
+==============  ===============  ================================================  ============================
+variant         model            change                                            failing check
+==============  ===============  ================================================  ============================
+PLAN            credit_messages  no path clear, enable grants the whole limit      credits within the limit
+NO_WAIT         credit_messages  enable at once after the clear beat               credits within the limit
+KEEP_OPEN       credit_messages  disable leaves the open packet open               credits settle
+PARTIAL_START   credit_messages  switch starts a packet short of credits           credits settle
+short wait      credit_pipeline  guard one edge shorter                            credits within the limit
+occupancy only  credit_pipeline  O on enable from occupancy alone, without the     credits within the limit
+                                 read flag in flight
+latency 3       credit_pipeline  credit beat bound of 3 cycles                     credit beat within the bound
+==============  ===============  ================================================  ============================
 
 15.3 Sign-off and project scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -906,5 +999,4 @@ project's scripts measure the rest:
 - a four-state simulation in which no control output is unknown after reset
 - the placed design and flow settings against the floorplan and scan rules
 
-This specification is written ahead of the RTL, and none of these runs has been
-made yet. Their results are kept in runs/.
+Their results are kept in runs/.
