@@ -79,7 +79,7 @@ S1    An asynchronously asserted reset corrupts       high      The core copies 
       core_clk logic that keeps running. dp0_rst_n              hresetn pass plain two-flop               swept phases to core_clk while
       falling just before a core_clk edge reaches               synchronizers without asynchronous pins.  streaming, and the sign-off
       the re-pacer and FIFO control inside their                Only their outputs drive resets, stalls   crossing check
-      setup window. The read pointer can advance                and gate enables.                    
+      setup window. The read pointer can advance                and gate enables.
       while the gearbox holds, and an entry is lost.
       hresetn can upset the manager gate's latch.
 
