@@ -23,8 +23,11 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 
-# The M8 straps of each net sit in alternate gaps between the M6 pairs, so the
-# M6 landing pads of the M5 to M8 stacks touch no M6 strap.
+# The mesh reaches M6 through straps on M7. A stack from M5 straight to M8
+# leaves M6 and M7 landing pads one via wide, which break the M6 width and
+# V7 enclosure rules.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $mesh_pitch -offset $m7_offset
+
 set m8_spacing [expr {$m6_pitch - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $m8_spacing -pitch $mesh_pitch -offset $m9_offset
@@ -32,7 +35,8 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $m8_spacing -pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $via_cut_pitch_m6
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch_m6
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $via_cut_pitch_m6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via_cut_pitch_m9
 
 # ----------------------------------------------------------------------------

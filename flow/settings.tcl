@@ -48,6 +48,9 @@ foreach vt {RVT LVT SLVT} {
 # The SRAM view is typical only and comes last, since the first file sets the units.
 set macro_libs      [list $lib_dir/fakeram_256x64.lib]
 
+# Fast corner, read from the clock tree on for hold repair
+set fast_libs       [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # ----------------------------------------------------------------------------
@@ -103,6 +106,9 @@ set m6_width        0.288
 set m6_spacing      0.096
 set m6_pitch        5.4
 set m6_offset       0.513
+set m7_width        0.544
+set m7_spacing      2.16
+set m7_offset       7.4
 set mesh_width      1.6
 set mesh_pitch      21.6
 set m8_offset       2.75
@@ -149,3 +155,99 @@ proc scan_twin {master_name} {
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set place_density   0.62
+
+# ----------------------------------------------------------------------------
+# Clock trunk and trees
+# ----------------------------------------------------------------------------
+
+set clock_wire_layer  M5
+set trunk_layers      M6-M7
+
+# Clock cells are LVT: at SS each RVT stage takes about 50 ps, and a tunnel
+# tree four stages deep would miss the insertion window.
+set trunk_buffer      BUFx12f_ASAP7_75t_L
+set clock_gate_cell   ICGx4_ASAP7_75t_L
+set tree_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root_buffer  BUFx12f_ASAP7_75t_L
+set tree_max_skew     25
+set pad_buffers       {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set leaf_pad_buffers  {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
+set macro_buffer      BUFx12f_ASAP7_75t_L
+
+# Trunk buffers on the centre line, each with the buffer that drives it and
+# its x in um. No trunk wire runs much over 40 um without a buffer, because
+# the timers of the flow and of sign-off part ways on long clock wires.
+set trunk_stops {
+  root     {}      4.0
+  west     root   20.0
+  manager  west   25.0
+  middle   west   62.0
+  tunnel   middle 105.0
+}
+
+# Tap of each region: its trunk stop and the x of its gate. The manager gate
+# sits north at the middle of its flops, the tunnel gates just north and south
+# of the line on the side of theirs.
+set clock_taps {
+  ingress  {west     20.0}
+  manager  {manager  25.0}
+  ungated  {west     22.0}
+  tunnel0  {tunnel  105.0}
+  tunnel1  {tunnel  105.0}
+}
+set tunnel_gate_offset 2.16
+
+# Mean insertion at SS on the routed design as sign-off times it, ps. The
+# SRAMs and their input registers sit 15 ps either side of the flops, which
+# leaves room in the window for the spread of each branch.
+set flop_insertion        310
+set macro_insertion       295
+set macro_input_insertion 325
+
+# The trees are balanced on estimated wires, which the flow's timer reads
+# later than sign-off's timer reads the routed design, the more so the more
+# trunk and tree wire a branch has. These offsets, estimate less routed
+# insertion by branch, come from the clock report of the routed design and
+# are redone when it drifts.
+set insertion_offsets {
+  ingress      8
+  manager      7
+  ungated     10
+  tunnel      35
+  sram        15
+  sram_input  14
+  clock        6
+}
+
+# A branch is padded while each buffer brings it nearer, and its last pad
+# then takes the threshold voltage that comes nearest, ps.
+set pad_tolerance         4
+
+# SRAM clock pins closer than this share one buffer, um
+set sram_pair_distance    20.0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin      10
+set hold_margin       10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment  0.25
+
+# Fill comes in every threshold voltage, since a gap takes the implant of the
+# cells beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Worst slack after global routing beyond which the run stops, ps
+set route_setup_limit 50
+set route_hold_limit  20

@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# scenes.tcl   both modes at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+# Scan shift runs every clock in phase and times the crossings between them
+# for hold, which the functional mode leaves out. Both modes are therefore
+# timed from the clock tree on, so that hold repair covers the two.
+
+proc read_libraries {} {
+  foreach lib [concat $::slow_libs $::fast_libs $::macro_libs] {
+    read_liberty $lib
+  }
+}
+
+# A clock gate whose test enable is held at 1 passes no edge in the timer, so
+# scan enable is left free in both modes and the gated flops keep their hold
+# repair.
+proc read_modes {} {
+  set ::scan_enable_free 1
+  read_sdc -mode func  $::sdc_file
+  read_sdc -mode shift [file join [file dirname $::sdc_file] shift.sdc]
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc define_scenes {} {
+  define_scene slow       -mode func  -liberty [concat $::slow_libs $::macro_libs]
+  define_scene fast       -mode func  -liberty [concat $::fast_libs $::macro_libs]
+  define_scene shift_slow -mode shift -liberty [concat $::slow_libs $::macro_libs]
+  define_scene shift_fast -mode shift -liberty [concat $::fast_libs $::macro_libs]
+  set_scene slow
+}
+
+proc hold_worst {} {
+  set worst {}
+  foreach scene {slow fast shift_slow shift_fast} {
+    set slack [worst_slack -min -scene $scene]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

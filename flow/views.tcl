@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# views.tcl   hand-off views of the routed block
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+set corner      [env_or VIEW_CORNER SS]
+set mode        [env_or VIEW_MODE   ""]
+set views_dir   [env_or VIEWS_DIR   $repo_dir/build/views]
+file mkdir $views_dir
+
+# ----------------------------------------------------------------------------
+# Libraries of one corner
+# ----------------------------------------------------------------------------
+
+# A session loads exactly one corner. With several loaded, write_timing_model
+# can give the fast view the slow clock-to-output, which hides hold at the top.
+foreach lib [lmap lib $slow_libs {string map [list _SS_ _${corner}_] $lib}] {
+  read_liberty $lib
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+
+read_db $results_dir/$design_name.final.odb
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Cuts get the resistance of the platform's RC settings, which the technology
+# LEF leaves out.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {
+  V1 17.2  V2 17.2  V3 17.2  V4 11.8  V5 11.8
+  V6  8.2  V7  8.2  V8  6.3  V9  6.3
+} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+
+# The platform's rules hold one RC model, so every corner is extracted with it.
+set spef_file $views_dir/${design_name}_$corner.spef
+if {$mode eq ""} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+}
+read_spef $spef_file
+
+if {$mode eq ""} {
+
+  # --------------------------------------------------------------------------
+  # Abstract and netlist
+  # --------------------------------------------------------------------------
+
+  if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+    write_verilog -remove_cells [concat $tap_master $fill_cells] $views_dir/$design_name.v
+  }
+
+  # --------------------------------------------------------------------------
+  # Timing model, functional mode
+  # --------------------------------------------------------------------------
+
+  # The model is written without the SDC's driving cells, because
+  # write_timing_model can count the clock port's driver into every arc, and
+  # the top then adds its own driver to that.
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {}
+  read_sdc $repo_dir/constraints/func.sdc
+  rename set_driving_cell {}
+  rename sdc_set_driving_cell set_driving_cell
+
+  write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
+    $views_dir/${design_name}_$corner.lib
+
+} else {
+
+  # --------------------------------------------------------------------------
+  # Constraints as read
+  # --------------------------------------------------------------------------
+
+  read_sdc $repo_dir/constraints/$mode.sdc
+  write_sdc -digits 4 $views_dir/${design_name}_$mode.sdc
+}
