@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pnr.mk   router runs for floorplan and placement
+# pnr.mk   layout runs from floorplan to GDS
 # ----------------------------------------------------------------------------
 
 PNR           ?= laypnr
@@ -19,15 +19,20 @@ FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl \
                     flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl \
                     flow/place_reports.tcl
+CTS_SCRIPTS       = flow/settings.tcl flow/scenes.tcl flow/cts.tcl
+ROUTE_SCRIPTS     = flow/settings.tcl flow/scenes.tcl flow/route.tcl
 
 # A constraint that matches nothing is only a warning of the timer: it fails
 # the run here.
 PNR_UNMATCHED = '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts route gds clock-report slvt-share
 
 floorplan: $(PNR_DIR)/dp_bam.floorplan.odb
 place: $(PNR_DIR)/dp_bam.place.odb
+cts: $(PNR_DIR)/dp_bam.cts.odb
+route: $(PNR_DIR)/dp_bam.final.odb
+gds: $(PNR_DIR)/dp_bam.gds
 
 $(PNR_DIR)/dp_bam.floorplan.odb: $(PNR_NETLIST) $(PNR_SDC_PARTS) $(FLOORPLAN_SCRIPTS)
 	mkdir -p $(PNR_DIR)/reports
@@ -49,3 +54,39 @@ $(PNR_DIR)/dp_bam.place.odb: $(PNR_DIR)/dp_bam.floorplan.odb $(PLACE_SCRIPTS)
 
 $(PNR_DIR)/dp_bam.floorplan.def $(PNR_DIR)/dp_bam.floorplan.v: $(PNR_DIR)/dp_bam.floorplan.odb ;
 $(PNR_DIR)/dp_bam.place.def: $(PNR_DIR)/dp_bam.place.odb ;
+
+$(PNR_DIR)/dp_bam.cts.odb: $(PNR_DIR)/dp_bam.place.odb $(PNR_SDC_PARTS) $(CTS_SCRIPTS)
+	$(PNR_ENV) $(PNR) -no_init -exit -threads $(PNR_THREADS) \
+	  -log $(PNR_DIR)/cts.log flow/cts.tcl > /dev/null \
+	  || { tail -20 $(PNR_DIR)/cts.log; rm -f $@; exit 1; }
+	! grep -E $(PNR_UNMATCHED) $(PNR_DIR)/cts.log || { rm -f $@; exit 1; }
+	grep '^cts:' $(PNR_DIR)/cts.log
+	cat $(PNR_DIR)/reports/cts_balance.rpt $(PNR_DIR)/reports/cts_timing.rpt
+
+$(PNR_DIR)/dp_bam.final.odb: $(PNR_DIR)/dp_bam.cts.odb $(PNR_SDC_PARTS) $(ROUTE_SCRIPTS)
+	$(PNR_ENV) $(PNR) -no_init -exit -threads $(PNR_THREADS) \
+	  -log $(PNR_DIR)/route.log flow/route.tcl > /dev/null \
+	  || { tail -20 $(PNR_DIR)/route.log; rm -f $@; exit 1; }
+	! grep -E $(PNR_UNMATCHED) $(PNR_DIR)/route.log || { rm -f $@; exit 1; }
+	grep '^route' $(PNR_DIR)/route.log
+	cat $(PNR_DIR)/reports/route_timing.rpt
+
+$(PNR_DIR)/dp_bam.gds: $(PNR_DIR)/dp_bam.final.odb flow/gds.py
+	klayout -zz -rd def_file=$(PNR_DIR)/dp_bam.final.def -rd gds_file=$@ -r flow/gds.py \
+	  || { rm -f $@; exit 1; }
+
+# The clock report runs on sign-off's extraction and timer, since the
+# router's timer reads long clock wires 15 to 50 ps later than sign-off does.
+clock-report: $(PNR_DIR)/dp_bam.final.odb
+	LAYOUT_DEF=$(PNR_DIR)/dp_bam.final.def CLOCK_REPORT=$(PNR_DIR)/reports/clock.rpt \
+	  openroad -no_init -exit -threads $(PNR_THREADS) -log $(PNR_DIR)/clock_report.log \
+	  scripts/clock_report.tcl > /dev/null \
+	  || { cat $(PNR_DIR)/reports/clock.rpt 2>/dev/null; tail -5 $(PNR_DIR)/clock_report.log; exit 1; }
+	cat $(PNR_DIR)/reports/clock.rpt
+
+slvt-share: $(PNR_DIR)/dp_bam.final.odb
+	$(PYTHON) scripts/slvt_share.py $(PNR_DIR)/dp_bam.final.def --report $(PNR_DIR)/reports/slvt_share.rpt
+
+$(PNR_DIR)/dp_bam.cts.def $(PNR_DIR)/dp_bam.cts.v: $(PNR_DIR)/dp_bam.cts.odb ;
+$(PNR_DIR)/dp_bam.route.odb $(PNR_DIR)/dp_bam.route.def: $(PNR_DIR)/dp_bam.final.odb ;
+$(PNR_DIR)/dp_bam.final.def $(PNR_DIR)/dp_bam.final.v: $(PNR_DIR)/dp_bam.final.odb ;

@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# views.mk   hand-off views of the routed block
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR     ?= build/views
+VIEW_THREADS  ?= 4
+VIEW_CORNERS  ?= SS FF TT
+VIEW_MODES    ?= func shift
+
+# The layout is named by its absolute path, which no rule of the layout flow
+# matches, so the views follow a newer layout but never start that flow. Run
+# them after 'make route gds'.
+VIEW_LAYOUT    = $(abspath $(PNR_DIR))/dp_bam.final.odb
+VIEW_GDS       = $(abspath $(PNR_DIR))/dp_bam.gds
+VIEW_SCRIPTS   = flow/views.tcl flow/settings.tcl
+VIEW_ENV       = RESULTS_DIR=$(abspath $(PNR_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+                 NUM_CORES=$(VIEW_THREADS)
+
+VIEW_FILES = $(VIEWS_DIR)/dp_bam.gds \
+             $(VIEWS_DIR)/dp_bam.lef \
+             $(VIEWS_DIR)/dp_bam.v \
+             $(VIEW_CORNERS:%=$(VIEWS_DIR)/dp_bam_%.lib) \
+             $(VIEW_CORNERS:%=$(VIEWS_DIR)/dp_bam_%.spef) \
+             $(VIEW_MODES:%=$(VIEWS_DIR)/dp_bam_%.sdc) \
+             $(VIEWS_DIR)/dp_bam_clock.rpt
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+# $(call view_session,SETTINGS,LOG,TARGETS): one router session on flow/views.tcl
+define view_session
+mkdir -p $(VIEWS_DIR)/logs
+$(1) $(VIEW_ENV) $(PNR) -no_init -exit -threads $(VIEW_THREADS) -log $(2) flow/views.tcl > /dev/null \
+  || { tail -20 $(2); rm -f $(3); exit 1; }
+! grep -E $(PNR_UNMATCHED) $(2) || { rm -f $(3); exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing model of each corner
+# ----------------------------------------------------------------------------
+
+# The slow session also writes the abstract and the netlist.
+$(VIEWS_DIR)/dp_bam_%.lib $(VIEWS_DIR)/dp_bam_%.spef: $(VIEW_LAYOUT) $(VIEW_SCRIPTS) $(PNR_SDC_PARTS)
+	$(call view_session,VIEW_CORNER=$*,$(VIEWS_DIR)/logs/views_$*.log,$(VIEWS_DIR)/dp_bam_$*.lib $(VIEWS_DIR)/dp_bam_$*.spef)
+
+$(VIEWS_DIR)/dp_bam.lef $(VIEWS_DIR)/dp_bam.v: $(VIEWS_DIR)/dp_bam_SS.lib ;
+
+# ----------------------------------------------------------------------------
+# Constraints of each mode, as read on the slow parasitics
+# ----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/dp_bam_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_DIR)/dp_bam_SS.spef $(VIEW_SCRIPTS)
+	$(call view_session,VIEW_MODE=$*,$(VIEWS_DIR)/logs/sdc_$*.log,$@)
+
+# ----------------------------------------------------------------------------
+# Layout and clock report
+# ----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/dp_bam.gds: $(VIEW_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The report's own target would otherwise rebuild an outdated layout first.
+$(VIEWS_DIR)/dp_bam_clock.rpt: $(VIEW_LAYOUT) scripts/clock_report.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(MAKE) --no-print-directory -o $(PNR_DIR)/dp_bam.final.odb clock-report
+	cp $(PNR_DIR)/reports/clock.rpt $@
