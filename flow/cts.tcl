@@ -228,6 +228,34 @@ foreach inst $gate_cells {
 # drive do not depend on the logic behind it.
 buffer_ports -inputs -outputs
 
+# Timing repair may take a port's buffer out again where the port has slack
+# to gain, so each input's single buffer is kept as it stands now. Clock
+# ports are left to the trees.
+set port_buffers {}
+set unbuffered_ports {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net  [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $port in {core_clk dp0_clk dp1_clk hclk}} {
+    continue
+  }
+  set loads [loads_of $net]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend port_buffers $inst
+  } else {
+    lappend unbuffered_ports $port
+  }
+}
+if {[llength $unbuffered_ports]} {
+  error "cts: inputs without a single port buffer: $unbuffered_ports"
+}
+set_dont_touch [lmap inst $port_buffers {sta::db_to_sta_inst $inst}]
+puts "cts: [llength $port_buffers] input port buffers kept"
+
 # ----------------------------------------------------------------------------
 # Ungated flops and other clocks
 # ----------------------------------------------------------------------------
