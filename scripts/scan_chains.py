@@ -14,6 +14,7 @@ FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUFx|HB\d+x)")
 INVERTER = re.compile(r"^INVx")
 AND2 = re.compile(r"^AND2x")
+NAND2 = re.compile(r"^NAND2x")
 NO_FUNCTION = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp5)")
 
 
@@ -171,10 +172,14 @@ def trace(netlist, chain):
         elif INVERTER.match(cell):
             inverters += 1
             net = pins["A"]
-        elif AND2.match(cell) and gate is None and not flops:
+        elif (AND2.match(cell) or NAND2.match(cell)) and gate is None and not flops:
+            # The output gate of R9; timing repair may rebuild the AND as a
+            # NAND with an inverter after it, which adds one inversion.
             modes = [pin for pin in ("A", "B") if netlist.source_port(pins.get(pin, "")) == "scan_mode"]
             if len(modes) != 1:
                 raise ValueError(f"output gate {name} is not gated by scan_mode")
+            if NAND2.match(cell):
+                inverters += 1
             gate = name
             net = pins["B" if modes[0] == "A" else "A"]
         else:
