@@ -10,9 +10,11 @@ THREADS ?= 8
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint model model-test bench early check-floorplan ci signoff clean
+.PHONY: all lint model model-test bench early check-floorplan ci signoff picture clean
 
-all: place
+# The hand-off: routed layout, abstract, timing views, parasitics, netlist,
+# constraints and clock report of the block.
+all: views
 
 include tools/*.mk
 
@@ -54,6 +56,37 @@ early: $(PNR_DIR)/dp_bam.place.def
 
 check-floorplan: $(PNR_DIR)/dp_bam.place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/dp_bam.place.def
+
+# The whole sign-off from committed files: synthesis, layout to GDS, hand-off
+# views, the sign-off command and the project's own checks of the targets it
+# does not measure. Every step runs, and the target fails if any failed.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_OUT   ?= build/signoff/dp_bam
+
+signoff: gds
+	@status=0; \
+	for step in views clock-report slvt-share check-floorplan credit-latency four-state; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "== $$step FAILED"; status=1; }; \
+	done; \
+	echo "== equivalence of the routed netlist"; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/dp_bam.final.v \
+	  || { echo "== equiv FAILED"; status=1; }; \
+	echo "== scan-shift on the routed netlist"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/dp_bam.final.v CHECKS_DIR=build/checks/final \
+	  || { echo "== scan-shift FAILED"; status=1; }; \
+	echo "== sign-off"; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# Small picture of the routed layout for the README, reduced to 64 colours.
+# It is committed with this target as its generator.
+picture: $(PNR_DIR)/dp_bam.final.def
+	mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=build/picture/dp_bam_route.png \
+	  openroad -no_init -exit -threads 2 -log build/picture/picture.log scripts/layout_picture.tcl > /dev/null
+	convert build/picture/dp_bam_route.png -colors 64 PNG8:doc/img/dp_bam_route.png
+	ls -l doc/img/dp_bam_route.png
 
 clean:
 	rm -rf build/*
