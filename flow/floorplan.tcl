@@ -71,6 +71,9 @@ foreach pass {first final} {
   set core_height [expr {$row_count * $row_height}]
   set site_count  [expr {round($core_area / $core_height / $site_width)}]
   set core_width  [expr {$site_count * $site_width}]
+  if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+  }
 
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {

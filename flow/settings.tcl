@@ -60,6 +60,10 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set site_name       asap7sc7p5t
 set utilization     0.54
 set aspect_ratio    1.4
+
+# Core outline fixed at RTL freeze, width and height in um, as computed from
+# the frozen scan netlist at the utilization and aspect above
+set frozen_core     {169.074 120.960}
 set core_margin     1.08
 set tap_master      TAPCELL_ASAP7_75t_R
 set tap_distance    25

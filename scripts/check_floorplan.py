@@ -418,7 +418,7 @@ def check_settings(report, settings, limits):
         report.item(f"settings {key}", value > 0, f"{value} um")
 
 
-def check_outline(report, layout, masters):
+def check_outline(report, layout, masters, settings):
     x0, y0, x1, y1 = core_box(layout)
     width, height = x1 - x0, y1 - y0
     used = 0.0
@@ -431,6 +431,10 @@ def check_outline(report, layout, masters):
         abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
         f"{100 * utilization:.2f} % of {width:.3f} x {height:.3f} um (target 54 +- {100 * UTILIZATION_TOLERANCE:.1f})",
     )
+    frozen = settings.get("frozen_core", "").split()
+    if frozen:
+        report.item("frozen outline", len(frozen) == 2 and abs(width - float(frozen[0])) < 1e-3 and abs(height - float(frozen[1])) < 1e-3,
+                    f"{width:.3f} x {height:.3f} um against {' x '.join(frozen)}")
     aspect = width / height
     report.item("aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE and width > height,
                 f"{aspect:.4f}, long sides north and south" if width > height else f"{aspect:.4f}, long sides east and west")
@@ -639,7 +643,7 @@ def main():
 
     report = Report()
     check_settings(report, settings, limits)
-    check_outline(report, floorplan, masters)
+    check_outline(report, floorplan, masters, settings)
     check_macros(report, placed, masters, settings)
     check_pins(report, placed)
     check_routing(report, placed)
