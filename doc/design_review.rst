@@ -7,15 +7,13 @@
 dp_bam design review
 ====================
 
-The plan of dp_bam was reviewed before design work by reviewers who had no part
-in it and were given only the requirements and the plan. They worked concrete
-cases through it and recomputed its budgets, and reported only faults that they
-could show. Findings R1 to R9 come from that review. A second review of the plan
-gave cases S1 to S5. Each fault was fixed in the plan, and dp_bam block
-specification states the fix. A row stays open until its test or run has passed.
-The bench rows passed on commit 346f8a3, R8 on the floorplan check of run 2 and
-R9 on the early sign-off of commit a00d345. R7 waits for the first clock-tree
-run, and S1 for the sign-off crossing check, although its bench run passes.
+Findings R1 to R9 come from the design review of the dp_bam plan, which worked
+concrete cases through the plan and recomputed its budgets. Cases S1 to S5 come
+from a second review of the plan. Each fault was fixed in the plan, and dp_bam
+block specification states the fix. A row stays open until its test or run has
+passed. The bench rows passed on commit 346f8a3, R8 on the floorplan check of
+run 2, R9 on the early sign-off of commit a00d345, and R7 and the crossing part
+of S1 on run 3, the first full pass to GDS.
 
 The findings are listed below. The runs are those of dp_bam block specification,
 section 15.1.
@@ -59,7 +57,7 @@ R6    The ingress gate closes while the switch holds  medium    The ingress gate
       credits at the switch, the next packet meets                                                        switch sends. Each beat stored or
       an unclocked input register.                                                                        counted, no credit leaked.
 
-R7    A late macro clock worsens SRAM input hold.     medium    The macros are clocked early in the       first clock-tree run, hold at FF    open
+R7    A late macro clock worsens SRAM input hold.     medium    The macros are clocked early in the       first clock-tree run, hold at FF    passed
       With the write register at 300 ps and the                 window (near 280 ps) and their input      on every SRAM input pin and the
       macro clock at 340 ps, hold slack is -64 ps at            registers late (near 330 ps). Hold        hold buffer count
       SS and -66 ps at FF, about 1,800 hold buffers             buffers cover the rest.
@@ -75,7 +73,7 @@ R9    The scan ports have no budget. In mode shift    medium    scan_in and scan
       unconstrained, and in mode func scan_out                  clock, and scan_out is gated by
       toggles without an output delay.                          scan_mode.
 
-S1    An asynchronously asserted reset corrupts       high      The core copies of dpN_rst_n and          reset_link run with dpN_rst_n at    open
+S1    An asynchronously asserted reset corrupts       high      The core copies of dpN_rst_n and          reset_link run with dpN_rst_n at    passed
       core_clk logic that keeps running. dp0_rst_n              hresetn pass plain two-flop               swept phases to core_clk while
       falling just before a core_clk edge reaches               synchronizers without asynchronous pins.  streaming, and the sign-off
       the re-pacer and FIFO control inside their                Only their outputs drive resets, stalls   crossing check
@@ -111,3 +109,10 @@ S5    A core reset alone can repeat the last AHB      high      In reset the cor
       later access is reported done without being
       done.
 ====  ==============================================  ========  ========================================  ==================================  ======
+
+In run 3 all 600 SRAM input pins meet hold at FF after the clock tree, on
+estimated wires, the worst by 13.2 ps, and hold repair at that stage added 914
+buffers over the whole design (R7). The routed design's sign-off timing, with
+extracted wires, finds no hold miss at any corner. In the same run the sign-off crossing check finds every path from
+dp0_rst_n, dp1_rst_n and hresetn into core_clk logic passing through the plain
+two-flop copies (S1).

@@ -684,27 +684,39 @@ is (C + M) / 0.54, its width sqrt(1.4 x area) and its height the width divided
 by 1.4. The height is rounded to whole 0.27 um rows and the width to the 0.054
 um site.
 
-Until RTL freeze the outline is recomputed from each synthesis, after DEPTH is
+Until RTL freeze the outline was recomputed from each synthesis, after DEPTH was
 set and with the area of the SDFH scan flops that replace the plain flops. At
-RTL freeze it is fixed and joins the sign-off limits. The two macro rows are
-42.0 um tall, and the center band between them takes the rest of the height,
-which grows with DEPTH. The figures below are estimates. The first column is the
-first estimate, the second the case of DEPTH 32 with scan flops, and the last is
-filled in from the frozen scan netlist.
+RTL freeze it is fixed. The two macro rows are 42.0 um tall, flush with the
+north and south core edges, and the center band between them takes the rest of
+the height. The first column is the first estimate, the second the estimate
+for DEPTH 32 with scan flops, and the last the frozen outline, computed by the
+floorplan script from the frozen scan netlist (DEPTH 32) and read from its
+report.
 
-========================  ==============  ==============  ======
+========================  ==============  ==============  =================
 item                      first estimate  DEPTH 32, scan  frozen
-========================  ==============  ==============  ======
-cell area (um2)           6,500           8,200           -
+========================  ==============  ==============  =================
+cell area (um2)           6,500           8,200           5,310 + 116 taps
 macro area (um2)          5,618           5,618           5,618
-core area (um2)           22,440          25,590          -
-core width x height (um)  177.3 x 126.6   189.3 x 135.2   -
-center band height (um)   42.6            51.2            -
-utilization               54%             54%             -
-========================  ==============  ==============  ======
+core area (um2)           22,440          25,590          20,451
+core width x height (um)  177.3 x 126.6   189.3 x 135.2   169.074 x 120.960
+die width x height (um)   -               -               171.234 x 123.120
+die area (um2)            -               -               21,082
+center band height (um)   42.6            51.2            36.96
+utilization               54%             54%             54.00%
+========================  ==============  ==============  =================
 
-Had the outline stayed at the first estimate, the second case would have reached
-about 62% utilization.
+The die adds a 1.08 um margin on each side of the core. The scan netlist came
+out smaller than the DEPTH 32 estimate.
+
+11.1.1 RTL freeze
+^^^^^^^^^^^^^^^^^
+
+The RTL is frozen at commit 346f8a3 with DEPTH 32 (bam_link_fifo, 32 words per
+tunnel): the first full pass to a routed GDS and the whole sign-off run in both
+modes called for no further RTL change. From freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, and the outline above
+stands unless such a change moves the scan netlist's area.
 
 11.2 Regions
 ~~~~~~~~~~~~
@@ -725,21 +737,22 @@ routed on M1 to M7.
 In each row the even and odd macros of one half face each other across a channel
 of 10 um, which holds that half's write register, read register and read
 multiplexer. The pins of both macros face the channel, and their clock and
-control pins face the center band. The halves are 23 um apart, and the tunnel
+control pins face the center band. The halves are 18.8 um apart in the frozen outline, and the tunnel
 taps of the trunk pass through that gap. The placement is listed below, with x
-the west edge of each macro in um.
+the west edge of each macro in um from the core's west edge, as placed in the
+frozen outline.
 
 ===============  ======  ===============  ===========
 row              x       macro            orientation
 ===============  ======  ===============  ===========
-north, tunnel 0  50.00   even, low half   S
-north, tunnel 0  76.72   odd, low half    FS
-north, tunnel 0  116.56  even, high half  S
-north, tunnel 0  143.28  odd, high half   FS
-south, tunnel 1  50.00   even, low half   FN
-south, tunnel 1  76.72   odd, low half    N
-south, tunnel 1  116.56  even, high half  FN
-south, tunnel 1  143.28  odd, high half   N
+north, tunnel 0  47.36   even, low half   S
+north, tunnel 0  74.07   odd, low half    FS
+north, tunnel 0  109.58  even, high half  S
+north, tunnel 0  136.29  odd, high half   FS
+south, tunnel 1  47.36   even, low half   FN
+south, tunnel 1  74.07   odd, low half    N
+south, tunnel 1  109.58  even, high half  FN
+south, tunnel 1  136.29  odd, high half   N
 ===============  ======  ===============  ===========
 
 The north row is the south row mirrored about x. The scripts find the macros by
