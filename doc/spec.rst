@@ -1013,3 +1013,47 @@ project's scripts measure the rest:
 - the placed design and flow settings against the floorplan and scan rules
 
 Their results are kept in runs/.
+
+15.4 Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In sign-off run 6 the bench covers 666 of 668 RTL lines (99.7%) and 311 of 314
+branches (99.0%), with no exclusion. The bench does not reach three places: a
+register access in progress in bam_regs when the AHB side's link goes down,
+the wait in bam_credit's path clear when the clear beat cannot be sent in the
+same cycle, and the scan-mode select of bam_reset_sync.
+
+The mutant draw of that run is caught at 27 of 30 (90%) and 18 of 20 in
+control logic (90%), with two mutants proved equivalent and one set aside by
+the sign-off command as changing only a macro's idle pins. No test yet catches
+the five survivors below, and each stays listed until one does. The reasons
+come from reading the RTL and the bench, not from a proof or a directed run.
+
+======  ==========================================  ==============================================
+mutant  change                                      why the bench does not see it
+======  ==========================================  ==============================================
+5       sw_crd_valid left out of the credit unit's  The other terms (path busy, read and enable
+        term of the ingress gate enable             flags in flight) appear to be set whenever a
+                                                    credit beat is presented, so the gate stays
+                                                    open. No case is known in which this term
+                                                    alone holds the gate open.
+
+8       the ingress open flag held at 1 in the      The gate then never closes for that term.
+        ingress gate enable                         Function is unchanged and only clock power
+                                                    rises. The bench does not observe the gate.
+
+90      the ingress open flag inverted in the       Input and header valid cover every beat that
+        ingress gate enable                         the bench sends, so the gate is open whenever
+                                                    the region works.
+
+11      write enable of tunnel 1's odd high macro   The macro model returns the old row in a write
+        held at 1                                   cycle, and every entry is read exactly once, so
+                                                    the row that is overwritten as it is read is
+                                                    never read again. A macro that returns the
+                                                    written data in a write cycle would show it.
+
+99      the AHB side's link-down settle window      Its effect is limited to an hresetn pulse
+        held true                                   shorter than the echo of the core side's
+                                                    ready flag through both synchronizers, which
+                                                    the reset_ahb run does not reach.
+======  ==========================================  ==============================================

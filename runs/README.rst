@@ -17,4 +17,25 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 1     749eddb     synthesis, DEPTH 8-32    0       0        -       -         -      4,671      r01_depth.rst
 2     a00d345     placement                +57.5   0        -3.7    0         -      5,304      r02_trial_place.rst
+3     25c1bf4*    GDS, sign-off FAIL (3)   +158.8  0        +8.8    0         0      -          r03_first_pass.rst
+4     fe84c26*    GDS, sign-off FAIL (1)   +150.5  0        +10.0   0         0      -          r03_first_pass.rst
+5     23a5e8a     GDS, SIGNOFF PASS        +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
+6     2069ea2     GDS, SIGNOFF PASS        +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
+
+Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
+command's. A star marks a run on a working tree ahead of its commit. Run 3 had
+the make signoff target not yet committed. Run 4 had the changes of commits
+47fe333 to f9187d7, with the hresetn crossing entry still without its target.
+runs/signoff.csv holds the figures that run 6 recorded. The verdict lines of
+run 6 are below::
+
+    PASS  slack        42 of 42 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS dp_bam: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record

@@ -9,38 +9,54 @@ returns path credits to the switch. It is one flat level on ASAP7, timed at
 SS (0.63 V, 100 C) with a 1.0 GHz core clock, behind a core clock trunk with
 four regional clock gates.
 
-![placed dp_bam](doc/img/dp_bam_place.png)
+![routed dp_bam](doc/img/dp_bam_route.png)
 
-The picture shows the placed design of run 2 (commit a00d345): tunnel 0's
-macros along the north edge, tunnel 1's along the south edge, the ingress and
-manager logic in the west strip and the re-pacers and link FIFOs in the centre
-band.
+The picture shows the routed design of run 6 (commit 2069ea2), drawn by
+`make picture`: tunnel 0's four macros along the north edge, tunnel 1's along
+the south edge, the ingress and manager logic in the west strip and the
+re-pacers and link FIFOs in the centre band, with cell density shaded.
 
-**Status: not signed off.** The design has not yet been through clock tree,
-routing or a whole sign-off run. Open items stand in
-[signoff/pending](signoff/pending).
+**Status: signed off.** The whole sign-off run of run 6 gave SIGNOFF PASS in
+modes func and shift at SS, TT and FF, and the project's own checks passed.
+Two items stay listed in [signoff/pending](signoff/pending): the cell count of
+the specification's limits file, which differs from the requirements'
+estimate, and the cell count itself, which is below that estimate. The RTL is
+frozen at commit 346f8a3 with DEPTH 32, and the core outline at 169.074 x
+120.960 um (die 171.234 x 123.120 um, 21,082 um2), as dp_bam block
+specification, section 11.1 gives it.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest figure,
-with the run and commit that made it.
+with the run and commit that made it. Runs are recorded in [runs/](runs/README.rst).
+Timing figures of paths that touch the SRAMs are estimates, since the SRAM
+model has typical timing only.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk period at SS, mode func | 1.0 ns | placed setup WNS +57.5 ps, TNS 0 (ideal clocks) | run 2, a00d345 |
-| cells | about 50,000 (estimate) | 32,396 at DEPTH 32 | run 1, 749eddb |
-| starting utilization | 54% | 54.01% | run 2, a00d345 |
-| link words per link clock (bench) | 100% | 100% | bench, 346f8a3 |
-| credit return, uncontended | at most 5 core cycles | 3 | credit-latency, 346f8a3 |
-| SLVT share | at most 35% | 0.8% (synthesis) | run 1, 749eddb |
-| core_clk flops behind a regional gate | at least 85% | 99.7% (synthesis) | run 1, 749eddb |
-| core_clk insertion to flops and SRAMs | 280 to 350 ps | not yet measured | |
-| core_clk insertion to regional gates | at most 150 ps | not yet measured | |
-| skew within each clock | 80 ps | not yet measured | |
-| gate enables meet setup at the gate | both modes | not yet measured | |
-| static IR drop | at most 3% | not yet measured | |
-| scan shift through every chain | pass | pass, 10 chains | scan-shift, 346f8a3 |
-| no control output unknown after reset | pass | pass | four-state, 346f8a3 |
+| core_clk period at SS, mode func | 1.0 ns | setup WNS +153.0 ps, TNS 0 (sign-off, extracted) | run 6, 2069ea2 |
+| hold, every mode and corner | 0 | worst +9.5 ps (shift, FF) | run 6, 2069ea2 |
+| cells | about 50,000 (estimate) | 32,552 logic cells at DEPTH 32 | run 6, 2069ea2 |
+| starting utilization | 54% | 54.00% | run 6, 2069ea2 |
+| link words per link clock (bench) | 100% | 100% | run 6, 2069ea2 |
+| Gen3 x2 to x1 lane drop on the routed netlist | no symbol lost or repeated | pass (gatesim) | run 6, 2069ea2 |
+| credit return, uncontended | at most 5 core cycles | 3 | run 6, 2069ea2 |
+| SLVT share | at most 35% | 2.49% | run 6, 2069ea2 |
+| core_clk flops behind a regional gate | at least 85% | 99.76% | run 6, 2069ea2 |
+| core_clk insertion to flops and SRAMs | 280 to 350 ps | 286.1 to 331.9 ps | run 6, 2069ea2 |
+| core_clk insertion to regional gates | at most 150 ps | 48.6 to 97.2 ps | run 6, 2069ea2 |
+| skew within each clock | 80 ps | 45.9 ps (core_clk) | run 6, 2069ea2 |
+| gate enables meet setup at the gate | both modes | met (sign-off slack) | run 6, 2069ea2 |
+| static IR drop | at most 3% | 1.14% (VSS), 0.98% (VDD) | run 6, 2069ea2 |
+| signals on M1 to M7 | none above M7 | none above M7 | run 6, 2069ea2 |
+| scan shift through every chain | pass | pass, 10 chains, routed netlist | run 6, 2069ea2 |
+| no control output unknown after reset | pass | pass | run 6, 2069ea2 |
+| line and branch coverage | 90% | 99.7%, 99.0% | run 6, 2069ea2 |
+| mutants caught | 85%, 70% in control | 90%, 90% | run 6, 2069ea2 |
+
+The clock figures come from the project's clock report on the routed design
+with extracted wires at SS. Power on the workload run at TT is 42.5 mW, of which
+29.1 mW is the SRAMs' 1.2 mW each as the requirements assume it.
 
 ## Building and testing
 
@@ -55,7 +71,9 @@ scan check, and the credit-latency, four-state and scan-shift simulations.
 | `make ci` | the CI steps above, ending with a count of passed and failed steps |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching in build/pnr |
 | `make model` | the Murphi models of the credit loop (outside CI) |
-| `make signoff` | every stage to GDS and the whole sign-off run |
+| `make signoff` | synthesis to GDS, the hand-off views, the own checks and the whole sign-off run, recorded in runs/signoff.csv |
+| `make` | the hand-off views in build/views: GDS, abstract LEF, SS, TT and FF Liberty and SPEF, netlist, SDC of each mode, clock report |
+| `make picture` | the layout picture above |
 
 The project needs these tools on the machine: the sign-off command `signoff`,
 whose verdict alone signs the design off, the four implementation tools named
