@@ -31,7 +31,8 @@ hclk      AHB fabric    250 MHz        north, west part  asynchronous
 
 The switch and the lane adapter must be balanced to the block's core_clk
 insertion delay of 280 to 350 ps. The insertion report of the hand-off gives the
-measured figure for each region. The link clocks come from their PHYs at the
+measured figure for each region. In run 6 core_clk reached its flops and SRAM
+clock pins at SS between 286 and 332 ps, with a mean near 304 ps at the flops. The link clocks come from their PHYs at the
 link rate, and the block is timed at 405 MHz, the fastest rate.
 
 --------
@@ -134,7 +135,10 @@ then constant at 0.
 The supply pins are the block's M9 straps. The block's grid keeps static IR drop
 within 3% per rail, measured from those straps and assuming 1.2 mW per active
 SRAM. The drop in the chip's grid above the straps adds to this and must be
-budgeted at chip level. The block draws an estimated 30 to 40 mW.
+budgeted at chip level. In sign-off run 6 the drop was 0.98% on VDD and 1.14%
+on VSS, and the block drew 42.5 mW at TT on the sustained workload, of which
+29.1 mW is the eight SRAMs at the assumed 1.2 mW each. Both figures are
+estimates, since the SRAM model gives no power of its own.
 
 ----------------
 8 Hand-off views
@@ -151,6 +155,8 @@ LEF                 abstract with pins, routing obstructions on M1 to M7 and the
 
 Liberty, SS         timing model at SS, 0.63 V, 100 C, from the extracted routed design
 
+Liberty, TT         timing model at TT, from the extracted routed design
+
 Liberty, FF         timing model at FF, from the extracted routed design
 
 netlist             routed Verilog netlist with the scan chains stitched
@@ -166,4 +172,8 @@ insertion and skew  core_clk insertion to each regional gate and to its sinks, a
 ==================  ==============================================================================
 
 The SRAM timing inside the Liberty views rests on the macros' typical-only
-model, so the figures that depend on it are estimates.
+model, so the figures that depend on it are estimates. Each Liberty view is
+written in a session that loads only its own corner, and without the SDC's
+driving cells, so that a top level adds its own drivers. The block is one flat
+level, so its sign-off timing is flat timing, and a top level times the block
+through these views and its SPEF.

@@ -77,8 +77,11 @@ scan check, and the credit-latency, four-state and scan-shift simulations.
 
 The project needs these tools on the machine: the sign-off command `signoff`,
 whose verdict alone signs the design off, the four implementation tools named
-in [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout
-and rumur. The repository builds from its own checkout and the installed
+in [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout,
+ImageMagick (for the picture) and rumur. `make signoff` took about 10 minutes
+at 8 threads from built stages in run 6, and synthesis through GDS takes about 2
+minutes from synthesis to GDS. No ECO stage was needed, since the routed
+design met every check. The repository builds from its own checkout and the installed
 tools; build output goes to build/.
 
 ## Repository
@@ -94,4 +97,5 @@ tools; build output goes to build/.
 | scripts/ | the project's own checks and CI steps |
 | signoff/ | sign-off configuration, the specification's limits, open items |
 | doc/ | specification, interface, design review, integration notes |
-| runs/ | table of runs and their records |
+| runs/ | table of runs and their records, runs/signoff.csv with the recorded sign-off figures |
+| tests/cases/ | bad inputs on which each of the project's own checks was seen to fail |
