@@ -79,9 +79,9 @@ The project needs these tools on the machine: the sign-off command `signoff`,
 whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout,
 ImageMagick (for the picture) and rumur. `make signoff` took about 10 minutes
-at 8 threads from built stages in run 6, and synthesis through GDS takes about 2
-minutes from synthesis to GDS. No ECO stage was needed, since the routed
-design met every check. The repository builds from its own checkout and the installed
+at 8 threads in run 6 with the layout already built, and synthesis through GDS
+takes about 2 minutes. No ECO stage was needed, since the routed design met
+every check. The repository builds from its own checkout and the installed
 tools; build output goes to build/.
 
 ## Repository
