@@ -88,6 +88,10 @@ The switch port carries packets as beats of 128 bits under the rules below.
   its stored beats, and starts a new one.
 - Each beat of an accepted packet, header included, is stored as one 128-bit
   buffer entry and takes one credit. The re-pacer strips the header entry.
+- A beat sent while neither tunnel is enabled and no credit is outstanding on
+  either path breaks the credit rule above. The ingress region's clock may then
+  be stopped, so the outcome of such a beat is not specified: it may be counted
+  in LOST_BEATS or DROP_PACKETS, or lost without a count. Nothing is stored.
 
 2.2 Header beat
 ~~~~~~~~~~~~~~~

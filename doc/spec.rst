@@ -570,6 +570,12 @@ manager  bam_bwmgr, bam_regs      core reset, synchronized hresetn, an AHB reque
 The core reset term holds every gate open for one more edge after the reset
 ends.
 
+No term covers a beat that arrives at the switch port. Under the credit rule
+the switch sends a beat only while a tunnel is enabled or credits are
+outstanding, and both hold the ingress gate open. A beat sent against that rule
+may meet a closed gate and is then neither taken nor counted (dp_bam interface,
+section 2.1).
+
 bam_clock_ctrl stays on the trunk with the reset and request synchronizers, the
 lane-state sampling and the gate-enable logic. This ungated group must hold
 under 15% of the core_clk flops, leaving at least 85% behind a regional gate.
@@ -1027,24 +1033,28 @@ The mutant draw of that run is caught at 27 of 30 (90%) and 18 of 20 in
 control logic (90%), with two mutants proved equivalent and one set aside by
 the sign-off command as changing only a macro's idle pins. No test yet catches
 the five survivors below, and each stays listed until one does. The reasons
-come from reading the RTL and the bench, not from a proof or a directed run.
+come from reading the RTL and from simulations of each mutant with monitors
+added to a scratch copy of the bench, not from a proof. The bench cannot reach
+inside the block, since the sign-off design check refuses a bench that does,
+so a gate's state can be tested only where it shows at a port.
 
 ======  ==========================================  ==============================================
 mutant  change                                      why the bench does not see it
 ======  ==========================================  ==============================================
-5       sw_crd_valid left out of the credit unit's  The other terms (path busy, read and enable
-        term of the ingress gate enable             flags in flight) appear to be set whenever a
-                                                    credit beat is presented, so the gate stays
-                                                    open. No case is known in which this term
-                                                    alone holds the gate open.
+5       sw_crd_valid left out of the credit unit's  A credit beat is presented only while its path
+        term of the ingress gate enable             is open, clearing or in its guard, so the path
+                                                    busy term already holds the gate open, and a
+                                                    reset clears both. In functional mode the term
+                                                    changes nothing that can be seen.
 
-8       the ingress open flag held at 1 in the      The gate then never closes for that term.
-        ingress gate enable                         Function is unchanged and only clock power
-                                                    rises. The bench does not observe the gate.
+8       the ingress open flag held at 1 in the      The ingress gate no longer closes. Under the
+        ingress gate enable                         switch protocol no output changes. It shows
+                                                    only on beats sent without credit while both
+                                                    tunnels are disabled, whose outcome dp_bam
+                                                    interface, section 2.1 leaves open.
 
-90      the ingress open flag inverted in the       Input and header valid cover every beat that
-        ingress gate enable                         the bench sends, so the gate is open whenever
-                                                    the region works.
+90      the ingress open flag inverted in the       As for mutant 8. While a packet is open the
+        ingress gate enable                         tunnel-enable terms hold the gate open.
 
 11      write enable of tunnel 1's odd high macro   The macro model returns the old row in a write
         held at 1                                   cycle, and every entry is read exactly once, so
@@ -1052,8 +1062,11 @@ mutant  change                                      why the bench does not see i
                                                     never read again. A macro that returns the
                                                     written data in a write cycle would show it.
 
-99      the AHB side's link-down settle window      Its effect is limited to an hresetn pulse
-        held true                                   shorter than the echo of the core side's
-                                                    ready flag through both synchronizers, which
-                                                    the reset_ahb run does not reach.
+99      the AHB side's link-down settle window      Only timing changes. After an hresetn pulse of
+        held true                                   4 hclk cycles, a transfer in the first cycle
+                                                    after release ends 2 hclk cycles sooner (13
+                                                    instead of 15 from release), and after pulses
+                                                    of 6 cycles or more there is no difference.
+                                                    dp_bam interface bounds that transfer only
+                                                    from above.
 ======  ==========================================  ==============================================
