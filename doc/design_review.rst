@@ -116,3 +116,10 @@ buffers over the whole design (R7). The routed design's sign-off timing, with
 extracted wires, finds no hold miss at any corner. In the same run the sign-off crossing check finds every path from
 dp0_rst_n, dp1_rst_n and hresetn into core_clk logic passing through the plain
 two-flop copies (S1).
+
+One gap was found later, while looking for tests of the surviving mutants. A
+beat that the switch sends without credit while both tunnels are disabled can
+meet a closed ingress gate, and is then lost without a count, although the
+interface first said that every beat with no open packet counts in LOST_BEATS.
+Such a beat breaks the switch's credit rule, so the interface now leaves its
+outcome open and states that nothing is stored. No design change followed.
