@@ -22,6 +22,7 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 5     23a5e8a     GDS, SIGNOFF PASS        +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
 6     2069ea2     GDS, SIGNOFF PASS        +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
 7     46271c9     own checks, bad inputs   -       -        -       -         -      -          r07_own_checks.rst
+8     a9770d6     GDS, fresh clone, PASS   +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off

@@ -41,7 +41,9 @@ alone. The entry for hresetn named no target and so made hresetn asynchronous
 at its own hclk registers. Restricted to the core_clk copy, it passed. Run 5
 (commit 23a5e8a) gave SIGNOFF PASS. Run 6 (commit 2069ea2) is make signoff
 with the outline fixed at freeze, which rebuilt the same layout and gave the
-same figures.
+same figures. Run 8 (commit a9770d6) was make signoff in a fresh clone with an
+empty build folder, at 8 threads: SIGNOFF PASS, every own check passed, and
+runs/signoff.csv came out identical to run 6's, in 11 minutes 44 seconds.
 
 The router's own timing on the routed database of runs 5 and 6 is below, at
 SS in mode func unless a scene is named, in ps.

@@ -78,9 +78,8 @@ scan check, and the credit-latency, four-state and scan-shift simulations.
 The project needs these tools on the machine: the sign-off command `signoff`,
 whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout,
-ImageMagick (for the picture) and rumur. `make signoff` took about 10 minutes
-at 8 threads in run 6 with the layout already built, and synthesis through GDS
-takes about 2 minutes. No ECO stage was needed, since the routed design met
+ImageMagick (for the picture) and rumur. `make signoff` took 11 minutes 44 seconds
+at 8 threads from a fresh clone in run 8, with the same figures as run 6. No ECO stage was needed, since the routed design met
 every check. The repository builds from its own checkout and the installed
 tools; build output goes to build/.
 
