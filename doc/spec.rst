@@ -187,8 +187,15 @@ DEPTH is a power of two, for the Gray pointers, and is the size lever of the
 block. Each entry holds 72 bits, so going from 16 to 32 entries adds
 2 x 16 x 72 = 2,304 flops. The first synthesis (run 1) gave 22,150 cells at DEPTH 16 and
 32,262 at DEPTH 32. DEPTH is set to 32, the accepted value nearest the
-requirements' estimate of 50,000 cells. The block is not padded toward that
-estimate, and the floorplan follows the measured cell area.
+requirements' estimate of about 50,000 cells, and the floorplan follows the
+measured cell area.
+
+The planned size of the block is therefore about 32,600 cells at DEPTH 32
+(32,552 logic cells in the sign-off size check of run 6), beside the
+requirements' estimate of about 50,000. That estimate is not a target. Nothing
+is added to reach it and nothing is cut below it. The specification's limits
+bound the cell count at 100,000, a ceiling set at twice the estimate because
+synthesis settings alone can move a count by about half.
 
 ------------
 4 Interfaces

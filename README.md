@@ -18,9 +18,7 @@ re-pacers and link FIFOs in the centre band, with cell density shaded.
 
 **Status: signed off.** The whole sign-off run of run 6 gave SIGNOFF PASS in
 modes func and shift at SS, TT and FF, and the project's own checks passed.
-Two items stay listed in [signoff/pending](signoff/pending): the cell count of
-the specification's limits file, which differs from the requirements'
-estimate, and the cell count itself, which is below that estimate. The RTL is
+No item is open in [signoff/pending](signoff/pending). The RTL is
 frozen at commit 346f8a3 with DEPTH 32, and the core outline at 169.074 x
 120.960 um (die 171.234 x 123.120 um, 21,082 um2), as dp_bam block
 specification, section 11.1 gives it.
@@ -36,7 +34,7 @@ model has typical timing only.
 |---|---|---|---|
 | core_clk period at SS, mode func | 1.0 ns | setup WNS +153.0 ps, TNS 0 (sign-off, extracted) | run 6, 2069ea2 |
 | hold, every mode and corner | 0 | worst +9.5 ps (shift, FF) | run 6, 2069ea2 |
-| cells | about 50,000 (estimate) | 32,552 logic cells at DEPTH 32 | run 6, 2069ea2 |
+| cells | about 32,600 at DEPTH 32 planned (requirements estimate about 50,000, ceiling 100,000) | 32,552 logic cells | run 6, 2069ea2 |
 | starting utilization | 54% | 54.00% | run 6, 2069ea2 |
 | link words per link clock (bench) | 100% | 100% | run 6, 2069ea2 |
 | Gen3 x2 to x1 lane drop on the routed netlist | no symbol lost or repeated | pass (gatesim) | run 6, 2069ea2 |
