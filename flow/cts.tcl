@@ -405,6 +405,37 @@ puts $balance "Mean insertion at SS on estimated wires, ps"
 puts $balance ""
 puts $balance [format "%-14s %10s %10s %6s" branch before after pads]
 
+# Roots of the flop trees, taken before the SRAM branches get their pads
+foreach region $gated_regions {
+  set branch_cells [lmap item $sram_branches($region) {lindex $item 0}]
+  set roots_of($region) {}
+  foreach iterm [loads_of [output_net $gate_of($region)]] {
+    if {[$iterm getInst] ni $branch_cells} {
+      lappend roots_of($region) $iterm
+    }
+  }
+}
+
+# The SRAM branches share the gate output with the flop trees, so padding
+# either one moves the other by up to 20 ps through the load on the gate. The
+# SRAM branches are padded first and topped up after the flops, when their
+# pads go in below the first one and leave the gate alone.
+proc pad_sram_branches {} {
+  foreach region $::gated_regions {
+    foreach item $::sram_branches($region) {
+      lassign $item branch group
+      set measured [lmap iterm $group {sta_pin $iterm}]
+      set before [mean_arrival $measured]
+      set target [expr {$::macro_insertion + [dict get $::insertion_offsets sram]}]
+      lassign [pad_clock [list [$branch findITerm A]] $measured $target \
+        [$branch getName] $::pad_buffers] pads after
+      puts $::balance [format "%-14s %10.1f %10.1f %6d" \
+        [string range [$branch getName] 6 end] $before $after $pads]
+    }
+  }
+}
+pad_sram_branches
+
 # Each tree is built on its own, so the shorter ones get buffers between
 # their gate and their tree until all flops meet at one insertion. The other
 # clocks are brought to it too, since scan shift runs every clock in phase
@@ -425,31 +456,13 @@ foreach region $regions {
 }
 foreach region $regions {
   set target [expr {$routed_target + [offset_of $region]}]
-  set branch_cells {}
-  if {[info exists sram_branches($region)]} {
-    set branch_cells [lmap item $sram_branches($region) {lindex $item 0}]
+  if {![info exists roots_of($region)]} {
+    set roots_of($region) [loads_of $root_of($region)]
   }
-  set roots {}
-  foreach iterm [loads_of $root_of($region)] {
-    if {[$iterm getInst] ni $branch_cells} {
-      lappend roots $iterm
-    }
-  }
-  lassign [pad_clock $roots $measured_of($region) $target clock_$region $pad_buffers] pads after
+  lassign [pad_clock $roots_of($region) $measured_of($region) $target clock_$region $pad_buffers] pads after
   puts $balance [format "%-14s %10.1f %10.1f %6d" $region $start_of($region) $after $pads]
 }
-
-foreach region $gated_regions {
-  foreach item $sram_branches($region) {
-    lassign $item branch group
-    set measured [lmap iterm $group {sta_pin $iterm}]
-    set before [mean_arrival $measured]
-    set target [expr {$macro_insertion + [dict get $insertion_offsets sram]}]
-    lassign [pad_clock [list [$branch findITerm A]] $measured $target \
-      [$branch getName] $pad_buffers] pads after
-    puts $balance [format "%-14s %10.1f %10.1f %6d" [string range [$branch getName] 6 end] $before $after $pads]
-  }
-}
+pad_sram_branches
 
 # ----------------------------------------------------------------------------
 # SRAM input registers

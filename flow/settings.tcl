@@ -202,25 +202,27 @@ set clock_taps {
 set tunnel_gate_offset 2.16
 
 # Mean insertion at SS on the routed design as sign-off times it, ps. The
-# SRAMs and their input registers sit 15 ps either side of the flops, which
-# leaves room in the window for the spread of each branch.
-set flop_insertion        310
-set macro_insertion       295
-set macro_input_insertion 325
+# SRAMs sit 12 ps before the flops, and their input registers 25 ps after the
+# SRAMs where a leaf pad fits. Every branch then keeps 15 ps from both ends
+# of the window.
+set flop_insertion        315
+set macro_insertion       303
+set macro_input_insertion 328
 
 # The trees are balanced on estimated wires, which the flow's timer reads
-# later than sign-off's timer reads the routed design, the more so the more
-# trunk and tree wire a branch has. These offsets, estimate less routed
-# insertion by branch, come from the clock report of the routed design and
-# are redone when it drifts.
+# later than sign-off's timer reads the routed design. The estimate gives
+# the trunk, gate, pad and tree cells more load than the routed wires
+# present, so the offset grows with the number of stages in a branch. These
+# offsets, estimate less routed insertion by branch, come from the clock
+# report of the routed design and are redone when a tree changes depth.
 set insertion_offsets {
-  ingress      8
-  manager      7
-  ungated     10
-  tunnel      35
-  sram        15
+  ingress      9
+  manager      8
+  ungated     12
+  tunnel      14
+  sram        13
   sram_input  14
-  clock        6
+  clock        7
 }
 
 # A branch is padded while each buffer brings it nearer, and its last pad
