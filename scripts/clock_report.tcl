@@ -1,17 +1,16 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl   insertion, skew and gating by region and clock
+# clock_report.tcl   insertion, skew, gating and gate enables by corner
 # ----------------------------------------------------------------------------
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-if {[info exists ::env(PLATFORM_DIR)]} {
-  set platform_dir $::env(PLATFORM_DIR)
-}
-set repo_dir    [file dirname [file dirname [file normalize [info script]]]]
-set layout_file $::env(LAYOUT_DEF)
-set report_file $::env(CLOCK_REPORT)
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+
+set corner      [env_or CLOCK_CORNER SS]
+set layout_file [env_or LAYOUT_DEF   $results_dir/$design_name.final.def]
+set report_file [env_or CLOCK_REPORT $reports_dir/clock.rpt]
+set spef_input  [env_or CLOCK_SPEF   ""]
 
 # ----------------------------------------------------------------------------
-# Targets, ps
+# Targets, ps and %
 # ----------------------------------------------------------------------------
 
 set insertion_low  280.0
@@ -19,6 +18,10 @@ set insertion_high 350.0
 set gate_high      150.0
 set skew_high       80.0
 set gated_low       85.0
+set enable_low       0.0
+
+# Only the slow corner is judged. The others give figures alone.
+set judged [expr {$corner eq "SS"}]
 
 # ----------------------------------------------------------------------------
 # Design
@@ -29,46 +32,78 @@ proc fail {message} {
   exit 1
 }
 
+if {$corner ni {SS TT FF}} {
+  fail "unknown corner $corner, expected SS, TT or FF"
+}
 if {![file readable $layout_file]} {
   fail "cannot read $layout_file"
 }
+file mkdir [file dirname $report_file]
 
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE INVBUF SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
-      read_liberty $lib
-    }
+set corner_libs [lmap lib $slow_libs {string map [list _SS_ _${corner}_] $lib}]
+foreach lib [concat $corner_libs $macro_libs] {
+  if {![file readable $lib]} {
+    fail "no $corner library $lib"
   }
+  read_liberty $lib
 }
-read_liberty $lib_dir/fakeram_256x64.lib
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
 }
-read_lef $platform_dir/lef/fakeram_256x64.lef
 if {[catch {read_def $layout_file} message]} {
   fail "cannot read $layout_file: $message"
 }
 
+# Shift is read with scan_en left free, as the layout flow reads it. Held at
+# 1, it stops every rising edge at the clock gates in the timer, and the
+# registers that launch the enables would have no clock.
 set ::clock_tree_built 1
-read_sdc $repo_dir/constraints/func.sdc
+set ::scan_enable_free 1
+foreach mode {func shift} {
+  read_sdc -mode $mode $repo_dir/constraints/$mode.sdc
+}
+
+# Scenes carry the corner in their name. Named like their modes, they gave
+# the functional scene the figures of the shift scene.
+foreach mode {func shift} {
+  define_scene ${corner}_$mode -mode $mode -liberty [concat $corner_libs $macro_libs]
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
 
 # Cuts get the resistance of the platform's RC settings, which the technology
 # LEF leaves out.
 set tech [ord::get_db_tech]
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+foreach {layer ohms} {
+  V1 17.2  V2 17.2  V3 17.2  V4 11.8  V5 11.8
+  V6  8.2  V7  8.2  V8  6.3  V9  6.3
+} {
   [$tech findLayer $layer] setResistance $ohms
 }
-set spef_file [file rootname $report_file].spef
-if {[catch {
-  define_process_corner -ext_model_index 0 slow
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef_file
-  read_spef $spef_file
-} message]} {
-  fail "cannot extract $layout_file: $message"
+
+# The platform's rules hold one RC model, so a session of another corner may
+# read the wires that the slow session extracted.
+if {$spef_input ne ""} {
+  if {![file readable $spef_input]} {
+    fail "cannot read $spef_input"
+  }
+  set spef_file $spef_input
+} else {
+  set spef_file [file rootname $report_file].spef
+  if {[catch {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+  } message]} {
+    fail "cannot extract $layout_file: $message"
+  }
+}
+if {[catch {read_spef $spef_file} message]} {
+  fail "cannot read $spef_file: $message"
 }
 
 set block [ord::get_db_block]
@@ -110,6 +145,8 @@ proc walk {net clock region} {
         fail "clock gate [$inst getName] belongs to no region"
       }
       set ::gate_pin($gate_region) $iterm
+      set ::gate_clock($gate_region) $clock
+      set ::gate_inst($gate_region) [$inst getName]
       walk [[$inst findITerm GCLK] getNet] $clock $gate_region
       continue
     }
@@ -174,9 +211,24 @@ foreach key [array names sinks *,flop] {
 # Figures
 # ----------------------------------------------------------------------------
 
+# A miss of a target counts at the slow corner alone. A figure that cannot
+# be had fails the report at every corner.
 set misses {}
+set faults {}
 proc miss {text} {
-  lappend ::misses $text
+  if {$::judged} {
+    lappend ::misses $text
+  }
+}
+proc fault {text} {
+  lappend ::faults $text
+}
+
+proc margin {value} {
+  if {!$::judged} {
+    return [format "%8s" -]
+  }
+  return [format "%+8.1f" $value]
 }
 
 proc spread {iterms} {
@@ -184,7 +236,7 @@ proc spread {iterms} {
   foreach iterm $iterms {
     set value [insertion $iterm]
     if {$value eq ""} {
-      miss "no clock arrival at [[$iterm getInst] getName]"
+      fault "no clock arrival at [[$iterm getInst] getName]"
       continue
     }
     lappend values $value
@@ -198,15 +250,31 @@ proc spread {iterms} {
 }
 
 set report [open $report_file w]
-puts $report "Clock insertion at SS on extracted wires, ps"
+puts $report "dp_bam clock report at $corner, extracted wires, ps"
 puts $report ""
-puts $report [format "%-10s %-10s %-10s %6s %8s %8s %8s" clock region kind sinks min mean max]
+if {$judged} {
+  puts $report "The targets are judged at this corner. A margin is the distance of a"
+  puts $report "figure from its bar, negative on a miss."
+} else {
+  puts $report "Figures only. The targets are judged at SS, so this corner gives no"
+  puts $report "margin and no miss."
+}
+puts $report "Insertion is the mean of the early and late arrival of the rising edge."
+puts $report "The SRAM view is typical at every corner."
+
+# Insertion by clock, region and kind
+puts $report ""
+puts $report "1. Insertion by clock, region and kind"
+puts $report ""
+puts $report [format "%-10s %-10s %-10s %6s %8s %8s %8s %8s" clock region kind sinks min mean max margin]
 
 foreach clock $clocks {
   set regions [lsort -unique [lmap key [array names sinks $clock,*] {lindex [split $key ,] 1}]]
   set clock_low  {}
   set clock_high {}
   foreach region $regions {
+    set region_low  {}
+    set region_high {}
     foreach kind {flop sram_input sram} {
       if {![info exists sinks($clock,$region,$kind)]} {
         continue
@@ -216,45 +284,88 @@ foreach clock $clocks {
         continue
       }
       lassign $figures count low mean high
-      puts $report [format "%-10s %-10s %-10s %6d %8.1f %8.1f %8.1f" $clock $region $kind $count $low $mean $high]
-      if {$clock_low eq "" || $low < $clock_low} {
-        set clock_low $low
+      if {$clock eq "core_clk"} {
+        set room [expr {min($low - $insertion_low, $insertion_high - $high)}]
+        set margin_text [margin $room]
+        if {$room < 0} {
+          miss [format "core_clk %s %s insertion %.1f to %.1f ps, outside %.0f to %.0f" \
+            $region $kind $low $high $insertion_low $insertion_high]
+        }
+      } else {
+        set margin_text [format "%8s" -]
       }
-      if {$clock_high eq "" || $high > $clock_high} {
-        set clock_high $high
-      }
-      if {$clock eq "core_clk" && ($low < $insertion_low || $high > $insertion_high)} {
-        miss [format "core_clk %s %s insertion %.1f to %.1f ps, outside %.0f to %.0f" \
-          $region $kind $low $high $insertion_low $insertion_high]
-      }
+      puts $report [format "%-10s %-10s %-10s %6d %8.1f %8.1f %8.1f %s" \
+        $clock $region $kind $count $low $mean $high $margin_text]
+      set region_low  [expr {$region_low  eq "" ? $low  : min($region_low, $low)}]
+      set region_high [expr {$region_high eq "" ? $high : max($region_high, $high)}]
     }
+    if {$region_low ne ""} {
+      set region_skew($clock,$region) [expr {$region_high - $region_low}]
+      set clock_low  [expr {$clock_low  eq "" ? $region_low  : min($clock_low, $region_low)}]
+      set clock_high [expr {$clock_high eq "" ? $region_high : max($clock_high, $region_high)}]
+    }
+  }
+  if {$clock_low eq ""} {
+    fault "no sink of $clock"
+    continue
   }
   set skew_of($clock) [expr {$clock_high - $clock_low}]
 }
 
+# Skew within each region
 puts $report ""
-puts $report [format "%-10s %8s" gate insertion]
-foreach region [lsort [array names gate_pin]] {
-  set value [insertion $gate_pin($region)]
-  if {$value eq ""} {
-    miss "no clock arrival at the $region gate"
+puts $report "2. Skew within each region, flops and SRAM pins together"
+puts $report ""
+puts $report [format "%-10s %-10s %8s" clock region skew]
+foreach key [lsort [array names region_skew]] {
+  lassign [split $key ,] clock region
+  puts $report [format "%-10s %-10s %8.1f" $clock $region $region_skew($key)]
+}
+
+# Regional gates
+puts $report ""
+puts $report "3. Insertion to the regional gates"
+puts $report ""
+puts $report [format "%-10s %-10s %9s %8s" clock gate insertion margin]
+foreach clock $clocks {
+  set regions [lsort [lmap region [array names gate_pin] {
+    if {$gate_clock($region) ne $clock} continue
+    set region
+  }]]
+  if {$regions eq ""} {
+    puts $report [format "%-10s %-10s %9s %8s" $clock none - -]
     continue
   }
-  puts $report [format "%-10s %8.1f" $region $value]
-  if {$value > $gate_high} {
-    miss [format "%s gate insertion %.1f ps, over %.0f" $region $value $gate_high]
+  foreach region $regions {
+    set value [insertion $gate_pin($region)]
+    if {$value eq ""} {
+      fault "no clock arrival at the $region gate"
+      continue
+    }
+    set gate_insertion($region) $value
+    puts $report [format "%-10s %-10s %9.1f %s" $clock $region $value [margin [expr {$gate_high - $value}]]]
+    if {$value > $gate_high} {
+      miss [format "%s gate insertion %.1f ps, over %.0f" $region $value $gate_high]
+    }
   }
 }
 
+# Skew within each clock
 puts $report ""
-puts $report [format "%-10s %8s" clock skew]
+puts $report "4. Skew within each clock"
+puts $report ""
+puts $report [format "%-10s %8s %8s" clock skew margin]
 foreach clock $clocks {
-  puts $report [format "%-10s %8.1f" $clock $skew_of($clock)]
+  if {![info exists skew_of($clock)]} {
+    continue
+  }
+  puts $report [format "%-10s %8.1f %s" $clock $skew_of($clock) [margin [expr {$skew_high - $skew_of($clock)}]]]
   if {$skew_of($clock) > $skew_high} {
     miss [format "%s skew %.1f ps, over %.0f" $clock $skew_of($clock) $skew_high]
   }
 }
 
+# Gated share
 set gated 0
 set total 0
 foreach key [concat [array names sinks core_clk,*,flop] [array names sinks core_clk,*,sram_input]] {
@@ -264,19 +375,145 @@ foreach key [concat [array names sinks core_clk,*,flop] [array names sinks core_
     incr gated $count
   }
 }
+if {$total == 0} {
+  fault "no core_clk flop found"
+}
 set share [expr {$total ? 100.0 * $gated / $total : 0.0}]
 puts $report ""
-puts $report [format "core_clk flops behind a regional gate: %d of %d, %.2f %%" $gated $total $share]
+puts $report "5. Gated share"
+puts $report ""
+set share_text [format "core_clk flops behind a regional gate: %d of %d, %.2f %%" $gated $total $share]
+if {$judged} {
+  append share_text [format ", margin %+.1f points" [expr {$share - $gated_low}]]
+}
+puts $report $share_text
 if {$share < $gated_low} {
   miss [format "gated share %.2f %%, under %.0f" $share $gated_low]
 }
 
+# ----------------------------------------------------------------------------
+# Gate enables
+# ----------------------------------------------------------------------------
+
+# Worst setup path of a mode into a pin, optionally from given cells, as
+# {slack startpoint launch-clock-arrival}. An input port has no launch clock.
+proc worst_setup {scene pin {from {}}} {
+  set options [list -path_delay max -scene $scene -to $pin]
+  if {$from ne ""} {
+    lappend options -from $from
+  }
+  set worst {}
+  foreach path [find_timing_paths {*}$options] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set start  [get_property $path startpoint]
+      set cell   [get_cells -quiet -of_objects $start]
+      set launch -
+      if {$cell eq ""} {
+        set name [get_full_name $start]
+      } else {
+        set name [get_full_name $cell]
+        foreach clock_pin [get_pins -of_objects $cell -filter "direction == input"] {
+          if {[sta::is_clock $clock_pin]} {
+            set launch [format %.1f [get_property $clock_pin arrival_max_rise]]
+          }
+        }
+      }
+      set worst [list $slack $name $launch]
+    }
+  }
+  return $worst
+}
+
 puts $report ""
-if {$misses eq ""} {
-  puts $report "All clock targets met."
-} else {
-  foreach text $misses {
-    puts $report "MISS $text"
+puts $report "6. Gate enable setup"
+puts $report ""
+puts $report "Each enable is timed to its gate in both modes. The clock arrivals are"
+puts $report "those of the check, early at the gate and late at the launching register."
+puts $report "Mode shift is read with scan_en free, as the layout flow reads it, since"
+puts $report "a clock gate whose test enable is held at 1 passes no rising edge in the"
+puts $report "timer and the registers behind the gates would launch nothing. The"
+puts $report "bar is zero slack, so the slack is also the margin."
+puts $report ""
+puts $report [format "%-10s %-6s %8s %8s %8s  %s" gate mode slack gate launch startpoint]
+foreach region [lsort [array names gate_inst]] {
+  set enable [get_pins -quiet "$gate_inst($region)/ENA"]
+  set clock_pin [get_pins -quiet "$gate_inst($region)/CLK"]
+  if {$enable eq "" || $clock_pin eq ""} {
+    fault "no ENA or CLK pin on $gate_inst($region)"
+    continue
+  }
+  set gate_arrival [format %.1f [get_property $clock_pin arrival_min_rise]]
+  foreach mode {func shift} {
+    set worst [worst_setup ${::corner}_$mode $enable]
+    if {$worst eq ""} {
+      fault "no setup path to the $region gate enable in mode $mode"
+      continue
+    }
+    lassign $worst slack start launch
+    puts $report [format "%-10s %-6s %8.1f %8s %8s  %s" $region $mode $slack $gate_arrival $launch $start]
+    if {$slack < $enable_low} {
+      miss [format "%s gate enable slack %.1f ps in mode %s, from %s" $region $slack $mode $start]
+    }
+  }
+}
+
+# Tunnel wake path
+set hop_registers {}
+foreach cell [get_cells -quiet u_ingress.header_data*] {
+  if {[regexp {^u_ingress\.header_data\[(\d+)\]} [get_full_name $cell] -> bit] && $bit >= 16 && $bit <= 26} {
+    lappend hop_registers $cell
+  }
+}
+if {[llength $hop_registers] != 11} {
+  fault "found [llength $hop_registers] hop-ID header registers, expected 11"
+}
+
+puts $report ""
+puts $report "7. Tunnel wake path"
+puts $report ""
+puts $report "A tunnel gate opens on the first beat of its tunnel. The path runs from"
+puts $report "the ingress header register (hop ID, header_data\[26:16\]) through the"
+puts $report "hop-ID compare to the gate enable, within one cycle."
+puts $report ""
+puts $report [format "%-10s %-6s %8s %8s %8s  %s" gate mode slack gate launch startpoint]
+foreach region {tunnel0 tunnel1} {
+  if {![info exists gate_inst($region)]} {
+    fault "no $region gate"
+    continue
+  }
+  if {$hop_registers eq ""} {
+    continue
+  }
+  set enable [get_pins "$gate_inst($region)/ENA"]
+  set gate_arrival [format %.1f [get_property [get_pins "$gate_inst($region)/CLK"] arrival_min_rise]]
+  foreach mode {func shift} {
+    set worst [worst_setup ${::corner}_$mode $enable $hop_registers]
+    if {$worst eq ""} {
+      fault "no path from the hop-ID registers to the $region gate enable in mode $mode"
+      continue
+    }
+    lassign $worst slack start launch
+    puts $report [format "%-10s %-6s %8.1f %8s %8s  %s" $region $mode $slack $gate_arrival $launch $start]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+puts $report ""
+foreach text $faults {
+  puts $report "FAULT $text"
+}
+foreach text $misses {
+  puts $report "MISS $text"
+}
+if {$faults eq "" && $misses eq ""} {
+  if {$judged} {
+    puts $report "All clock targets met."
+  } else {
+    puts $report "Targets not judged at $corner."
   }
 }
 close $report
@@ -284,6 +521,6 @@ close $report
 set handle [open $report_file]
 puts -nonewline [read $handle]
 close $handle
-if {$misses ne ""} {
+if {$faults ne "" || $misses ne ""} {
   exit 1
 }
