@@ -75,10 +75,13 @@ $(PNR_DIR)/dp_bam.gds: $(PNR_DIR)/dp_bam.final.odb flow/gds.py
 	klayout -zz -rd def_file=$(PNR_DIR)/dp_bam.final.def -rd gds_file=$@ -r flow/gds.py \
 	  || { rm -f $@; exit 1; }
 
-# The clock report runs on sign-off's extraction and timer, since the
-# router's timer reads long clock wires 15 to 50 ps later than sign-off does.
+# The clock report runs on the extraction and timer that sign-off uses, the
+# ones its targets are judged on.
+# This is the slow corner, the one judged, and it leaves its extracted wires
+# in reports/clock.spef for the reports of the other corners.
 clock-report: $(PNR_DIR)/dp_bam.final.odb
 	LAYOUT_DEF=$(PNR_DIR)/dp_bam.final.def CLOCK_REPORT=$(PNR_DIR)/reports/clock.rpt \
+	  CLOCK_CORNER=SS NUM_CORES=$(PNR_THREADS) \
 	  openroad -no_init -exit -threads $(PNR_THREADS) -log $(PNR_DIR)/clock_report.log \
 	  scripts/clock_report.tcl > /dev/null \
 	  || { cat $(PNR_DIR)/reports/clock.rpt 2>/dev/null; tail -5 $(PNR_DIR)/clock_report.log; exit 1; }

@@ -22,7 +22,7 @@ VIEW_FILES = $(VIEWS_DIR)/dp_bam.gds \
              $(VIEW_CORNERS:%=$(VIEWS_DIR)/dp_bam_%.lib) \
              $(VIEW_CORNERS:%=$(VIEWS_DIR)/dp_bam_%.spef) \
              $(VIEW_MODES:%=$(VIEWS_DIR)/dp_bam_%.sdc) \
-             $(VIEWS_DIR)/dp_bam_clock.rpt
+             $(VIEW_CORNERS:%=$(VIEWS_DIR)/dp_bam_clock_%.rpt)
 
 .PHONY: views
 
@@ -62,8 +62,21 @@ $(VIEWS_DIR)/dp_bam.gds: $(VIEW_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+CLOCK_REPORT_INPUTS = $(VIEW_LAYOUT) scripts/clock_report.tcl flow/settings.tcl \
+                      $(PNR_SDC_PARTS) constraints/shift.sdc
+
 # The report's own target would otherwise rebuild an outdated layout first.
-$(VIEWS_DIR)/dp_bam_clock.rpt: $(VIEW_LAYOUT) scripts/clock_report.tcl
+$(VIEWS_DIR)/dp_bam_clock_SS.rpt: $(CLOCK_REPORT_INPUTS)
 	mkdir -p $(VIEWS_DIR)
 	$(MAKE) --no-print-directory -o $(PNR_DIR)/dp_bam.final.odb clock-report
 	cp $(PNR_DIR)/reports/clock.rpt $@
+
+# The fast and typical reports read the wires extracted for the slow one and
+# judge no target.
+$(VIEWS_DIR)/dp_bam_clock_%.rpt: $(VIEWS_DIR)/dp_bam_clock_SS.rpt $(CLOCK_REPORT_INPUTS)
+	mkdir -p $(VIEWS_DIR)/logs
+	LAYOUT_DEF=$(PNR_DIR)/dp_bam.final.def CLOCK_REPORT=$@ CLOCK_CORNER=$* \
+	  CLOCK_SPEF=$(PNR_DIR)/reports/clock.spef NUM_CORES=$(VIEW_THREADS) \
+	  openroad -no_init -exit -threads $(VIEW_THREADS) -log $(VIEWS_DIR)/logs/clock_$*.log \
+	  scripts/clock_report.tcl > /dev/null \
+	  || { cat $@ 2>/dev/null; tail -5 $(VIEWS_DIR)/logs/clock_$*.log; rm -f $@; exit 1; }
