@@ -75,3 +75,19 @@ foreach clock {core_clk core_clk core_clk core_clk core_clk core_clk core_clk dp
     set_output_delay {*}$outside($clock) -min 0       [get_ports "scan_out\[$chain\]"]
     incr chain
 }
+
+# ----------------------------------------------------------------------------
+# Crossings between clocks
+# ----------------------------------------------------------------------------
+
+# Each chain holds the flops of one clock, and with scan_en at 1 no flop takes
+# its functional input, so no shift path crosses between clocks. The timer
+# still checks the functional crossings through the flops' data pins, and these
+# get no hold check in this mode, as in mode func. Their setup stays timed.
+foreach launch {core_clk dp0_clk dp1_clk hclk} {
+    foreach capture {core_clk dp0_clk dp1_clk hclk} {
+        if {$launch ne $capture} {
+            set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+    }
+}

@@ -164,6 +164,17 @@ proc pad_clock {load_iterms measured target name masters} {
     estimate_parasitics -placement
     set previous $arrival
     set arrival [mean_arrival $measured]
+
+    # A pad that overshoots tries the faster threshold voltages before it
+    # goes, since one stage of the slowest can exceed a short gap twice over.
+    foreach master [lrange $masters 1 end] {
+      if {$arrival - $target <= $target - $previous} {
+        break
+      }
+      [sta::sta_to_db_inst $buffer] swapMaster [$::db findMaster $master]
+      estimate_parasitics -placement
+      set arrival [mean_arrival $measured]
+    }
     if {$arrival - $target > $target - $previous} {
       remove_buffers [list $buffer]
       estimate_parasitics -placement
@@ -464,55 +475,7 @@ foreach region $regions {
 }
 pad_sram_branches
 
-# ----------------------------------------------------------------------------
-# SRAM input registers
-# ----------------------------------------------------------------------------
-
-# The registers that drive the SRAM inputs are clocked late, one leaf net at
-# a time, so that their data reach the SRAMs well after the SRAM clock.
-set late_groups {}
-foreach region $gated_regions {
-  foreach iterm $macros_of($region) {
-    set macro  [sta::db_to_sta_inst [$iterm getInst]]
-    set inputs [get_pins -of_objects $macro -filter "direction == input"]
-    foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
-      set cell [$block findInst [get_full_name $start]]
-      if {$cell eq "NULL" || [[$cell getMaster] getType] eq "BLOCK" || ![[$cell getMaster] isSequential]} {
-        continue
-      }
-      set clock_pin [$cell findITerm CLK]
-      if {$clock_pin eq "NULL" || $clock_pin ni $sinks_of($region)} {
-        continue
-      }
-      dict set late_groups [[$clock_pin getNet] getName] [$cell getName] $clock_pin
-    }
-  }
-}
-
-set late_count 0
-set late_pads  0
-set late_before 0.0
-set late_after  0.0
-set group_index 0
-dict for {net_name members} $late_groups {
-  set iterms   [dict values $members]
-  set measured [lmap iterm $iterms {sta_pin $iterm}]
-  set before   [mean_arrival $measured]
-  set target [expr {$macro_input_insertion + [dict get $insertion_offsets sram_input]}]
-  lassign [pad_clock $iterms $measured $target clock_sram_input$group_index \
-    $leaf_pad_buffers] pads after
-  incr late_count [llength $iterms]
-  incr late_pads $pads
-  set late_before [expr {$late_before + $before * [llength $iterms]}]
-  set late_after  [expr {$late_after + $after * [llength $iterms]}]
-  incr group_index
-}
-if {$late_count} {
-  puts $balance [format "%-14s %10.1f %10.1f %6d" sram_input \
-    [expr {$late_before / $late_count}] [expr {$late_after / $late_count}] $late_pads]
-}
 close $balance
-puts "cts: $late_count SRAM input registers on $group_index leaf nets clocked late"
 
 # The trunk, the trees and the balancing buffers stay as built, since timing
 # repair would otherwise resize them and undo the balance.

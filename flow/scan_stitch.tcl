@@ -33,11 +33,56 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Chains by location
+# Regions of the scan flops
 # ----------------------------------------------------------------------------
 
-# A clock with several chains is cut into upright strips of equal count; each
-# strip is then walked in bands from south to north, turning at each band.
+# A flop's region is the regional gate its clock comes through, found by
+# walking up the clock net through buffers; the other flops are ungated.
+proc clock_region {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ungated
+    }
+    if {[regexp {^u_clock_ctrl\.u_([a-z0-9]+)_gate\.} [$driver getName] -> region]} {
+      return $region
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "scan_stitch: clock of [$inst getName] passes [$driver getName], which is no buffer"
+    }
+    set net [lindex $inputs 0]
+  }
+  return ungated
+}
+
+array unset region_of
+foreach clock_name [lsort -unique $scan_chain_clocks] {
+  foreach inst $flops_of($clock_name) {
+    set region_of($inst) [clock_region $inst]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Chains by region and location
+# ----------------------------------------------------------------------------
+
+# A chain keeps to the regions that settings give it, so that a shift hop
+# does not cross between trees balanced apart. Chains that share a clock and
+# a region list cut it into upright strips of equal count; each strip is then
+# walked in bands from south to north, turning at each band. A chain over
+# several regions takes them one after the other.
 set band_height [expr {8 * 0.27 * $dbu}]
 
 proc location_order {flops band_height} {
@@ -55,33 +100,90 @@ proc location_order {flops band_height} {
   return $ordered
 }
 
-array unset chain_of
-foreach clock_name [lsort -unique $scan_chain_clocks] {
-  set chains [lsearch -all $scan_chain_clocks $clock_name]
-  set by_x {}
-  foreach inst $flops_of($clock_name) {
-    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+if {[llength $scan_chain_regions] != [llength $scan_chain_clocks]} {
+  error "scan_stitch: [llength $scan_chain_regions] region lists for [llength $scan_chain_clocks] chains"
+}
+set groups {}
+foreach clock_name $scan_chain_clocks regions $scan_chain_regions {
+  set key [list $clock_name $regions]
+  if {$key ni $groups} {
+    lappend groups $key
   }
-  set by_x [lsort -integer -index 0 $by_x]
-  set count [llength $by_x]
-  set first 0
-  set strip_count [llength $chains]
-  for {set position 0} {$position < $strip_count} {incr position} {
-    set chain [lindex $chains $position]
-    set last  [expr {($position + 1) * $count / $strip_count - 1}]
-    set strip {}
-    foreach item [lrange $by_x $first $last] {
-      lappend strip [lindex $item 1]
+}
+
+array unset chain_of
+set placed 0
+foreach key $groups {
+  lassign $key clock_name regions
+  set chains {}
+  for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
+    if {[lindex $scan_chain_clocks $chain] eq $clock_name && [lindex $scan_chain_regions $chain] eq $regions} {
+      lappend chains $chain
     }
-    set chain_of($chain) [location_order $strip $band_height]
-    set first [expr {$last + 1}]
+  }
+  set members {}
+  foreach inst $flops_of($clock_name) {
+    if {$region_of($inst) in $regions} {
+      lappend members $inst
+    }
+  }
+  incr placed [llength $members]
+
+  if {[llength $chains] == 1} {
+    set ordered {}
+    foreach region $regions {
+      set part {}
+      foreach inst $members {
+        if {$region_of($inst) eq $region} {
+          lappend part $inst
+        }
+      }
+      lappend ordered {*}[location_order $part $band_height]
+    }
+    set chain_of([lindex $chains 0]) $ordered
+  } else {
+    set by_x {}
+    foreach inst $members {
+      lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+    }
+    set by_x [lsort -integer -index 0 $by_x]
+    set count [llength $by_x]
+    set first 0
+    set strip_count [llength $chains]
+    for {set position 0} {$position < $strip_count} {incr position} {
+      set last  [expr {($position + 1) * $count / $strip_count - 1}]
+      set strip {}
+      foreach item [lrange $by_x $first $last] {
+        lappend strip [lindex $item 1]
+      }
+      set chain_of([lindex $chains $position]) [location_order $strip $band_height]
+      set first [expr {$last + 1}]
+    }
+  }
+
+  foreach chain $chains {
     if {$chain_of($chain) eq ""} {
-      error "scan_stitch: chain $chain has no $clock_name flops"
+      error "scan_stitch: chain $chain has no $clock_name flops in $regions"
     }
     if {[llength $chain_of($chain)] > $scan_chain_limit} {
       error "scan_stitch: chain $chain holds [llength $chain_of($chain)] flops, over $scan_chain_limit"
     }
   }
+}
+if {$placed != [array size region_of]} {
+  set lost {}
+  foreach inst [array names region_of] {
+    set listed 0
+    foreach clock_name $scan_chain_clocks regions $scan_chain_regions {
+      if {$clock_of($inst) eq $clock_name && $region_of($inst) in $regions} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      lappend lost "[$inst getName] ($clock_of($inst), $region_of($inst))"
+    }
+  }
+  error "scan_stitch: flops in no chain: [lrange $lost 0 9]"
 }
 
 # ----------------------------------------------------------------------------
@@ -228,11 +330,19 @@ foreach chain [lsort -integer [array names chain_of]] {
 # ----------------------------------------------------------------------------
 
 set report [open $reports_dir/scan_chains.rpt w]
-puts $report [format "%-6s %-10s %6s  %-40s %s" chain clock flops first last]
+puts $report [format "%-6s %-10s %-26s %6s %6s  %-40s %s" chain clock regions flops hops first last]
 foreach chain [lsort -integer [array names chain_of]] {
   set flops $chain_of($chain)
-  puts $report [format "%-6d %-10s %6d  %-40s %s" $chain [lindex $scan_chain_clocks $chain] \
-    [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  set hops 0
+  foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+    if {$region_of($previous) ne $region_of($next)} {
+      incr hops
+    }
+  }
+  puts $report [format "%-6d %-10s %-26s %6d %6d  %-40s %s" $chain [lindex $scan_chain_clocks $chain] \
+    [join [lindex $scan_chain_regions $chain] ,] [llength $flops] $hops \
+    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
+puts $report "hops: shifts from a flop of one region to a flop of another"
 puts $report "chain ends moved off synchronizer first stages: $moved_ends"
 close $report

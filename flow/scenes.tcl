@@ -19,7 +19,16 @@ proc read_modes {} {
   set ::scan_enable_free 1
   read_sdc -mode func  $::sdc_file
   read_sdc -mode shift [file join [file dirname $::sdc_file] shift.sdc]
-  set_mode func
+
+  # The SRAM input wires read hold up to 10 ps better on estimated and
+  # global-route wires than once extracted, where the macro's 55 ps hold
+  # leaves least room, so the flow repairs them against a larger
+  # uncertainty. Sign-off keeps the constraints' 8 ps.
+  set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == $::macro_master" *] -filter "name == clk"]
+  foreach mode {shift func} {
+    set_mode $mode
+    set_clock_uncertainty -hold $::sram_hold_uncertainty $sram_clocks
+  }
   unset_case_analysis [get_ports scan_en]
 }
 

@@ -125,6 +125,10 @@ set via_cut_pitch_m9 0.114
 # ----------------------------------------------------------------------------
 
 set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk dp0_clk dp1_clk hclk}
+
+# Regions that each chain holds. The west regions share one chain, and each
+# tunnel gets three, so that a shift hop stays within one balanced tree.
+set scan_chain_regions {{ingress manager ungated} tunnel0 tunnel0 tunnel0 tunnel1 tunnel1 tunnel1 ungated ungated ungated}
 set scan_chain_limit  1500
 set scan_and_master   AND2x2_ASAP7_75t_R
 set scan_inv_master   INVx2_ASAP7_75t_R
@@ -175,7 +179,6 @@ set tree_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_root_buffer  BUFx12f_ASAP7_75t_L
 set tree_max_skew     25
 set pad_buffers       {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
-set leaf_pad_buffers  {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
 set macro_buffer      BUFx12f_ASAP7_75t_L
 
 # Trunk buffers on the centre line, each with the buffer that drives it and
@@ -202,12 +205,11 @@ set clock_taps {
 set tunnel_gate_offset 2.16
 
 # Mean insertion at SS on the routed design as sign-off times it, ps. The
-# SRAMs sit 12 ps before the flops, and their input registers 25 ps after the
-# SRAMs where a leaf pad fits. Every branch then keeps 15 ps from both ends
-# of the window.
+# SRAMs sit 12 ps before the flops, and the registers that drive them stay
+# with the flops, as dp_bam block specification, section 12.4 derives. Every
+# branch then keeps 15 ps from both ends of the window.
 set flop_insertion        315
 set macro_insertion       303
-set macro_input_insertion 328
 
 # The trees are balanced on estimated wires, which the flow's timer reads
 # later than sign-off's timer reads the routed design. The estimate gives
@@ -221,7 +223,6 @@ set insertion_offsets {
   ungated     12
   tunnel      14
   sram        13
-  sram_input  14
   clock        7
 }
 
@@ -238,6 +239,9 @@ set sram_pair_distance    20.0
 
 set setup_margin      10
 set hold_margin       10
+
+# Hold uncertainty at the SRAM clock pins while the flow repairs, ps
+set sram_hold_uncertainty 18
 
 # ----------------------------------------------------------------------------
 # Routing
