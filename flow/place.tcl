@@ -17,6 +17,7 @@ source $platform_dir/setRC.tcl
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source $flow_dir/guides.tcl
 
 # ----------------------------------------------------------------------------
 # First placement and scan chains

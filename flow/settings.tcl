@@ -164,6 +164,13 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set place_density   0.62
 
+# Link FIFO guides: none, fifo (each FIFO in an L from its half of the centre
+# band to the east edge) or read (its read side alone, east of its macro row).
+# FIFO_GUIDE in the environment overrides this for a trial run. Note that
+# the placer keeps other cells out of an INCLUSIVE region as well.
+set fifo_guide      [env_or FIFO_GUIDE none]
+set fifo_guide_type INCLUSIVE
+
 # ----------------------------------------------------------------------------
 # Clock trunk and trees
 # ----------------------------------------------------------------------------
