@@ -17,7 +17,7 @@ PNR_ENV = SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
 
 FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl \
                     flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS     = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl \
+PLACE_SCRIPTS     = flow/settings.tcl flow/guides.tcl flow/place.tcl flow/scan_stitch.tcl \
                     flow/place_reports.tcl
 CTS_SCRIPTS       = flow/settings.tcl flow/scenes.tcl flow/cts.tcl
 ROUTE_SCRIPTS     = flow/settings.tcl flow/scenes.tcl flow/route.tcl
