@@ -734,15 +734,42 @@ stands unless such a change moves the scan netlist's area.
 11.2 Regions
 ~~~~~~~~~~~~
 
-The data flows from west to east. The ingress region fills a west strip about 45
-um wide, with the credit unit beside the switch pins. The manager region sits in
-the north-west corner under the AHB pins, and bam_clock_ctrl near the core_clk
-pin. Tunnel 0's four macros form a row flush with the north edge and tunnel 1's
-a mirrored row flush with the south edge, both between x = 50 and 160 um. The
-center band between the rows holds the re-pacers and the write sides of the link
-FIFOs, tunnel 0 north of the trunk and tunnel 1 south of it. The FIFO read sides
-and their output registers sit at the east edge beside their pins. Signals are
-routed on M1 to M7.
+The data flows from west to east. The ingress logic and the credit unit sit in
+the west strip beside the switch pins, and the manager, the registers and
+bam_ahb in the north-west corner under the AHB pins. Tunnel 0's four macros form
+a row flush with the north edge and tunnel 1's a mirrored row flush with the
+south edge, both between x = 50 and 160 um. The center band between the rows
+holds the re-pacers and the link FIFOs, and the FIFO outputs run to their pins
+on the east edge. The regional gates stand at their trunk taps (section 12.1).
+Signals are routed on M1 to M7.
+
+Placement has no region constraint. The placed design of run 9 differs from the
+first plan of this section in the ways listed below, each with its cause.
+
+======================  ============================  ==============================  ===================================
+item                    first plan                    as placed                       cause
+======================  ============================  ==============================  ===================================
+link FIFOs              tunnel 0 north of the trunk,  FIFO 0 in the west half of the  half the band (18.5 x 122 um) cannot
+                        tunnel 1 south of it          band, FIFO 1 in the east half   hold a FIFO (1,540 um2) at the 0.62
+                                                                                      placement density
+
+FIFO read sides         at the east edge beside       FIFO 0's 96 um from its pins,   the read multiplexer takes all
+                        their pins                    FIFO 1's 30 um                  2,304 storage flops of its FIFO
+
+header-flag arrays      with their buffer             in the west strip beside the    the strip has room, and the arrays
+                                                      ingress, which writes them      join the buffer by a few signals
+
+bam_clock_ctrl          near the core_clk pin         gates at their taps, each       a synchronizer follows its source
+                                                      synchronizer by its source
+======================  ============================  ==============================  ===================================
+
+The longer outputs of FIFO 0 take 7.7 mm of routed wire, against 2.6 mm for FIFO
+1, about 3.5% of the 218 mm routed in all, and the dp0 outputs keep over 1 ns of
+setup slack. Guides that hold each FIFO to its half of the band and an east
+strip were tried in run 10. They split the band as first planned, but cost 105
+ps of setup slack at placement and 26 ps after routing, 12% more wire and 320
+more hold buffers, and they did not bring the read sides nearer their pins. The
+flow therefore places without guides.
 
 11.3 Macro rows
 ~~~~~~~~~~~~~~~
@@ -805,13 +832,19 @@ window. The window is 70 ps wide and so keeps the skew inside 80 ps by itself.
 With the gate at up to 150 ps, the tree below a gate has 130 to 200 ps, enough
 to buffer the longest branch, from a tunnel tap near x = 105 um to a macro near
 x = 50 or 160 um. The tree builder delays the ungated flops into the same
-window. Within it the macros are clocked early (near 280 ps) and their input
-registers late (near 330 ps), as section 12.4 derives.
+window.
+
+Every sink is kept 15 ps inside both ends of the window, at 295 to 335 ps, so
+that a later change of the tree or its wires does not move a branch out of it.
+The flops are balanced to 315 ps and the macros to 303 ps, 12 ps earlier, and
+the registers that drive the macros stay with the flops, as section 12.4
+derives. The insertion that each run reaches is given in the clock report of
+the routed design at SS, with the margin of every figure.
 
 12.3 Gate enable budget
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The wake enable is launched by the header register near 300 ps and captured by
+The wake enable is launched by the header register near 315 ps and captured by
 the tunnel gate at up to 150 ps in the next cycle. Its budget is derived below.
 Clock-to-Q and the enable setup of the gate are read from the SS library at a
 typical slew and load.
@@ -820,12 +853,12 @@ typical slew and load.
 item                                                 ps
 ===================================================  =========
 next core_clk edge at the gate (1,000 + 150)         1,150
-launch clock at the header register                  -300
+launch clock at the header register                  -315
 5% OCV, launch late and capture early                -23
 clock-to-Q of the header register                    -85
 enable setup of the ICG                              -60
 setup uncertainty                                    -30
-left for the compare, the enable logic and the wire  about 650
+left for the compare, the enable logic and the wire  about 635
 ===================================================  =========
 
 The budget assumes that the clock arrives at the gate near its 150 ps limit. A
@@ -838,35 +871,93 @@ all gates and the 10 ns period leaves the enables ample time.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The macro inputs need 55 ps of hold with the derate on their typical-only view,
-at all corners. The hold check at SS for a macro clocked at 280 ps and its input
-register at 330 ps is derived below. The figures are estimates.
+at all corners, so the macros are clocked ahead of the registers that drive
+them. The hold check at SS is derived below for the macros at 303 ps and the
+registers at 315 ps. The data delay is the fastest clock-to-Q and wire of the
+routed SRAM input paths, measured on the routed design of run 6 with its hold
+buffers left out. The figures are estimates.
 
 =====================================  ===
 item                                   ps
 =====================================  ===
-input register clock, 330 less 5% OCV  314
-clock-to-Q and wire                    +71
-data arrival                           385
-macro clock, 280 plus 5% OCV           294
+register clock, 315 less 5% OCV        299
+clock-to-Q and wire, fastest           +93
+data arrival                           392
+macro clock, 303 plus 5% OCV           318
 hold, derated                          +55
 hold uncertainty                       +8
-required                               357
-slack                                  +28
+required                               381
+slack                                  +11
 =====================================  ===
 
-With the clocks the other way round (register at 300 ps, macro at 340 ps) the
-same sum gives -64 ps, which is why the macros take the early end of the window.
-At FF the tree and the registers are faster while the macro's hold figure stays.
-The slack is smaller there, and hold buffers in the macro channels cover what
-remains. The first clock-tree run reports hold at FF on every SRAM input pin and
-the number of hold buffers.
+For a gap g between the register clock and the macro clock, the slack at SS
+grows by 0.95 g and shrinks by 0.10 times the macro insertion, so a gap of 12
+ps is enough there. At FF the clocks arrive at about 0.56 times their SS
+insertion while the macro's hold stays at 55 ps, and the fastest data delay is
+46 ps. The same sum then needs a gap of about 65 ps at SS insertion, or 44 ps
+with the clock reconvergence pessimism removed. The window with its 15 ps
+margins leaves 40 ps between its ends, less the spread of each branch, so no
+choice of insertion meets the FF check by skew alone. The FF hold of the SRAM
+inputs is therefore met by hold buffers in the macro channels, and the layout
+flow reports it on every SRAM input pin after the tree.
+
+Clocking the input registers later than the other flops would shorten those
+buffer chains by at most about 20 ps, and every path from a normally clocked
+flop into a late register would then need hold buffers of its own (67 in run
+6). The input registers therefore stay with the flops, and the macros take the
+12 ps gap.
 
 The read takes 240 ps derated and has a full cycle to the read register. Data
-launched at 294 ps is at the macro output at 534 ps, and a read register clocked
-as early as 280 ps (266 ps with OCV) captures at 1,266 ps. After the 30 ps
-uncertainty about 700 ps remain for the register's setup, the read multiplexer
+launched at 318 ps is at the macro output at 558 ps, and a read register clocked
+as early as 295 ps (280 ps with OCV) captures at 1,280 ps. After the 30 ps
+uncertainty about 690 ps remain for the register's setup, the read multiplexer
 and the wire. The write into the macros has the opposite skew and a similar
 margin.
+
+12.5 Balance offsets
+~~~~~~~~~~~~~~~~~~~~
+
+The trees are built and balanced on placement-estimated wires, and the layout
+flow's timer then reads every branch later than sign-off's timer reads the
+routed and extracted design. The balance therefore aims each branch at its
+target plus an offset, the estimate less the routed insertion of that branch.
+The offsets are listed below. They were read from run 6's tree, where every
+pin of the core_clk network was timed on the estimate, on the router's
+extraction and on sign-off's extraction.
+
+===============================  ======
+branch                           offset
+===============================  ======
+ingress flops                    9
+manager flops                    8
+ungated flops                    12
+tunnel flops                     14
+SRAM clock pins                  13
+dp0_clk, dp1_clk and hclk        7
+===============================  ======
+
+The router's timer and sign-off's agree on the routed wires within 3 ps per
+branch. The offset lies between the estimate and the routed wires, and it sits
+mostly in the cells, not the wires: the estimate loads each trunk, gate, pad and
+tree cell more heavily than its routed wire does, which adds 1 to 4 ps per
+stage. The offset thus grows with the number of stages in a branch. Balancing on
+global-route parasitics instead was tried on run 6's tree and brought the gap
+from 8 to 15 ps down to 7 to 10 ps only, because the cell part remains, so the
+flow keeps the placement estimate and these offsets.
+
+Runs 5 to 8 used a tunnel offset of 35 ps. Most of that came from the order of
+the balance, not from the wires. The SRAM branches share the gate output with
+the tunnel trees and were padded after them, which took load off the gate and
+moved the tunnel flops by about 20 ps after they had been balanced. The tunnel
+flops then read 300.9 and 306.7 ps against a target of 310 ps. The flow now pads
+the SRAM branches first, balances the flops and tops the SRAM branches up with
+pads below the first one, which leaves the gate's load alone. With the offsets
+above, the routed means came within 5 ps of their targets in run 9.
+
+When the trunk, a tree's depth, the pads or a gate's load change, the offsets
+must be read again: the routed clock report is compared with the layout flow's
+latency report of the tree stage, branch by branch, and the new offsets go into
+the flow settings before the next run.
 
 -------------
 13 Power grid
@@ -886,21 +977,30 @@ are estimates until the workload run gives the activity.
 -------
 
 The flow replaces the flops by SDFH scan flops after the floorplan and stitches
-the chains by location after the first global placement. A chain holds the flops
-of one clock only, at most about 1,500 of them, and does not end on the first
-stage of a synchronizer. The chains are listed below.
+the chains by region and location after the first global placement. A chain
+holds the flops of one clock only, at most about 1,500 of them, and does not end
+on the first stage of a synchronizer. The core_clk chains also keep to the
+regions of section 9.2, so that a shift hop runs between flops of one balanced
+tree and needs no hold buffer for the skew between trees. The chains are listed
+below.
 
-======  ========  =================================================
+======  ========  ========================================================
 chain   clock     contents
-======  ========  =================================================
-0 to 6  core_clk  all core_clk flops, at most about 1,500 per chain
+======  ========  ========================================================
+0       core_clk  ingress, manager and ungated flops, in that order
+1 to 3  core_clk  tunnel 0 flops, in three strips from west to east
+4 to 6  core_clk  tunnel 1 flops, in three strips from west to east
 7       dp0_clk   read side of link FIFO 0
 8       dp1_clk   read side of link FIFO 1
 9       hclk      bam_ahb
-======  ========  =================================================
+======  ========  ========================================================
 
-The seven core_clk chains take up to about 10,500 flops. In mode shift scan_en
-and scan_mode are 1 and all clocks run at 100 MHz. Loading a chain of 1,500
+The seven core_clk chains take up to about 10,500 flops. The frozen design has
+8,269, with 847 in chain 0 and 1,236 or 1,237 in each tunnel chain. In mode
+shift scan_en and scan_mode are 1 and all clocks run at 100 MHz in phase.
+Because each chain holds one clock and scan_en deselects every functional
+input, no shift path crosses between clocks, and the functional crossings get
+no hold check in this mode, as in mode func. Loading a chain of 1,500
 flops takes 15 us. scan_en is the test enable of all clock gates and gets a
 buffer tree. scan_mode bypasses the reset synchronizers and gates scan_out,
 which is therefore constant in mode func. The RTL drives scan_out to 0 and the
