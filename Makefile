@@ -10,7 +10,7 @@ THREADS ?= 8
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint model model-test bench early check-floorplan ci signoff picture regions timing-classes clean
+.PHONY: all lint model model-test bench early check-floorplan ci signoff check-views picture regions timing-classes clean
 
 # The hand-off: routed layout, abstract, timing views, parasitics, netlist,
 # constraints and clock report of the block.
@@ -77,7 +77,15 @@ signoff: gds
 	  || { echo "== scan-shift FAILED"; status=1; }; \
 	echo "== sign-off"; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "== check-views"; \
+	$(MAKE) --no-print-directory check-views || { echo "== check-views FAILED"; status=1; }; \
 	exit $$status
+
+# Hand-off views read back as chip integration would, after the sign-off run,
+# whose figures are printed beside the views' own for information
+check-views: views
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_OUT) \
+	  --work build/views_check --jobs $(VIEW_THREADS)
 
 # Small picture of the routed layout for the README, reduced to 64 colours.
 # It is committed with this target as its generator.

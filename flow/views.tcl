@@ -55,8 +55,37 @@ if {$mode eq ""} {
   # --------------------------------------------------------------------------
 
   if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+    write_abstract_lef $views_dir/$design_name.lef.shapes
     write_verilog -remove_cells [concat $tap_master $fill_cells] $views_dir/$design_name.v
+
+    # The writer's bloat options act on every layer alike and would cover the
+    # M9 supply pins, so the shapes are written as drawn and the obstructions
+    # rewritten: the whole die on M1 to M7 and the implants, the M8 mesh
+    # straps as drawn, and nothing on M9.
+    set die [[ord::get_db_block] getDieArea]
+    set die_rect "     RECT  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+      ord::dbu_to_microns $value
+    }] ;"
+    set channel [open $views_dir/$design_name.lef.shapes]
+    set lines {}
+    set layer ""
+    foreach line [split [read -nonewline $channel] \n] {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set layer OBS
+      } elseif {[regexp {^\s*END\s*$} $line]} {
+        set layer ""
+      }
+      if {$layer ne "" && [regexp {^\s*LAYER (\S+)} $line -> layer] && $layer ni {M8 M9}} {
+        lappend lines $line $die_rect
+      } elseif {$layer in {"" OBS M8}} {
+        lappend lines $line
+      }
+    }
+    close $channel
+    set channel [open $views_dir/$design_name.lef w]
+    puts $channel [join $lines \n]
+    close $channel
+    file delete $views_dir/$design_name.lef.shapes
   }
 
   # --------------------------------------------------------------------------
@@ -81,6 +110,8 @@ if {$mode eq ""} {
   # Constraints as read
   # --------------------------------------------------------------------------
 
+  # The port delays refer to the register nearest the mean clock arrival of
+  # this corner, so every corner gets an SDC of its own.
   read_sdc $repo_dir/constraints/$mode.sdc
-  write_sdc -digits 4 $views_dir/${design_name}_$mode.sdc
+  write_sdc -digits 4 $views_dir/${design_name}_${mode}_$corner.sdc
 }
