@@ -21,7 +21,7 @@ VIEW_FILES = $(VIEWS_DIR)/dp_bam.gds \
              $(VIEWS_DIR)/dp_bam.v \
              $(VIEW_CORNERS:%=$(VIEWS_DIR)/dp_bam_%.lib) \
              $(VIEW_CORNERS:%=$(VIEWS_DIR)/dp_bam_%.spef) \
-             $(VIEW_MODES:%=$(VIEWS_DIR)/dp_bam_%.sdc) \
+             $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/dp_bam_$(mode)_%.sdc)) \
              $(VIEW_CORNERS:%=$(VIEWS_DIR)/dp_bam_clock_%.rpt)
 
 .PHONY: views
@@ -48,11 +48,17 @@ $(VIEWS_DIR)/dp_bam_%.lib $(VIEWS_DIR)/dp_bam_%.spef: $(VIEW_LAYOUT) $(VIEW_SCRI
 $(VIEWS_DIR)/dp_bam.lef $(VIEWS_DIR)/dp_bam.v: $(VIEWS_DIR)/dp_bam_SS.lib ;
 
 # ----------------------------------------------------------------------------
-# Constraints of each mode, as read on the slow parasitics
+# Constraints of each mode and corner
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/dp_bam_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_DIR)/dp_bam_SS.spef $(VIEW_SCRIPTS)
-	$(call view_session,VIEW_MODE=$*,$(VIEWS_DIR)/logs/sdc_$*.log,$@)
+# $(call view_sdc_rule,CORNER): dp_bam_MODE_CORNER.sdc, read on that corner's
+# libraries and parasitics
+define view_sdc_rule
+$(VIEWS_DIR)/dp_bam_%_$(1).sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_DIR)/dp_bam_$(1).spef $(VIEW_SCRIPTS)
+	$$(call view_session,VIEW_MODE=$$* VIEW_CORNER=$(1),$(VIEWS_DIR)/logs/sdc_$$*_$(1).log,$$@)
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_rule,$(corner))))
 
 # ----------------------------------------------------------------------------
 # Layout and clock report
