@@ -527,7 +527,7 @@ def check_models(views, sessions, report):
 
 def clock_report(path):
     found = {}
-    for clock, low, high in re.findall(r"^(\w+)\s+\w+\s+\w+\s+\d+\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s*$", read(path), re.M):
+    for clock, low, high in re.findall(r"^(\w+)\s+\w+\s+\w+\s+\d+\s+([\d.]+)\s+[\d.]+\s+([\d.]+)(?:\s+(?:[-+][\d.]+|-))?\s*$", read(path), re.M):
         old = found.get(clock, (float("inf"), float("-inf")))
         found[clock] = (min(old[0], float(low)), max(old[1], float(high)))
     if not found:
