@@ -51,11 +51,21 @@ $(VIEWS_DIR)/dp_bam.lef $(VIEWS_DIR)/dp_bam.v: $(VIEWS_DIR)/dp_bam_SS.lib ;
 # Constraints of each mode and corner
 # ----------------------------------------------------------------------------
 
-# $(call view_sdc_rule,CORNER): dp_bam_MODE_CORNER.sdc, read on that corner's
-# libraries and parasitics
+STA_UNMATCHED = '^(Warning [0-9]+: .*(not found|does nothing)|Error)'
+
+# $(call view_sdc_rule,CORNER): dp_bam_MODE_CORNER.sdc, read by OpenSTA on the
+# handed-off netlist with that corner's libraries and parasitics, as a top
+# level reads it. The router's session clocks registers behind a clock gate
+# held open by scan_en, which OpenSTA does not, and its shift SDC referred the
+# scan ports to such a register.
 define view_sdc_rule
-$(VIEWS_DIR)/dp_bam_%_$(1).sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_DIR)/dp_bam_$(1).spef $(VIEW_SCRIPTS)
-	$$(call view_session,VIEW_MODE=$$* VIEW_CORNER=$(1),$(VIEWS_DIR)/logs/sdc_$$*_$(1).log,$$@)
+$(VIEWS_DIR)/dp_bam_%_$(1).sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_DIR)/dp_bam.v $(VIEWS_DIR)/dp_bam_$(1).spef flow/views_sdc.tcl flow/settings.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	VIEW_MODE=$$* VIEW_CORNER=$(1) $(VIEW_ENV) sta -no_init -no_splash -exit -threads $(VIEW_THREADS) \
+	  flow/views_sdc.tcl > $(VIEWS_DIR)/logs/sdc_$$*_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/logs/sdc_$$*_$(1).log; rm -f $$@; exit 1; }
+	! grep -E $(STA_UNMATCHED) $(VIEWS_DIR)/logs/sdc_$$*_$(1).log || { rm -f $$@; exit 1; }
+	test -s $$@
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_rule,$(corner))))
