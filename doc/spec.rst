@@ -194,8 +194,9 @@ The planned size of the block is therefore about 32,600 cells at DEPTH 32
 (32,552 logic cells in the sign-off size check of run 6), beside the
 requirements' estimate of about 50,000. That estimate is not a target. Nothing
 is added to reach it and nothing is cut below it. The specification's limits
-bound the cell count at 100,000, a ceiling set at twice the estimate because
-synthesis settings alone can move a count by about half.
+give 100,000 cells, twice the estimate, as a bound and not as a size, because
+synthesis settings alone can move a count by about half. The sign-off size check
+reads that figure as the planned count and fails a design above 150,000.
 
 ------------
 4 Interfaces
