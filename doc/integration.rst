@@ -9,16 +9,94 @@ dp_bam integration notes
 
 dp_bam is placed once in a USB4 dock router. The switch and the lane adapter
 connect on its west edge, the two DP OUT adapters on its east edge and the AHB
-fabric on its north edge. It is one flat hard block on ASAP7 with signals on M1
-to M7 and its supply on M8 and M9. The ports and registers are specified in
-dp_bam interface.
+fabric on its north edge. It is one flat hard block on ASAP7, 171.234 x 123.120
+um, with signals on M1 to M7 and its supply on M8 and M9. The ports and
+registers are specified in dp_bam interface. The figures below come from run 12
+(commit 0f7d10c), the whole sign-off run from a clean checkout.
 
 --------
-1 Clocks
+1 Views
 --------
+
+The Makefile builds the views listed below from the routed design into
+build/views. `make` builds them all, after the layout flow (`make route gds`),
+and `make signoff` rebuilds the whole block from its RTL first. None is
+committed.
+
+==============================  ==================================================================
+file                            content
+==============================  ==================================================================
+dp_bam.gds                      layout of the block, with the macros merged
+dp_bam.lef                      abstract: pins, M1 to M7 obstructed over the die, the M8 mesh
+                                straps as drawn and the M9 supply pins
+dp_bam_SS.lib, _TT, _FF         timing model of mode func at each corner, from the extracted
+                                routed design
+dp_bam.v                        routed netlist with the scan chains stitched, without fill and
+                                tap cells
+dp_bam_SS.spef, _TT, _FF        parasitics extracted from the routed design
+dp_bam_func_SS.sdc and 5 more   constraints of each mode at each corner, as read on that corner
+dp_bam_clock_SS.rpt, _TT, _FF   insertion and skew by clock and region, gate insertion and the
+                                setup slack of the gate enables
+==============================  ==================================================================
+
+Each timing model and each SDC is written in a session that loads only its own
+corner, because with several corners loaded the fast view can take the slow
+clock-to-output and hide hold misses at the top. The models are written without
+the SDC's driving cells, so that a top level adds its own drivers. The SDC of a
+corner fixes the port delays to the register nearest the mean clock arrival at
+that corner, and it reads no file of the build machine.
+
+`make check-views` reads the views back as a top level would use them. Its
+result in run 12 is listed below.
+
+==============  =======================================================================  ======
+view            what was checked                                                         result
+==============  =======================================================================  ======
+Liberty SS, FF  each port's setup, hold and clock-to-output against the block's own      pass
+                timing on the netlist and SPEF, within 5 ps, and against the port
+                budgets; the models' clock insertion against the clock report
+abstract        size equal to the frozen die, every pin on its edge and layer, M1 to M7  pass
+                obstructed over the die, no obstruction over the M9 supply pins
+SDC             no sourced file, procedure or machine path; each mode and corner gives   pass
+                the same worst slack and port slacks, within 1 ps, as the committed
+                constraints
+netlist         links with the kit's cells and the macro alone, no unresolved cell       pass
+==============  =======================================================================  ======
+
+Not checked: the TT model, a shift-mode model (none is written), the models'
+pin capacitances and transition limits, the GDS beyond sign-off's DRC and LVS,
+and pin access by a top-level router.
+
+-------
+2 Pins
+-------
+
+The pins are placed by edge and layer as listed below. Positions count in um
+from the die's south-west corner, along the edge. The west and east pins are on
+M4, the north and south pins on M5.
+
+=====================================================  =====  =====  ===============
+pins                                                   edge   layer  position
+=====================================================  =====  =====  ===============
+sw_rx_valid, sw_rx_sop, sw_rx_eop, sw_rx_data,         west   M4     y 34.2 to 96.1
+sw_crd_valid, sw_crd_hopid, sw_crd_count
+core_clk, core_rst_n                                   west   M4     y 65.1 to 65.2
+la_gen, la_width, la_up                                west   M4     y 109.9 to 110.7
+dp0_clk, dp0_rst_n, dp0_tx_data, dp0_tx_k,             east   M4     y 64.0 to 78.6
+dp0_tx_valid
+dp1_clk, dp1_rst_n, dp1_tx_data, dp1_tx_k,             east   M4     y 49.1 to 59.1
+dp1_tx_valid
+hclk, hresetn, ahb_*                                   north  M5     x 3.5 to 44.5
+scan_en, scan_mode, scan_in, scan_out                  south  M5     x 3.5 to 44.5
+VDD, VSS                                               top    M9     straps, x 7.7 to 160.5
+=====================================================  =====  =====  ===============
+
+---------
+3 Clocks
+---------
 
 The block takes four clocks, listed below. In mode shift the tester drives all
-four at 100 MHz.
+four at 100 MHz and in phase.
 
 ========  ============  =============  ================  ==============================================
 clock     source        frequency      pin               relation
@@ -30,13 +108,76 @@ hclk      AHB fabric    250 MHz        north, west part  asynchronous
 ========  ============  =============  ================  ==============================================
 
 The switch and the lane adapter must be balanced to the block's core_clk
-insertion delay of 280 to 350 ps. The insertion report of the hand-off gives the
-measured figure for each region. In run 6 core_clk reached its flops and SRAM
-clock pins at SS between 286 and 332 ps, with a mean near 304 ps at the flops. The link clocks come from their PHYs at the
-link rate, and the block is timed at 405 MHz, the fastest rate.
+insertion delay. The insertion to balance against is listed below for each
+corner, as the mean of the early and late arrival of the rising edge at the
+core_clk flops, with the range over all core_clk flops and SRAM clock pins. The
+targets (280 to 350 ps, skew at most 80 ps) are judged at SS. The TT and FF
+figures are given for the top's own timing.
+
+======  =========  ===============  ==============  ========  ========  ========  ========
+corner  mean, ps   range, ps        gates, ps       skew, ps  dp0_clk   dp1_clk   hclk
+======  =========  ===============  ==============  ========  ========  ========  ========
+SS      316.2      299.0 to 322.1   48.7 to 97.2    23.1      320.3     315.9     325.7
+TT      229.0      213.6 to 236.2   35.4 to 72.9    22.6      225.9     220.8     226.5
+FF      180.1      165.1 to 188.0   28.2 to 59.4    22.8      171.8     166.2     169.1
+======  =========  ===============  ==============  ========  ========  ========  ========
+
+The other clocks are listed by their mean insertion. The link clocks come from
+their PHYs at the link rate, and the block is timed at 405 MHz, the fastest
+rate. The reports of each region, with the sink count, the minimum, mean and
+maximum insertion and the skew, are the clock report views. The SS table of run
+12 is given below.
+
+==========  ========  ==========  =====  =====  =====  =====  ====
+clock       region    kind        sinks  min    mean   max    skew
+==========  ========  ==========  =====  =====  =====  =====  ====
+core_clk    ingress   flops       454    313.6  317.7  320.8  7.2
+core_clk    manager   flops       375    318.4  319.6  320.7  2.2
+core_clk    tunnel 0  flops       3,710  310.1  314.4  319.1  18.7
+core_clk    tunnel 0  SRAM pins   4      300.4  303.3  306.1
+core_clk    tunnel 1  flops       3,710  309.5  317.5  322.1  23.1
+core_clk    tunnel 1  SRAM pins   4      299.0  301.7  304.6
+core_clk    ungated   flops       20     316.6  317.2  318.5  1.9
+dp0_clk     -         flops       101    319.3  320.3  321.1  1.8
+dp1_clk     -         flops       101    314.7  315.9  316.8  2.1
+hclk        -         flops       86     325.1  325.7  326.2  1.1
+==========  ========  ==========  =====  =====  =====  =====  ====
+
+The flops of each tunnel include the 164 registers that drive its SRAMs, and
+the skew of a tunnel covers its flops and SRAM pins together.
+
+----------------
+4 Port budgets
+----------------
+
+The timing models and the SDC assume the port budgets listed below, counted
+from the mean clock arrival at the block's registers, with a minimum delay of
+zero outside the block. Inputs are driven by BUFx2_ASAP7_75t_R and outputs
+drive 4 fF in the SDC, and the models leave the drivers to the top. The budgets
+of each port are given in dp_bam interface, section 1.
+
+======================  ========  =================  ===============  ==============
+ports                   clock     outside the block  setup margin SS  hold margin FF
+======================  ========  =================  ===============  ==============
+sw_rx_* inputs          core_clk  450 ps             336.7 ps         25.0 ps
+sw_crd_* outputs        core_clk  450 ps             279.0 ps         50.4 ps
+la_* inputs             core_clk  550 ps             274.4 ps         29.5 ps
+dpN_tx_* outputs        dpN_clk   990 ps             1,003.2 ps       47.4 ps
+AHB inputs, hresetn     hclk      1.8 ns             1,491.8 ps       18.9 ps
+AHB outputs             hclk      1.8 ns             1,884.4 ps       40.0 ps
+scan ports, mode shift  chain's   40% of 10 ns       -                -
+======================  ========  =================  ===============  ==============
+
+A margin is the budget less the time that the model takes from the mean clock
+arrival, the worst of each group in run 12's view check. Hold at the ports
+assumes data held for at least 0 ps outside, plus the 8 ps hold uncertainty,
+and the block pads its port paths for it. The models agree with the block's own
+timing within 1.5 ps, except the hold of some AHB inputs, which the models give
+up to 13.8 ps more pessimistically (ahb_haddr at SS), an error on the safe side
+at the top.
 
 --------
-2 Resets
+5 Resets
 --------
 
 The resets are active low and are listed below with their rules.
@@ -62,8 +203,27 @@ is given in dp_bam block specification, section 10. core_rst_n is shared with
 the switch, which clears its credit counts with it. hresetn must be asserted and
 released synchronously to hclk, because the AHB side takes it directly.
 
+Each domain's reset alone is summarised below. The full sequences are given in
+dp_bam block specification, section 10.
+
+==========  ==============================================  ==============================================
+reset       while asserted                                  after release
+==========  ==============================================  ==============================================
+core_rst_n  sw_rx beats are ignored, no credit returns,     beats are taken 2 to 3 core_clk cycles after
+            dp0_tx_valid and dp1_tx_valid fall, and each    the release, the manager recomputes once, and
+            AHB transfer is answered ERROR without effect   the first AHB transfer after it is served
+
+dpN_rst_n   dpN_tx_valid is 0 from the next dpN_clk edge,   the re-pacer starts a new TU with the kept
+            the FIFO words are discarded, re-pacer N stops  word, so no word is repeated; the other
+            and keeps the word not yet taken                tunnel and the buffers run throughout
+
+hresetn     ahb_link_ready falls, the core finishes an      the link opens about 5 hclk edges after the
+            access already taken and keeps its registers    release, and a transfer taken before then
+                                                            waits and is served
+==========  ==============================================  ==============================================
+
 ----------------------------
-3 Switch and credit protocol
+6 Switch and credit protocol
 ----------------------------
 
 The switch port has no back-pressure, and the credit loop carries the flow
@@ -87,7 +247,7 @@ The formats and the credit rules are given in dp_bam interface, sections 2 and
 one of 550 ps.
 
 -----------------
-4 DP OUT adapters
+7 DP OUT adapters
 -----------------
 
 Each DP OUT adapter receives one 64-bit word with 8 K flags per link clock while
@@ -96,7 +256,7 @@ are on the north half of the east edge and the tunnel 1 ports on its south half,
 each with its clock and reset. The outputs have a budget of 990 ps.
 
 ------------
-5 AHB window
+8 AHB window
 ------------
 
 The registers take a 4 KB window (ahb_haddr[11:0]) decoded by the fabric through
@@ -107,73 +267,67 @@ most half the hclk period. ahb_irq is an active-high level interrupt in hclk.
 The AHB ports and hresetn have a budget of 1.8 ns.
 
 ------
-6 Scan
+9 Scan
 ------
 
-The block has ten scan chains, listed below. Their ports sit at the west part of
-the south edge.
+The block has ten scan chains, listed below with their lengths in run 12. Their
+ports sit at the west part of the south edge.
 
-======  ========
-chain   clock
-======  ========
-0 to 6  core_clk
-7       dp0_clk
-8       dp1_clk
-9       hclk
-======  ========
+=====  ========  =====  =======================================
+chain  clock     flops  contents
+=====  ========  =====  =======================================
+0      core_clk  847    ingress, manager and ungated flops
+1      core_clk  1,236  tunnel 0, west strip
+2      core_clk  1,237  tunnel 0, middle strip
+3      core_clk  1,237  tunnel 0, east strip
+4      core_clk  1,236  tunnel 1, west strip
+5      core_clk  1,237  tunnel 1, middle strip
+6      core_clk  1,237  tunnel 1, east strip
+7      dp0_clk   97     read side of link FIFO 0
+8      dp1_clk   97     read side of link FIFO 1
+9      hclk      86     bam_ahb
+=====  ========  =====  =======================================
 
-In mode shift scan_en and scan_mode are 1 and all clocks run at 100 MHz. The
-scan ports are budgeted at 40% of the shift period against their chain's clock.
-scan_en also opens the clock gates, and scan_mode bypasses the reset
-synchronizers. In mode func scan_en and scan_mode must be 0, and scan_out is
-then constant at 0.
+In mode shift scan_en and scan_mode are 1 and all clocks run at 100 MHz, so the
+longest chain loads in 12.4 us. The scan ports are budgeted at 40% of the shift
+period against their chain's clock. scan_en also opens the clock gates, and
+scan_mode bypasses the reset synchronizers. The chains invert, since the scan
+flops have only an inverted output, so a pattern is shifted in inverted at every
+other flop. In mode func scan_en and scan_mode must be 0, and scan_out is then
+constant at 0. Each chain holds one clock, and the scan flops have no
+asynchronous reset.
 
--------
-7 Power
--------
+--------
+10 Power
+--------
 
-The supply pins are the block's M9 straps. The block's grid keeps static IR drop
-within 3% per rail, measured from those straps and assuming 1.2 mW per active
-SRAM. The drop in the chip's grid above the straps adds to this and must be
-budgeted at chip level. In sign-off run 6 the drop was 0.98% on VDD and 1.14%
-on VSS, and the block drew 42.5 mW at TT on the sustained workload, of which
-29.1 mW is the eight SRAMs at the assumed 1.2 mW each. Both figures are
-estimates, since the SRAM model gives no power of its own.
+The supply pins are the block's M9 straps, 1.6 um wide, VDD and VSS alternating
+at a pitch of 21.6 um across the die. Below them an M8 mesh, M5 to M7 straps and
+the M1 follow-pin rails carry the supply to the cells and the SRAMs. The block's
+grid keeps static IR drop within 3% per rail, measured from those straps and
+assuming 1.2 mW per active SRAM. In run 12 the drop was 0.98% on VDD and 1.14%
+on VSS, so the block uses about 38% of the 3% limit. The drop in the chip's grid
+above the straps adds to it: the chip must keep its own share below 1.86% on
+VSS and 2.02% on VDD for the 3% limit to hold at the cells.
 
-----------------
-8 Hand-off views
-----------------
+The block drew 42.5 mW at TT on the sustained workload run, of which 29.1 mW is
+the eight SRAMs at the assumed 1.2 mW each, 4.0 mW the clock network and 1.0 mW
+leakage.
 
-The Makefile builds the views listed below from the routed design.
+------------
+11 Estimates
+------------
 
-==================  ==============================================================================
-view                content
-==================  ==============================================================================
-GDS                 layout of the block, with the macros merged
+The SRAM macro has a typical timing view only and no power of its own. The
+figures that rest on it are estimates, listed below.
 
-LEF                 abstract with pins, routing obstructions on M1 to M7 and the M9 supply straps
-
-Liberty, SS         timing model at SS, 0.63 V, 100 C, from the extracted routed design
-
-Liberty, TT         timing model at TT, from the extracted routed design
-
-Liberty, FF         timing model at FF, from the extracted routed design
-
-netlist             routed Verilog netlist with the scan chains stitched
-
-SPEF                parasitics extracted from the routed design
-
-SDC, func           constraints of mode func
-
-SDC, shift          constraints of mode shift
-
-insertion and skew  core_clk insertion to each regional gate and to its sinks, and skew per region
-                    and per clock
-==================  ==============================================================================
-
-The SRAM timing inside the Liberty views rests on the macros' typical-only
-model, so the figures that depend on it are estimates. Each Liberty view is
-written in a session that loads only its own corner, and without the SDC's
-driving cells, so that a top level adds its own drivers. The block is one flat
-level, so its sign-off timing is flat timing, and a top level times the block
-through these views and its SPEF.
+==============================================  ================================================
+figure                                          rests on
+==============================================  ================================================
+setup and hold of every path to or from an      the typical view with a 10% derate on its
+SRAM, at every corner                           delays and checks (section 12.4 of dp_bam block
+                                                specification)
+SRAM clock-pin capacitance and insertion        the typical view's pin capacitance
+SRAM power, 29.1 mW of the 42.5 mW              the assumed 1.2 mW for each macro
+IR drop                                         the same assumed SRAM power
+==============================================  ================================================

@@ -1119,12 +1119,15 @@ passing testbench, coverage from RTL freeze), the flow through global placement,
 equivalence of that netlist with the RTL and the early sign-off checks. The
 project's scripts measure the rest:
 
-- insertion delay and skew per region, and the share of gated core_clk flops
+- insertion delay and skew per region at SS, TT and FF, the share of gated
+  core_clk flops, and the setup slack of each regional gate's enable in both
+  modes
 - the SLVT share of cells (at most 35%) and the starting utilization
 - the credit-return latency
 - a scan shift simulation through every chain
 - a four-state simulation in which no control output is unknown after reset
 - the placed design and flow settings against the floorplan and scan rules
+- the hand-off views read back as a top level uses them
 
 Their results are kept in runs/.
 

@@ -23,13 +23,22 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 6     2069ea2     GDS, SIGNOFF PASS        +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
 7     46271c9     own checks, bad inputs   -       -        -       -         -      -          r07_own_checks.rst
 8     a9770d6     GDS, fresh clone, PASS   +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
+9     3569d2e*    GDS, sign-off trial      +166.3  0        +9.9    0         0      5,751      r09_closure.rst
+10    3b76508*    routed, guide trial      +135.9  0        +1.0    1         -      -          r09_closure.rst
+11    cd3e23a     GDS, PASS, views FAIL    +166.3  0        +9.9    0         0      5,751      r09_closure.rst
+12    0f7d10c     GDS, SIGNOFF PASS        +166.3  0        +9.9    0         0      5,751      r09_closure.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
 command's. A star marks a run on a working tree ahead of its commit. Run 3 had
 the make signoff target not yet committed. Run 4 had the changes of commits
 47fe333 to f9187d7, with the hresetn crossing entry still without its target.
-runs/signoff.csv holds the figures that run 6 recorded. The verdict lines of
+Runs 9 and 10 were trials on working trees. Run 9's sign-off run passed every
+check but the comparison with the recorded figures of run 6, which the new
+constraints changed. Run 10 stopped after routing, with the router's extracted
+slack and its global-route overflow. Run 11 gave SIGNOFF PASS, and its view
+check failed on the shift SDC. Run 12 passed every step of `make signoff`.
+runs/signoff.csv holds the figures that run 12 recorded. The verdict lines of
 run 6 are below::
 
     PASS  slack        42 of 42 items passed

@@ -11,50 +11,71 @@ four regional clock gates.
 
 ![routed dp_bam](doc/img/dp_bam_route.png)
 
-The picture shows the routed design of run 6 (commit 2069ea2), drawn by
-`make picture`: tunnel 0's four macros along the north edge, tunnel 1's along
-the south edge, the ingress and manager logic in the west strip and the
-re-pacers and link FIFOs in the centre band, with cell density shaded.
+The picture shows the routed design of run 12 (commit 0f7d10c), drawn by `make
+picture`: tunnel 0's four macros along the north edge, tunnel 1's along the
+south edge, the ingress and manager logic in the west strip and the re-pacers
+and link FIFOs in the centre band, with cell density shaded. The cells by clock
+region are drawn in [doc/img/dp_bam_regions.png](doc/img/dp_bam_regions.png)
+(`make regions`).
 
-**Status: signed off.** The whole sign-off run of run 6 gave SIGNOFF PASS in
-modes func and shift at SS, TT and FF, and the project's own checks passed.
-No item is open in [signoff/pending](signoff/pending). The RTL is
-frozen at commit 346f8a3 with DEPTH 32, and the core outline at 169.074 x
-120.960 um (die 171.234 x 123.120 um, 21,082 um2), as dp_bam block
-specification, section 11.1 gives it.
+**Status: signed off.** The whole sign-off
+run of run 12 (`make signoff` from a clean checkout of commit 0f7d10c) gave
+SIGNOFF PASS in modes func and shift at SS, TT and FF, and every project check
+passed. No item is open in [signoff/pending](signoff/pending). The RTL is frozen
+at commit 346f8a3 with DEPTH 32, and the core outline at 169.074 x 120.960 um
+(die 171.234 x 123.120 um, 21,082 um2), as dp_bam block specification, section
+11.1 gives it.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest figure,
-with the run and commit that made it. Runs are recorded in [runs/](runs/README.rst).
-Timing figures of paths that touch the SRAMs are estimates, since the SRAM
-model has typical timing only.
+The table gives each target of the requirements against the figure of run 12
+(commit 0f7d10c), with its margin, the distance from the bar. Runs are recorded in
+[runs/](runs/README.rst). Timing of paths that touch the SRAMs, the SRAM power
+and the IR drop rest on the SRAM's typical-only model and assumed power, and are
+estimates.
 
-| target | limit | measured | run, commit |
+| target | bar | measured, run 12 | margin |
 |---|---|---|---|
-| core_clk period at SS, mode func | 1.0 ns | setup WNS +153.0 ps, TNS 0 (sign-off, extracted) | run 6, 2069ea2 |
-| hold, every mode and corner | 0 | worst +9.5 ps (shift, FF) | run 6, 2069ea2 |
-| cells | about 32,600 at DEPTH 32 planned (requirements estimate about 50,000, ceiling 100,000) | 32,552 logic cells | run 6, 2069ea2 |
-| starting utilization | 54% | 54.00% | run 6, 2069ea2 |
-| link words per link clock (bench) | 100% | 100% | run 6, 2069ea2 |
-| Gen3 x2 to x1 lane drop on the routed netlist | no symbol lost or repeated | pass (gatesim) | run 6, 2069ea2 |
-| credit return, uncontended | at most 5 core cycles | 3 | run 6, 2069ea2 |
-| SLVT share | at most 35% | 2.49% | run 6, 2069ea2 |
-| core_clk flops behind a regional gate | at least 85% | 99.76% | run 6, 2069ea2 |
-| core_clk insertion to flops and SRAMs | 280 to 350 ps | 286.1 to 331.9 ps | run 6, 2069ea2 |
-| core_clk insertion to regional gates | at most 150 ps | 48.6 to 97.2 ps | run 6, 2069ea2 |
-| skew within each clock | 80 ps | 45.9 ps (core_clk) | run 6, 2069ea2 |
-| gate enables meet setup at the gate | both modes | met (sign-off slack) | run 6, 2069ea2 |
-| static IR drop | at most 3% | 1.14% (VSS), 0.98% (VDD) | run 6, 2069ea2 |
-| signals on M1 to M7 | none above M7 | none above M7 | run 6, 2069ea2 |
-| scan shift through every chain | pass | pass, 10 chains, routed netlist | run 6, 2069ea2 |
-| no control output unknown after reset | pass | pass | run 6, 2069ea2 |
-| line and branch coverage | 90% | 99.7%, 99.0% | run 6, 2069ea2 |
-| mutants caught | 85%, 70% in control | 90%, 90% | run 6, 2069ea2 |
+| core_clk period at SS, mode func | 1.0 ns | setup WNS +166.3 ps, TNS 0 | +166.3 ps |
+| hold, every mode and corner | 0 | worst +9.9 ps (shift, FF); func FF +10.0 ps | +9.9 ps |
+| cells | about 50,000 estimated, 100,000 limit; 32,600 planned at DEPTH 32 | 32,552 logic cells | 67,448 under the limit |
+| outline | die 21,081 to 21,083 um2, utilization 54% | 21,082.3 um2, 54.00% | 0.7 um2, 0.00 points |
+| link words per link clock (bench) | 100% | 100% | 0 (met exactly) |
+| Gen3 x2 to x1 lane drop on the routed netlist | no symbol lost or repeated | pass (gatesim) | - |
+| credit return, uncontended | at most 5 core cycles | 3 | 2 cycles |
+| SLVT share | at most 35% | 2.09% | 32.9 points |
+| core_clk flops behind a regional gate | at least 85% | 99.76% | 14.8 points |
+| core_clk insertion to flops and SRAM clock pins | 280 to 350 ps | 299.0 to 322.1 ps | 19.0 ps (SRAM pins, tunnel 1) |
+| core_clk insertion to regional gates | at most 150 ps | 48.7 to 97.2 ps | 52.8 ps |
+| skew within each clock | 80 ps | 23.1 ps core_clk, 1.1 to 2.1 ps others | 56.9 ps |
+| gate enables meet setup at the gate, mode func | 0 | worst +212.3 ps (ingress gate); tunnel wake paths +237.8 and +245.8 ps | +212.3 ps |
+| gate enables meet setup at the gate, mode shift | 0 | worst +8,942.3 ps (ingress gate) | +8,942.3 ps |
+| static IR drop | at most 3% | 1.14% (VSS), 0.95% (VDD) | 1.86 points |
+| signals on M1 to M7 | none above M7 | none above M7 | - |
+| scan shift through every chain | pass | pass, 10 chains, routed netlist | - |
+| no control output unknown after reset | pass | pass | - |
+| line and branch coverage | 90% | 99.7%, 99.0% | 9.7, 9.0 points |
+| mutants caught | 85%, 70% in control | 90%, 90% | 5, 20 points |
 
-The clock figures come from the project's clock report on the routed design
-with extracted wires at SS. Power on the workload run at TT is 42.5 mW, of which
-29.1 mW is the SRAMs' 1.2 mW each as the requirements assume it.
+The clock figures come from the project's clock report of the routed design
+with extracted wires at SS (`build/views/dp_bam_clock_SS.rpt`), which also
+gives TT and FF and every region. The gate-enable figures are the worst setup
+slack of each regional gate's enable on the routed, extracted design at SS.
+They are listed below with the gate's clock arrival and the enable's launch
+point, from the same report.
+
+| gate | func slack | shift slack | gate clock | launch clock | launch point |
+|---|---|---|---|---|---|
+| ingress | +212.3 ps | +8,942.3 ps | 44.6 ps | 343.3 ps | u_credit.outstanding[1][1] |
+| manager | +221.7 ps | +8,951.7 ps | 67.3 ps | 343.9 ps | u_regs.decode_pending |
+| tunnel 0 | +230.3 ps | +8,960.3 ps | 89.4 ps | 345.1 ps | u_regs.hopid0[1] |
+| tunnel 1 | +245.8 ps | +8,975.8 ps | 89.4 ps | 343.9 ps | u_ingress.header_data[24] |
+| tunnel 0 wake path | +237.8 ps | +8,967.8 ps | 89.4 ps | 343.6 ps | u_ingress.header_data[20] |
+
+The wake path of each tunnel gate runs from the ingress header register through
+the hop-ID compare to the gate's enable. Power on the workload run at TT is
+42.5 mW, of which 29.1 mW is the SRAMs' 1.2 mW each as the requirements assume
+it.
 
 ## Building and testing
 
@@ -69,17 +90,20 @@ scan check, and the credit-latency, four-state and scan-shift simulations.
 | `make ci` | the CI steps above, ending with a count of passed and failed steps |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching in build/pnr |
 | `make model` | the Murphi models of the credit loop (outside CI) |
-| `make signoff` | synthesis to GDS, the hand-off views, the own checks and the whole sign-off run, recorded in runs/signoff.csv |
-| `make` | the hand-off views in build/views: GDS, abstract LEF, SS, TT and FF Liberty and SPEF, netlist, SDC of each mode, clock report |
-| `make picture` | the layout picture above |
+| `make signoff` | synthesis to GDS, the hand-off views, the own checks, the whole sign-off run recorded in runs/signoff.csv, and the check of the views |
+| `make` | the hand-off views in build/views: GDS, abstract LEF, SS, TT and FF Liberty and SPEF, netlist, SDC of each mode and corner, clock report of each corner |
+| `make check-views` | the views read back as a top level uses them |
+| `make picture`, `make regions` | the layout picture above, and the cells by clock region with their tables |
+| `make timing-classes` | hold buffers by endpoint class and the worst paths by group, on the sign-off run's parasitics |
 
 The project needs these tools on the machine: the sign-off command `signoff`,
 whose verdict alone signs the design off, the four implementation tools named
-in [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout,
-ImageMagick (for the picture) and rumur. `make signoff` took 11 minutes 44 seconds
-at 8 threads from a fresh clone in run 8, with the same figures as run 6. No ECO stage was needed, since the routed design met
-every check. The repository builds from its own checkout and the installed
-tools; build output goes to build/.
+in [tools/README.rst](tools/README.rst), OpenROAD and its OpenSTA, Verilator,
+Yosys, KLayout, ImageMagick (for the pictures) and rumur. `make signoff` took
+19 minutes 36 seconds at 8 threads from a clean checkout in run 12, and CI took
+236 s on its last landing. No ECO stage was needed, since the routed design met every check. The
+repository builds from its own checkout and the installed tools; build output
+goes to build/.
 
 ## Repository
 
