@@ -27,6 +27,7 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 10    3b76508*    routed, guide trial      +135.9  0        +1.0    1         -      -          r09_closure.rst
 11    cd3e23a     GDS, PASS, views FAIL    +166.3  0        +9.9    0         0      5,751      r09_closure.rst
 12    0f7d10c     GDS, SIGNOFF PASS        +166.3  0        +9.9    0         0      5,751      r09_closure.rst
+13    6ac3e85     release run, PASS        +166.3  0        +9.9    0         0      5,751      r13_release.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -37,7 +38,8 @@ Runs 9 and 10 were trials on working trees. Run 9's sign-off run passed every
 check but the comparison with the recorded figures of run 6, which the new
 constraints changed. Run 10 stopped after routing, with the router's extracted
 slack and its global-route overflow. Run 11 gave SIGNOFF PASS, and its view
-check failed on the shift SDC. Run 12 passed every step of `make signoff`.
+check failed on the shift SDC. Run 12 passed every step of `make signoff`, and
+run 13 is the release run on its build, at commit 6ac3e85, tagged v1.0.
 runs/signoff.csv holds the figures that run 12 recorded. The verdict lines of
 run 6 are below::
 

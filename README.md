@@ -18,10 +18,21 @@ and link FIFOs in the centre band, with cell density shaded. The cells by clock
 region are drawn in [doc/img/dp_bam_regions.png](doc/img/dp_bam_regions.png)
 (`make regions`).
 
-**Status: signed off.** The whole sign-off
-run of run 12 (`make signoff` from a clean checkout of commit 0f7d10c) gave
-SIGNOFF PASS in modes func and shift at SS, TT and FF, and every project check
-passed. No item is open in [signoff/pending](signoff/pending). The RTL is frozen
+**Status: release 1.0, signed off.** Release 1.0 is commit 6ac3e85, tagged
+v1.0, on which the sign-off command's release run (run 13) gave SIGNOFF PASS
+with nothing open. The whole sign-off run of run 12 (`make signoff` from a
+clean checkout of commit 0f7d10c) gave SIGNOFF PASS in modes func and shift at
+SS, TT and FF, and every project check passed. No item is open in
+[signoff/pending](signoff/pending).
+
+Closed with release 1.0: every target below on the routed design, including the
+netlist run of the Gen3 x2 to x1 lane drop, and the hand-off views (GDS,
+abstract, SS, TT and FF timing models, parasitics, netlist, SDC of each mode and
+corner, and the insertion and skew reports of each region at each corner), each
+read back once as a top level uses them. Resting on estimates: the timing of
+paths that touch the SRAMs, whose model is typical only, and the SRAM power of
+1.2 mW each that the power and IR-drop figures assume. The notes for chip
+integration are in [doc/integration.rst](doc/integration.rst). The RTL is frozen
 at commit 346f8a3 with DEPTH 32, and the core outline at 169.074 x 120.960 um
 (die 171.234 x 123.120 um, 21,082 um2), as dp_bam block specification, section
 11.1 gives it.
@@ -101,7 +112,7 @@ whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD and its OpenSTA, Verilator,
 Yosys, KLayout, ImageMagick (for the pictures) and rumur. `make signoff` took
 19 minutes 36 seconds at 8 threads from a clean checkout in run 12, and CI took
-236 s on its last landing. No ECO stage was needed, since the routed design met every check. The
+5 minutes 51 seconds on a clean clone of release 1.0. No ECO stage was needed, since the routed design met every check. The
 repository builds from its own checkout and the installed tools; build output
 goes to build/.
 
