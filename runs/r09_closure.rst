@@ -76,6 +76,32 @@ routed wire (um)                                    216,054          218,363
 scan hops between regions                           not counted      3
 ==================================================  ===============  ===============
 
+Margins of run 12
+=================
+
+Each target of the requirements is listed below with run 12's figure and its
+margin, the distance from the bar.
+
+==============================================  ==============  ====================  ==============
+target                                          bar             run 12                margin
+==============================================  ==============  ====================  ==============
+setup at SS, mode func                          0 ps            +166.3 ps             166.3 ps
+hold, every mode and corner                     0 ps            +9.9 ps               9.9 ps
+core_clk insertion, flops and SRAM clock pins   280 to 350 ps   299.0 to 322.1 ps     19.0 ps
+core_clk insertion, regional gates              150 ps          97.2 ps               52.8 ps
+skew within each clock                          80 ps           23.1 ps               56.9 ps
+gate enable setup, func and shift               0 ps            +212.3 ps             212.3 ps
+core_clk flops behind a regional gate           85%             99.76%                14.8 points
+SLVT share                                      35%             2.09%                 32.9 points
+credit return                                   5 cycles        3 cycles              2 cycles
+static IR drop                                  3%              1.14%                 1.86 points
+die area                                        21,081 to       21,082.3 um2          0.7 um2
+                                                21,083 um2
+line and branch coverage                        90%             99.7%, 99.0%          9.0 points
+mutants, all and control                        85%, 70%        90%, 90%              5 points
+cells                                           100,000         32,552                67,448
+==============================================  ==============  ====================  ==============
+
 Hold buffers by class
 =====================
 
