@@ -10,11 +10,11 @@ THREADS ?= 8
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint model model-test bench early check-floorplan ci signoff check-views picture regions timing-classes clean
+.PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-bench check-views picture regions timing-classes clean
 
-# The hand-off: routed layout, abstract, timing views, parasitics, netlist,
-# constraints and clock report of the block.
-all: views
+# The hand-off of release 1.1: routed layout, abstract, timing views,
+# parasitics, netlist, constraints and clock report of the ECO design.
+all: eco-views
 
 include tools/*.mk
 
@@ -57,14 +57,19 @@ early: $(PNR_DIR)/dp_bam.place.def
 check-floorplan: $(PNR_DIR)/dp_bam.place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/dp_bam.place.def
 
-# The whole sign-off from committed files: synthesis, layout to GDS, hand-off
-# views, the sign-off command and the project's own checks of the targets it
-# does not measure. Every step runs, and the target fails if any failed.
-SIGNOFF_FLAGS ?= --record
-SIGNOFF_OUT   ?= build/signoff/dp_bam
+# The whole sign-off from committed files: release 1.0 from synthesis to
+# GDS, then the release 1.1 ECO on its routed design, each with its hand-off
+# views, the sign-off command and the project's own checks of the targets
+# that the command does not measure. Every step runs, and the target fails
+# if any failed.
+SIGNOFF_FLAGS   ?= --record
+SIGNOFF_OUT     ?= build/signoff/dp_bam
+ECO_CONFIG      := signoff/dp_bam_eco.toml
+ECO_SIGNOFF_OUT ?= build/signoff/dp_bam_eco
 
 signoff: gds
 	@status=0; \
+	echo "== release 1.0"; \
 	for step in views clock-report slvt-share check-floorplan credit-latency four-state; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "== $$step FAILED"; status=1; }; \
@@ -79,13 +84,52 @@ signoff: gds
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	echo "== check-views"; \
 	$(MAKE) --no-print-directory check-views || { echo "== check-views FAILED"; status=1; }; \
+	echo "== release 1.1 ECO"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# The release 1.1 ECO and its checks. The project's own checks run on the
+# ECO layout and the patched RTL, with the settings of the make call below.
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_DIR)/views \
+                 CHECKS_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" \
+                 -o $(ECO_PNR_DIR)/dp_bam.final.odb -o $(ECO_PNR_DIR)/dp_bam.final.def \
+                 -o $(ECO_PNR_DIR)/dp_bam.final.v -o $(ECO_PNR_DIR)/dp_bam.gds
+
+eco-signoff: eco-gds eco-synth
+	@status=0; \
+	for step in views clock-report slvt-share credit-latency four-state; do \
+	  echo "== ECO $$step"; \
+	  $(ECO_CHECK_MAKE) $$step || { echo "== ECO $$step FAILED"; status=1; }; \
+	done; \
+	echo "== ECO check-floorplan"; \
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_PNR_DIR)/dp_bam.final.def \
+	  --floorplan $(PNR_DIR)/dp_bam.floorplan.def --netlist $(ECO_PNR_DIR)/dp_bam.final.v \
+	  || { echo "== ECO check-floorplan FAILED"; status=1; }; \
+	echo "== ECO equivalence"; \
+	$(MAKE) --no-print-directory eco-equiv || { echo "== ECO equiv FAILED"; status=1; }; \
+	echo "== ECO scan-shift on the routed netlist"; \
+	$(ECO_CHECK_MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/dp_bam.final.v CHECKS_DIR=$(ECO_DIR)/checks/final \
+	  || { echo "== ECO scan-shift FAILED"; status=1; }; \
+	echo "== ECO sign-off"; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "== ECO check-views"; \
+	$(ECO_CHECK_MAKE) check-views SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) VIEWS_CHECK_DIR=$(ECO_DIR)/views_check \
+	  || { echo "== ECO check-views FAILED"; status=1; }; \
+	exit $$status
+
+eco-views: eco-gds
+	$(ECO_CHECK_MAKE) views
+
+eco-bench: eco-tree
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
 
 # Hand-off views read back as chip integration would, after the sign-off run,
 # whose figures are printed beside the views' own for information
+VIEWS_CHECK_DIR ?= build/views_check
+
 check-views: views
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_OUT) \
-	  --work build/views_check --jobs $(VIEW_THREADS)
+	  --work $(VIEWS_CHECK_DIR) --jobs $(VIEW_THREADS)
 
 # Small picture of the routed layout for the README, reduced to 64 colours.
 # It is committed with this target as its generator.
