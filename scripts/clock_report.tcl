@@ -396,30 +396,51 @@ if {$share < $gated_low} {
 # ----------------------------------------------------------------------------
 
 # Worst setup path of a mode into a pin, optionally from given cells, as
-# {slack startpoint launch-clock-arrival}. An input port has no launch clock.
+# {slack startpoint launch-clock-arrival}.
 proc worst_setup {scene pin {from {}}} {
   set options [list -path_delay max -scene $scene -to $pin]
   if {$from ne ""} {
     lappend options -from $from
   }
+
+  # The constraints are read before the scenes and parasitics, so a port's
+  # input delay finds no reference register here and launches at zero. In
+  # mode func a core_clk port launches at the mean clock arrival, as the
+  # port budgets have it, so its slack is taken less the late arrival of the
+  # register that the budget refers to. Port paths are therefore searched
+  # apart, and each search frees the paths of the one before.
+  set port_launch 0.0
+  set searches [list $options]
+  if {$from eq "" && [string match *_func $scene]} {
+    set reference [lindex [at_mean_arrival core_clk] end]
+    set port_launch [get_property $reference arrival_max_rise]
+    set port_search $options
+    lappend port_search -from [get_ports -quiet {sw_rx_* la_*}]
+    lappend searches $port_search
+  }
+
   set worst {}
-  foreach path [find_timing_paths {*}$options] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set start  [get_property $path startpoint]
-      set cell   [get_cells -quiet -of_objects $start]
-      set launch -
-      if {$cell eq ""} {
-        set name [get_full_name $start]
+  foreach search $searches {
+    foreach path [find_timing_paths {*}$search] {
+      set slack [get_property $path slack]
+      set start [get_property $path startpoint]
+      set name  [get_full_name $start]
+      if {[get_ports -quiet $name] ne ""} {
+        set launch [format %.1f $port_launch]
+        set slack  [expr {$slack - $port_launch}]
       } else {
-        set name [get_full_name $cell]
+        set cell   [get_cells -of_objects $start]
+        set name   [get_full_name $cell]
+        set launch -
         foreach clock_pin [get_pins -of_objects $cell -filter "direction == input"] {
           if {[sta::is_clock $clock_pin]} {
             set launch [format %.1f [get_property $clock_pin arrival_max_rise]]
           }
         }
       }
-      set worst [list $slack $name $launch]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $name $launch]
+      }
     }
   }
   return $worst
