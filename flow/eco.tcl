@@ -221,8 +221,20 @@ foreach {delay scene} {max slow max shift_slow min fast min shift_fast} {
   report_checks -path_delay $delay -scenes $scene -to $gate_enable -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports_dir/eco_enable_$scene.rpt
 }
-report_checks -path_delay max -scenes slow -through [get_pins $or_name/B] -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports_dir/eco_beat_path.rpt
+# The new enable path alone, from the port to the gate. Mode shift holds
+# the switch port still and checks no hold from it.
+set beat_port [get_ports sw_rx_valid]
+foreach {delay scene} {max slow max shift_slow min fast} {
+  report_checks -path_delay $delay -scenes $scene -from $beat_port -to $gate_enable -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports_dir/eco_beat_path_$scene.rpt
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -from $beat_port -to $gate_enable]
+  if {[llength $paths] == 0} {
+    error "eco: no timed path from sw_rx_valid to the ingress gate's enable in $scene"
+  }
+  set beat_slack($scene) [get_property [lindex $paths 0] slack]
+}
+puts [format "eco, final: sw_rx_valid to the ingress gate enable, setup %.1f ps (func) and %.1f ps (shift), hold %.1f ps (func)" \
+  $beat_slack(slow) $beat_slack(shift_slow) $beat_slack(fast)]
 
 puts [enable_report "eco, final"]
 puts "eco: $route_violations router violations, $antenna_violations antenna violations"
