@@ -10,7 +10,7 @@ THREADS ?= 8
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-bench check-views picture regions timing-classes clean
+.PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench check-views picture regions timing-classes clean
 
 # The hand-off of release 1.1: routed layout, abstract, timing views,
 # parasitics, netlist, constraints and clock report of the ECO design.
@@ -119,6 +119,10 @@ eco-signoff: eco-gds eco-synth
 
 eco-views: eco-gds
 	$(ECO_CHECK_MAKE) views
+
+# The README's picture, drawn from the ECO layout
+eco-picture: eco-gds
+	$(ECO_CHECK_MAKE) picture
 
 eco-bench: eco-tree
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
