@@ -11,17 +11,31 @@ dp_bam is placed once in a USB4 dock router. The switch and the lane adapter
 connect on its west edge, the two DP OUT adapters on its east edge and the AHB
 fabric on its north edge. It is one flat hard block on ASAP7, 171.234 x 123.120
 um, with signals on M1 to M7 and its supply on M8 and M9. The ports and
-registers are specified in dp_bam interface. The figures below come from run 12
-(commit 0f7d10c), the whole sign-off run from a clean checkout.
+registers are specified in dp_bam interface. These notes describe release 1.1.
+Its figures come from run 15, the whole sign-off run from a clean checkout,
+which builds release 1.0 and then the release 1.1 ECO on its routed design.
+
+Release 1.1 differs from release 1.0 in one function, listed below with what it
+changes at the ports. The ports, their pins and order, the outline, the
+placement of every release 1.0 cell and the clock tree are unchanged, and so is
+every figure below that the list does not name.
+
+- A beat sent without credit while neither tunnel is enabled is now counted
+  (dp_bam interface, section 2.1). Release 1.0 could lose it without a count.
+- sw_rx_valid also reaches the ingress clock gate's enable, through one OR gate
+  added beside the gate. Its setup margin at SS falls from 336.7 ps to 150.3 ps
+  in the timing model (section 4), and it becomes the block's worst setup path
+  (+113.8 ps in sign-off, against +166.3 ps in release 1.0).
 
 --------
 1 Views
 --------
 
-The Makefile builds the views listed below from the routed design into
-build/views. `make` builds them all, after the layout flow (`make route gds`),
-and `make signoff` rebuilds the whole block from its RTL first. None is
-committed.
+The Makefile builds the views listed below from the routed ECO design of
+release 1.1 into build/eco/views. `make` builds them all, after the layout
+flow and the ECO (`make route gds eco-gds`), and `make signoff` rebuilds the
+whole block from its RTL first. `make views` writes the same views of release
+1.0 into build/views. None is committed.
 
 ==============================  ==================================================================
 file                            content
@@ -46,8 +60,9 @@ the SDC's driving cells, so that a top level adds its own drivers. The SDC of a
 corner fixes the port delays to the register nearest the mean clock arrival at
 that corner, and it reads no file of the build machine.
 
-`make check-views` reads the views back as a top level would use them. Its
-result in run 12 is listed below.
+`make check-views` reads the views back as a top level would use them. `make
+signoff` runs it on the views of both releases. Its result on the release 1.1
+views in run 15 is listed below.
 
 ==============  =======================================================================  ======
 view            what was checked                                                         result
@@ -118,7 +133,7 @@ figures are given for the top's own timing.
 corner  mean, ps   range, ps        gates, ps       skew, ps  dp0_clk   dp1_clk   hclk
 ======  =========  ===============  ==============  ========  ========  ========  ========
 SS      316.2      299.0 to 322.1   48.7 to 97.2    23.1      320.3     315.9     325.7
-TT      229.0      213.6 to 236.2   35.4 to 72.9    22.6      225.9     220.8     226.5
+TT      229.0      213.6 to 236.2   35.4 to 73.0    22.6      225.9     220.8     226.5
 FF      180.1      165.1 to 188.0   28.2 to 59.4    22.8      171.8     166.2     169.1
 ======  =========  ===============  ==============  ========  ========  ========  ========
 
@@ -126,7 +141,7 @@ The other clocks are listed by their mean insertion. The link clocks come from
 their PHYs at the link rate, and the block is timed at 405 MHz, the fastest
 rate. The reports of each region, with the sink count, the minimum, mean and
 maximum insertion and the skew, are the clock report views. The SS table of run
-12 is given below.
+15 (release 1.1) is given below.
 
 ==========  ========  ==========  =====  =====  =====  =====  ====
 clock       region    kind        sinks  min    mean   max    skew
@@ -137,7 +152,7 @@ core_clk    tunnel 0  flops       3,710  310.1  314.4  319.1  18.7
 core_clk    tunnel 0  SRAM pins   4      300.4  303.3  306.1
 core_clk    tunnel 1  flops       3,710  309.5  317.5  322.1  23.1
 core_clk    tunnel 1  SRAM pins   4      299.0  301.7  304.6
-core_clk    ungated   flops       20     316.6  317.2  318.5  1.9
+core_clk    ungated   flops       20     316.7  317.2  318.6  1.9
 dp0_clk     -         flops       101    319.3  320.3  321.1  1.8
 dp1_clk     -         flops       101    314.7  315.9  316.8  2.1
 hclk        -         flops       86     325.1  325.7  326.2  1.1
@@ -159,8 +174,9 @@ of each port are given in dp_bam interface, section 1.
 ======================  ========  =================  ===============  ==============
 ports                   clock     outside the block  setup margin SS  hold margin FF
 ======================  ========  =================  ===============  ==============
-sw_rx_* inputs          core_clk  450 ps             336.7 ps         25.0 ps
-sw_crd_* outputs        core_clk  450 ps             279.0 ps         50.4 ps
+sw_rx_valid input       core_clk  450 ps             150.3 ps         33.4 ps
+other sw_rx_* inputs    core_clk  450 ps             336.8 ps         24.9 ps
+sw_crd_* outputs        core_clk  450 ps             278.9 ps         50.4 ps
 la_* inputs             core_clk  550 ps             274.4 ps         29.5 ps
 dpN_tx_* outputs        dpN_clk   990 ps             1,003.2 ps       47.4 ps
 AHB inputs, hresetn     hclk      1.8 ns             1,491.8 ps       18.9 ps
@@ -169,7 +185,9 @@ scan ports, mode shift  chain's   40% of 10 ns       -                -
 ======================  ========  =================  ===============  ==============
 
 A margin is the budget less the time that the model takes from the mean clock
-arrival, the worst of each group in run 12's view check. Hold at the ports
+arrival, the worst of each group in run 15's view check of release 1.1.
+sw_rx_valid has the least, because from release 1.1 it also reaches the
+ingress clock gate's enable within the cycle, against the gate's early clock. Hold at the ports
 assumes data held for at least 0 ps outside, plus the 8 ps hold uncertainty,
 and the block pads its port paths for it. The models agree with the block's own
 timing within 1.5 ps, except the hold of some AHB inputs, which the models give
@@ -270,7 +288,7 @@ The AHB ports and hresetn have a budget of 1.8 ns.
 9 Scan
 ------
 
-The block has ten scan chains, listed below with their lengths in run 12. Their
+The block has ten scan chains, listed below with their lengths in run 15. Their
 ports sit at the west part of the south edge.
 
 =====  ========  =====  =======================================
@@ -305,10 +323,10 @@ The supply pins are the block's M9 straps, 1.6 um wide, VDD and VSS alternating
 at a pitch of 21.6 um across the die. Below them an M8 mesh, M5 to M7 straps and
 the M1 follow-pin rails carry the supply to the cells and the SRAMs. The block's
 grid keeps static IR drop within 3% per rail, measured from those straps and
-assuming 1.2 mW per active SRAM. In run 12 the drop was 0.98% on VDD and 1.14%
+assuming 1.2 mW per active SRAM. In run 15 the drop was 0.95% on VDD and 1.14%
 on VSS, so the block uses about 38% of the 3% limit. The drop in the chip's grid
 above the straps adds to it: the chip must keep its own share below 1.86% on
-VSS and 2.02% on VDD for the 3% limit to hold at the cells.
+VSS and 2.05% on VDD for the 3% limit to hold at the cells.
 
 The block drew 42.5 mW at TT on the sustained workload run, of which 29.1 mW is
 the eight SRAMs at the assumed 1.2 mW each, 4.0 mW the clock network and 1.0 mW

@@ -89,9 +89,12 @@ The switch port carries packets as beats of 128 bits under the rules below.
 - Each beat of an accepted packet, header included, is stored as one 128-bit
   buffer entry and takes one credit. The re-pacer strips the header entry.
 - A beat sent while neither tunnel is enabled and no credit is outstanding on
-  either path breaks the credit rule above. The ingress region's clock may then
-  be stopped, so the outcome of such a beat is not specified: it may be counted
-  in LOST_BEATS or DROP_PACKETS, or lost without a count. Nothing is stored.
+  either path breaks the credit rule above. It is still taken, like any beat
+  that meets no open tunnel. A header beat counts 1 in DROP_PACKETS and 1 in
+  LOST_BEATS and sets IRQ_STATUS.DROP. A payload beat with no open packet
+  counts 1 in LOST_BEATS only and sets no status bit. Nothing is stored and no
+  credit is returned. Release 1.0 left this outcome open, since such a beat
+  could meet a stopped ingress clock and be lost without a count.
 
 2.2 Header beat
 ~~~~~~~~~~~~~~~

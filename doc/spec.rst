@@ -22,8 +22,9 @@ dropping or repeating a symbol. A credit unit returns path credits to the
 switch.
 
 The block is one flat level on ASAP7, timed at the SS corner (0.63 V, 100 C)
-with a 1.0 GHz core clock. It holds 32,396 standard cells, as counted by
-synthesis at DEPTH 32, and eight fakeram_256x64 macros. The clock trunk and its
+with a 1.0 GHz core clock. At DEPTH 32 its synthesis holds 32,564 standard
+cells, 32,552 of them logic cells beside 10 buffers and 2 ties, as the
+sign-off record of run 12 gives them, and eight fakeram_256x64 macros. The clock trunk and its
 four regional gates span the whole block, which is why it is not split into
 partitions.
 
@@ -558,7 +559,8 @@ terms listed below holds.
 =======  =======================  ==============================================================
 region   units                    gate is open while
 =======  =======================  ==============================================================
-ingress  bam_ingress, bam_credit  core reset, either tunnel enabled, credits outstanding on
+ingress  bam_ingress, bam_credit  core reset, a beat at the switch port (sw_rx_valid, from
+                                  release 1.1), either tunnel enabled, credits outstanding on
                                   either path, a credit return or credit beat pending, or an IRQ
                                   clear pending for the region
 
@@ -578,11 +580,29 @@ manager  bam_bwmgr, bam_regs      core reset, synchronized hresetn, an AHB reque
 The core reset term holds every gate open for one more edge after the reset
 ends.
 
-No term covers a beat that arrives at the switch port. Under the credit rule
-the switch sends a beat only while a tunnel is enabled or credits are
-outstanding, and both hold the ingress gate open. A beat sent against that rule
-may meet a closed gate and is then neither taken nor counted (dp_bam interface,
-section 2.1).
+Every beat taken at the switch port is stored or counted, in every state of
+the gate. sw_rx_valid opens the ingress gate for the edge that takes the beat
+into the input register (C0). The input register then holds the gate open
+for the edge that loads the header register (C1), the header register for
+the edge that loads the drop and lost-beat events, and those events for the
+edge that updates DROP_PACKETS, LOST_BEATS and IRQ_STATUS.DROP. The table
+below gives the edges, counted from the edge t that takes the beat.
+
+======  =====================  ==========================================
+edge    gate held open by      register loaded
+======  =====================  ==========================================
+t       sw_rx_valid            input register
+t + 1   input_valid            header register
+t + 2   header_valid           drop and lost-beat events
+t + 3   drop or lost event     DROP_PACKETS, LOST_BEATS, IRQ_STATUS.DROP
+======  =====================  ==========================================
+
+Release 1.0 had no sw_rx_valid term. Under the credit rule the switch sends a
+beat only while a tunnel is enabled or credits are outstanding, and both hold
+the gate open, but a beat sent against that rule could meet a closed gate and
+was then neither taken nor counted. Release 1.1 adds the term as an ECO on the
+routed design of release 1.0 (section 16). Its timing budget is derived in
+section 12.3.
 
 bam_clock_ctrl stays on the trunk with the reset and request synchronizers, the
 lane-state sampling and the gate-enable logic. This ungated group must hold
@@ -868,6 +888,38 @@ therefore not place the gates much earlier than that limit. The other enables
 come from bam_clock_ctrl and have the same budget. In mode shift scan_en opens
 all gates and the 10 ns period leaves the enables ample time.
 
+The beat-valid term of the ingress gate (release 1.1, section 9.2) starts at
+the switch port and has a budget of its own. The switch's clock is balanced to
+the mean flop insertion, so the port is launched late at the arrival of the
+register that the port budget refers to, while the ingress gate's clock arrives
+early, at the trunk's west stop. The enable therefore loses the trunk's
+downstream latency. The table below derives its budget at SS in mode func from
+the figures of release 1.0 (run 12), before the ECO, and gives the figures
+measured after it (run 14, extracted wires) beside them.
+
+=======================================================  ===========  =========
+item                                                     budget (ps)  run 14
+=======================================================  ===========  =========
+next core_clk edge at the ingress gate (1,000 + 44.6)    1,044.6      1,044.5
+launch at the reference register, late                   -343.3       -343.1
+input delay of the switch port                           -450.0       -450.0
+setup uncertainty                                        -30.0        -30.0
+enable setup of the ICGx4 (SS library, typical slew)     -45.0        -45.5
+left for the port, its input buffer, the wire and the    175.8        175.9
+enable logic
+port, input buffer, wire and OR gate                                  -62.1
+slack                                                                 +113.8
+=======================================================  ===========  =========
+
+The budget closes with the gate where it stands, so the term needs no flop on
+the trunk side. The ECO puts its OR gate beside the gate and leaves the input
+buffer at the west edge, 50 um away. In mode shift the switch port is held
+still and bounded by the 10,000 ps maximum delay of the shift constraints,
+which leaves 9,964 ps after the enable setup. Run 14 measured +9,892.4 ps
+there, and a hold slack of +171.0 ps at FF in mode func. The term
+becomes the worst setup path of the block, 52.5 ps below release 1.0's
++166.3 ps.
+
 12.4 SRAM hold and read
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1057,6 +1109,14 @@ registers      every register and field, ERROR cases, W1C, back-to-back accesses
 
 errors         bad HEC from a HopID bit flip while re-pacer 1 is stopped by a dp1  R3, R5
                reset, counters and interrupts without register traffic, then read
+
+credit_fault   release 1.1 only. Header and payload beats sent without credit      section 9.2
+               while both tunnels are disabled and no credit is outstanding: six
+               with the ingress gate long closed, and one a trial on each edge
+               from t + 12 to t + 24 after a tunnel disable, across the edge
+               t + 18 on which the gate closes. DROP_PACKETS, LOST_BEATS and
+               IRQ_STATUS as dp_bam interface, section 2.1 gives them, no credit
+               beat and no DP OUT word
 =============  ==================================================================  ==================
 
 15.2 Model checks
@@ -1142,7 +1202,13 @@ same cycle, and the scan-mode select of bam_reset_sync.
 
 The mutant draw of that run is caught at 27 of 30 (90%) and 18 of 20 in
 control logic (90%), with two mutants proved equivalent and one set aside by
-the sign-off command as changing only a macro's idle pins. No test yet catches
+the sign-off command as changing only a macro's idle pins. The release 1.1 RTL
+gets a draw of its own, since the text of the changed expression is part of
+the draw. Mutants 8 and 90 are not in it, and release 1.0's mutant 99 is its
+mutant 98. Its mutant 111, the lost core reset of the manager's offered pacing,
+showed only if the settings in use before a core reset are written again before
+the first recomputation after it ends, and the reset_core run of release 1.1
+does that. The other survivors are 5, 11 and 98, with the reasons below. No test yet catches
 the five survivors below, and each stays listed until one does. The reasons
 come from reading the RTL and from simulations of each mutant with monitors
 added to a scratch copy of the bench, not from a proof. The bench cannot reach
@@ -1158,14 +1224,21 @@ mutant  change                                      why the bench does not see i
                                                     reset clears both. In functional mode the term
                                                     changes nothing that can be seen.
 
-8       the ingress open flag held at 1 in the      The ingress gate no longer closes. Under the
-        ingress gate enable                         switch protocol no output changes. It shows
-                                                    only on beats sent without credit while both
-                                                    tunnels are disabled, whose outcome dp_bam
-                                                    interface, section 2.1 leaves open.
+8       the ingress open flag held at 1 in the      The ingress gate no longer closes, which
+        ingress gate enable                         changes only power. In release 1.0 it showed
+                                                    on beats sent without credit while both
+                                                    tunnels were disabled, whose outcome was left
+                                                    open. From release 1.1 sw_rx_valid opens the
+                                                    gate for every beat, so those beats are
+                                                    counted with the gate open or not. Applied by
+                                                    hand to the release 1.1 RTL, it passed all
+                                                    eleven runs.
 
 90      the ingress open flag inverted in the       As for mutant 8. While a packet is open the
-        ingress gate enable                         tunnel-enable terms hold the gate open.
+        ingress gate enable                         tunnel-enable terms, or the credit unit's
+                                                    term in the cycle after a disable, hold the
+                                                    gate open. Applied by hand to the release 1.1
+                                                    RTL, it passed all eleven runs.
 
 11      write enable of tunnel 1's odd high macro   The macro model returns the old row in a write
         held at 1                                   cycle, and every entry is read exactly once, so
@@ -1181,3 +1254,50 @@ mutant  change                                      why the bench does not see i
                                                     dp_bam interface bounds that transfer only
                                                     from above.
 ======  ==========================================  ==============================================
+
+---------------------
+16 Release 1.1 ECO
+---------------------
+
+Release 1.1 counts every beat taken at the switch port (section 9.2). It is
+made as an ECO on the routed design of release 1.0, so that the frozen RTL,
+testbench and layout scripts still rebuild release 1.0 exactly. The RTL and
+testbench changes are one patch, which make applies to a copy of the sources.
+The layout change is a scripted stage on release 1.0's routed database.
+
+16.1 Change
+~~~~~~~~~~~
+
+The RTL adds sw_rx_valid to the ingress region's activity term, which reaches
+the ingress gate's enable. In the layout this is one OR2x2 cell at the gate's
+enable pin, between the former enable net and the gate. Its other input is the
+net behind the input buffer of sw_rx_valid. The stage finds the ingress gate,
+its enable net and that buffer by query, puts the OR gate in the place of the
+nearest fill cell that is wide enough, routes the changed nets again and
+extracts. No cell of release 1.0 moves or is removed, and the clock tree, the
+ports, their pins and the outline are kept. Only the OR gate may be repaired,
+by a faster threshold voltage of the same footprint, where its enable misses
+the setup margin of the layout flow.
+
+16.2 Frozen items and goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration includes the specification's limits
+unchanged and compares the final layout with release 1.0's routed design. It
+keeps ports, pins, pin order, outline, placement and clock tree. Its own goals
+follow from the size of the change, as derived below before the ECO was run.
+
+=============  =====  ===============================================================
+figure         goal   derivation
+=============  =====  ===============================================================
+cells_added    1      the OR gate. The nearest fill cell wide enough has its width,
+                      so no fill is laid again.
+cells_moved    0      no cell of release 1.0 moves
+nets_rerouted  3      the former enable net (new load), the net behind the input
+                      buffer of sw_rx_valid (new load) and the new net from the OR
+                      gate to the gate's enable
+=============  =====  ===============================================================
+
+The sign-off's equivalence check compares the ECO netlist with the patched
+RTL resynthesized, and the project's own proofs compare the patched RTL with
+that netlist and that netlist with the ECO netlist.

@@ -28,6 +28,8 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 11    cd3e23a     GDS, PASS, views FAIL    +166.3  0        +9.9    0         0      5,751      r09_closure.rst
 12    0f7d10c     GDS, SIGNOFF PASS        +166.3  0        +9.9    0         0      5,751      r09_closure.rst
 13    6ac3e85     release run, PASS        +166.3  0        +9.9    0         0      5,751      r13_release.rst
+14    289b0e0     1.0 and ECO, both PASS   +113.8  0        +9.9    0         0      5,752      r14_eco.rst
+15    5c12aee     1.0 and ECO, both PASS   +113.8  0        +9.9    0         0      5,752      r14_eco.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -39,8 +41,12 @@ check but the comparison with the recorded figures of run 6, which the new
 constraints changed. Run 10 stopped after routing, with the router's extracted
 slack and its global-route overflow. Run 11 gave SIGNOFF PASS, and its view
 check failed on the shift SDC. Run 12 passed every step of `make signoff`, and
-run 13 is the release run on its build, at commit 6ac3e85, tagged v1.0.
-runs/signoff.csv holds the figures that run 12 recorded. The verdict lines of
+run 13 is the release run on its build, at commit 6ac3e85, tagged v1.0. Runs
+14 and 15 rebuilt release 1.0 and applied the release 1.1 ECO on it, and their
+figures are those of the ECO design. Run 15 added a bench test for a mutant
+that run 14's draw left.
+runs/signoff.csv holds the figures that run 15 recorded for both
+configurations, dp_bam and dp_bam_eco. The verdict lines of
 run 6 are below::
 
     PASS  slack        42 of 42 items passed

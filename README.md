@@ -11,88 +11,108 @@ four regional clock gates.
 
 ![routed dp_bam](doc/img/dp_bam_route.png)
 
-The picture shows the routed design of run 12 (commit 0f7d10c), drawn by `make
-picture`: tunnel 0's four macros along the north edge, tunnel 1's along the
-south edge, the ingress and manager logic in the west strip and the re-pacers
-and link FIFOs in the centre band, with cell density shaded. The cells by clock
-region are drawn in [doc/img/dp_bam_regions.png](doc/img/dp_bam_regions.png)
-(`make regions`).
+The picture shows the routed ECO design of release 1.1 from run 15 (commit
+5c12aee), drawn by `make eco-picture`: tunnel 0's four macros along the
+north edge, tunnel 1's along the south edge, the ingress and manager logic in
+the west strip and the re-pacers and link FIFOs in the centre band, with cell
+density shaded. The cells by clock
+region of release 1.0, whose placement the ECO keeps, are drawn in
+[doc/img/dp_bam_regions.png](doc/img/dp_bam_regions.png) (`make regions`).
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 6ac3e85, tagged
-v1.0, on which the sign-off command's release run (run 13) gave SIGNOFF PASS
-with nothing open. The whole sign-off run of run 12 (`make signoff` from a
-clean checkout of commit 0f7d10c) gave SIGNOFF PASS in modes func and shift at
-SS, TT and FF, and every project check passed. No item is open in
+**Status: release 1.1, signed off.** The whole sign-off run of run 15
+(`make signoff` from a clean checkout of commit 5c12aee) rebuilt release 1.0 to
+GDS, applied the release 1.1 ECO on its routed design, gave SIGNOFF PASS on both
+sign-off configurations in modes func and shift at SS, TT and FF, and every
+project check passed on both. No item is open in
 [signoff/pending](signoff/pending).
 
-Closed with release 1.0: every target below on the routed design, including the
-netlist run of the Gen3 x2 to x1 lane drop, and the hand-off views (GDS,
-abstract, SS, TT and FF timing models, parasitics, netlist, SDC of each mode and
-corner, and the insertion and skew reports of each region at each corner), each
-read back once as a top level uses them. Resting on estimates: the timing of
-paths that touch the SRAMs, whose model is typical only, and the SRAM power of
-1.2 mW each that the power and IR-drop figures assume. The notes for chip
-integration are in [doc/integration.rst](doc/integration.rst). The RTL is frozen
-at commit 346f8a3 with DEPTH 32, and the core outline at 169.074 x 120.960 um
-(die 171.234 x 123.120 um, 21,082 um2), as dp_bam block specification, section
-11.1 gives it.
+Changed since release 1.0: a beat that the switch sends without credit while
+neither tunnel is enabled is now counted in DROP_PACKETS and LOST_BEATS, where
+release 1.0 could lose it at a closed ingress gate (dp_bam interface, section
+2.1). sw_rx_valid now opens the ingress gate for the edge that takes the beat.
+This is an ECO on release 1.0's routed database: one OR gate at the gate's
+enable, in a fill cell's place, with three nets routed again and no cell of
+release 1.0 moved (dp_bam block specification, section 16, and
+[runs/r14_eco.rst](runs/r14_eco.rst)). The RTL and bench changes are
+[eco/counted_beats.patch](eco/counted_beats.patch), which make applies to a copy
+of the sources, and the ECO has its own sign-off configuration,
+[signoff/dp_bam_eco.toml](signoff/dp_bam_eco.toml). The ports, pins, outline and
+clock tree are unchanged.
+
+Release 1.0 is commit 6ac3e85, tagged v1.0. `make gds` rebuilds its routed
+database exactly from this checkout into build/pnr, since its RTL, bench and
+layout scripts are frozen, and `make views` writes its views.
+
+Resting on estimates: the timing of paths that touch the SRAMs, whose model is
+typical only, and the SRAM power of 1.2 mW each that the power and IR-drop
+figures assume. The notes for chip integration are in
+[doc/integration.rst](doc/integration.rst). The RTL is frozen at commit 346f8a3
+with DEPTH 32, and the core outline at 169.074 x 120.960 um (die 171.234 x
+123.120 um, 21,082 um2), as dp_bam block specification, section 11.1 gives it.
 
 ## Targets and results
 
-The table gives each target of the requirements against the figure of run 12
-(commit 0f7d10c), with its margin, the distance from the bar. Runs are recorded in
-[runs/](runs/README.rst). Timing of paths that touch the SRAMs, the SRAM power
-and the IR drop rest on the SRAM's typical-only model and assumed power, and are
-estimates.
+The table gives each target of the requirements against the figure of release
+1.1 in run 15 (`make signoff` from a clean checkout of commit 5c12aee), with its
+margin, the distance from the bar. Release 1.0's figure, from the same run, is
+given where the ECO changed it. Runs are recorded in [runs/](runs/README.rst).
+Timing of paths that touch the SRAMs, the SRAM power and the IR drop rest on the
+SRAM's typical-only model and assumed power, and are estimates.
 
-| target | bar | measured, run 12 | margin |
+| target | bar | measured, release 1.1, run 15 | margin |
 |---|---|---|---|
-| core_clk period at SS, mode func | 1.0 ns | setup WNS +166.3 ps, TNS 0 | +166.3 ps |
+| core_clk period at SS, mode func | 1.0 ns | setup WNS +113.8 ps (sw_rx_valid to the ingress gate), TNS 0; release 1.0 +166.3 ps | +113.8 ps |
 | hold, every mode and corner | 0 | worst +9.9 ps (shift, FF); func FF +10.0 ps | +9.9 ps |
-| cells | about 50,000 estimated, 100,000 limit; 32,600 planned at DEPTH 32 | 32,552 logic cells | 67,448 under the limit |
+| cells | about 50,000 estimated, 100,000 limit; 32,600 planned at DEPTH 32 | 32,534 logic cells in the patched RTL's synthesis; the layout holds release 1.0's 32,552 and one OR gate | 67,466 under the limit |
 | outline | die 21,081 to 21,083 um2, utilization 54% | 21,082.3 um2, 54.00% | 0.7 um2, 0.00 points |
 | link words per link clock (bench) | 100% | 100% | 0 (met exactly) |
 | Gen3 x2 to x1 lane drop on the routed netlist | no symbol lost or repeated | pass (gatesim) | - |
+| beats sent without credit | counted (dp_bam interface, section 2.1) | pass (credit_fault run on RTL, synthesis and routed netlist); release 1.0 fails it | - |
 | credit return, uncontended | at most 5 core cycles | 3 | 2 cycles |
 | SLVT share | at most 35% | 2.09% | 32.9 points |
 | core_clk flops behind a regional gate | at least 85% | 99.76% | 14.8 points |
 | core_clk insertion to flops and SRAM clock pins | 280 to 350 ps | 299.0 to 322.1 ps | 19.0 ps (SRAM pins, tunnel 1) |
 | core_clk insertion to regional gates | at most 150 ps | 48.7 to 97.2 ps | 52.8 ps |
 | skew within each clock | 80 ps | 23.1 ps core_clk, 1.1 to 2.1 ps others | 56.9 ps |
-| gate enables meet setup at the gate, mode func | 0 | worst +212.3 ps (ingress gate); tunnel wake paths +237.8 and +245.8 ps | +212.3 ps |
-| gate enables meet setup at the gate, mode shift | 0 | worst +8,942.3 ps (ingress gate) | +8,942.3 ps |
+| gate enables meet setup at the gate, mode func | 0 | worst +113.8 ps (ingress gate, from sw_rx_valid); release 1.0 +212.3 ps | +113.8 ps |
+| gate enables meet setup at the gate, mode shift | 0 | worst +8,906.7 ps (ingress gate) | +8,906.7 ps |
 | static IR drop | at most 3% | 1.14% (VSS), 0.95% (VDD) | 1.86 points |
 | signals on M1 to M7 | none above M7 | none above M7 | - |
-| scan shift through every chain | pass | pass, 10 chains, routed netlist | - |
+| scan shift through every chain | pass | pass, 10 chains, routed ECO netlist | - |
 | no control output unknown after reset | pass | pass | - |
 | line and branch coverage | 90% | 99.7%, 99.0% | 9.7, 9.0 points |
-| mutants caught | 85%, 70% in control | 90%, 90% | 5, 20 points |
+| mutants caught | 85%, 70% in control | 93.3%, 95% (release 1.1 draw) | 8.3, 25 points |
+| ECO goals | 1 cell added, 0 moved, 3 nets rerouted | 1, 0, 3 | 0 |
 
-The clock figures come from the project's clock report of the routed design
-with extracted wires at SS (`build/views/dp_bam_clock_SS.rpt`), which also
+The clock figures come from the project's clock report of the routed ECO design
+with extracted wires at SS (`build/eco/views/dp_bam_clock_SS.rpt`), which also
 gives TT and FF and every region. The gate-enable figures are the worst setup
 slack of each regional gate's enable on the routed, extracted design at SS.
 They are listed below with the gate's clock arrival and the enable's launch
-point, from the same report.
+point, from the same report. An input port launches at the arrival of the
+register that its budget refers to.
 
 | gate | func slack | shift slack | gate clock | launch clock | launch point |
 |---|---|---|---|---|---|
-| ingress | +212.3 ps | +8,942.3 ps | 44.6 ps | 343.3 ps | u_credit.outstanding[1][1] |
+| ingress | +113.8 ps | +8,906.7 ps | 44.6 ps | 341.7 ps | sw_rx_valid (port, func); u_credit.outstanding[1][1] (shift) |
 | manager | +221.7 ps | +8,951.7 ps | 67.3 ps | 343.9 ps | u_regs.decode_pending |
 | tunnel 0 | +230.3 ps | +8,960.3 ps | 89.4 ps | 345.1 ps | u_regs.hopid0[1] |
-| tunnel 1 | +245.8 ps | +8,975.8 ps | 89.4 ps | 343.9 ps | u_ingress.header_data[24] |
+| tunnel 1 | +245.9 ps | +8,975.9 ps | 89.4 ps | 343.9 ps | u_ingress.header_data[24] |
 | tunnel 0 wake path | +237.8 ps | +8,967.8 ps | 89.4 ps | 343.6 ps | u_ingress.header_data[20] |
 
-The wake path of each tunnel gate runs from the ingress header register through
-the hop-ID compare to the gate's enable. Power on the workload run at TT is
-42.5 mW, of which 29.1 mW is the SRAMs' 1.2 mW each as the requirements assume
-it.
+The new enable from sw_rx_valid has a budget of 175.8 ps for the port, its
+buffer, the wire and the OR gate at SS (dp_bam block specification, section
+12.3), of which it takes 62.1 ps. The wake path of each tunnel gate runs from
+the ingress header register through the hop-ID compare to the gate's enable.
+Power on the workload run at TT is 42.5 mW, of which 29.1 mW is the SRAMs'
+1.2 mW each as the requirements assume it.
 
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
 clone. It runs the reference model's tests, RTL lint, the sign-off command's
-lock, design and bench checks, synthesis, the floorplan and placement, the
+lock, design and bench checks of release 1.0 and of the release 1.1 patch,
+synthesis, the floorplan and placement, the
 equivalence proofs, the early sign-off of the placed design, the floorplan and
 scan check, and the credit-latency, four-state and scan-shift simulations.
 
@@ -101,8 +121,11 @@ scan check, and the credit-latency, four-state and scan-shift simulations.
 | `make ci` | the CI steps above, ending with a count of passed and failed steps |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching in build/pnr |
 | `make model` | the Murphi models of the credit loop (outside CI) |
-| `make signoff` | synthesis to GDS, the hand-off views, the own checks, the whole sign-off run recorded in runs/signoff.csv, and the check of the views |
-| `make` | the hand-off views in build/views: GDS, abstract LEF, SS, TT and FF Liberty and SPEF, netlist, SDC of each mode and corner, clock report of each corner |
+| `make signoff` | release 1.0 from synthesis to GDS and the release 1.1 ECO on it, each with its hand-off views, own checks, whole sign-off run recorded in runs/signoff.csv and check of the views |
+| `make` | the hand-off views of release 1.1 in build/eco/views: GDS, abstract LEF, SS, TT and FF Liberty and SPEF, netlist, SDC of each mode and corner, clock report of each corner |
+| `make eco-gds` | the release 1.1 ECO on release 1.0's routed database, in build/eco/pnr |
+| `make eco-bench` | the sign-off command's lock, design and bench checks of the release 1.1 patch |
+| `make views` | the same views of release 1.0 in build/views |
 | `make check-views` | the views read back as a top level uses them |
 | `make picture`, `make regions` | the layout picture above, and the cells by clock region with their tables |
 | `make timing-classes` | hold buffers by endpoint class and the worst paths by group, on the sign-off run's parasitics |
@@ -111,10 +134,11 @@ The project needs these tools on the machine: the sign-off command `signoff`,
 whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD and its OpenSTA, Verilator,
 Yosys, KLayout, ImageMagick (for the pictures) and rumur. `make signoff` took
-19 minutes 36 seconds at 8 threads from a clean checkout in run 12, and CI took
-5 minutes 51 seconds on a clean clone of release 1.0. No ECO stage was needed, since the routed design met every check. The
-repository builds from its own checkout and the installed tools; build output
-goes to build/.
+37 minutes 23 seconds at 8 threads from a clean checkout in run 15, both releases
+together. Release 1.0
+needed no ECO stage of timing, since its routed design met every check. The
+repository builds from its own checkout and the installed tools, and build
+output goes to build/.
 
 ## Repository
 
@@ -122,6 +146,7 @@ goes to build/.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench and the SRAM model |
+| eco/ | the release 1.1 patch of the RTL and testbench |
 | model/ | Python reference model and Murphi models of the credit loop |
 | constraints/ | SDC for modes func and shift |
 | flow/ | floorplan, power grid, scan, placement, clock tree and routing scripts |
