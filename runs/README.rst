@@ -30,6 +30,7 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 13    6ac3e85     release run, PASS        +166.3  0        +9.9    0         0      5,751      r13_release.rst
 14    289b0e0     1.0 and ECO, both PASS   +113.8  0        +9.9    0         0      5,752      r14_eco.rst
 15    5c12aee     1.0 and ECO, both PASS   +113.8  0        +9.9    0         0      5,752      r14_eco.rst
+16    7c4481c     ECO release run, PASS    +113.8  0        +9.9    0         0      5,752      r16_release.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -44,7 +45,8 @@ check failed on the shift SDC. Run 12 passed every step of `make signoff`, and
 run 13 is the release run on its build, at commit 6ac3e85, tagged v1.0. Runs
 14 and 15 rebuilt release 1.0 and applied the release 1.1 ECO on it, and their
 figures are those of the ECO design. Run 15 added a bench test for a mutant
-that run 14's draw left.
+that run 14's draw left, and run 16 is the release run of the ECO
+configuration on its build, at commit 7c4481c, tagged v1.1.
 runs/signoff.csv holds the figures that run 15 recorded for both
 configurations, dp_bam and dp_bam_eco. The verdict lines of
 run 6 are below::

@@ -19,7 +19,9 @@ density shaded. The cells by clock
 region of release 1.0, whose placement the ECO keeps, are drawn in
 [doc/img/dp_bam_regions.png](doc/img/dp_bam_regions.png) (`make regions`).
 
-**Status: release 1.1, signed off.** The whole sign-off run of run 15
+**Status: release 1.1, signed off.** Release 1.1 is commit 7c4481c, tagged
+v1.1, on which the sign-off command's release run of the ECO configuration
+(run 16) gave SIGNOFF PASS with nothing open. The whole sign-off run of run 15
 (`make signoff` from a clean checkout of commit 5c12aee) rebuilt release 1.0 to
 GDS, applied the release 1.1 ECO on its routed design, gave SIGNOFF PASS on both
 sign-off configurations in modes func and shift at SS, TT and FF, and every
@@ -135,7 +137,8 @@ whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD and its OpenSTA, Verilator,
 Yosys, KLayout, ImageMagick (for the pictures) and rumur. `make signoff` took
 37 minutes 23 seconds at 8 threads from a clean checkout in run 15, both releases
-together. Release 1.0
+together, and CI took 6 minutes 35 seconds on a clean clone of release 1.1.
+Release 1.0
 needed no ECO stage of timing, since its routed design met every check. The
 repository builds from its own checkout and the installed tools, and build
 output goes to build/.
