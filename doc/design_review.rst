@@ -9,11 +9,12 @@ dp_bam design review
 
 Findings R1 to R9 come from the design review of the dp_bam plan, which worked
 concrete cases through the plan and recomputed its budgets. Cases S1 to S5 come
-from a second review of the plan. Each fault was fixed in the plan, and dp_bam
-block specification states the fix. A row stays open until its test or run has
-passed. The bench rows passed on commit 346f8a3, R8 on the floorplan check of
-run 2, R9 on the early sign-off of commit a00d345, and R7 and the crossing part
-of S1 on run 3, the first full pass to GDS.
+from a second review of the plan. Item D1, found after release 1.1, is a fault
+in the documents' account of the SRAM power. Each fault was fixed in the plan,
+and dp_bam block specification states the fix. A row stays open until its test
+or run has passed. The bench rows passed on commit 346f8a3, R8 on the floorplan
+check of run 2, R9 on the early sign-off of commit a00d345, and R7 and the
+crossing part of S1 on run 3, the first full pass to GDS.
 
 The findings are listed below. The runs are those of dp_bam block specification,
 section 15.1.
@@ -108,6 +109,15 @@ S5    A core reset alone can repeat the last AHB      high      In reset the cor
       handshake. The held write runs again, or a
       later access is reported done without being
       done.
+
+D1    The SRAM power account. The documents gave      low       The account is corrected in dp_bam        run 15's sign-off power report,     passed
+      29.1 mW of the 42.5 mW at TT as the eight                 integration notes, sections 10 and 11,    configuration dp_bam_eco
+      macros at the assumed 1.2 mW each, which is               and dp_bam block specification, section
+      9.6 mW. The other 19.5 mW is the internal                 13. No design change followed.
+      power and leakage of the macro's Liberty
+      view, which sign-off also counts, and the
+      notes said that the macro had no power of
+      its own.
 ====  ==============================================  ========  ========================================  ==================================  ======
 
 In run 3 all 600 SRAM input pins meet hold at FF after the clock tree, on

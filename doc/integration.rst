@@ -322,22 +322,65 @@ asynchronous reset.
 The supply pins are the block's M9 straps, 1.6 um wide, VDD and VSS alternating
 at a pitch of 21.6 um across the die. Below them an M8 mesh, M5 to M7 straps and
 the M1 follow-pin rails carry the supply to the cells and the SRAMs. The block's
-grid keeps static IR drop within 3% per rail, measured from those straps and
-assuming 1.2 mW per active SRAM. In run 15 the drop was 0.95% on VDD and 1.14%
-on VSS, so the block uses about 38% of the 3% limit. The drop in the chip's grid
-above the straps adds to it: the chip must keep its own share below 1.86% on
-VSS and 2.05% on VDD for the 3% limit to hold at the cells.
+grid keeps static IR drop within 3% per rail, measured from those straps at the
+workload's power given below, which includes the assumed 1.2 mW per active
+SRAM. In run 15 the drop was 0.95% on VDD and 1.14% on VSS, so the block uses
+about 38% of the 3% limit. The drop in the chip's grid above the straps adds to
+it: the chip must keep its own share below 1.86% on VSS and 2.05% on VDD for the
+3% limit to hold at the cells.
 
-The block drew 42.5 mW at TT on the sustained workload run, of which 29.1 mW is
-the eight SRAMs at the assumed 1.2 mW each, 4.0 mW the clock network and 1.0 mW
-leakage.
+The block drew 42.5 mW at TT on the sustained workload run of run 15 (release
+1.1). The sign-off power check computed it on the routed ECO netlist with the TT
+Liberty views of the cells and of the SRAM macro (0.7 V, 25 C) and the TT
+parasitics, from the activity of every pin in the testbench's workload run on
+that netlist (8,640.5 ns in mode func, core_clk at 1.0 GHz). To each of the
+eight macros it then adds 1.2 mW, the [power] macro_mw setting of the
+specification's limits. The SRAMs therefore take 29.1 mW, of which 19.5 mW is
+the macro Liberty view's own power and 9.6 mW is assumed. The power of run 15 is
+listed below by part and kind, in mW. Each figure is rounded on its own, so a
+sum can differ by 0.001 mW.
+
+=========================  ========  =========  =======  ======
+part                       internal  switching  leakage  total
+=========================  ========  =========  =======  ======
+standard cells             9.850     3.501      0.016    13.367
+SRAMs, Liberty view        18.466    0.008      1.031    19.506
+SRAMs, assumed                                           9.600
+block                      28.316    3.509      1.047    42.473
+=========================  ========  =========  =======  ======
+
+The same power of run 15 is listed below by group, in mW.
+
+=========================  ======
+group                      power
+=========================  ======
+clock network              3.974
+sequential cells           8.231
+combinational cells        1.163
+SRAMs, Liberty view        19.506
+SRAMs, assumed             9.600
+block                      42.473
+=========================  ======
+
+Nearly all of the macros' Liberty part is the internal power of their clock
+pins. The view gives 1.345 pJ for each rising and each falling clock edge, and
+in the workload the macros were clocked in 85.7% (tunnel 0) and 85.6% (tunnel 1)
+of core_clk cycles, behind their tunnel gates. That gives 18.430 mW for the
+eight clock pins. The address, write data, write enable and chip enable pins
+take 0.013 pJ for each transition, 0.036 mW together, and the nets that rd_out
+drives switch 0.008 mW. The view gives each macro a leakage of 128.9 uW, 1.031
+mW for the eight, which is almost all of the block's leakage. The standard cells
+leak 16.1 uW, of which the 769 SLVT cells take 8.8 uW, the 1,606 LVT cells 2.8
+uW and the 34,369 RVT cells 4.5 uW.
 
 ------------
 11 Estimates
 ------------
 
-The SRAM macro has a typical timing view only and no power of its own. The
-figures that rest on it are estimates, listed below.
+The SRAM macro has a typical-only Liberty view, which gives its timing, the
+internal power of its pins and its leakage. Its power in the block's figures
+also includes the assumed 1.2 mW per macro. The figures that rest on the view or
+on that assumption are estimates, listed below.
 
 ==============================================  ================================================
 figure                                          rests on
@@ -346,6 +389,8 @@ setup and hold of every path to or from an      the typical view with a 10% dera
 SRAM, at every corner                           delays and checks (section 12.4 of dp_bam block
                                                 specification)
 SRAM clock-pin capacitance and insertion        the typical view's pin capacitance
-SRAM power, 29.1 mW of the 42.5 mW              the assumed 1.2 mW for each macro
-IR drop                                         the same assumed SRAM power
+SRAM power, 29.1 mW of the 42.5 mW              the typical view's internal power and leakage,
+                                                19.5 mW, and the assumed 1.2 mW for each macro,
+                                                9.6 mW (section 10)
+IR drop                                         the same SRAM power
 ==============================================  ================================================

@@ -1019,11 +1019,26 @@ the flow settings before the next run.
 The M1 follow-pin rails are strapped on M2, M5 and M6, and a mesh on M8 and M9
 carries the supply over the block. The supply pins are the M9 straps. Static IR
 drop must stay within 3% per rail, 18.9 mV of the 0.63 V supply for VDD and VSS
-each, with 1.2 mW per active SRAM. The estimate for the grid is 30 to 40 mW over
-about 0.022 mm2, about 64 mA at 40 mW. The eight SRAMs take 9.6 mW (15 mA) of
-it, drawn along the north and south edges. Since the block is one level, the
-whole 3% applies to its own grid, measured from its M9 straps. The power figures
-are estimates until the workload run gives the activity.
+each. Since the block is one level, the whole 3% applies to its own grid,
+measured from its M9 straps.
+
+The drop is judged at the power of the sustained workload, which sign-off
+computes at TT from the activity of every pin. The power of each SRAM macro has
+two parts there. One comes from the macro's Liberty view, which is typical only.
+It gives the clock pin an internal energy of 1.345 pJ for each rising and each
+falling edge, and the address, write data and enable pins 0.013 pJ for each
+transition. It also gives each macro a leakage of 128.9 uW. The other part is
+assumed. The [power] macro_mw setting of the specification's limits adds 1.2 mW
+for each macro, the active power that the requirements assume for an SRAM. Both
+parts, and every power and IR-drop figure that includes them, are estimates.
+
+The estimate for the grid was 30 to 40 mW over about 0.022 mm2, about 64 mA at
+40 mW, with 9.6 mW (15 mA) for the eight SRAMs, drawn along the north and south
+edges. That estimate counted the assumed part of the SRAM power alone. In run 15
+(release 1.1, configuration dp_bam_eco) the block drew 42.5 mW at TT, of which
+the eight macros took 29.1 mW, 19.5 mW from their Liberty view at the workload's
+activity and 9.6 mW assumed. The drop was then 1.14% on VSS and 0.95% on VDD.
+dp_bam integration notes, section 10 gives the power by part and group.
 
 -------
 14 Scan

@@ -46,8 +46,9 @@ database exactly from this checkout into build/pnr, since its RTL, bench and
 layout scripts are frozen, and `make views` writes its views.
 
 Resting on estimates: the timing of paths that touch the SRAMs, whose model is
-typical only, and the SRAM power of 1.2 mW each that the power and IR-drop
-figures assume. The notes for chip integration are in
+typical only, and the SRAM power in the power and IR-drop figures, which is
+that model's own power plus an assumed 1.2 mW per macro. The notes for chip
+integration are in
 [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit 346f8a3
 with DEPTH 32, and the core outline at 169.074 x 120.960 um (die 171.234 x
 123.120 um, 21,082 um2), as dp_bam block specification, section 11.1 gives it.
@@ -106,8 +107,11 @@ The new enable from sw_rx_valid has a budget of 175.8 ps for the port, its
 buffer, the wire and the OR gate at SS (dp_bam block specification, section
 12.3), of which it takes 62.1 ps. The wake path of each tunnel gate runs from
 the ingress header register through the hop-ID compare to the gate's enable.
-Power on the workload run at TT is 42.5 mW, of which 29.1 mW is the SRAMs'
-1.2 mW each as the requirements assume it.
+Power on the workload run at TT is 42.5 mW in run 15, of which the eight SRAMs
+take 29.1 mW. Of that, 19.5 mW is the internal power and leakage that the SRAM's
+typical-only Liberty view gives at the workload's activity, and 9.6 mW is the
+1.2 mW per macro that the requirements assume and the specification's limits
+add (dp_bam integration notes, section 10).
 
 ## Building and testing
 
