@@ -151,7 +151,8 @@ pins                   west edge on M4, clock and control at the top of that edg
 organization           256 words of 64 bits, single port
 read, clock to rd_out  218 ps, 240 ps with a 10% derate
 input setup and hold   50 ps each, hold 55 ps with a 10% derate
-active power           1.2 mW, as assumed for the power grid
+clock pin energy       1.345 pJ for each edge, 128.9 uW leakage, from the view
+assumed power          1.2 mW, added to the view's power (section 13)
 =====================  ==========================================================
 
 3.2 Credit buffer
@@ -1316,3 +1317,158 @@ nets_rerouted  3      the former enable net (new load), the net behind the input
 The sign-off's equivalence check compares the ECO netlist with the patched
 RTL resynthesized, and the project's own proofs compare the patched RTL with
 that netlist and that netlist with the ECO netlist.
+
+--------------------------------------
+17 Release 1.2 power and area recovery
+--------------------------------------
+
+Release 1.2 takes back power and area that the layout flow spent in release 1.1
+and that the extracted design no longer needs. It changes no function, and it
+is made as an ECO on release 1.1's routed database, as release 1.1 was made on
+release 1.0's. The aims below were derived from the stage's selection and from
+run 15's workload power before the stage was run on the layout.
+
+17.1 Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below gives the workload power of release 1.1 at TT by kind, from
+the sign-off power report of run 15 (configuration dp_bam_eco). Section 13
+gives the account of the SRAM part.
+
+=======================================  ========  =========  =======  ======
+part (mW)                                internal  switching  leakage  total
+=======================================  ========  =========  =======  ======
+standard cells                           9.850     3.501      0.016    13.367
+eight SRAMs, Liberty view                18.466    0.008      1.031    19.506
+eight SRAMs, assumed 1.2 mW each                                       9.600
+block                                    28.316    3.509      1.047    42.473
+=======================================  ========  =========  =======  ======
+
+By group the same report gives 3.974 mW for the clock tree, 8.231 mW for the
+sequential cells, 1.163 mW for the combinational cells and 29.106 mW for the
+macros. The standard-cell leakage is 4.5 uW in 34,369 RVT cells, 2.8 uW in
+1,606 LVT cells and 8.8 uW in 769 SLVT cells. Neither the SRAM power nor the
+clock tree is a target of the recovery, because the first rests on the
+macro's estimate and the second is frozen.
+
+17.2 Recoverable part by cause
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage judges three causes on extracted wires. Cells on the clock tree,
+the regional gates, the SRAM clock branches, flops, latches and clock gates,
+and every cell on a path to or from a data port are left as they are. The
+last keeps the timing models that chip integration holds.
+
+- Hold buffers. Of the 1,122 hold buffers, 423 lie on port paths. The other
+  699 are judged by the worst hold path through each, in both modes at SS and
+  FF, less the buffer's own delay on that path and the delay of the buffers
+  already taken in series with it.
+- Threshold voltage. An LVT or SLVT cell takes RVT, or an SLVT cell LVT, where
+  its paths keep their margin.
+- Drive. A cell takes the next smaller drive of its function and threshold
+  voltage, one step at a time, where its paths keep their margin and its loads
+  keep their input slew.
+
+The selection and its effect are given below, from the stage's selection run
+on release 1.1 and the workload power estimated at TT for it on run 15's
+parasitics and activity (scripts/power_estimate.tcl).
+
+=================  =================================  ==========  =========
+cause              selected                           power (mW)  area (um2)
+=================  =================================  ==========  =========
+hold buffers       379 removed (280 BUFx2, 99 BUFx4)  -0.021      -30.5
+threshold voltage  850 LVT and 182 SLVT to RVT,       -0.011      0
+                   241 SLVT to LVT
+drive              162 hold buffers (BUFx4 to BUFx2   -0.011      -10.6
+                   or BUFx3), 59 other cells
+all                379 removed, 1,492 changed         -0.043      -41.1
+=================  =================================  ==========  =========
+
+The threshold-voltage changes take 4.4 uW of the 16.1 uW of standard-cell
+leakage. The recovery is small against the block's power, because the SRAMs
+and the clock tree take 33.1 of its 42.5 mW and are not recovered.
+
+17.3 Aims and goals
+~~~~~~~~~~~~~~~~~~~
+
+The aims are set from the estimate with room for the rerouted wires, whose
+capacitance the estimate leaves out. They are goals of the release 1.2 sign-off
+configuration, and a goal is not moved after a run.
+
+=========================  ============  =====================================
+figure                     goal          derivation
+=========================  ============  =====================================
+power_mw                   42.44 max     42.473 less 0.033, three quarters of
+                                         the estimated 0.043 mW
+leakage_power_mw           1.0435 max    1.0473 less 3.8 uW
+standard-cell leakage      0.0123 max    leakage_power_mw less the macros'
+                                         1.0312 mW, estimated 0.0116
+cell_area_um2              5,711.0 max   5,751.56 less the 41.1 um2 selected
+hold buffers               743 max       1,122 less the 379 removed
+cells_removed              379 max       the hold buffers selected
+cells_resized              1,492 max     1,273 threshold voltages and 221
+                                         drives, two cells with both
+cells_moved                0 max         every changed cell keeps its origin
+nets_rerouted              800 max       the 715 nets whose pins change, and
+                                         about 10% for neighbours that the
+                                         router moves
+setup slack, SS, each      10 ps min     the layout flow's setup margin
+mode
+hold slack, FF, each mode  9.9 ps min    the layout flow's 10 ps hold margin,
+                                         where release 1.1 stood 0.1 ps under
+                                         it
+=========================  ============  =====================================
+
+The hold buffers' area falls by the 30.5 um2 of those removed and the 4.5
+um2 of those that take a smaller drive, from 96.3 um2 to 61.3 um2. The stage
+reports it, since sign-off gives no figure for it.
+
+17.4 Floors and own margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recovery must not cross the floors below, which the stage checks on
+extracted wires after its route and sign-off checks again.
+
+- No setup endpoint below the layout flow's 10 ps setup margin at SS in either
+  mode.
+- No regional gate enable below its budget of section 12.3, the wake paths and
+  the beat-valid term included. Their cells are judged like every other, and
+  each enable keeps a setup slack of at least 50 ps, the floor below.
+- Hold of at least the layout flow's 10 ps margin at FF in both modes, with
+  the 8 ps hold uncertainty of the constraints, or the slack of release 1.1
+  where that was lower.
+- No change on a port path.
+
+The stage adds three margins of its own.
+
+- A hold buffer is removed only where its paths keep 12 ps. The 2 ps over the
+  flow's margin covers the changed wire of the merged net, whose driver then
+  sees the buffer's downstream wire in place of its input pin.
+- A threshold voltage or drive change is kept only where no path through the
+  cell or its drivers comes within 50 ps of zero setup slack, unless it was
+  already nearer. Release 1.1's term used 52.5 ps of the worst path's slack,
+  and the floor keeps about that much for the next ECO on any path that the
+  recovery touches. No endpoint was within 50 ps in release 1.1.
+- A change is kept only where the output slew at SS rises by at most 5 ps, so
+  that the loads keep their delay and their internal power. Without it, half of
+  the drive changes doubled their slew.
+
+The timing is read with scan_en free in both modes, as the layout flow reads
+it, which times the scan and the functional inputs of every flop in both
+modes. That covers sign-off's two cases, and its fast-corner hold reads 9.5 ps
+in mode func where sign-off reads 10.0 ps.
+
+17.5 Stage
+~~~~~~~~~~
+
+The stage is a script on release 1.1's routed database. It extracts the wires
+with the cut resistances that sign-off uses, and finds its objects by query:
+the hold buffers by the repair's instance names and the paths through them,
+the clock tree by the clock nets, the port paths by the fan-out of the data
+inputs and the fan-in of the outputs, and the threshold voltage and drive by
+the cell name. It removes the selected hold buffers and moves their loads to
+the input net, and changes the masters in place, each cell keeping its origin.
+The fill to the right of each changed site is laid again, because fill takes
+the implant of the cell before it. Unchanged cells are locked around the
+legalizer. The router routes the nets whose pins changed again, and the stage
+extracts the wires and checks the floors, and fails where one is crossed.
