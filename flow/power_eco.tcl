@@ -463,6 +463,8 @@ foreach inst [$block getInsts] {
 foreach name $removed_buffers {
   set inst [$block findInst $name]
   set box [$inst getBBox]
+  set site_end [$box xMax]
+  set site_row [$box yMin]
   set input_net  [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm Y] getNet]
   if {[llength [$output_net getBTerms]] > 0 || [llength [$input_net getBTerms]] > 0} {
@@ -481,7 +483,7 @@ foreach name $removed_buffers {
   }
   delete_net [$output_net getName]
   dict set touched_nets [$input_net getName] 1
-  clear_fill_from [$box xMax] [$box yMin]
+  clear_fill_from $site_end $site_row
 }
 
 # Cells of another master keep their origin. A smaller drive frees sites to
