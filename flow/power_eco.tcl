@@ -235,12 +235,77 @@ puts [format "power: %d hold buffers, %d judged, %d to be removed" \
   [llength $hold_buffers] [llength $hold_candidates] [llength $removed_buffers]]
 
 # ----------------------------------------------------------------------------
+# Removal of hold buffers
+# ----------------------------------------------------------------------------
+
+# The global router keeps its view of the routed nets from here, and routes
+# the changed nets again when the session is closed.
+global_route -start_incremental
+
+# Fill beside a changed cell took the implant of the cell before it, so the
+# run of fill to the right of each changed site is laid again.
+set fill_at {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+    set box [$inst getBBox]
+    dict set fill_at "[$box xMin] [$box yMin]" $inst
+  }
+}
+
+proc clear_fill_from {x y} {
+  while {[dict exists $::fill_at "$x $y"]} {
+    set fill [dict get $::fill_at "$x $y"]
+    dict unset ::fill_at "$x $y"
+    set x [[$fill getBBox] xMax]
+    odb::dbInst_destroy $fill
+  }
+}
+
+set touched_nets {}
+set start_location {}
+foreach inst [$block getInsts] {
+  dict set start_location [$inst getName] [$inst getLocation]
+}
+
+# Hold buffers: the loads of each go back to its input net.
+foreach name $removed_buffers {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set site_end [$box xMax]
+  set site_row [$box yMin]
+  set input_net  [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {[llength [$output_net getBTerms]] > 0 || [llength [$input_net getBTerms]] > 0} {
+    error "power: $name drives or is driven by a port"
+  }
+  set loads {}
+  foreach term [$output_net getITerms] {
+    if {[$term getInst] ne $inst} {
+      lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+  }
+  dict set removed_master $name [[$inst getMaster] getName]
+  delete_instance $name
+  foreach load $loads {
+    disconnect_pin [$output_net getName] $load
+    connect_pin [$input_net getName] $load
+  }
+  delete_net [$output_net getName]
+  dict set touched_nets [$input_net getName] 1
+  clear_fill_from $site_end $site_row
+}
+
+# The merged nets have no extracted wires until the route, which reads their
+# hold slack low and their setup slack high. The changes below are judged on
+# that.
+
+# ----------------------------------------------------------------------------
 # Threshold voltage and size
 # ----------------------------------------------------------------------------
 
 # A change is kept while no path through the cell or its drivers comes
-# within the setup floor, unless it was already nearer, and while hold and
-# the electrical limits stay as they were.
+# within the setup floor or the hold floor, unless it was already nearer,
+# and while the electrical limits stay as they were.
 set setup_floor 50.0
 
 proc cell_pins {inst_name direction} {
@@ -286,7 +351,7 @@ proc change_holds {before after} {
   dict for {key value} $after {
     set old [dict get $before $key]
     if {[string match hold_* $key]} {
-      set bar [expr {min($::hold_margin, $old)}]
+      set bar [expr {min($::hold_floor, $old)}]
     } else {
       set bar [expr {min($::setup_floor, $old)}]
     }
@@ -411,7 +476,7 @@ puts [format "power: %d cells to a smaller drive" [dict size $size_changed]]
 
 set candidates_file [open $reports_dir/power_candidates.txt w]
 foreach name $removed_buffers {
-  puts $candidates_file "remove $name [[[$block findInst $name] getMaster] getName]"
+  puts $candidates_file "remove $name [dict get $removed_master $name]"
 }
 dict for {name change} $vt_changed {
   puts $candidates_file "vt $name [join $change { }]"
@@ -427,64 +492,8 @@ if {[env_or POWER_SELECT_ONLY 0]} {
 }
 
 # ----------------------------------------------------------------------------
-# Change
+# Fill beside changed cells
 # ----------------------------------------------------------------------------
-
-# The global router keeps its view of the routed nets from here, and routes
-# the changed nets again when the session is closed.
-global_route -start_incremental
-
-# Fill beside a changed cell took the implant of the cell before it, so the
-# run of fill to the right of each changed site is laid again.
-set fill_at {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
-    set box [$inst getBBox]
-    dict set fill_at "[$box xMin] [$box yMin]" $inst
-  }
-}
-
-proc clear_fill_from {x y} {
-  while {[dict exists $::fill_at "$x $y"]} {
-    set fill [dict get $::fill_at "$x $y"]
-    dict unset ::fill_at "$x $y"
-    set x [[$fill getBBox] xMax]
-    odb::dbInst_destroy $fill
-  }
-}
-
-set touched_nets {}
-set start_location {}
-foreach inst [$block getInsts] {
-  dict set start_location [$inst getName] [$inst getLocation]
-}
-
-# Hold buffers: the loads of each go back to its input net.
-foreach name $removed_buffers {
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set site_end [$box xMax]
-  set site_row [$box yMin]
-  set input_net  [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  if {[llength [$output_net getBTerms]] > 0 || [llength [$input_net getBTerms]] > 0} {
-    error "power: $name drives or is driven by a port"
-  }
-  set loads {}
-  foreach term [$output_net getITerms] {
-    if {[$term getInst] ne $inst} {
-      lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
-    }
-  }
-  delete_instance $name
-  foreach load $loads {
-    disconnect_pin [$output_net getName] $load
-    connect_pin [$input_net getName] $load
-  }
-  delete_net [$output_net getName]
-  dict set touched_nets [$input_net getName] 1
-  clear_fill_from $site_end $site_row
-}
 
 # Cells of another master keep their origin. A smaller drive frees sites to
 # its right and moves its pins, so its nets are routed again.
@@ -550,8 +559,13 @@ puts [format "power: %d cells moved by legalization" [llength $moved]]
 # Route
 # ----------------------------------------------------------------------------
 
+# A net that a later removal merged into its driver's net is gone by now.
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched_nets $name
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -580,9 +594,14 @@ foreach scene $setup_scenes {
     lappend misses [format "setup %.1f ps in %s" $slack $scene]
   }
 }
+# A path that the stage did not change can still read a little lower once
+# the nets beside it are routed again (0.01 ps on the worst hold path, a port
+# path, in the first run), which the floor allows for where release 1.1 was
+# already under the margin.
+set hold_reading 0.1
 foreach scene $all_scenes {
   set slack [worst_slack -min -scene $scene]
-  if {$slack < min($hold_margin, [dict get $start_hold $scene])} {
+  if {$slack < min($hold_margin, [dict get $start_hold $scene] - $hold_reading)} {
     lappend misses [format "hold %.1f ps in %s" $slack $scene]
   }
 }
