@@ -11,7 +11,7 @@ THREADS ?= 8
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
-        power-signoff power-views power-picture power-bench check-views picture regions timing-classes clean
+        power-signoff power-views power-picture power-bench power-except check-views picture regions timing-classes clean
 
 # The hand-off of release 1.2: routed layout, abstract, timing views,
 # parasitics, netlist, constraints and clock report of the recovered design.
@@ -155,6 +155,9 @@ power-signoff: power-gds eco-synth
 	echo "== recovery scan-shift on the routed netlist"; \
 	$(POWER_CHECK_MAKE) scan-shift SCAN_NETLIST=$(POWER_PNR_DIR)/dp_bam.final.v CHECKS_DIR=$(POWER_DIR)/checks/final \
 	  || { echo "== recovery scan-shift FAILED"; status=1; }; \
+	echo "== recovery frozen exceptions"; \
+	$(PYTHON) scripts/frozen_except.py --check $(POWER_CONFIG) $(POWER_EXCEPT) \
+	  || { echo "== recovery frozen exceptions FAILED"; status=1; }; \
 	echo "== recovery sign-off"; \
 	signoff run $(POWER_CONFIG) -j $(THREADS) --out $(POWER_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	echo "== recovery check-views"; \
@@ -171,6 +174,14 @@ power-picture: power-gds
 
 power-bench: eco-tree
 	signoff run $(POWER_CONFIG) --only lock,design,bench --out build/signoff_power_bench
+
+# The frozen exceptions of the recovery's configuration are the cells that
+# its stage removed, changed or moved. This target writes them there, and
+# power-signoff fails where the committed list differs.
+POWER_EXCEPT = $(POWER_PNR_DIR)/reports/frozen_except.txt
+
+power-except: power-eco
+	$(PYTHON) scripts/frozen_except.py $(POWER_CONFIG) $(POWER_EXCEPT)
 
 # Hand-off views read back as chip integration would, after the sign-off run,
 # whose figures are printed beside the views' own for information

@@ -19,8 +19,11 @@ gds   = "build/power/pnr/dp_bam.gds"
 [frozen]
 start  = "build/eco/pnr/dp_bam.final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The list is written by the recovery stage.
-except = []
+reason = "the recovery removes hold buffers and changes masters in place, and the stage lists every cell that it removed, changed or moved"
+# Begin of the list written by scripts/frozen_except.py
+except = [
+]
+# End of the list
 
 # ----------------------------------------------------------------------------
 # Goals of the recovery
