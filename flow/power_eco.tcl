@@ -176,6 +176,22 @@ foreach name $hold_buffers {
   dict set hold_names $name 1
 }
 
+proc area_of {master} {
+  expr {[$master getWidth] * [$master getHeight] / double($::dbu) ** 2}
+}
+
+proc hold_buffer_area {} {
+  set area 0.0
+  foreach name [dict keys $::hold_names] {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      set area [expr {$area + [area_of [$inst getMaster]]}]
+    }
+  }
+  return $area
+}
+set start_hold_area [hold_buffer_area]
+
 set hold_candidates {}
 foreach name $hold_buffers {
   if {[is_kept [$block findInst $name]]} continue
@@ -635,12 +651,28 @@ puts $report "Power recovery on the release 1.1 layout, extracted wires, ps"
 puts $report ""
 puts $report [format "%-36s %8d" "hold buffers" [llength $hold_buffers]]
 puts $report [format "%-36s %8d" "hold buffers removed" [llength $removed_buffers]]
+puts $report [format "%-36s %8.2f um2 before, %.2f um2 after" "hold buffer area" $start_hold_area [hold_buffer_area]]
 puts $report [format "%-36s %8d" "cells to a higher threshold voltage" [dict size $vt_changed]]
 puts $report [format "%-36s %8d" "cells to a smaller drive" [dict size $size_changed]]
 puts $report [format "%-36s %8d" "cells moved by legalization" [llength $moved]]
 puts $report [format "%-36s %8d" "nets routed again" [dict size $touched_nets]]
 puts $report [format "%-36s %8d" "router violations" $route_violations]
 puts $report [format "%-36s %8d" "antenna violations" $antenna_violations]
+set kinds {}
+dict for {name change} $vt_changed {
+  lassign $change from to
+  regexp {_75t_(R|L|SL)$} $from -> from_vt
+  regexp {_75t_(R|L|SL)$} $to -> to_vt
+  dict incr kinds "threshold voltage $from_vt to $to_vt"
+}
+dict for {name change} $size_changed {
+  lassign $change from to
+  dict incr kinds "drive [regsub {_ASAP7_75t_} $from { }] to [regsub {_ASAP7_75t_.*} $to {}]"
+}
+puts $report ""
+foreach kind [lsort [dict keys $kinds]] {
+  puts $report [format "%-36s %8d" $kind [dict get $kinds $kind]]
+}
 puts $report ""
 puts $report [join $start_summary \n]
 puts $report [join $final_summary \n]
