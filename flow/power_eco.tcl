@@ -511,20 +511,34 @@ if {[env_or POWER_SELECT_ONLY 0]} {
 # Fill beside changed cells
 # ----------------------------------------------------------------------------
 
-# Cells of another master keep their origin. A smaller drive frees sites to
-# its right and moves its pins, so its nets are routed again.
-foreach name [lsort -unique [concat [dict keys $vt_changed] [dict keys $size_changed]]] {
+# A threshold voltage swap keeps the cell's pins, so it needs no new wires.
+# The router would still connect every swapped cell again, so the swaps are
+# taken back for the route and made again after it.
+proc with_vt {master_name vt} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name "_ASAP7_75t_$vt" master_name
+  return $master_name
+}
+
+set final_master {}
+dict for {name change} $vt_changed {
+  set inst [$block findInst $name]
+  set master_name [[$inst getMaster] getName]
+  regexp {_75t_(R|L|SL)$} [lindex $change 0] -> start_vt
+  dict set final_master $name $master_name
+  replace_cell [get_cells $name] [with_vt $master_name $start_vt]
+}
+
+# Cells of a smaller drive keep their origin. The sites freed to the right
+# are filled again, and the nets of the moved pins are routed again.
+dict for {name change} $size_changed {
   set inst [$block findInst $name]
   set box [$inst getBBox]
-  set start_width [[$db findMaster [lindex [expr {[dict exists $vt_changed $name] ? [dict get $vt_changed $name] : [dict get $size_changed $name]}] 0]] getWidth]
+  set start_width [[$db findMaster [lindex $change 0]] getWidth]
   clear_fill_from [expr {[$box xMin] + $start_width}] [$box yMin]
-  clear_fill_from [$box xMax] [$box yMin]
-  if {[dict exists $size_changed $name]} {
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched_nets [$net getName] 1
-      }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched_nets [$net getName] 1
     }
   }
 }
@@ -537,7 +551,7 @@ foreach name [lsort -unique [concat [dict keys $vt_changed] [dict keys $size_cha
 # legalizer and placed again after it.
 set changed_names [lsort -unique [concat [dict keys $vt_changed] [dict keys $size_changed]]]
 set changed {}
-foreach name $changed_names {
+foreach name [dict keys $size_changed] {
   dict set changed $name 1
 }
 set locked {}
@@ -593,7 +607,28 @@ detailed_route -output_drc $reports_dir/power_drc.rpt -verbose 1
 set route_violations [detailed_route_num_drvs]
 check_antennas -report_file $reports_dir/power_antenna.rpt
 set antenna_violations [ant::antenna_violation_count]
+
+# ----------------------------------------------------------------------------
+# Threshold voltage swaps
+# ----------------------------------------------------------------------------
+
+# Fill to the right of each swapped cell took its former implant and is laid
+# again. The gaps keep their width, so the same fill cells come back.
+set fill_at {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+    set box [$inst getBBox]
+    dict set fill_at "[$box xMin] [$box yMin]" $inst
+  }
+}
+dict for {name master_name} $final_master {
+  replace_cell [get_cells $name] $master_name
+  set box [[$block findInst $name] getBBox]
+  clear_fill_from [$box xMax] [$box yMin]
+}
+filler_placement -prefix POWER_VT_FILL_ $fill_cells
 global_connect
+check_placement -verbose -report_file_name $reports_dir/power_vt_legality.rpt
 
 # ----------------------------------------------------------------------------
 # Floors on extracted wires
@@ -639,9 +674,10 @@ write_db      $results_dir/$design_name.final.odb
 write_def     $results_dir/$design_name.final.def
 write_verilog -remove_cells [concat $tap_master $fill_cells] $results_dir/$design_name.final.v
 
-# Cells that the frozen placement may not find as they were
+# Cells that the frozen placement does not find as they were. A cell of
+# another master in its place is no change of placement.
 set except [open $reports_dir/frozen_except.txt w]
-foreach name [lsort -unique [concat $removed_buffers $changed_names $moved]] {
+foreach name [lsort -unique [concat $removed_buffers $moved]] {
   puts $except $name
 }
 close $except
