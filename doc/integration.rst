@@ -11,9 +11,25 @@ dp_bam is placed once in a USB4 dock router. The switch and the lane adapter
 connect on its west edge, the two DP OUT adapters on its east edge and the AHB
 fabric on its north edge. It is one flat hard block on ASAP7, 171.234 x 123.120
 um, with signals on M1 to M7 and its supply on M8 and M9. The ports and
-registers are specified in dp_bam interface. These notes describe release 1.1.
-Its figures come from run 15, the whole sign-off run from a clean checkout,
-which builds release 1.0 and then the release 1.1 ECO on its routed design.
+registers are specified in dp_bam interface. These notes describe release 1.2.
+Its figures come from run 18, the whole sign-off run from a clean checkout,
+which builds release 1.0, the release 1.1 ECO on its routed design and the
+release 1.2 recovery on that.
+
+Release 1.2 changes no function. It removes 379 hold buffers and gives 1,486
+cells a higher threshold voltage or a smaller drive on release 1.1's routed
+design, and leaves every cell on a path to or from a port as it was. For chip
+integration only the timing models and the power change, as listed below. The
+ports, their pins and order, the outline, the clock tree and the abstract are
+those of release 1.1.
+
+- The port margins of the timing models moved by 2.2 ps at most (section 4).
+  The dpN_tx outputs gained up to 2.2 ps of setup margin at SS, and the others
+  moved by 0.1 ps.
+- The power at TT fell from 42.47 mW to 42.43 mW, and the standard-cell leakage
+  from 16.1 uW to 11.6 uW (section 10). The IR drop is unchanged.
+- The block's worst internal setup slack at SS fell from +113.8 ps to +54.7 ps,
+  which a top level does not see.
 
 Release 1.1 differs from release 1.0 in one function, listed below with what it
 changes at the ports. The ports, their pins and order, the outline, the
@@ -31,11 +47,12 @@ every figure below that the list does not name.
 1 Views
 --------
 
-The Makefile builds the views listed below from the routed ECO design of
-release 1.1 into build/eco/views. `make` builds them all, after the layout
-flow and the ECO (`make route gds eco-gds`), and `make signoff` rebuilds the
-whole block from its RTL first. `make views` writes the same views of release
-1.0 into build/views. None is committed.
+The Makefile builds the views listed below from the routed design of release
+1.2 into build/power/views. `make` builds them all, after the layout flow, the
+release 1.1 ECO and the recovery (`make route gds eco-gds power-gds`), and `make
+signoff` rebuilds the whole block from its RTL first. `make eco-views` writes
+the same views of release 1.1 into build/eco/views, and `make views` those of
+release 1.0 into build/views. None is committed.
 
 ==============================  ==================================================================
 file                            content
@@ -61,8 +78,8 @@ corner fixes the port delays to the register nearest the mean clock arrival at
 that corner, and it reads no file of the build machine.
 
 `make check-views` reads the views back as a top level would use them. `make
-signoff` runs it on the views of both releases. Its result on the release 1.1
-views in run 15 is listed below.
+signoff` runs it on the views of every release. Its result on the release 1.2
+views in run 18 is listed below.
 
 ==============  =======================================================================  ======
 view            what was checked                                                         result
@@ -132,29 +149,31 @@ figures are given for the top's own timing.
 ======  =========  ===============  ==============  ========  ========  ========  ========
 corner  mean, ps   range, ps        gates, ps       skew, ps  dp0_clk   dp1_clk   hclk
 ======  =========  ===============  ==============  ========  ========  ========  ========
-SS      316.2      299.0 to 322.1   48.7 to 97.2    23.1      320.3     315.9     325.7
-TT      229.0      213.6 to 236.2   35.4 to 73.0    22.6      225.9     220.8     226.5
-FF      180.1      165.1 to 188.0   28.2 to 59.4    22.8      171.8     166.2     169.1
+SS      316.0      298.9 to 321.9   48.7 to 96.9    23.0      320.5     315.6     325.7
+TT      228.8      213.5 to 236.0   35.3 to 72.7    22.5      226.0     220.6     226.5
+FF      180.0      165.0 to 187.8   28.2 to 59.2    22.8      171.9     166.0     169.1
 ======  =========  ===============  ==============  ========  ========  ========  ========
 
 The other clocks are listed by their mean insertion. The link clocks come from
 their PHYs at the link rate, and the block is timed at 405 MHz, the fastest
-rate. The reports of each region, with the sink count, the minimum, mean and
-maximum insertion and the skew, are the clock report views. The SS table of run
-15 (release 1.1) is given below.
+rate. The figures are those of release 1.2 in run 18. Its clock tree is
+release 1.1's, and the changed pin loads moved them by 0.3 ps at most. The
+reports of each region, with the sink count, the minimum, mean and maximum
+insertion and the skew, are the clock report views. The SS table of run 18 is
+given below.
 
 ==========  ========  ==========  =====  =====  =====  =====  ====
 clock       region    kind        sinks  min    mean   max    skew
 ==========  ========  ==========  =====  =====  =====  =====  ====
-core_clk    ingress   flops       454    313.6  317.7  320.8  7.2
-core_clk    manager   flops       375    318.4  319.6  320.7  2.2
-core_clk    tunnel 0  flops       3,710  310.1  314.4  319.1  18.7
-core_clk    tunnel 0  SRAM pins   4      300.4  303.3  306.1
-core_clk    tunnel 1  flops       3,710  309.5  317.5  322.1  23.1
-core_clk    tunnel 1  SRAM pins   4      299.0  301.7  304.6
-core_clk    ungated   flops       20     316.7  317.2  318.6  1.9
-dp0_clk     -         flops       101    319.3  320.3  321.1  1.8
-dp1_clk     -         flops       101    314.7  315.9  316.8  2.1
+core_clk    ingress   flops       454    313.5  317.6  320.8  7.2
+core_clk    manager   flops       375    318.3  319.5  320.6  2.2
+core_clk    tunnel 0  flops       3,710  309.8  314.1  318.8  18.8
+core_clk    tunnel 0  SRAM pins   4      300.0  303.0  305.9
+core_clk    tunnel 1  flops       3,710  309.2  317.3  321.9  23.0
+core_clk    tunnel 1  SRAM pins   4      298.9  301.6  304.4
+core_clk    ungated   flops       20     316.6  317.1  318.5  1.9
+dp0_clk     -         flops       101    319.4  320.5  321.2  1.8
+dp1_clk     -         flops       101    314.5  315.6  316.7  2.1
 hclk        -         flops       86     325.1  325.7  326.2  1.1
 ==========  ========  ==========  =====  =====  =====  =====  ====
 
@@ -174,18 +193,21 @@ of each port are given in dp_bam interface, section 1.
 ======================  ========  =================  ===============  ==============
 ports                   clock     outside the block  setup margin SS  hold margin FF
 ======================  ========  =================  ===============  ==============
-sw_rx_valid input       core_clk  450 ps             150.3 ps         33.4 ps
+sw_rx_valid input       core_clk  450 ps             150.4 ps         33.3 ps
 other sw_rx_* inputs    core_clk  450 ps             336.8 ps         24.9 ps
-sw_crd_* outputs        core_clk  450 ps             278.9 ps         50.4 ps
-la_* inputs             core_clk  550 ps             274.4 ps         29.5 ps
-dpN_tx_* outputs        dpN_clk   990 ps             1,003.2 ps       47.4 ps
+sw_crd_* outputs        core_clk  450 ps             278.9 ps         50.5 ps
+la_* inputs             core_clk  550 ps             274.4 ps         29.4 ps
+dpN_tx_* outputs        dpN_clk   990 ps             1,005.4 ps       47.4 ps
 AHB inputs, hresetn     hclk      1.8 ns             1,491.8 ps       18.9 ps
 AHB outputs             hclk      1.8 ns             1,884.4 ps       40.0 ps
 scan ports, mode shift  chain's   40% of 10 ns       -                -
 ======================  ========  =================  ===============  ==============
 
 A margin is the budget less the time that the model takes from the mean clock
-arrival, the worst of each group in run 15's view check of release 1.1.
+arrival, the worst of each group in run 18's view check of release 1.2. Against
+release 1.1 (run 15) sw_rx_valid moved by 0.1 ps, the sw_crd and la hold
+margins by 0.1 ps, and the dpN_tx setup margin by 2.2 ps, from the link
+clocks' insertion.
 sw_rx_valid has the least, because from release 1.1 it also reaches the
 ingress clock gate's enable within the cycle, against the gate's early clock. Hold at the ports
 assumes data held for at least 0 ps outside, plus the 8 ps hold uncertainty,
@@ -288,7 +310,7 @@ The AHB ports and hresetn have a budget of 1.8 ns.
 9 Scan
 ------
 
-The block has ten scan chains, listed below with their lengths in run 15. Their
+The block has ten scan chains, listed below with their lengths in run 18. Their
 ports sit at the west part of the south edge.
 
 =====  ========  =====  =======================================
@@ -324,43 +346,43 @@ at a pitch of 21.6 um across the die. Below them an M8 mesh, M5 to M7 straps and
 the M1 follow-pin rails carry the supply to the cells and the SRAMs. The block's
 grid keeps static IR drop within 3% per rail, measured from those straps at the
 workload's power given below, which includes the assumed 1.2 mW per active
-SRAM. In run 15 the drop was 0.95% on VDD and 1.14% on VSS, so the block uses
-about 38% of the 3% limit. The drop in the chip's grid above the straps adds to
+SRAM. In run 18 (release 1.2) the drop was 0.95% on VDD and 1.14% on VSS, as in
+release 1.1, so the block uses about 38% of the 3% limit. The drop in the chip's grid above the straps adds to
 it: the chip must keep its own share below 1.86% on VSS and 2.05% on VDD for the
 3% limit to hold at the cells.
 
-The block drew 42.5 mW at TT on the sustained workload run of run 15 (release
-1.1). The sign-off power check computed it on the routed ECO netlist with the TT
-Liberty views of the cells and of the SRAM macro (0.7 V, 25 C) and the TT
-parasitics, from the activity of every pin in the testbench's workload run on
-that netlist (8,640.5 ns in mode func, core_clk at 1.0 GHz). To each of the
-eight macros it then adds 1.2 mW, the [power] macro_mw setting of the
-specification's limits. The SRAMs therefore take 29.1 mW, of which 19.5 mW is
-the macro Liberty view's own power and 9.6 mW is assumed. The power of run 15 is
-listed below by part and kind, in mW. Each figure is rounded on its own, so a
-sum can differ by 0.001 mW.
+The block drew 42.43 mW at TT on the sustained workload in run 18 (release
+1.2), 0.04 mW less than release 1.1 in run 15. The sign-off power check computes
+it on the routed netlist with the TT Liberty views of the cells and of the SRAM
+macro (0.7 V, 25 C) and the TT parasitics, from the activity of every pin in the
+testbench's workload run on that netlist (8,640.5 ns in mode func, core_clk at
+1.0 GHz). To each of the eight macros it then adds 1.2 mW, the [power] macro_mw
+setting of the specification's limits. The SRAMs therefore take 29.1 mW, of
+which 19.5 mW is the macro Liberty view's own power and 9.6 mW is assumed. The
+power is listed below by part and kind, in mW, for both releases. Each figure
+is rounded on its own, so a sum can differ by 0.001 mW.
 
-=========================  ========  =========  =======  ======
-part                       internal  switching  leakage  total
-=========================  ========  =========  =======  ======
-standard cells             9.850     3.501      0.016    13.367
-SRAMs, Liberty view        18.466    0.008      1.031    19.506
-SRAMs, assumed                                           9.600
-block                      28.316    3.509      1.047    42.473
-=========================  ========  =========  =======  ======
+===================  ========  =========  =======  ======  ==============
+part                 internal  switching  leakage  total   release 1.1
+===================  ========  =========  =======  ======  ==============
+standard cells       9.824     3.493      0.012    13.329  13.367
+SRAMs, Liberty view  18.466    0.008      1.031    19.506  19.506
+SRAMs, assumed                                     9.600   9.600
+block                28.290    3.501      1.043    42.434  42.473
+===================  ========  =========  =======  ======  ==============
 
-The same power of run 15 is listed below by group, in mW.
+The same power is listed below by group, in mW.
 
-=========================  ======
-group                      power
-=========================  ======
-clock network              3.974
-sequential cells           8.231
-combinational cells        1.163
-SRAMs, Liberty view        19.506
-SRAMs, assumed             9.600
-block                      42.473
-=========================  ======
+=========================  ===========  ===========
+group                      release 1.2  release 1.1
+=========================  ===========  ===========
+clock network              3.974        3.974
+sequential cells           8.229        8.231
+combinational cells        1.126        1.163
+SRAMs, Liberty view        19.506       19.506
+SRAMs, assumed             9.600        9.600
+block                      42.434       42.473
+=========================  ===========  ===========
 
 Nearly all of the macros' Liberty part is the internal power of their clock
 pins. The view gives 1.345 pJ for each rising and each falling clock edge, and
@@ -370,8 +392,9 @@ eight clock pins. The address, write data, write enable and chip enable pins
 take 0.013 pJ for each transition, 0.036 mW together, and the nets that rd_out
 drives switch 0.008 mW. The view gives each macro a leakage of 128.9 uW, 1.031
 mW for the eight, which is almost all of the block's leakage. The standard cells
-leak 16.1 uW, of which the 769 SLVT cells take 8.8 uW, the 1,606 LVT cells 2.8
-uW and the 34,369 RVT cells 4.5 uW.
+of release 1.2 leak 11.6 uW, of which the 346 SLVT cells take 5.0 uW, the 997
+LVT cells 2.1 uW and the 35,022 RVT cells 4.6 uW. In release 1.1 they leaked
+16.1 uW, with 769 SLVT, 1,606 LVT and 34,369 RVT cells.
 
 ------------
 11 Estimates
@@ -389,7 +412,7 @@ setup and hold of every path to or from an      the typical view with a 10% dera
 SRAM, at every corner                           delays and checks (section 12.4 of dp_bam block
                                                 specification)
 SRAM clock-pin capacitance and insertion        the typical view's pin capacitance
-SRAM power, 29.1 mW of the 42.5 mW              the typical view's internal power and leakage,
+SRAM power, 29.1 mW of the 42.4 mW              the typical view's internal power and leakage,
                                                 19.5 mW, and the assumed 1.2 mW for each macro,
                                                 9.6 mW (section 10)
 IR drop                                         the same SRAM power

@@ -1435,15 +1435,19 @@ extracted wires after its route and sign-off checks again.
   the beat-valid term included. Their cells are judged like every other, and
   each enable keeps a setup slack of at least 50 ps, the floor below.
 - Hold of at least the layout flow's 10 ps margin at FF in both modes, with
-  the 8 ps hold uncertainty of the constraints, or the slack of release 1.1
-  where that was lower.
+  the 8 ps hold uncertainty of the constraints. Where release 1.1 was already
+  lower, its slack less 0.1 ps stands in, because a path that the stage does
+  not change can read a little lower once the nets beside it are routed again.
 - No change on a port path.
 
 The stage adds three margins of its own.
 
 - A hold buffer is removed only where its paths keep 12 ps. The 2 ps over the
   flow's margin covers the changed wire of the merged net, whose driver then
-  sees the buffer's downstream wire in place of its input pin.
+  sees the buffer's downstream wire in place of its input pin. A threshold
+  voltage or drive change keeps the same 12 ps on the paths through the cell
+  and its drivers, for the wires of its moved pins, and it is judged after the
+  removals, so that a cell in series with a removed buffer sees its hold.
 - A threshold voltage or drive change is kept only where no path through the
   cell or its drivers comes within 50 ps of zero setup slack, unless it was
   already nearer. Release 1.1's term used 52.5 ps of the worst path's slack,
@@ -1472,3 +1476,15 @@ The fill to the right of each changed site is laid again, because fill takes
 the implant of the cell before it. Unchanged cells are locked around the
 legalizer. The router routes the nets whose pins changed again, and the stage
 extracts the wires and checks the floors, and fails where one is crossed.
+
+17.6 Result
+~~~~~~~~~~~
+
+Run 18 met every floor and eleven of the thirteen goals. The standard-cell area
+came out at 5,711.13 um2, over its aim, because the stage judges drive after
+the hold-buffer removals and keeps 215 drive changes, where the selection of
+section 17.2 had 221. The check of rerouted nets counts the 379 nets that went
+with the removed buffers beside the 602 nets routed again, 981 in all, which
+the aim of 800 left out. Both stand open with their cause, and the goals are
+unchanged. The runs and their figures are recorded in Runs 17 to 19: power and
+area recovery 1.2.
