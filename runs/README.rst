@@ -31,6 +31,8 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 14    289b0e0     1.0 and ECO, both PASS   +113.8  0        +9.9    0         0      5,752      r14_eco.rst
 15    5c12aee     1.0 and ECO, both PASS   +113.8  0        +9.9    0         0      5,752      r14_eco.rst
 16    7c4481c     ECO release run, PASS    +113.8  0        +9.9    0         0      5,752      r16_release.rst
+17    86c741e     recovery, FAIL (goals)   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
+18    e09b993     1.0-1.2, recovery OPEN   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -46,9 +48,14 @@ run 13 is the release run on its build, at commit 6ac3e85, tagged v1.0. Runs
 14 and 15 rebuilt release 1.0 and applied the release 1.1 ECO on it, and their
 figures are those of the ECO design. Run 15 added a bench test for a mutant
 that run 14's draw left, and run 16 is the release run of the ECO
-configuration on its build, at commit 7c4481c, tagged v1.1.
-runs/signoff.csv holds the figures that run 15 recorded for both
-configurations, dp_bam and dp_bam_eco. The verdict lines of
+configuration on its build, at commit 7c4481c, tagged v1.1. Run 17 was the
+first sign-off of the release 1.2 recovery on a working build, whose goals
+failed on the count of rerouted nets, not yet listed. Run 18 rebuilt all three
+releases from a clean checkout. Releases 1.0 and 1.1 gave SIGNOFF PASS, and the
+recovery SIGNOFF OPEN, with two of its goals missed and listed in
+signoff/pending. Their figures are those of the recovered design.
+runs/signoff.csv holds the figures that run 18 recorded for the three
+configurations, dp_bam, dp_bam_eco and dp_bam_power. The verdict lines of
 run 6 are below::
 
     PASS  slack        42 of 42 items passed
