@@ -33,6 +33,7 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 16    7c4481c     ECO release run, PASS    +113.8  0        +9.9    0         0      5,752      r16_release.rst
 17    86c741e     recovery, FAIL (goals)   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
 18    e09b993     1.0-1.2, recovery OPEN   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
+19    bb5b573     recovery release, FAIL   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -53,7 +54,9 @@ first sign-off of the release 1.2 recovery on a working build, whose goals
 failed on the count of rerouted nets, not yet listed. Run 18 rebuilt all three
 releases from a clean checkout. Releases 1.0 and 1.1 gave SIGNOFF PASS, and the
 recovery SIGNOFF OPEN, with two of its goals missed and listed in
-signoff/pending. Their figures are those of the recovered design.
+signoff/pending. Their figures are those of the recovered design. Run 19 is
+the release run of the recovery's configuration on run 18's build, at commit
+bb5b573, tagged v1.2, which failed on the release bar that allows nothing open.
 runs/signoff.csv holds the figures that run 18 recorded for the three
 configurations, dp_bam, dp_bam_eco and dp_bam_power. The verdict lines of
 run 6 are below::

@@ -16,7 +16,8 @@ before the stage ran on the layout (dp_bam block specification, section 17).
 Run 17 was `make power-signoff` on the working build of commit 86c741e, the
 first sign-off of the recovered design. Run 18 was `make signoff` from a clean
 checkout of commit e09b993, which rebuilt release 1.0, applied the release 1.1
-ECO and then the recovery, and signed off all three configurations. The
+ECO and then the recovery, and signed off all three configurations. Run 19 is
+the release run of the recovery's configuration on run 18's build. The
 figures below are run 18's, which equal run 17's.
 
 1 Trials of the stage
@@ -226,7 +227,29 @@ Verdict lines of the recovery in run 18 are below::
             fail nets_rerouted: 981 (at most 800)
     SIGNOFF OPEN dp_bam_power (not signed off): 28 passed; open: goals
 
-6 Not checked
+6 Release run
+=============
+
+Run 19 is the sign-off command's release run of signoff/dp_bam_power.toml on
+commit bb5b573, made with `--release -j 8` on run 18's build after the run's
+figures and documents were committed. No input of the build changed between
+e09b993 and bb5b573. It took 8 minutes 42 seconds and gave SIGNOFF FAIL,
+because the release bars allow nothing open and the two missed aims stand in
+signoff/pending. Every other check passed, and the recorded figures of run 18
+compared equal. Its last lines are below::
+
+    PASS  frozen       7 of 7 items passed, 97 s
+    PASS  mutants      2 of 2 items passed, 516 s
+    FAIL  goals        14 of 16 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL dp_bam_power (not signed off): 29 passed; failed: goals; not
+    applicable: antenna, rebuilt, levels, faults
+
+Commit bb5b573 is release 1.2 and carries the tag v1.2, with release 1.2 not
+signed off. CI passed its 13 steps on a clean clone of it in 5 minutes 33
+seconds, beside the release run.
+
+7 Not checked
 =============
 
 - The stage judges its changes with scan_en free in both modes, the layout

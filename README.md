@@ -27,8 +27,10 @@ release 1.1 and SIGNOFF OPEN for release 1.2. Two of the recovery's own goals
 were missed, which stand in [signoff/pending](signoff/pending) with their
 figures and causes: the standard-cell area came out at 5,711.13 um2 against the
 aim of 5,711.0 um2, and 981 nets were rerouted against the aim of 800. Every
-target of the requirements is met. Release 1.1 (commit 7c4481c, tag v1.1) stays
-the last signed-off release.
+target of the requirements is met. Release 1.2 is commit bb5b573, tagged v1.2,
+on which the release run of its configuration (run 19) failed only on those two
+open aims. Release 1.1 (commit 7c4481c, tag v1.1) stays the last signed-off
+release.
 
 Changed since release 1.1: no function. The recovery removes 379 hold buffers
 and gives 1,273 cells a higher threshold voltage and 215 a smaller drive, where
@@ -167,8 +169,8 @@ whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD and its OpenSTA, Verilator,
 Yosys, KLayout, ImageMagick (for the pictures) and rumur. `make signoff` took
 55 minutes 49 seconds at 8 threads from a clean checkout in run 18, all three
-releases together, and CI took 4 minutes 51 seconds on a clean clone of commit
-1ac76e4, beside run 18's first start.
+releases together, and CI took 5 minutes 33 seconds on a clean clone of release
+1.2 (commit bb5b573), beside the release run.
 Release 1.0
 needed no ECO stage of timing, since its routed design met every check. The
 repository builds from its own checkout and the installed tools, and build
