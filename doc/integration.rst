@@ -23,9 +23,12 @@ integration only the timing models and the power change, as listed below. The
 ports, their pins and order, the outline, the clock tree and the abstract are
 those of release 1.1.
 
-- The port margins of the timing models moved by 2.2 ps at most (section 4).
-  The dpN_tx outputs gained up to 2.2 ps of setup margin at SS, and the others
-  moved by 0.1 ps.
+- The clock-to-output of dp0_tx_valid is 15.0 ps shorter at SS and 7.2 ps
+  shorter at FF, so its setup margin grows and its hold margin at the top
+  shrinks by that much (257.3 ps left at SS, 110.9 ps at FF). Its register also
+  drives a cell inside the block that took a smaller drive, which lightened
+  the register's load. dp0_tx_data and dp0_tx_k moved by 2.2 ps at most, and
+  every other port by 0.1 ps at most (section 4).
 - The power at TT fell from 42.47 mW to 42.43 mW, and the standard-cell leakage
   from 16.1 uW to 11.6 uW (section 10). The IR drop is unchanged.
 - The block's worst internal setup slack at SS fell from +113.8 ps to +54.7 ps,
@@ -205,9 +208,11 @@ scan ports, mode shift  chain's   40% of 10 ns       -                -
 
 A margin is the budget less the time that the model takes from the mean clock
 arrival, the worst of each group in run 18's view check of release 1.2. Against
-release 1.1 (run 15) sw_rx_valid moved by 0.1 ps, the sw_crd and la hold
-margins by 0.1 ps, and the dpN_tx setup margin by 2.2 ps, from the link
-clocks' insertion.
+release 1.1 (run 15) the worst of each group moved by 2.2 ps at most. Port by
+port, dp0_tx_valid moved most, as its clock-to-output is 15.0 ps shorter at SS
+(7.2 ps at FF), because a load that its register shares inside the block took a
+smaller drive. The recovery keeps the cells on port paths, but not those that
+only load their nets.
 sw_rx_valid has the least, because from release 1.1 it also reaches the
 ingress clock gate's enable within the cycle, against the gate's early clock. Hold at the ports
 assumes data held for at least 0 ps outside, plus the 8 ps hold uncertainty,

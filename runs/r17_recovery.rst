@@ -252,6 +252,14 @@ seconds, beside the release run.
 7 Not checked
 =============
 
+- The stage keeps the cells on paths to and from the ports, but not the cells
+  that only load those paths' nets. One of them, inside the block, took a
+  smaller drive on the net of the dp0_tx_valid register, whose clock-to-output
+  fell by 15.0 ps at SS and 7.2 ps at FF in the timing models (run 18's view
+  check, against run 15's). Every other port moved by 2.2 ps at most. This was
+  found after the release run and is left for the next ECO, which should keep
+  the loads of port-path nets as well.
+
 - The stage judges its changes with scan_en free in both modes, the layout
   flow's reading, which covers sign-off's two cases. It does not judge TT,
   which sign-off checks.
