@@ -11,7 +11,7 @@ THREADS ?= 8
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
-        power-signoff power-views power-picture power-bench power-except check-views picture regions timing-classes clean
+        power-signoff power-views power-picture power-bench power-except power-bounds check-views picture regions timing-classes clean
 
 # The hand-off of release 1.2: routed layout, abstract, timing views,
 # parasitics, netlist, constraints and clock report of the recovered design.
@@ -182,6 +182,16 @@ POWER_EXCEPT = $(POWER_PNR_DIR)/reports/frozen_except.txt
 
 power-except: power-eco
 	$(PYTHON) scripts/frozen_except.py $(POWER_CONFIG) $(POWER_EXCEPT)
+
+# Bounds of the recovery's cell-area and rerouted-net goals, read from the
+# layouts of releases 1.1 and 1.2 and the stage's selection
+# (specification 17.6).
+ASAP7_CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+power-bounds: power-eco
+	$(PYTHON) scripts/recovery_bounds.py --start $(ECO_PNR_DIR)/dp_bam.final.def \
+	  --final $(POWER_PNR_DIR)/dp_bam.final.def --candidates $(POWER_PNR_DIR)/reports/power_candidates.txt \
+	  --lef $(ASAP7_CELL_LEFS) --out $(POWER_PNR_DIR)/reports/recovery_bounds.txt
 
 # Hand-off views read back as chip integration would, after the sign-off run,
 # whose figures are printed beside the views' own for information
