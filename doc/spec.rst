@@ -1488,3 +1488,12 @@ with the removed buffers beside the 602 nets routed again, 981 in all, which
 the aim of 800 left out. Both stand open with their cause, and the goals are
 unchanged. The runs and their figures are recorded in Runs 17 to 19: power and
 area recovery 1.2.
+
+The two goals can't both be met by any selection within the floors and own
+margins of section 17.4. The goals of hold buffers and cells_removed fix the
+removals at 379, whose output nets and the 320 input nets that take their
+loads count 699 of the 800 rerouted nets. Within the 101 left, drive changes
+take back at most 8.72 um2, even counting only the nets whose via leaves the
+smaller pin, and with the removals' 30.52 um2 that falls 1.33 um2 short of the
+40.56 um2 that the area goal needs (make power-bounds on run 18's layouts).
+Release 1.2 therefore stays unsigned under these goals.

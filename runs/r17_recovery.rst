@@ -249,8 +249,57 @@ Commit bb5b573 is release 1.2 and carries the tag v1.2, with release 1.2 not
 signed off. CI passed its 13 steps on a clean clone of it in 5 minutes 33
 seconds, beside the release run.
 
-7 Not checked
+7 Bounds of the two missed goals
+================================
+
+After the release run, `make power-bounds` (scripts/recovery_bounds.py, commit
+befb622) read run 18's layouts of releases 1.1 and 1.2 and the stage's
+selection, to find whether any selection within the floors and own margins of
+specification 17.4 could meet both missed goals. Its report, in
+build/power/pnr/reports/recovery_bounds.txt, gives::
+
+    nets removed with their buffers                379
+    nets routed again                              602
+      loads of a removed buffer moved to it        320
+      on a cell of a smaller drive                 279
+      other (moved by the router)                    3
+    hold buffers removed                           379     30.52 um2
+    cells of a smaller drive                       215      9.91 um2
+      nets whose via leaves the smaller pin        278
+      of those, not rerouted by the removals       200
+    goal nets_rerouted                             800
+      counted by the removals                      699
+      left for drive changes                       101
+      most drive area within that, optimistic       8.72 um2 (155 cells)
+    goal cell_area_um2                           5711.00 um2, from 5751.56
+      area to take back                            40.56 um2
+      removals and bounded drive changes           39.23 um2
+      removals and every drive change              40.43 um2
+    both goals with these changes               not reachable
+
+The goals of hold buffers (743) and cells_removed (379) together fix the
+removals at 379. Their output nets and the 320 input nets that take their
+loads count 699 of the 800 rerouted nets, which leaves 101 for the drive
+changes. The bound is optimistic: it counts for each drive change only the
+nets whose M1 via no longer lands inside the smaller master's pin, as if the
+change were made in place after the route, whereas the router rewired every
+net of a changed cell (279 against 200). Even so, the drive changes that fit
+take back 8.72 um2, and with the removals 39.23 of the 40.56 um2 that the area
+goal needs. All 215 drive changes give 40.43 um2, the sign-off figure of run
+18. The selection on the release 1.2 database found 13 more removable hold
+buffers; had each replaced the removal of a BUFx2 by that of a BUFx4, they
+would add at most 13 x 0.029 um2, 0.38 um2. No selection within the floors
+and own margins therefore meets both goals, and release 1.2 can only be signed
+off against goals derived again in a new plan, which the rule that a goal is
+not moved after a run excludes for this release.
+
+8 Not checked
 =============
+
+- The bounds of section 7 test only whether each via's cut lies inside the
+  smaller pin. They check no spacing or other rule of such an in-place change,
+  which was not made, and they search no removal choice beyond the 13 more
+  hold buffers found on the release 1.2 database.
 
 - The stage keeps the cells on paths to and from the ports, but not the cells
   that only load those paths' nets. One of them, inside the block, took a

@@ -26,7 +26,11 @@ which passed. The sign-off command gave SIGNOFF PASS for release 1.0 and
 release 1.1 and SIGNOFF OPEN for release 1.2. Two of the recovery's own goals
 were missed, which stand in [signoff/pending](signoff/pending) with their
 figures and causes: the standard-cell area came out at 5,711.13 um2 against the
-aim of 5,711.0 um2, and 981 nets were rerouted against the aim of 800. Every
+aim of 5,711.0 um2, and 981 nets were rerouted against the aim of 800. No
+selection within the recovery's floors meets both aims (`make power-bounds` on
+run 18's layouts: the 379 removals that the goals fix, with the drive changes
+that fit the rerouted-net aim, take back at most 39.23 of the 40.56 um2 that
+the area aim needs), so release 1.2 stays unsigned under these goals. Every
 target of the requirements is met. Release 1.2 is commit bb5b573, tagged v1.2,
 on which the release run of its configuration (run 19) failed only on those two
 open aims. Release 1.1 (commit 7c4481c, tag v1.1) stays the last signed-off
@@ -157,6 +161,7 @@ scan check, and the credit-latency, four-state and scan-shift simulations.
 | `make power-gds` | the release 1.2 recovery on release 1.1's routed database, in build/power/pnr |
 | `make power-except` | writes the cells that the recovery removed into the frozen exceptions of its configuration |
 | `make power-bench` | the sign-off command's lock, design and bench checks of the release 1.2 configuration |
+| `make power-bounds` | classes of the recovery's rerouted nets, and the bound of the area that its drive changes can take back within the rerouted-net goal |
 | `make eco-gds` | the release 1.1 ECO on release 1.0's routed database, in build/eco/pnr |
 | `make eco-bench` | the sign-off command's lock, design and bench checks of the release 1.1 patch |
 | `make eco-views`, `make views` | the same views of release 1.1 in build/eco/views and of release 1.0 in build/views |
