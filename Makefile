@@ -11,11 +11,11 @@ THREADS ?= 8
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
-        power-signoff power-views power-picture power-bench power-except power-bounds check-views picture regions timing-classes clean
+        check-views picture regions timing-classes clean
 
-# The hand-off of release 1.2: routed layout, abstract, timing views,
-# parasitics, netlist, constraints and clock report of the recovered design.
-all: power-views
+# The hand-off of release 1.1: routed layout, abstract, timing views,
+# parasitics, netlist, constraints and clock report of the ECO design.
+all: eco-views
 
 include tools/*.mk
 
@@ -59,16 +59,14 @@ check-floorplan: $(PNR_DIR)/dp_bam.place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/dp_bam.place.def
 
 # The whole sign-off from committed files: release 1.0 from synthesis to
-# GDS, the release 1.1 ECO on its routed design, then the release 1.2
-# recovery on that one, each with its hand-off views, the sign-off command
-# and the project's own checks of the targets that the command does not
-# measure. Every step runs, and the target fails if any failed.
+# GDS and the release 1.1 ECO on its routed design, each with its hand-off
+# views, the sign-off command and the project's own checks of the targets
+# that the command does not measure. Every step runs, and the target fails
+# if any failed.
 SIGNOFF_FLAGS     ?= --record
 SIGNOFF_OUT       ?= build/signoff/dp_bam
 ECO_CONFIG        := signoff/dp_bam_eco.toml
 ECO_SIGNOFF_OUT   ?= build/signoff/dp_bam_eco
-POWER_CONFIG      := signoff/dp_bam_power.toml
-POWER_SIGNOFF_OUT ?= build/signoff/dp_bam_power
 
 signoff: gds
 	@status=0; \
@@ -89,8 +87,6 @@ signoff: gds
 	$(MAKE) --no-print-directory check-views || { echo "== check-views FAILED"; status=1; }; \
 	echo "== release 1.1 ECO"; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	echo "== release 1.2 recovery"; \
-	$(MAKE) --no-print-directory power-signoff || status=1; \
 	exit $$status
 
 # The release 1.1 ECO and its checks. The project's own checks run on the
@@ -131,67 +127,6 @@ eco-picture: eco-gds
 
 eco-bench: eco-tree
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
-
-# The release 1.2 recovery and its checks. It changes no function, so the
-# checks on RTL run on release 1.1's patched RTL, and the rest on the
-# recovered layout.
-POWER_CHECK_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(POWER_PNR_DIR) VIEWS_DIR=$(POWER_DIR)/views \
-                   CHECKS_DIR=$(POWER_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" \
-                   -o $(POWER_PNR_DIR)/dp_bam.final.odb -o $(POWER_PNR_DIR)/dp_bam.final.def \
-                   -o $(POWER_PNR_DIR)/dp_bam.final.v -o $(POWER_PNR_DIR)/dp_bam.gds
-
-power-signoff: power-gds eco-synth
-	@status=0; \
-	for step in views clock-report slvt-share credit-latency four-state; do \
-	  echo "== recovery $$step"; \
-	  $(POWER_CHECK_MAKE) $$step || { echo "== recovery $$step FAILED"; status=1; }; \
-	done; \
-	echo "== recovery check-floorplan"; \
-	$(PYTHON) scripts/check_floorplan.py --def $(POWER_PNR_DIR)/dp_bam.final.def \
-	  --floorplan $(PNR_DIR)/dp_bam.floorplan.def --netlist $(POWER_PNR_DIR)/dp_bam.final.v \
-	  || { echo "== recovery check-floorplan FAILED"; status=1; }; \
-	echo "== recovery equivalence"; \
-	$(MAKE) --no-print-directory power-equiv || { echo "== recovery equiv FAILED"; status=1; }; \
-	echo "== recovery scan-shift on the routed netlist"; \
-	$(POWER_CHECK_MAKE) scan-shift SCAN_NETLIST=$(POWER_PNR_DIR)/dp_bam.final.v CHECKS_DIR=$(POWER_DIR)/checks/final \
-	  || { echo "== recovery scan-shift FAILED"; status=1; }; \
-	echo "== recovery frozen exceptions"; \
-	$(PYTHON) scripts/frozen_except.py --check $(POWER_CONFIG) $(POWER_EXCEPT) \
-	  || { echo "== recovery frozen exceptions FAILED"; status=1; }; \
-	echo "== recovery sign-off"; \
-	signoff run $(POWER_CONFIG) -j $(THREADS) --out $(POWER_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	echo "== recovery check-views"; \
-	$(POWER_CHECK_MAKE) check-views SIGNOFF_OUT=$(POWER_SIGNOFF_OUT) VIEWS_CHECK_DIR=$(POWER_DIR)/views_check \
-	  || { echo "== recovery check-views FAILED"; status=1; }; \
-	exit $$status
-
-power-views: power-gds
-	$(POWER_CHECK_MAKE) views
-
-# The README's picture, drawn from the recovered layout
-power-picture: power-gds
-	$(POWER_CHECK_MAKE) picture
-
-power-bench: eco-tree
-	signoff run $(POWER_CONFIG) --only lock,design,bench --out build/signoff_power_bench
-
-# The frozen exceptions of the recovery's configuration are the cells that
-# its stage removed, changed or moved. This target writes them there, and
-# power-signoff fails where the committed list differs.
-POWER_EXCEPT = $(POWER_PNR_DIR)/reports/frozen_except.txt
-
-power-except: power-eco
-	$(PYTHON) scripts/frozen_except.py $(POWER_CONFIG) $(POWER_EXCEPT)
-
-# Bounds of the recovery's cell-area and rerouted-net goals, read from the
-# layouts of releases 1.1 and 1.2 and the stage's selection
-# (specification 17.6).
-ASAP7_CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-
-power-bounds: power-eco
-	$(PYTHON) scripts/recovery_bounds.py --start $(ECO_PNR_DIR)/dp_bam.final.def \
-	  --final $(POWER_PNR_DIR)/dp_bam.final.def --candidates $(POWER_PNR_DIR)/reports/power_candidates.txt \
-	  --lef $(ASAP7_CELL_LEFS) --out $(POWER_PNR_DIR)/reports/recovery_bounds.txt
 
 # Hand-off views read back as chip integration would, after the sign-off run,
 # whose figures are printed beside the views' own for information

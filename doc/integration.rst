@@ -11,10 +11,13 @@ dp_bam is placed once in a USB4 dock router. The switch and the lane adapter
 connect on its west edge, the two DP OUT adapters on its east edge and the AHB
 fabric on its north edge. It is one flat hard block on ASAP7, 171.234 x 123.120
 um, with signals on M1 to M7 and its supply on M8 and M9. The ports and
-registers are specified in dp_bam interface. These notes describe release 1.2.
-Its figures come from run 18, the whole sign-off run from a clean checkout,
-which builds release 1.0, the release 1.1 ECO on its routed design and the
-release 1.2 recovery on that.
+registers are specified in dp_bam interface. These notes describe release 1.2
+(tag v1.2), which is not signed off and is not carried forward: release 1.1
+(tag v1.1) is the release to integrate until release 1.3 is signed off, and
+release 1.1's figure stands beside each figure that release 1.2 moved. The
+figures come from run 18, the whole sign-off run from a clean checkout, which
+built release 1.0, the release 1.1 ECO on its routed design and the release
+1.2 recovery on that.
 
 Release 1.2 changes no function. It removes 379 hold buffers and gives 1,486
 cells a higher threshold voltage or a smaller drive on release 1.1's routed
@@ -51,11 +54,11 @@ every figure below that the list does not name.
 --------
 
 The Makefile builds the views listed below from the routed design of release
-1.2 into build/power/views. `make` builds them all, after the layout flow, the
-release 1.1 ECO and the recovery (`make route gds eco-gds power-gds`), and `make
-signoff` rebuilds the whole block from its RTL first. `make eco-views` writes
-the same views of release 1.1 into build/eco/views, and `make views` those of
-release 1.0 into build/views. None is committed.
+1.1 into build/eco/views. `make` builds them all, after the layout flow and the
+release 1.1 ECO (`make route gds eco-gds`), and `make signoff` rebuilds the
+whole block from its RTL first. `make views` writes the same views of release
+1.0 into build/views. None is committed. Release 1.2 is not carried forward,
+and its views build only from its own checkout (tag v1.2).
 
 ==============================  ==================================================================
 file                            content

@@ -1495,7 +1495,7 @@ removals at 379, whose output nets and the 320 input nets that take their
 loads count 699 of the 800 rerouted nets. Within the 101 left, drive changes
 take back at most 8.72 um2, even counting only the nets whose via leaves the
 smaller pin, and with the removals' 30.52 um2 that falls 1.33 um2 short of the
-40.56 um2 that the area goal needs (make power-bounds on run 18's layouts).
+40.56 um2 that the area goal needs (make power-bounds at tag v1.2, on run 18's layouts).
 Release 1.2 therefore stays unsigned under these goals. A new plan would
 count among the rerouted nets the removed buffers' output nets and the input
 nets that take their loads, and take the area aim from a selection judged

@@ -31,7 +31,6 @@ step "reference model"      make model-test
 step "RTL lint"             make lint
 step "sign-off function"    make bench
 step "release 1.1 bench"    make eco-bench
-step "release 1.2 bench"    make power-bench
 step "synthesis"            make synth
 step "placement"            make place
 step "equivalence"          make equiv

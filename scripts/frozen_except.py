@@ -50,7 +50,7 @@ def main():
 
     if args.check:
         if updated != text:
-            fail(f"{args.config} lists other cells than {args.names}: run make power-except")
+            fail(f"{args.config} lists other cells than {args.names}: write the list again with this script")
         print(f"frozen_except: {args.config} lists the {len(names)} cells of {args.names}")
         return
     with open(args.config, "w") as handle:

@@ -12,42 +12,43 @@ four regional clock gates.
 ![routed dp_bam](doc/img/dp_bam_route.png)
 
 The picture shows the routed design of release 1.2 from run 18 (commit
-e09b993), drawn by `make power-picture`: tunnel 0's four macros along the
+e09b993), drawn by `make power-picture` at tag v1.2: tunnel 0's four macros along the
 north edge, tunnel 1's along the south edge, the ingress and manager logic in
 the west strip and the re-pacers and link FIFOs in the centre band, with cell
 density shaded. The cells by clock region of release 1.0, whose placement both
 later releases keep, are drawn in
 [doc/img/dp_bam_regions.png](doc/img/dp_bam_regions.png) (`make regions`).
 
-**Status: release 1.2, not signed off.** Run 18 (`make signoff` from a clean
-checkout of commit e09b993) rebuilt release 1.0 to GDS, applied the release 1.1
-ECO and the release 1.2 recovery, and ran every project check on all three,
-which passed. The sign-off command gave SIGNOFF PASS for release 1.0 and
-release 1.1 and SIGNOFF OPEN for release 1.2. Two of the recovery's own goals
-were missed, which stand in [signoff/pending](signoff/pending) with their
-figures and causes: the standard-cell area came out at 5,711.13 um2 against the
-aim of 5,711.0 um2, and 981 nets were rerouted against the aim of 800. No
-selection within the recovery's floors meets both aims (`make power-bounds` on
-run 18's layouts: the 379 removals that the goals fix, with the drive changes
-that fit the rerouted-net aim, take back at most 39.23 of the 40.56 um2 that
-the area aim needs), so release 1.2 stays unsigned under these goals. Every
-target of the requirements is met. Release 1.2 is commit bb5b573, tagged v1.2,
-on which the release run of its configuration (run 19) failed only on those two
-open aims. Release 1.1 (commit 7c4481c, tag v1.1) stays the last signed-off
-release.
+**Status: release 1.1 is the last signed-off release (commit 7c4481c, tag
+v1.1).** Release 1.3, which gates each SRAM bank's clock on its enable by an
+ECO on release 1.1's routed database, is in progress.
 
-Changed since release 1.1: no function. The recovery removes 379 hold buffers
-and gives 1,273 cells a higher threshold voltage and 215 a smaller drive, where
-the extracted design keeps every floor of dp_bam block specification, section
-17. Power at TT falls by 0.039 mW to 42.434 mW, standard-cell leakage from 16.1
-to 11.6 uW, standard-cell area by 40.4 um2, and setup WNS from +113.8 ps to
-+54.7 ps. Cells on port paths, the clock tree, the ports, pins and outline are
-kept, so for chip integration only the timing models and the power change
-([doc/integration.rst](doc/integration.rst)). The stage is
-[flow/power_eco.tcl](flow/power_eco.tcl) on release 1.1's routed database, with
-its own sign-off configuration,
-[signoff/dp_bam_power.toml](signoff/dp_bam_power.toml), and its record is
-[runs/r17_recovery.rst](runs/r17_recovery.rst).
+Release history:
+
+| release | tag | change | state |
+|---|---|---|---|
+| 1.0 | v1.0 (6ac3e85) | the design from RTL to GDS | signed off |
+| 1.1 | v1.1 (7c4481c) | beats sent without credit are counted, by an ECO on 1.0 | signed off |
+| 1.2 | v1.2 (bb5b573) | power and area recovery on 1.1 | not signed off, not carried forward |
+| 1.3 | - | SRAM bank clock gating, by an ECO on 1.1 | in progress |
+
+Release 1.2 removed 379 hold buffers and gave 1,273 cells a higher threshold
+voltage and 215 a smaller drive on release 1.1's routed database. It saved
+0.039 mW of 42.473 mW at TT and 4.5 uW of standard-cell leakage, spent 59 ps of
+worst setup slack (+113.8 to +54.7 ps) and shortened dp0_tx_valid's
+clock-to-output in the SS timing model by 15.0 ps. Its release run (run 19)
+failed only on two of its own goals: the standard-cell area came out at
+5,711.13 um2 against the aim of 5,711.0 um2, and 981 nets were rerouted against
+the aim of 800, because the aim left out the 379 nets that went with the
+removed buffers. No selection within its floors meets both aims. Its gain does
+not pay for the setup slack and the port-model change that it spent, so its
+stage, configuration, make targets and bounds report were taken out of the
+working tree, and release 1.3 starts again from release 1.1. Its open items
+and their figures are recorded in
+[runs/r17_recovery.rst](runs/r17_recovery.rst), sections 4 to 8. Release 1.2
+still builds from its own checkout: `git checkout v1.2`, then `make signoff`
+for all three releases of that line, or `make power-gds` and `make
+power-signoff` once release 1.1's layout stands in build/eco/pnr.
 
 Release 1.1 (commit 7c4481c, tag v1.1) counts a beat that the switch sends
 without credit while neither tunnel is enabled (dp_bam interface, section 2.1),
@@ -145,8 +146,7 @@ the specification's limits add (dp_bam integration notes, section 10).
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
 clone. It runs the reference model's tests, RTL lint, the sign-off command's
-lock, design and bench checks of release 1.0, of the release 1.1 patch and of
-the release 1.2 configuration,
+lock, design and bench checks of release 1.0 and of the release 1.1 patch,
 synthesis, the floorplan and placement, the
 equivalence proofs, the early sign-off of the placed design, the floorplan and
 scan check, and the credit-latency, four-state and scan-shift simulations.
@@ -156,17 +156,13 @@ scan check, and the credit-latency, four-state and scan-shift simulations.
 | `make ci` | the CI steps above, ending with a count of passed and failed steps |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching in build/pnr |
 | `make model` | the Murphi models of the credit loop (outside CI) |
-| `make signoff` | release 1.0 from synthesis to GDS, the release 1.1 ECO on it and the release 1.2 recovery on that, each with its hand-off views, own checks, whole sign-off run recorded in runs/signoff.csv and check of the views |
-| `make` | the hand-off views of release 1.2 in build/power/views: GDS, abstract LEF, SS, TT and FF Liberty and SPEF, netlist, SDC of each mode and corner, clock report of each corner |
-| `make power-gds` | the release 1.2 recovery on release 1.1's routed database, in build/power/pnr |
-| `make power-except` | writes the cells that the recovery removed into the frozen exceptions of its configuration |
-| `make power-bench` | the sign-off command's lock, design and bench checks of the release 1.2 configuration |
-| `make power-bounds` | classes of the recovery's rerouted nets, and the bound of the area that its drive changes can take back within the rerouted-net goal |
+| `make signoff` | release 1.0 from synthesis to GDS and the release 1.1 ECO on it, each with its hand-off views, own checks, whole sign-off run recorded in runs/signoff.csv and check of the views |
+| `make` | the hand-off views of release 1.1 in build/eco/views: GDS, abstract LEF, SS, TT and FF Liberty and SPEF, netlist, SDC of each mode and corner, clock report of each corner |
 | `make eco-gds` | the release 1.1 ECO on release 1.0's routed database, in build/eco/pnr |
 | `make eco-bench` | the sign-off command's lock, design and bench checks of the release 1.1 patch |
-| `make eco-views`, `make views` | the same views of release 1.1 in build/eco/views and of release 1.0 in build/views |
+| `make views` | the same views of release 1.0 in build/views |
 | `make check-views` | the views read back as a top level uses them |
-| `make power-picture`, `make regions` | the layout picture above, and the cells by clock region with their tables |
+| `make eco-picture`, `make regions` | the layout picture of release 1.1, and the cells by clock region with their tables |
 | `make timing-classes` | hold buffers by endpoint class and the worst paths by group, on the sign-off run's parasitics |
 
 The project needs these tools on the machine: the sign-off command `signoff`,
