@@ -9,6 +9,9 @@ CHECK_SEED   ?= 1
 CHECK_RTL    ?= $(RTL_FILES)
 SCAN_NETLIST ?= build/pnr/dp_bam.place.v
 
+# Checkers bound into the RTL of a later release by the four-state run
+FOUR_STATE_PROBES ?=
+
 CELL_MODELS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RTL_MODELS      = $(if $(DEPTH),-G DEPTH=$(DEPTH)) -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/fakeram_256x64.sv
 NETLIST_MODELS  = $(addprefix -v ,$(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)) tb/fakeram_256x64.sv
@@ -37,7 +40,7 @@ credit-latency: simulator-present
 
 four-state: simulator-present
 	@mkdir -p $(CHECKS_DIR)
-	@$(call simulate,four_state_tb,$(CHECKS_DIR)/four_state.log,$(RTL_MODELS) $(CHECK_RTL) scripts/four_state.sv)
+	@$(call simulate,four_state_tb,$(CHECKS_DIR)/four_state.log,$(RTL_MODELS) $(CHECK_RTL) scripts/four_state.sv $(FOUR_STATE_PROBES))
 
 # ----------------------------------------------------------------------------
 # Scan chains of the stitched netlist
