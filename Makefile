@@ -11,11 +11,12 @@ THREADS ?= 8
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
+        bank-signoff bank-views bank-picture bank-bench bank-except bank-duty \
         check-views picture regions timing-classes clean
 
-# The hand-off of release 1.1: routed layout, abstract, timing views,
-# parasitics, netlist, constraints and clock report of the ECO design.
-all: eco-views
+# The hand-off of release 1.3: routed layout, abstract, timing views,
+# parasitics, netlist, constraints and clock report of the gated design.
+all: bank-views
 
 include tools/*.mk
 
@@ -59,14 +60,16 @@ check-floorplan: $(PNR_DIR)/dp_bam.place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/dp_bam.place.def
 
 # The whole sign-off from committed files: release 1.0 from synthesis to
-# GDS and the release 1.1 ECO on its routed design, each with its hand-off
-# views, the sign-off command and the project's own checks of the targets
-# that the command does not measure. Every step runs, and the target fails
-# if any failed.
+# GDS, the release 1.1 ECO on its routed design and the release 1.3 bank
+# clock gates on that one, each with its hand-off views, the sign-off command
+# and the project's own checks of the targets that the command does not
+# measure. Every step runs, and the target fails if any failed.
 SIGNOFF_FLAGS     ?= --record
 SIGNOFF_OUT       ?= build/signoff/dp_bam
 ECO_CONFIG        := signoff/dp_bam_eco.toml
 ECO_SIGNOFF_OUT   ?= build/signoff/dp_bam_eco
+BANK_CONFIG       := signoff/dp_bam_bank.toml
+BANK_SIGNOFF_OUT  ?= build/signoff/dp_bam_bank
 
 signoff: gds
 	@status=0; \
@@ -87,6 +90,8 @@ signoff: gds
 	$(MAKE) --no-print-directory check-views || { echo "== check-views FAILED"; status=1; }; \
 	echo "== release 1.1 ECO"; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	echo "== release 1.3 bank clock gates"; \
+	$(MAKE) --no-print-directory bank-signoff || status=1; \
 	exit $$status
 
 # The release 1.1 ECO and its checks. The project's own checks run on the
@@ -127,6 +132,73 @@ eco-picture: eco-gds
 
 eco-bench: eco-tree
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
+
+# Release 1.3 and its checks. The project's own checks run on the gated
+# layout and the RTL with both patches. The four-state run also checks every
+# bank gate's enable.
+BANK_CHECK_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(BANK_PNR_DIR) VIEWS_DIR=$(BANK_DIR)/views \
+                  CHECKS_DIR=$(BANK_DIR)/checks RTL_FILES="$(BANK_RTL_FILES)" \
+                  FOUR_STATE_PROBES=scripts/four_state_banks.sv \
+                  -o $(BANK_PNR_DIR)/dp_bam.final.odb -o $(BANK_PNR_DIR)/dp_bam.final.def \
+                  -o $(BANK_PNR_DIR)/dp_bam.final.v -o $(BANK_PNR_DIR)/dp_bam.gds
+BANK_EXCEPT = $(BANK_PNR_DIR)/reports/frozen_except.txt
+
+bank-signoff: bank-gds bank-synth
+	@status=0; \
+	for step in views clock-report slvt-share credit-latency four-state; do \
+	  echo "== release 1.3 $$step"; \
+	  $(BANK_CHECK_MAKE) $$step || { echo "== release 1.3 $$step FAILED"; status=1; }; \
+	done; \
+	echo "== release 1.3 check-floorplan"; \
+	$(PYTHON) scripts/check_floorplan.py --def $(BANK_PNR_DIR)/dp_bam.final.def \
+	  --floorplan $(PNR_DIR)/dp_bam.floorplan.def --netlist $(BANK_PNR_DIR)/dp_bam.final.v \
+	  || { echo "== release 1.3 check-floorplan FAILED"; status=1; }; \
+	echo "== release 1.3 equivalence"; \
+	$(MAKE) --no-print-directory bank-equiv || { echo "== release 1.3 equiv FAILED"; status=1; }; \
+	echo "== release 1.3 scan-shift on the routed netlist"; \
+	$(BANK_CHECK_MAKE) scan-shift SCAN_NETLIST=$(BANK_PNR_DIR)/dp_bam.final.v CHECKS_DIR=$(BANK_DIR)/checks/final \
+	  || { echo "== release 1.3 scan-shift FAILED"; status=1; }; \
+	echo "== release 1.3 frozen exceptions"; \
+	$(PYTHON) scripts/frozen_except.py --check $(BANK_CONFIG) $(BANK_EXCEPT) \
+	  || { echo "== release 1.3 frozen exceptions FAILED"; status=1; }; \
+	echo "== release 1.3 sign-off"; \
+	signoff run $(BANK_CONFIG) -j $(THREADS) --out $(BANK_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "== release 1.3 check-views"; \
+	$(BANK_CHECK_MAKE) check-views SIGNOFF_OUT=$(BANK_SIGNOFF_OUT) VIEWS_CHECK_DIR=$(BANK_DIR)/views_check \
+	  || { echo "== release 1.3 check-views FAILED"; status=1; }; \
+	exit $$status
+
+bank-views: bank-gds
+	$(BANK_CHECK_MAKE) views
+
+# The README's picture, drawn from the release 1.3 layout
+bank-picture: bank-gds
+	$(BANK_CHECK_MAKE) picture
+
+bank-bench: bank-tree
+	signoff run $(BANK_CONFIG) --only lock,design,bench --out build/signoff_bank_bench
+
+# The frozen exceptions of release 1.3 are the cells that its stage added or
+# removed. This target writes them into its configuration, and bank-signoff
+# fails where the committed list differs.
+bank-except: bank-eco
+	$(PYTHON) scripts/frozen_except.py $(BANK_CONFIG) $(BANK_EXCEPT)
+
+# Enabled edges of each SRAM bank on the bench's workload run of release 1.1
+# (specification 18.5). It runs in Verilator, the simulator of sign-off's
+# power check, so that it counts the same run.
+BANK_DUTY_DIR := build/bank_duty
+
+bank-duty: eco-tree
+	mkdir -p $(BANK_DUTY_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dp_bam_tb \
+	  -Mdir $(BANK_DUTY_DIR)/obj --build-jobs 4 $(CELL_MODEL) tb/fakeram_256x64.sv \
+	  $(shell $(PYTHON) -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+	  scripts/bank_duty.sv > $(BANK_DUTY_DIR)/build.log 2>&1 || { tail -20 $(BANK_DUTY_DIR)/build.log; exit 1; }
+	$(BANK_DUTY_DIR)/obj/Vdp_bam_tb +test=workload +period_ns=1.0 > $(BANK_DUTY_DIR)/workload.log 2>&1
+	grep -q '^BENCH PASS' $(BANK_DUTY_DIR)/workload.log
+	test $$(grep -c '^BANK_DUTY' $(BANK_DUTY_DIR)/workload.log) -eq 2
+	grep '^BANK_DUTY' $(BANK_DUTY_DIR)/workload.log
 
 # Hand-off views read back as chip integration would, after the sign-off run,
 # whose figures are printed beside the views' own for information

@@ -1500,3 +1500,249 @@ Release 1.2 therefore stays unsigned under these goals. A new plan would
 count among the rerouted nets the removed buffers' output nets and the input
 nets that take their loads, and take the area aim from a selection judged
 after the removals, as the stage now judges it.
+
+-------------------------------------
+18 Release 1.3 SRAM bank clock gating
+-------------------------------------
+
+Each of the eight macros takes 1.345 pJ on each clock edge, rising and falling,
+whatever its chip enable is, in its typical-only Liberty view. In release 1.1
+every macro is clocked whenever its tunnel's regional gate is open, which on
+the bench's workload run is about 86% of the core cycles, while a bank is
+enabled only on its own writes and reads. Release 1.3 gates each bank's clock
+on that bank's enable. It changes no function and keeps every target. Release
+1.2 (section 17) is not carried forward: release 1.3 is an ECO on release 1.1's
+routed database, made as release 1.1 was made on release 1.0's, with its RTL
+change as a second patch that make applies after release 1.1's.
+
+18.1 Change
+~~~~~~~~~~~
+
+Each tunnel's credit buffer gets two clock gates, one for the even bank
+(u_even_low and u_even_high) and one for the odd bank (u_odd_low and
+u_odd_high), behind the bam_clock_gate wrapper. They are the bank clock gates.
+Each takes the tunnel clock behind the tunnel's regional gate, its enable is
+the bank's chip enable (even_enable = write_even | read_even, odd alike) and
+its test enable is scan_en, as the regional gates have. The macros keep their
+chip enable, so a macro acts exactly on the edges that it acted on before, and
+the edges at which its chip enable is 0 no longer reach it. The read data of a
+macro holds between enabled edges in both releases.
+
+In release 1.1 the SRAM branch of each tunnel has two chains (section 12.5).
+Each chain runs from the regional gate through four or five BUFx2 pads to a
+BUFx12f branch buffer at the clock pins of two facing macros of one half: the
+low chain drives u_even_low and u_odd_low, the high chain u_even_high and
+u_odd_high. A bank's two macros therefore sit on different chains, about 62 um
+apart, so no branch buffer serves one bank alone.
+
+Each bank gate takes the place of one branch buffer of its tunnel at the end
+of that buffer's chain, the even gate that of the low chain and the odd gate
+that of the high chain, the pairing with the shorter wire to the banks' pins.
+The gate is placed midway between its bank's two clock pins, about 31 um from
+each, so that both macros see the same wire and stay on one chain's timing. A
+gate ahead of the chains would need a chain per bank, and a gate ahead of a
+branch buffer would need a new buffer for every macro.
+
+A macro clock pin loads its driver with 25 fF, so a gate is slower than the
+BUFx12f that it replaces, and the wire from the chain's end to the gate adds
+to that. Timed in place on release 1.1's database with placement-estimated
+wires, and against release 1.1 on the same estimate, the earlier macro of each
+bank comes 30 to 37 ps late with the strongest ICG (ICGx8DC, LVT), 37 to 44 ps
+with ICGx6p67DC and 53 to 60 ps with ICGx5. The last pads of the chain are
+therefore taken out, up to two, where that brings the earlier macro nearer to
+its release 1.1 insertion. The stage chooses the drive and the pads on
+estimated wires, and the threshold voltage after the route on extracted wires.
+In the trial below, two pads out and ICGx8DC brought every macro to -2.3 to
++6.7 ps of release 1.1, the two macros of a bank within 5.1 ps of each other.
+
+The trial is the stage run with BANK_TRIAL=1 on release 1.1's routed
+database, which stops before legalization and writes nothing. It gives the
+insertion of each macro less release 1.1's, at SS on estimated wires.
+
+==========================  ========  ========  ==========  ==============  ==============
+bank gate                   pads out  drive     chain       earlier macro   later macro
+==========================  ========  ========  ==========  ==============  ==============
+tunnel 0 even               2         ICGx8DC   low         +0.2 (high)     +5.3 (low)
+tunnel 0 odd                2         ICGx8DC   high        -2.3 (high)     +2.8 (low)
+tunnel 1 even               2         ICGx8DC   low         +2.9 (low)      +6.7 (high)
+tunnel 1 odd                2         ICGx8DC   high        -0.6 (low)      +2.8 (high)
+==========================  ========  ========  ==========  ==============  ==============
+
+18.2 Insertion and hold at the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank gates sit behind the regional gates, so the 150 ps bound of the
+regional gates does not apply to them. The 280 to 350 ps window and its 15 ps
+guard of section 12.2 hold at every macro clock pin, which gives 295 to 335 ps.
+Release 1.1's macro pins are at 299.0 to 306.1 ps at SS (run 18, clock
+report), tunnel 1's the earliest and nearest the window's lower guard. Per
+pin, the low chain reaches 301.2 (u_even_low) and 300.4 ps (u_odd_low) in
+tunnel 0 and 304.6 and 303.8 ps in tunnel 1, the high chain 306.1
+(u_even_high) and 305.4 ps (u_odd_high) in tunnel 0 and 299.5 and 299.0 ps in
+tunnel 1. A bank's two macros were thus on chains about 5 ps apart, and with
+one gate they take one chain's timing, so one of them moves by that 5 ps. The
+stage brings the earlier macro of each bank back to its release 1.1 insertion
+within about 3 ps, half a step of threshold voltage, and the later one comes
+up to about 7 ps later, as the trial of section 18.1 shows. The macros then
+lie at about 296 to 313 ps, inside the window. The stage fails where a pin
+falls outside 295 to 335 ps. The tunnel regions' skew, 18.7 and 23.1 ps in
+release 1.1, stays within the same spread, well under 80 ps.
+
+The macro inputs need 55 ps of hold with the derate (section 12.4). In release
+1.1 their worst hold slack at FF is 20.8 ps (u_odd_high of tunnel 1), and 22.4
+and 24.1 ps at the two u_even_high macros, 29.7 and 32.3 ps at the two
+u_odd_low macros (run 18 layout, extracted wires). The gate's wire is no longer
+than the branch buffers' chains were apart, so the move is mostly in cells,
+which at FF take about 0.56 times their SS delay, and a pin up to 7 ps later at
+SS loses at most 7 ps of hold, taking the wire at its SS delay. That leaves at
+least 13.8 ps at every macro, over the layout flow's 10 ps margin. No hold
+buffer is therefore expected. The flow's own hold repair is not a fallback,
+since release 1.1 already holds a path at 9.9 ps, under that margin, which
+the repair would change too. Should a macro input fall under the margin, the
+stage fails, and a hold buffer goes only at the failing macro input, listed
+among the frozen exceptions and counted as a miss of the cells_added goal.
+
+18.3 Gate enable timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank gate's enable is the net of its bank's chip enable, which the stage
+also connects to the gate. The worst chip-enable setup of release 1.1 at SS in
+mode func is +318.5 ps, at u_odd_high of tunnel 1 from the re-pacer's slot
+register through read_go, which is combinational from the re-pacer's read
+request. At the gate the enable is captured by the gate's clock, which arrives
+before the macro's by the gate's own delay and its wire, and the gate's setup
+replaces the macro's 55 ps. The budget is derived below from release 1.1's
+figures.
+
+=======================================================  =========
+item (SS, mode func)                                     ps
+=======================================================  =========
+chip-enable setup slack at the macro, release 1.1        +318.5
+macro chip-enable setup (Liberty view), no longer in it  +55
+enable setup of the ICG (SS library, typical slew)       -45
+gate delay and wire, by which its clock leads the macro  -60
+slack at the bank gate, estimate                         about +270
+=======================================================  =========
+
+In mode shift the 10 ns period gives the enable about 9,000 ps more, and
+scan_en holds the gate open during shift. Hold at the gate's enable is safe by
+construction: the enable is launched at the tunnel's flops, about 12 ps after
+the macros and so some 70 ps after the gate's clock, plus clock-to-Q. The stage
+fails where an enable's setup at SS or hold at FF falls under the layout
+flow's 10 ps margins, and the clock report lists every bank gate with its
+enable's slack in both modes at SS, TT and FF.
+
+18.4 Enable in each case
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate latches its enable while the tunnel clock is low and passes the next
+rising edge when the latched value is 1. The cases below give the enable at the
+edges that matter.
+
+- After a core reset, write_even, write_odd, read_issued, occupancy and the
+  slot count are 0, so entry_stored is 0, read_go is 0 and both enables are 0:
+  the macros get no edge while the tunnel is idle. The four-state run checks
+  that no bank gate's enable is unknown after the reset.
+- First write after a tunnel wake. The beat that wakes the tunnel is taken at
+  the first edge of the tunnel clock, and write_even or write_odd rises at that
+  edge. The regional gate stays open while the write register is full
+  (section 9.2), so the next edge reaches the bank gate, whose enable has been
+  1 since the last edge, and the macro writes on that edge as in release 1.1.
+- First access after each reset ends. After a core reset the enables start
+  from their reset values and the buffer is empty, so the first access is a
+  write, which arrives as above. A link reset stops reads but not writes, so
+  the first access after it can be a read of stored entries, in the same
+  cycle as a write to the other bank. Each gate then takes its own bank's
+  enable as in any other cycle. A reset of the AHB side reaches no enable.
+- A read and a write in one cycle. The bank conflict rule keeps them on
+  different banks, so each gate passes its own bank's edge. A write and a read
+  of one bank in one cycle never occur.
+- Scan shift. scan_en is 1, so both gates pass every edge, and the macros are
+  clocked as in release 1.1, with whatever the shifted registers present.
+
+18.5 Power aim
+~~~~~~~~~~~~~~
+
+The bench's workload run of release 1.1 (8,640.53 ns, the run that sign-off's
+power check simulates) gives the edges below, counted at the tunnel clock by
+make bank-duty. In release 1.1 each macro takes every edge of its tunnel clock,
+in release 1.3 only its bank's enabled ones.
+
+==========  =============  ==============  ==============
+tunnel      tunnel edges   even enabled    odd enabled
+==========  =============  ==============  ==============
+0           7,406 (85.7%)  824 (9.5%)      822 (9.5%)
+1           7,394 (85.6%)  1,470 (17.0%)   1,468 (17.0%)
+==========  =============  ==============  ==============
+
+At 2.690 pJ a clocked cycle the eight macros' clock pins take 18.430 mW in
+release 1.1 and 2.854 mW in release 1.3, 15.576 mW less. The rest of the
+change is in the SRAM branch, at TT on the workload: the four BUFx12f branch
+buffers (0.106 mW) and the eight pads that the trial takes out (0.013 mW) go,
+and the four gates
+add their internal power at the tunnel rate, about 0.020 mW scaled from the
+regional gates by clock-pin capacitance, and the switching of their outputs at
+the bank rate, 0.016 mW for about 62 fF each, and the pads that now drive the
+gates some 26 um away, about 0.002 mW more. Release 1.1's 42.473 mW (run 18)
+thus falls to 26.82 mW. The estimate leaves out the gates' exact internal
+power, the new wires' exact capacitance, the change of the rerouted enable
+and scan-enable nets, and any hold buffer, none of which is expected to reach
+0.1 mW, which is the tolerance of the goal.
+
+Of the saving, the 15.58 mW at the macro clock pins rests on the macro's
+typical-only Liberty view, whose clock energy does not depend on the chip
+enable. A compiled SRAM that gates its own clock on its chip enable may already
+save part of it. The 0.08 mW of the branch does not rest on that view. The
+1.2 mW that the specification's limits add for each macro is a fixed figure
+and does not change.
+
+18.6 Goals
+~~~~~~~~~~
+
+The goals of the release 1.3 configuration are listed below. The ECO's size is
+counted as the sign-off check of frozen items counts it: a net counts as
+rerouted when its wires differ from the start, which includes the nets that
+are removed or new.
+
+=====================  ===============  ========================================================
+figure                 goal             derivation
+=====================  ===============  ========================================================
+power_mw               26.72 to 26.92   section 18.5, 26.82 mW with 0.1 mW either way
+macro_power_mw         13.48 to 13.58   29.106 mW in release 1.1 less 15.576 mW, 13.530 mW,
+                                        with 0.05 mW for the macros' other pins
+cells_added            4                the four bank gates. No hold buffer is expected
+                                        (section 18.2), and an antenna diode would be a miss.
+                                        Fill is not counted, as the runs of releases 1.1 and
+                                        1.2 show.
+cells_removed          12               the four branch buffers and up to two pads for each
+                                        gate (section 18.1)
+cells_resized          0                no cell of release 1.1 changes master
+cells_moved            0                no cell of release 1.1 moves
+nets_rerouted          32               at most 12 removed (4 branch nets, 8 pad outputs), 4
+                                        new gated clocks, 4 chain nets now ending at a gate,
+                                        4 enable nets and at most 4 scan-enable nets with a
+                                        new load, 28 in all, and 4 for neighbours that the
+                                        router moves. Release 1.1's ECO moved none, release
+                                        1.2's 3 of 602.
+setup_slack_*_SS_ns    0.010 at least   the layout flow's setup margin, both modes
+hold_slack_*_FF_ns     0.0099 at least  release 1.1's figure, 0.1 ps under the layout flow's
+                                        hold margin at FF, which the change keeps
+=====================  ===============  ========================================================
+
+18.7 Stage
+~~~~~~~~~~
+
+The stage runs on release 1.1's routed database and finds the banks, their
+branch buffers, chip-enable nets and the scan-enable nets by query: a bank is
+the macros that share one chip-enable net, and its gate is named after the
+bank's wrapper, as the RTL names it. It replaces each branch buffer with its
+gate, connects the gate's enable to the chip-enable net and its test enable to
+the scan-enable net of the nearest scan flop, and chooses the drive and the
+pads to take out. The gate is legalized into a free site by the old buffer,
+with every other cell locked. The router then routes the changed nets, repairs
+antennas where it finds them, and fill is laid again. On wires extracted with
+sign-off's cut resistances the stage chooses each gate's threshold voltage and
+checks the insertion at every macro pin, the tunnel regions' skew, the gates'
+enables and the hold at the macro inputs, and fails where a target or the
+flow's margins are crossed. It lists the cells that it added and removed for
+the frozen exceptions of the configuration.

@@ -31,6 +31,7 @@ step "reference model"      make model-test
 step "RTL lint"             make lint
 step "sign-off function"    make bench
 step "release 1.1 bench"    make eco-bench
+step "release 1.3 bench"    make bank-bench
 step "synthesis"            make synth
 step "placement"            make place
 step "equivalence"          make equiv

@@ -141,6 +141,14 @@ proc walk {net clock region} {
       continue
     }
     if {[string match ICG* [$master getName]]} {
+      # A bank clock gate sits behind its tunnel's regional gate, and its
+      # macros stay in that region.
+      if {$region ne "ungated" && [regexp {^(.+)\.u_([a-z]+)_gate\.} [$inst getName] -> parent bank]
+          && ![string match u_clock_ctrl* $parent]} {
+        set ::bank_gate([$inst getName]) $region
+        walk [[$inst findITerm GCLK] getNet] $clock $region
+        continue
+      }
       if {![regexp {^u_clock_ctrl\.u_([a-z0-9]+)_gate\.} [$inst getName] -> gate_region]} {
         fail "clock gate [$inst getName] belongs to no region"
       }
@@ -164,6 +172,7 @@ proc walk {net clock region} {
 
 array unset sinks
 array unset gate_pin
+array unset bank_gate
 set clocks {core_clk dp0_clk dp1_clk hclk}
 foreach clock $clocks {
   set port [$block findBTerm $clock]
@@ -516,6 +525,55 @@ foreach region {tunnel0 tunnel1} {
     }
     lassign $worst slack start launch
     puts $report [format "%-10s %-6s %8.1f %8s %8s  %s" $region $mode $slack $gate_arrival $launch $start]
+  }
+}
+
+# Bank clock gates of release 1.3
+puts $report ""
+puts $report "8. Bank clock gates"
+puts $report ""
+if {[array size bank_gate] == 0} {
+  puts $report "This layout has no bank clock gate."
+} else {
+  puts $report "Each SRAM bank's gate sits behind its tunnel's regional gate and is"
+  puts $report "enabled by the bank's chip enable. Its enable is timed to the gate in"
+  puts $report "both modes, as in section 6. The gate's clock is its early arrival, and"
+  puts $report "its macros' insertion is the mean over its clock pins."
+  puts $report ""
+  puts $report [format "%-40s %-6s %8s %8s %8s %8s  %s" gate mode slack gate macros launch startpoint]
+  foreach name [lsort [array names bank_gate]] {
+    set enable [get_pins -quiet "$name/ENA"]
+    set clock_pin [get_pins -quiet "$name/CLK"]
+    if {$enable eq "" || $clock_pin eq ""} {
+      fault "no ENA or CLK pin on $name"
+      continue
+    }
+    set gate_arrival [format %.1f [get_property $clock_pin arrival_min_rise]]
+    set macro_pins {}
+    foreach term [[[[$block findInst $name] findITerm GCLK] getNet] getITerms] {
+      if {[[[$term getInst] getMaster] getType] eq "BLOCK"} {
+        lappend macro_pins $term
+      }
+    }
+    set figures [spread $macro_pins]
+    if {[llength $macro_pins] != 2 || $figures eq ""} {
+      fault "$name drives [llength $macro_pins] macro clock pins, expected 2"
+      continue
+    }
+    set macro_mean [format %.1f [lindex $figures 2]]
+    foreach mode {func shift} {
+      set worst [worst_setup ${::corner}_$mode $enable]
+      if {$worst eq ""} {
+        fault "no setup path to the enable of $name in mode $mode"
+        continue
+      }
+      lassign $worst slack start launch
+      puts $report [format "%-40s %-6s %8.1f %8s %8s %8s  %s" [string map {\\ {}} $name] $mode $slack \
+        $gate_arrival $macro_mean $launch $start]
+      if {$slack < $enable_low} {
+        miss [format "%s enable slack %.1f ps in mode %s, from %s" $name $slack $mode $start]
+      }
+    }
   }
 }
 
