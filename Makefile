@@ -11,7 +11,7 @@ THREADS ?= 8
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
-        bank-signoff bank-views bank-picture bank-bench bank-except bank-duty \
+        bank-signoff bank-views bank-picture bank-bench bank-except bank-duty bank-models \
         check-views picture regions timing-classes clean
 
 # The hand-off of release 1.3: routed layout, abstract, timing views,
@@ -166,6 +166,8 @@ bank-signoff: bank-gds bank-synth
 	echo "== release 1.3 check-views"; \
 	$(BANK_CHECK_MAKE) check-views SIGNOFF_OUT=$(BANK_SIGNOFF_OUT) VIEWS_CHECK_DIR=$(BANK_DIR)/views_check \
 	  || { echo "== release 1.3 check-views FAILED"; status=1; }; \
+	echo "== release 1.3 port arcs against release 1.1"; \
+	$(MAKE) --no-print-directory bank-models -o $(BANK_PNR_DIR)/dp_bam.gds || { echo "== bank-models FAILED"; status=1; }; \
 	exit $$status
 
 bank-views: bank-gds
@@ -183,6 +185,18 @@ bank-bench: bank-tree
 # fails where the committed list differs.
 bank-except: bank-eco
 	$(PYTHON) scripts/frozen_except.py $(BANK_CONFIG) $(BANK_EXCEPT)
+
+# Port arcs of release 1.3's SS and FF timing models against release 1.1's.
+# The port paths are not touched, so a change of over 1 ps fails unless its
+# cause is written in signoff/dp_bam_bank_arcs.txt.
+bank-models: bank-views eco-views
+	@status=0; \
+	for corner in SS FF; do \
+	  echo "== $$corner"; \
+	  $(PYTHON) scripts/compare_models.py $(ECO_DIR)/views/dp_bam_$$corner.lib $(BANK_DIR)/views/dp_bam_$$corner.lib \
+	    --explained signoff/dp_bam_bank_arcs.txt || status=1; \
+	done; \
+	exit $$status
 
 # Enabled edges of each SRAM bank on the bench's workload run of release 1.1
 # (specification 18.5). It runs in Verilator, the simulator of sign-off's

@@ -1736,9 +1736,9 @@ The stage runs on release 1.1's routed database and finds the banks, their
 branch buffers, chip-enable nets and the scan-enable nets by query: a bank is
 the macros that share one chip-enable net, and its gate is named after the
 bank's wrapper, as the RTL names it. It replaces each branch buffer with its
-gate, connects the gate's enable to the chip-enable net and its test enable to
-the scan-enable net of the nearest scan flop, and chooses the drive and the
-pads to take out. The gate is legalized into a free site by the old buffer,
+gate, connects the gate's enable to the chip-enable net and the test enables of a
+tunnel's two gates to the scan-enable net of the scan flop nearest to both,
+and chooses the drive and the pads to take out. The gate is legalized into a free site by the old buffer,
 with every other cell locked. The router then routes the changed nets, repairs
 antennas where it finds them, and fill is laid again. On wires extracted with
 sign-off's cut resistances the stage chooses each gate's threshold voltage and

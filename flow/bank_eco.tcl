@@ -185,7 +185,8 @@ foreach parent $parents {
   }
 }
 
-# The gate's test enable joins the scan enable net of the nearest scan flop.
+# The test enables of a parent's two gates join the scan enable net of the
+# scan flop nearest to both, so that only one such net is routed again.
 proc scan_enable_near {location} {
   set best {}
   foreach inst [$::block getInsts] {
@@ -263,6 +264,7 @@ set gate_master_name $clock_gate_cell
 set gate_master      [$db findMaster $gate_master_name]
 
 set touched_nets {}
+set scan_nets {}
 set removed {}
 set added {}
 dict for {bank fields} $banks {
@@ -304,7 +306,17 @@ dict for {bank fields} $banks {
   [$gate findITerm CLK] connect $input_net
   [$gate findITerm ENA] connect [dict get $fields enable]
   dict set touched_nets [[dict get $fields enable] getName] 1
-  set scan_net [scan_enable_near $location]
+  set parent [dict get $fields parent]
+  if {![dict exists $scan_nets $parent]} {
+    set sites {}
+    dict for {other other_fields} $banks {
+      if {[dict get $other_fields parent] ne $parent} continue
+      lappend sites {*}[lmap macro [dict get $other_fields macros] {pin_center [$macro findITerm clk]}]
+    }
+    dict set scan_nets $parent [scan_enable_near [list [expr {[tcl::mathop::+ {*}[lmap site $sites {lindex $site 0}]] / [llength $sites]}] \
+                                                       [expr {[tcl::mathop::+ {*}[lmap site $sites {lindex $site 1}]] / [llength $sites]}]]]
+  }
+  set scan_net [dict get $scan_nets $parent]
   [$gate findITerm SE] connect $scan_net
   dict set touched_nets [$scan_net getName] 1
 
@@ -432,45 +444,80 @@ foreach name [dict keys $touched_nets] {
 }
 
 # ----------------------------------------------------------------------------
-# Legalization and fill
+# Placement and fill
 # ----------------------------------------------------------------------------
 
-# Fill around each gate is taken out so that the legalizer can place it at
-# the nearest free site. Every other placed cell is locked meanwhile.
-set fill_window [expr {round(4.0 * $dbu)}]
-set fill_rows   [expr {round(1.0 * $dbu)}]
-foreach gate [lmap {bank fields} $banks {dict get $fields gate}] {
-  lassign [$gate getLocation] x y
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} continue
-    lassign [$inst getLocation] fill_x fill_y
-    if {abs($fill_x - $x) <= $fill_window && abs($fill_y - $y) <= $fill_rows} {
-      odb::dbInst_destroy $inst
+# Each gate goes into the run of fill cells, wide enough for it, that lies
+# nearest the middle of its bank's pins, so that no other cell moves. Fill is
+# laid again in the rest of that run.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc fill_runs {} {
+  set rows {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $::fill_cells [[$inst getMaster] getName]] < 0} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set runs {}
+  dict for {y cells} $rows {
+    set run {}
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell x_min x_max inst
+      if {$run ne "" && $x_min == [lindex $run 2]} {
+        lset run 2 $x_max
+        lset run 3 [concat [lindex $run 3] [list $inst]]
+        continue
+      }
+      if {$run ne ""} {
+        lappend runs $run
+      }
+      set run [list $y $x_min $x_max [list $inst]]
+    }
+    if {$run ne ""} {
+      lappend runs $run
     }
   }
+  return $runs
 }
 
 set start_location {}
-set locked {}
-set gate_names [dict create]
-foreach name $added {
-  dict set gate_names $name 1
-}
 foreach inst [$block getInsts] {
   dict set start_location [$inst getName] [$inst getLocation]
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $gate_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+}
+set gate_names [dict create]
+dict for {bank fields} $banks {
+  set gate  [dict get $fields gate]
+  dict set gate_names [$gate getName] 1
+  lassign [$gate getLocation] target_x target_y
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  set best {}
+  foreach run [fill_runs] {
+    lassign $run y x_min x_max cells
+    if {$x_max - $x_min < $width} continue
+    set x [expr {min(max($target_x - $width / 2, $x_min), $x_max - $width)}]
+    set x [expr {$x_min + (($x - $x_min) / $site_width) * $site_width}]
+    set gap [expr {abs($x + $width / 2 - $target_x) + abs($y + $height / 2 - $target_y)}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $x $y $cells]
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach name $added {
-  set gate [$block findInst $name]
+  if {$best eq ""} {
+    error "bank: no run of fill wide enough for [$gate getName]"
+  }
+  lassign $best gap x y cells
+  set orient [[lindex $cells 0] getOrient]
+  foreach fill $cells {
+    set box [$fill getBBox]
+    if {[$box xMax] > $x && [$box xMin] < $x + $width} {
+      odb::dbInst_destroy $fill
+    }
+  }
+  $gate setOrient $orient
+  $gate setLocation $x $y
   $gate setPlacementStatus FIRM
-  puts [format "bank: %s placed at %.3f %.3f um" $name {*}[lmap value [$gate getLocation] {um $value}]]
+  puts [format "bank: %s placed at %.3f %.3f um, %.2f um from the middle of its pins" [$gate getName] \
+    [um $x] [um $y] [um $gap]]
 }
 filler_placement -prefix BANK_FILL_ $fill_cells
 global_connect
@@ -485,7 +532,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$moved ne ""} {
-  error "bank: legalization moved [llength $moved] cells: [lrange $moved 0 9]"
+  error "bank: placement moved [llength $moved] cells: [lrange $moved 0 9]"
 }
 
 # ----------------------------------------------------------------------------
@@ -681,9 +728,11 @@ write_db      $results_dir/$design_name.final.odb
 write_def     $results_dir/$design_name.final.def
 write_verilog -remove_cells [concat $tap_master $fill_cells] $results_dir/$design_name.final.v
 
-# Cells that the frozen placement and clock tree do not find as they were
+# Cells that the frozen placement and clock tree do not find as they were:
+# the removed buffers and pads, the gates, and the macros whose clock pins
+# the gates now drive
 set except [open $reports_dir/frozen_except.txt w]
-foreach name [lsort [concat $removed $removed_pads $added]] {
+foreach name [lsort [concat $removed $removed_pads $added [lmap macro $macro_insts {$macro getName}]]] {
   puts $except [string map {\\ {}} $name]
 }
 close $except

@@ -20,6 +20,30 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the stage replaces each SRAM branch buffer with a bank clock gate and may take out up to two pads ahead of it, and lists every cell that it added or removed"
 # Begin of the list written by scripts/frozen_except.py
 except = [
+  "clock_tunnel0_sram0",
+  "clock_tunnel0_sram0_pad03405",
+  "clock_tunnel0_sram0_pad33334",
+  "clock_tunnel0_sram1",
+  "clock_tunnel0_sram1_pad03406",
+  "clock_tunnel0_sram1_pad33338",
+  "clock_tunnel1_sram0",
+  "clock_tunnel1_sram0_pad03407",
+  "clock_tunnel1_sram0_pad33343",
+  "clock_tunnel1_sram1",
+  "clock_tunnel1_sram1_pad33347",
+  "clock_tunnel1_sram1_pad43348",
+  "g_tunnel[0].u_buffer.u_even_gate.u_icg",
+  "g_tunnel[0].u_buffer.u_even_high.u_macro",
+  "g_tunnel[0].u_buffer.u_even_low.u_macro",
+  "g_tunnel[0].u_buffer.u_odd_gate.u_icg",
+  "g_tunnel[0].u_buffer.u_odd_high.u_macro",
+  "g_tunnel[0].u_buffer.u_odd_low.u_macro",
+  "g_tunnel[1].u_buffer.u_even_gate.u_icg",
+  "g_tunnel[1].u_buffer.u_even_high.u_macro",
+  "g_tunnel[1].u_buffer.u_even_low.u_macro",
+  "g_tunnel[1].u_buffer.u_odd_gate.u_icg",
+  "g_tunnel[1].u_buffer.u_odd_high.u_macro",
+  "g_tunnel[1].u_buffer.u_odd_low.u_macro",
 ]
 # End of the list
 
