@@ -19,7 +19,7 @@ ECO_PNR_DIR   ?= build/eco/pnr
 PNR_DIR       ?= build/pnr
 PNR_SDC       ?= constraints/func.sdc
 
-.PHONY: bank-tree bank-synth bank-eco bank-gds bank-equiv
+.PHONY: bank-tree bank-synth bank-eco bank-gds bank-equiv bank-margins
 
 bank-tree: $(BANK_DESIGN)
 bank-synth: $(BANK_SYNTH_DIR)/dp_bam.synth.v
@@ -88,3 +88,20 @@ bank-equiv: $(BANK_SYNTH_DIR)/dp_bam.synth.v $(BANK_PNR_DIR)/dp_bam.final.v
 	  SYNTH_DIR=$(BANK_SYNTH_DIR) EQUIV_SYNTH_NETLIST=$(BANK_SYNTH_DIR)/dp_bam.synth.v \
 	  EQUIV_NETLIST=$(BANK_PNR_DIR)/dp_bam.final.v \
 	  -o $(BANK_SYNTH_DIR)/dp_bam.synth.v -o $(BANK_PNR_DIR)/dp_bam.final.v
+
+# ----------------------------------------------------------------------------
+# Setup endpoints near zero slack
+# ----------------------------------------------------------------------------
+
+# Releases 1.1 and 1.3 side by side, each on its routed database with
+# extracted wires. The layouts are not prerequisites, so that the report
+# never starts a layout run.
+bank-margins:
+	@for dir in $(ECO_PNR_DIR) $(BANK_PNR_DIR); do \
+	  echo "== $$dir"; \
+	  LAYOUT_ODB=$$dir/dp_bam.final.odb MARGIN_REPORT=$$dir/reports/endpoint_margins.rpt \
+	    SDC_FILE=$(abspath $(PNR_SDC)) NUM_CORES=4 \
+	    $(PNR) -no_init -exit -threads 4 -log $$dir/endpoint_margins.log scripts/endpoint_margins.tcl > /dev/null \
+	    || { tail -5 $$dir/endpoint_margins.log; exit 1; }; \
+	  cat $$dir/reports/endpoint_margins.rpt; \
+	done
