@@ -113,30 +113,28 @@ S5    A core reset alone can repeat the last AHB      high      In reset the cor
       later access is reported done without being
       done.
 
-G1    Hold at the later macro of each bank. With    medium    Each gate is placed midway between its    the stage's report and sign-off's   open
-      the gate in the branch buffer's place, each               bank's two clock pins, and up to two      FF hold on release 1.3
-      bank's farther macro moves to the other                   pads of its chain may be taken out
-      chain, about 5 ps apart in release 1.1, and               (section 18.1). The stage reports every
-      takes a 57 um wire. The trial put tunnel 1's              macro's insertion and input hold and
-      u_even_high 19.2 ps and tunnel 0's u_odd_low              fails under the 10 ps margin. The trial
-      25.0 ps late at SS, against 24.1 and 29.7 ps              then gave -2.3 to +6.7 ps.
-      of FF hold in release 1.1: under the 10 ps
-      margin at FF.
+G1    Hold at the later macro of each bank. With the  medium    Each gate is placed midway between its    the stage's report and sign-off's   passed
+      gate in the branch buffer's place, each bank's            bank's two clock pins, and up to two      FF hold on release 1.3 (run 21)
+      farther macro moves to the other chain, about             pads of its chain may be taken out
+      5 ps apart in release 1.1, and takes a 57 um              (section 18.1). The stage reports every
+      wire. The trial put tunnel 1's u_even_high                macro's insertion and input hold and
+      19.2 ps and tunnel 0's u_odd_low 25.0 ps late             fails under the 10 ps margin. The trial
+      at SS, against 24.1 and 29.7 ps of FF hold in             then gave -2.3 to +6.7 ps.
+      release 1.1: under the 10 ps margin at FF.
 
-G2    The plan's fallback, the flow's hold repair,  medium    No repair fallback: the stage fails, and  the stage's report: no macro input   open
-      would also change release 1.1's logic, which              a hold buffer would go only at a failing  under the margin
+G2    The plan's fallback, the flow's hold repair,    medium    No repair fallback: the stage fails, and  the stage's report: no macro input  passed
+      would also change release 1.1's logic, which              a hold buffer would go only at a failing  under the margin (run 21)
       holds a 9.9 ps FF hold path under the 10 ps               macro input, listed as a frozen
       margin, and break the frozen goals.                       exception and a miss of cells_added
                                                                 (section 18.2).
 
-G3    The ECO-size goals were exact counts that     low       The goals bound every choice of the       sign-off's frozen figures on        open
-      the stage's choices can change: an antenna                stage: 12 cells removed at most, 32 nets  release 1.3
-      diode, a kept pad, gates that share a                     rerouted with 4 for neighbours, from
-      scan-enable net, neighbours that the router               releases 1.1 and 1.2 (section 18.6).
-      moves.
+G3    The ECO-size goals were exact counts that the   low       The goals bound every choice of the       sign-off's frozen figures on        passed
+      stage's choices can change: an antenna diode,             stage: 12 cells removed at most, 32 nets  release 1.3 (run 21: 31 nets)
+      a kept pad, gates that share a scan-enable                rerouted with 4 for neighbours, from
+      net, neighbours that the router moves.                    releases 1.1 and 1.2 (section 18.6).
 
-G4    After a link reset the first access can be a  low       Section 18.4 states the case. Function    the bench's reset_link run, on RTL   open
-      read of stored entries with a write to the               is unchanged, since each gate takes its   and the routed netlist. No run
+G4    After a link reset the first access can be a    low       Section 18.4 states the case. Function    the bench's reset_link run, on RTL  open
+      read of stored entries with a write to the                is unchanged, since each gate takes its   and the routed netlist. No run
       other bank in the same cycle, where the plan              own bank's enable.                        forces this first cycle, which
       said it is always a write.                                                                          signoff/pending lists.
 

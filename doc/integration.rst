@@ -11,31 +11,36 @@ dp_bam is placed once in a USB4 dock router. The switch and the lane adapter
 connect on its west edge, the two DP OUT adapters on its east edge and the AHB
 fabric on its north edge. It is one flat hard block on ASAP7, 171.234 x 123.120
 um, with signals on M1 to M7 and its supply on M8 and M9. The ports and
-registers are specified in dp_bam interface. These notes describe release 1.2
-(tag v1.2), which is not signed off and is not carried forward: release 1.1
-(tag v1.1) is the release to integrate until release 1.3 is signed off, and
-release 1.1's figure stands beside each figure that release 1.2 moved. The
-figures come from run 18, the whole sign-off run from a clean checkout, which
-built release 1.0, the release 1.1 ECO on its routed design and the release
-1.2 recovery on that.
+registers are specified in dp_bam interface. These notes describe release 1.3.
+Their figures come from run 21, the whole sign-off run from a clean checkout,
+which built release 1.0, the release 1.1 ECO on its routed design and the
+release 1.3 bank clock gates on that. Release 1.2 (tag v1.2) is not carried
+forward.
 
-Release 1.2 changes no function. It removes 379 hold buffers and gives 1,486
-cells a higher threshold voltage or a smaller drive on release 1.1's routed
-design, and leaves every cell on a path to or from a port as it was. For chip
-integration only the timing models and the power change, as listed below. The
-ports, their pins and order, the outline, the clock tree and the abstract are
-those of release 1.1.
+Release 1.3 changes no function. Each tunnel's two SRAM banks get a clock gate
+of their own behind the tunnel's regional gate, enabled by the bank's chip
+enable, so that a macro is clocked only on the edges at which it is accessed.
+The gates take the place of the SRAM branch buffers of release 1.1. The ports,
+their pins and order, the outline, the abstract, the placement of every other
+cell and the clock tree ahead of the gates are release 1.1's. For chip
+integration the figures listed below move, each with release 1.1's figure
+from the same run.
 
-- The clock-to-output of dp0_tx_valid is 15.0 ps shorter at SS and 7.2 ps
-  shorter at FF, so its setup margin grows and its hold margin at the top
-  shrinks by that much (257.3 ps left at SS, 110.9 ps at FF). Its register also
-  drives a cell inside the block that took a smaller drive, which lightened
-  the register's load. dp0_tx_data and dp0_tx_k moved by 2.2 ps at most, and
-  every other port by 0.1 ps at most (section 4).
-- The power at TT fell from 42.47 mW to 42.43 mW, and the standard-cell leakage
-  from 16.1 uW to 11.6 uW (section 10). The IR drop is unchanged.
-- The block's worst internal setup slack at SS fell from +113.8 ps to +54.7 ps,
-  which a top level does not see.
+- The SRAM clock pins are at 302.4 to 308.8 ps at SS (release 1.1: 299.0 to
+  306.1 ps), so the core_clk sinks span 302.4 to 322.4 ps (299.0 to 322.1 ps)
+  and the core_clk skew is 20.0 ps (23.1 ps) (section 3).
+- The port arcs of the SS and FF models moved by 0.21 ps at most, but the
+  setup of scan_in[8], which is 2.5 ps larger at SS and 1.1 ps at FF: the net
+  behind its input buffer now runs beside a rerouted enable net (section 4).
+- The core_clk pin's own arcs in the models follow the changed tree. The
+  shortest clock tree path of a falling edge is 10.1 ps shorter at SS (4.8 ps
+  at FF), and the minimum low pulse at the pin is 152.0 ps at SS (137.6 ps),
+  far inside the 500 ps low phase. The rising-edge paths, which the top
+  balances to, moved by 0.7 ps at most.
+- The power at TT falls from 42.47 mW to 26.81 mW, and the IR drop from 1.14%
+  to 0.73% on VSS and from 0.95% to 0.65% on VDD (section 10).
+- The block's worst internal setup slack at SS is +112.6 ps (+113.8 ps), which
+  a top level does not see.
 
 Release 1.1 differs from release 1.0 in one function, listed below with what it
 changes at the ports. The ports, their pins and order, the outline, the
@@ -54,11 +59,12 @@ every figure below that the list does not name.
 --------
 
 The Makefile builds the views listed below from the routed design of release
-1.1 into build/eco/views. `make` builds them all, after the layout flow and the
-release 1.1 ECO (`make route gds eco-gds`), and `make signoff` rebuilds the
-whole block from its RTL first. `make views` writes the same views of release
-1.0 into build/views. None is committed. Release 1.2 is not carried forward,
-and its views build only from its own checkout (tag v1.2).
+1.3 into build/bank/views. `make` builds them all, after the layout flow, the
+release 1.1 ECO and the bank gates (`make route gds eco-gds bank-gds`), and
+`make signoff` rebuilds the whole block from its RTL first. `make eco-views`
+writes the same views of release 1.1 into build/eco/views, and `make views`
+those of release 1.0 into build/views. None is committed. Release 1.2 is not
+carried forward, and its views build only from its own checkout (tag v1.2).
 
 ==============================  ==================================================================
 file                            content
@@ -84,8 +90,8 @@ corner fixes the port delays to the register nearest the mean clock arrival at
 that corner, and it reads no file of the build machine.
 
 `make check-views` reads the views back as a top level would use them. `make
-signoff` runs it on the views of every release. Its result on the release 1.2
-views in run 18 is listed below.
+signoff` runs it on the views of every release. Its result on the release 1.3
+views in run 21 is listed below.
 
 ==============  =======================================================================  ======
 view            what was checked                                                         result
@@ -155,33 +161,40 @@ figures are given for the top's own timing.
 ======  =========  ===============  ==============  ========  ========  ========  ========
 corner  mean, ps   range, ps        gates, ps       skew, ps  dp0_clk   dp1_clk   hclk
 ======  =========  ===============  ==============  ========  ========  ========  ========
-SS      316.0      298.9 to 321.9   48.7 to 96.9    23.0      320.5     315.6     325.7
-TT      228.8      213.5 to 236.0   35.3 to 72.7    22.5      226.0     220.6     226.5
-FF      180.0      165.0 to 187.8   28.2 to 59.2    22.8      171.9     166.0     169.1
+SS      316.2      302.4 to 322.4   48.7 to 97.2    20.0      320.3     315.9     325.7
+TT      229.0      213.1 to 236.4   35.4 to 73.0    23.3      225.9     220.8     226.5
+FF      180.1      163.7 to 188.1   28.2 to 59.4    24.4      171.8     166.2     169.1
 ======  =========  ===============  ==============  ========  ========  ========  ========
 
 The other clocks are listed by their mean insertion. The link clocks come from
 their PHYs at the link rate, and the block is timed at 405 MHz, the fastest
-rate. The figures are those of release 1.2 in run 18. Its clock tree is
-release 1.1's, and the changed pin loads moved them by 0.3 ps at most. The
-reports of each region, with the sink count, the minimum, mean and maximum
-insertion and the skew, are the clock report views. The SS table of run 18 is
+rate. The figures are those of release 1.3 in run 21. Against release 1.1 only
+the SRAM clock pins moved, and with them the range and the skew: release 1.1
+spans 299.0 to 322.1 ps at SS, 213.6 to 236.2 ps at TT and 165.1 to 188.0 ps at
+FF, with a skew of 23.1, 22.6 and 22.8 ps. The reports of each region, with the
+sink count, the minimum, mean and maximum insertion and the skew, are the
+clock report views, which also list the bank gates. The SS table of run 21 is
 given below.
 
 ==========  ========  ==========  =====  =====  =====  =====  ====
 clock       region    kind        sinks  min    mean   max    skew
 ==========  ========  ==========  =====  =====  =====  =====  ====
-core_clk    ingress   flops       454    313.5  317.6  320.8  7.2
-core_clk    manager   flops       375    318.3  319.5  320.6  2.2
-core_clk    tunnel 0  flops       3,710  309.8  314.1  318.8  18.8
-core_clk    tunnel 0  SRAM pins   4      300.0  303.0  305.9
-core_clk    tunnel 1  flops       3,710  309.2  317.3  321.9  23.0
-core_clk    tunnel 1  SRAM pins   4      298.9  301.6  304.4
-core_clk    ungated   flops       20     316.6  317.1  318.5  1.9
-dp0_clk     -         flops       101    319.4  320.5  321.2  1.8
-dp1_clk     -         flops       101    314.5  315.6  316.7  2.1
+core_clk    ingress   flops       454    313.6  317.7  320.8  7.2
+core_clk    manager   flops       375    318.4  319.6  320.7  2.2
+core_clk    tunnel 0  flops       3,710  310.1  314.4  319.1  14.6
+core_clk    tunnel 0  SRAM pins   4      304.5  306.9  308.8
+core_clk    tunnel 1  flops       3,710  309.4  317.5  322.4  20.0
+core_clk    tunnel 1  SRAM pins   4      302.4  305.4  308.3
+core_clk    ungated   flops       20     316.7  317.2  318.6  1.9
+dp0_clk     -         flops       101    319.3  320.3  321.1  1.8
+dp1_clk     -         flops       101    314.7  315.9  316.8  2.1
 hclk        -         flops       86     325.1  325.7  326.2  1.1
 ==========  ========  ==========  =====  =====  =====  =====  ====
+
+Each SRAM bank's clock gate is enabled by the bank's chip enable, and its
+enable meets setup by 205.6 ps at worst at SS in mode func (tunnel 1's odd
+bank). Scan shift holds the gates open through scan_en, as it holds the
+regional gates.
 
 The flops of each tunnel include the 164 registers that drive its SRAMs, and
 the skew of a tunnel covers its flops and SRAM pins together.
@@ -199,30 +212,30 @@ of each port are given in dp_bam interface, section 1.
 ======================  ========  =================  ===============  ==============
 ports                   clock     outside the block  setup margin SS  hold margin FF
 ======================  ========  =================  ===============  ==============
-sw_rx_valid input       core_clk  450 ps             150.4 ps         33.3 ps
-other sw_rx_* inputs    core_clk  450 ps             336.8 ps         24.9 ps
-sw_crd_* outputs        core_clk  450 ps             278.9 ps         50.5 ps
-la_* inputs             core_clk  550 ps             274.4 ps         29.4 ps
-dpN_tx_* outputs        dpN_clk   990 ps             1,005.4 ps       47.4 ps
+sw_rx_valid input       core_clk  450 ps             150.3 ps         33.4 ps
+other sw_rx_* inputs    core_clk  450 ps             336.7 ps         25.0 ps
+sw_crd_* outputs        core_clk  450 ps             279.0 ps         50.4 ps
+la_* inputs             core_clk  550 ps             274.4 ps         29.5 ps
+dpN_tx_* outputs        dpN_clk   990 ps             1,003.2 ps       47.4 ps
 AHB inputs, hresetn     hclk      1.8 ns             1,491.8 ps       18.9 ps
 AHB outputs             hclk      1.8 ns             1,884.4 ps       40.0 ps
 scan ports, mode shift  chain's   40% of 10 ns       -                -
 ======================  ========  =================  ===============  ==============
 
 A margin is the budget less the time that the model takes from the mean clock
-arrival, the worst of each group in run 18's view check of release 1.2. Against
-release 1.1 (run 15) the worst of each group moved by 2.2 ps at most. Port by
-port, dp0_tx_valid moved most, as its clock-to-output is 15.0 ps shorter at SS
-(7.2 ps at FF), because a load that its register shares inside the block took a
-smaller drive. The recovery keeps the cells on port paths, but not those that
-only load their nets.
-sw_rx_valid has the least, because from release 1.1 it also reaches the
-ingress clock gate's enable within the cycle, against the gate's early clock. Hold at the ports
-assumes data held for at least 0 ps outside, plus the 8 ps hold uncertainty,
-and the block pads its port paths for it. The models agree with the block's own
-timing within 1.5 ps, except the hold of some AHB inputs, which the models give
-up to 13.8 ps more pessimistically (ahb_haddr at SS), an error on the safe side
-at the top.
+arrival, the worst of each group in run 21's view check of release 1.3. make
+bank-models compares every port arc of the SS and FF models with release 1.1's,
+both from run 21. They agree within 0.21 ps, but the setup of scan_in[8] to
+dp1_clk, which is 2.5 ps larger at SS and 1.1 ps at FF. The net behind its
+input buffer runs on M4 for about 8 um two tracks beside the enable net of
+tunnel 1's odd bank, which the ECO routes again to the new gate, and the
+coupling slows it. sw_rx_valid has the least margin, because from release 1.1
+it also reaches the ingress clock gate's enable within the cycle, against the
+gate's early clock. Hold at the ports assumes data held for at least 0 ps
+outside, plus the 8 ps hold uncertainty, and the block pads its port paths for
+it. The models agree with the block's own timing within 1.5 ps, except the hold
+of some AHB inputs, which the models give up to 13.8 ps more pessimistically
+(ahb_haddr at SS), an error on the safe side at the top.
 
 --------
 5 Resets
@@ -318,7 +331,7 @@ The AHB ports and hresetn have a budget of 1.8 ns.
 9 Scan
 ------
 
-The block has ten scan chains, listed below with their lengths in run 18. Their
+The block has ten scan chains, listed below with their lengths in run 21. Their
 ports sit at the west part of the south edge.
 
 =====  ========  =====  =======================================
@@ -354,55 +367,59 @@ at a pitch of 21.6 um across the die. Below them an M8 mesh, M5 to M7 straps and
 the M1 follow-pin rails carry the supply to the cells and the SRAMs. The block's
 grid keeps static IR drop within 3% per rail, measured from those straps at the
 workload's power given below, which includes the assumed 1.2 mW per active
-SRAM. In run 18 (release 1.2) the drop was 0.95% on VDD and 1.14% on VSS, as in
-release 1.1, so the block uses about 38% of the 3% limit. The drop in the chip's grid above the straps adds to
-it: the chip must keep its own share below 1.86% on VSS and 2.05% on VDD for the
-3% limit to hold at the cells.
+SRAM. In run 21 (release 1.3) the drop was 0.65% on VDD and 0.73% on VSS,
+against 0.95% and 1.14% in release 1.1, so the block uses about a quarter of
+the 3% limit. The drop in the chip's grid above the straps adds to it: the chip
+must keep its own share below 2.27% on VSS and 2.35% on VDD for the 3% limit
+to hold at the cells.
 
-The block drew 42.43 mW at TT on the sustained workload in run 18 (release
-1.2), 0.04 mW less than release 1.1 in run 15. The sign-off power check computes
-it on the routed netlist with the TT Liberty views of the cells and of the SRAM
-macro (0.7 V, 25 C) and the TT parasitics, from the activity of every pin in the
-testbench's workload run on that netlist (8,640.5 ns in mode func, core_clk at
-1.0 GHz). To each of the eight macros it then adds 1.2 mW, the [power] macro_mw
-setting of the specification's limits. The SRAMs therefore take 29.1 mW, of
-which 19.5 mW is the macro Liberty view's own power and 9.6 mW is assumed. The
-power is listed below by part and kind, in mW, for both releases. Each figure
-is rounded on its own, so a sum can differ by 0.001 mW.
+The block drew 26.81 mW at TT on the sustained workload in run 21 (release
+1.3), 15.66 mW less than release 1.1 in the same run. The sign-off power check
+computes it on the routed netlist with the TT Liberty views of the cells and of
+the SRAM macro (0.7 V, 25 C) and the TT parasitics, from the activity of every
+pin in the testbench's workload run on that netlist (8,640.5 ns in mode func,
+core_clk at 1.0 GHz). To each of the eight macros it then adds 1.2 mW, the
+[power] macro_mw setting of the specification's limits. The SRAMs therefore
+take 13.53 mW, of which 3.93 mW is the macro Liberty view's own power and 9.6
+mW is assumed. The power is listed below by part and kind, in mW, for both
+releases. Each figure is rounded on its own, so a sum can differ by 0.001 mW.
 
 ===================  ========  =========  =======  ======  ==============
 part                 internal  switching  leakage  total   release 1.1
 ===================  ========  =========  =======  ======  ==============
-standard cells       9.824     3.493      0.012    13.329  13.367
-SRAMs, Liberty view  18.466    0.008      1.031    19.506  19.506
+standard cells       9.829     3.440      0.016    13.285  13.367
+SRAMs, Liberty view  2.890     0.008      1.031    3.929   19.506
 SRAMs, assumed                                     9.600   9.600
-block                28.290    3.501      1.043    42.434  42.473
+block                12.719    3.448      1.047    26.814  42.473
 ===================  ========  =========  =======  ======  ==============
 
 The same power is listed below by group, in mW.
 
 =========================  ===========  ===========
-group                      release 1.2  release 1.1
+group                      release 1.3  release 1.1
 =========================  ===========  ===========
-clock network              3.974        3.974
-sequential cells           8.229        8.231
-combinational cells        1.126        1.163
-SRAMs, Liberty view        19.506       19.506
+clock network              3.891        3.974
+sequential cells           8.231        8.231
+combinational cells        1.163        1.163
+SRAMs, Liberty view        3.929        19.506
 SRAMs, assumed             9.600        9.600
-block                      42.434       42.473
+block                      26.814       42.473
 =========================  ===========  ===========
 
 Nearly all of the macros' Liberty part is the internal power of their clock
-pins. The view gives 1.345 pJ for each rising and each falling clock edge, and
-in the workload the macros were clocked in 85.7% (tunnel 0) and 85.6% (tunnel 1)
-of core_clk cycles, behind their tunnel gates. That gives 18.430 mW for the
-eight clock pins. The address, write data, write enable and chip enable pins
-take 0.013 pJ for each transition, 0.036 mW together, and the nets that rd_out
-drives switch 0.008 mW. The view gives each macro a leakage of 128.9 uW, 1.031
-mW for the eight, which is almost all of the block's leakage. The standard cells
-of release 1.2 leak 11.6 uW, of which the 346 SLVT cells take 5.0 uW, the 997
-LVT cells 2.1 uW and the 35,022 RVT cells 4.6 uW. In release 1.1 they leaked
-16.1 uW, with 769 SLVT, 1,606 LVT and 34,369 RVT cells.
+pins. The view gives 1.345 pJ for each rising and each falling clock edge. In
+release 1.1 the macros were clocked in 85.7% (tunnel 0) and 85.6% (tunnel 1)
+of core_clk cycles, behind their tunnel gates, which gives 18.430 mW for the
+eight clock pins. In release 1.3 each bank's gate passes only the bank's
+enabled edges, 9.5% of the cycles for either bank of tunnel 0 and 17.0% for
+either bank of tunnel 1 in the workload, which gives 2.854 mW. The saving
+rests on the view's clock energy, which does not depend on the chip enable. A
+compiled SRAM that gates its own clock on its chip enable may already save
+part of it. The four bank gates take 0.022 mW. The address, write data, write
+enable and chip enable pins take 0.013 pJ for each transition, 0.036 mW
+together, and the nets that rd_out drives switch 0.008 mW. The view gives each
+macro a leakage of 128.9 uW, 1.031 mW for the eight, which is almost all of
+the block's leakage. The standard cells leak 16.1 uW, as in release 1.1.
 
 ------------
 11 Estimates
@@ -420,8 +437,10 @@ setup and hold of every path to or from an      the typical view with a 10% dera
 SRAM, at every corner                           delays and checks (section 12.4 of dp_bam block
                                                 specification)
 SRAM clock-pin capacitance and insertion        the typical view's pin capacitance
-SRAM power, 29.1 mW of the 42.4 mW              the typical view's internal power and leakage,
-                                                19.5 mW, and the assumed 1.2 mW for each macro,
+SRAM power, 13.5 mW of the 26.8 mW              the typical view's internal power and leakage,
+                                                3.93 mW, and the assumed 1.2 mW for each macro,
                                                 9.6 mW (section 10)
 IR drop                                         the same SRAM power
+release 1.3's saving at the SRAM clock pins,    the typical view's clock energy, which does not
+15.58 mW                                        depend on the chip enable
 ==============================================  ================================================

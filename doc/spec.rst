@@ -1322,8 +1322,11 @@ that netlist and that netlist with the ECO netlist.
 17 Release 1.2 power and area recovery
 --------------------------------------
 
-Release 1.2 takes back power and area that the layout flow spent in release 1.1
-and that the extracted design no longer needs. It changes no function, and it
+Release 1.2 is not carried forward: it stays unsigned with two of its goals
+missed, and release 1.3 (section 18) starts again from release 1.1. This
+section keeps its plan and result as they were. Release 1.2 takes back power
+and area that the layout flow spent in release 1.1 and that the extracted
+design no longer needs. It changes no function, and it
 is made as an ECO on release 1.1's routed database, as release 1.1 was made on
 release 1.0's. The aims below were derived from the stage's selection and from
 run 15's workload power before the stage was run on the layout.
@@ -1746,3 +1749,17 @@ checks the insertion at every macro pin, the tunnel regions' skew, the gates'
 enables and the hold at the macro inputs, and fails where a target or the
 flow's margins are crossed. It lists the cells that it added and removed for
 the frozen exceptions of the configuration.
+
+18.8 Result
+~~~~~~~~~~~
+
+Run 21, the whole sign-off from a clean checkout, gave SIGNOFF PASS for
+releases 1.0, 1.1 and 1.3 and met every goal of section 18.6. Power at TT on
+the workload is 26.814 mW, against the aim of 26.82 mW, and the SRAMs take
+13.529 mW, against 13.530 mW. The macro clock pins lie at 302.4 to 308.8 ps at
+SS and the tunnels' skew is 14.6 and 20.0 ps. The bank gates' enables meet
+setup by 205.6 ps at worst, and no hold buffer was needed. The ECO added 4
+cells, removed 12 and rerouted 31 nets. Run 20, the first sign-off, counted 33
+rerouted nets, one over the goal, and the stage now shares one scan-enable net
+between a tunnel's two gates, which run 21 confirmed. The runs and their
+figures are recorded in Runs 20 to 22: SRAM bank clock gating 1.3.

@@ -34,6 +34,8 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 17    86c741e     recovery, FAIL (goals)   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
 18    e09b993     1.0-1.2, recovery OPEN   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
 19    bb5b573     recovery release, FAIL   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
+20    8a11ce1*    bank gates, goals FAIL   +114.1  0        +10.0   0         0      5,753      r20_bank_gating.rst
+21    31a8d77     1.0, 1.1, 1.3, all PASS  +112.6  0        +10.0   0         0      5,753      r20_bank_gating.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -57,8 +59,16 @@ recovery SIGNOFF OPEN, with two of its goals missed and listed in
 signoff/pending. Their figures are those of the recovered design. Run 19 is
 the release run of the recovery's configuration on run 18's build, at commit
 bb5b573, tagged v1.2, which failed on the release bar that allows nothing open.
-runs/signoff.csv holds the figures that run 18 recorded for the three
-configurations, dp_bam, dp_bam_eco and dp_bam_power. The verdict lines of
+Runs 20 to 22 are release 1.3. Run 20 was the first sign-off of the bank
+gates on the working build of commit 8a11ce1 with the stage's fixes of its
+first layout run, and failed one of its goals, the count of rerouted nets.
+Run 21 rebuilt releases 1.0, 1.1 and 1.3 from a clean checkout of commit
+31a8d77, and all three gave SIGNOFF PASS. Its figures are those of release
+1.3. Run 22 is the release run of the release 1.3 configuration on run 21's
+build, at the commit tagged v1.3. Release 1.2 is not carried forward, and its rows of runs/signoff.csv
+went with its configuration. runs/signoff.csv holds the figures that run 21
+recorded for the three configurations, dp_bam, dp_bam_eco and dp_bam_bank.
+The verdict lines of
 run 6 are below::
 
     PASS  slack        42 of 42 items passed
