@@ -36,6 +36,7 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 19    bb5b573     recovery release, FAIL   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
 20    8a11ce1*    bank gates, goals FAIL   +114.1  0        +10.0   0         0      5,753      r20_bank_gating.rst
 21    31a8d77     1.0, 1.1, 1.3, all PASS  +112.6  0        +10.0   0         0      5,753      r20_bank_gating.rst
+22    e3d8ce5     1.3 release run, PASS    +112.6  0        +10.0   0         0      5,753      r20_bank_gating.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off

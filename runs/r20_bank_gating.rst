@@ -231,7 +231,31 @@ a copy of bam_buffer.sv with occupancy left without reset (tests/cases), with
 bad input, a copy of release 1.1's SS model with one hold value 5 ps larger,
 and on a cause that no change needs.
 
-8 Not checked
+8 Release run
+=============
+
+Run 22 is the sign-off command's release run of signoff/dp_bam_bank.toml,
+made with `--release -j 8` on commit e3d8ce5 after run 21. The two commits
+differ in documents and in runs/signoff.csv, whose figures run 21 recorded, so
+no input of the build changed and the release run read run 21's build. Commit
+e3d8ce5 is release 1.3 and carries the tag v1.3. The run took 11 minutes 11
+seconds and gave SIGNOFF PASS with nothing open, and run 21's recorded figures
+compared equal. The last lines of its report are below::
+
+    PASS  frozen       7 of 7 items passed, 135 s
+    PASS  mutants      2 of 2 items passed, 664 s
+    PASS  goals        16 of 16 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dp_bam_bank: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+The mutant draw left the survivors 5, 11 and 98 of release 1.1's draw, which
+stay listed. The project's own checks and the view check passed in run 21 and
+were not repeated. CI ran on a clean clone of commit e3d8ce5 with an empty home
+directory and passed its 13 steps in 7 minutes 31 seconds, while the release
+run used 8 threads beside it.
+
+9 Not checked
 =============
 
 - The bank gates' power rests on the cells' TT Liberty view and on the activity

@@ -24,8 +24,8 @@ checkout of commit 31a8d77) rebuilt release 1.0 to GDS, applied the release 1.1
 ECO and the release 1.3 bank clock gates, ran every project check on all three,
 which passed, and gave SIGNOFF PASS for all three configurations. Every target
 of the requirements and every goal of release 1.3 is met. Release 1.3 is
-the commit tagged v1.3, and the release run of its configuration on run 21's
-build, run 22, is recorded in [runs/r20_bank_gating.rst](runs/r20_bank_gating.rst).
+commit e3d8ce5, tagged v1.3, on which the release run of its configuration
+(run 22) gave SIGNOFF PASS with nothing open.
 
 The releases are listed below.
 
@@ -34,7 +34,7 @@ The releases are listed below.
 | 1.0 | v1.0 (6ac3e85) | the design from RTL to GDS | signed off |
 | 1.1 | v1.1 (7c4481c) | beats sent without credit are counted, by an ECO on 1.0 | signed off |
 | 1.2 | v1.2 (bb5b573) | power and area recovery on 1.1 | not signed off, not carried forward |
-| 1.3 | v1.3 | SRAM bank clock gating, by an ECO on 1.1 | signed off |
+| 1.3 | v1.3 (e3d8ce5) | SRAM bank clock gating, by an ECO on 1.1 | signed off |
 
 Changed in release 1.3, against release 1.1: each tunnel's two SRAM banks get a
 clock gate of their own, enabled by the bank's chip enable, so that a macro is
@@ -200,8 +200,8 @@ whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD and its OpenSTA, Verilator,
 Yosys, KLayout, ImageMagick (for the pictures) and rumur. `make signoff` took
 60 minutes 21 seconds at 8 threads from a clean checkout in run 21, all three
-releases together, and CI's 13 steps took 6 minutes 14 seconds on a clean
-clone of commit 038d3b9, beside run 21. Release 1.0 needed no ECO stage of timing, since
+releases together, and CI took 7 minutes 31 seconds on a clean clone of
+release 1.3 (commit e3d8ce5), beside the release run. Release 1.0 needed no ECO stage of timing, since
 its routed design met every check. The repository builds from its own checkout
 and the installed tools, and build output goes to build/.
 
