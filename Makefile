@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
         bank-signoff bank-views bank-picture bank-bench bank-except bank-duty bank-models \
-        check-views picture regions timing-classes clean
+        check-views picture regions timing-classes layout-digest clean
 
 # The hand-off of release 1.3: routed layout, abstract, timing views,
 # parasitics, netlist, constraints and clock report of the gated design.
@@ -230,6 +230,17 @@ picture: $(PNR_DIR)/dp_bam.final.def
 	  openroad -no_init -exit -threads 2 -log build/picture/picture.log scripts/layout_picture.tcl > /dev/null
 	convert build/picture/dp_bam_route.png -colors 64 PNG8:doc/img/dp_bam_route.png
 	ls -l doc/img/dp_bam_route.png
+
+# Checksums of the routed DEF and GDS of releases 1.0, 1.1 and 1.3, to show
+# that a change outside the layout leaves the layouts byte-equal. The GDS
+# digest is also given with its write dates zeroed. The layouts are not
+# prerequisites, so that the target never starts the layout flow.
+LAYOUT_DIGEST_FILES = $(PNR_DIR)/dp_bam.final.def $(PNR_DIR)/dp_bam.gds \
+                      $(ECO_PNR_DIR)/dp_bam.final.def $(ECO_PNR_DIR)/dp_bam.gds \
+                      $(BANK_PNR_DIR)/dp_bam.final.def $(BANK_PNR_DIR)/dp_bam.gds
+
+layout-digest:
+	set -o pipefail; $(PYTHON) scripts/layout_digest.py $(LAYOUT_DIGEST_FILES) | tee build/layout_digest.txt
 
 # ----------------------------------------------------------------------------
 # Closure reports
