@@ -44,6 +44,7 @@
       "+test=credits",
       "+test=reset_core",
       "+test=reset_link",
+      "+test=link_first_access",
       "+test=reset_ahb",
       "+test=registers",
       "+test=errors"
