@@ -1089,51 +1089,78 @@ interface by someone other than the RTL's author. It runs in Verilator with a
 watchdog, and its runs are listed below. The review cases named in the last
 column are those of dp_bam design review.
 
-=============  ==================================================================  ==================
-run            checks                                                              covers
-=============  ==================================================================  ==================
-workload       both tunnels at 405 MHz, sustained. Prints FIGURE link_words_pct    throughput
-               (goal 100) and gives the activity for power.
+=================  ==================================================================  ==================
+run                checks                                                              covers
+=================  ==================================================================  ==================
+workload           both tunnels at 405 MHz, sustained. Prints FIGURE link_words_pct    throughput
+                   (goal 100) and gives the activity for power.
 
-lane_drop      Gen3 x2 to x1 with both tunnels streaming. Data words in order      R3, exit criterion
-               with none lost or repeated, E, L and P as in section 7, update
-               handshake complete. Also run on the routed netlist.
+lane_drop          Gen3 x2 to x1 with both tunnels streaming. Data words in order      R3, exit criterion
+                   with none lost or repeated, E, L and P as in section 7, update
+                   handshake complete. Also run on the routed netlist.
 
-bank_conflict  back-to-back beats with reads on the same bank, each entry read     section 2.3
-               once and in order
+bank_conflict      back-to-back beats with reads on the same bank, each entry read     section 2.3
+                   once and in order
 
-wake           one- and two-beat packets into an idle tunnel with gaps just        R2
-               below, at and above the idle timeout
+wake               one- and two-beat packets into an idle tunnel with gaps just        R2
+                   below, at and above the idle timeout
 
-credits        limits lowered and raised with credits in flight, disable with      R6, S2
-               credits outstanding, path clear and re-enable against a switch
-               that clears only on the clear beat
+credits            limits lowered and raised with credits in flight, disable with      R6, S2
+                   credits outstanding, path clear and re-enable against a switch
+                   that clears only on the clear beat
 
-reset_core     core_rst_n alone in mid-traffic after an odd count of accesses      S5
-               ending in a write, access in the first hclk cycle after it
+reset_core         core_rst_n alone in mid-traffic after an odd count of accesses      S5, section 10.1
+                   ending in a write, during back-to-back register traffic and beside
+                   a dp1 reset, access in the first hclk cycle after it. With the
+                   core idle, a lane change during the reset, and beats on edges 2
+                   and 4 after core_rst_n rises, of which only the second is taken.
+                   From release 1.1, the settings in use before the reset written
+                   again while lane changes hold the first recomputation open, at
+                   four hclk phases to core_clk
 
-reset_link     dp0_rst_n and dp1_rst_n alone, in mid-TU at swept phases to         R1, S1, S4
-               core_clk and with the tunnel idle and its gate closed, access
-               after release
+reset_link         dp0_rst_n and dp1_rst_n alone, in mid-TU at swept phases to         R1, S1, S4
+                   core_clk and with the tunnel idle and its gate closed. TUNn_LIMITS
+                   and TUNn_CREDITS read in the first hclk cycle after release,
+                   TUN0_UNDERRUNS held through a long reset, and dpN_tx_data and
+                   dpN_tx_k held at 0 after release until the first word
 
-reset_ahb      hresetn alone with the manager idle, write and read in the first    R1, R4
-               hclk cycle after release
+link_first_access  each link reset in a packet's header gap once its buffer has        G4, section 18.4
+                   drained, and released 3 to 10 cycles after the first payload beat
+                   at four phases to core_clk, 16 trials a tunnel with the other
+                   tunnel streaming in half of them. The first core cycle after the
+                   link reset then reads a stored entry while a write goes to the
+                   other bank. Every word on both links against the model, no more
+                   words lost than were undelivered at the reset, no credit beat
+                   while the link is stopped, and register reads swept across the
+                   release
 
-registers      every register and field, ERROR cases, W1C, back-to-back accesses   R3, S3
-               after the manager idles, IRQ clears with the tunnel and ingress
-               gates closed
+reset_ahb          hresetn alone in mid-traffic with writes in flight and driven       R1, R4
+                   during the reset, and with the manager idle. The shortest pulse of
+                   4 hclk edges cuts a write, a read and a W1C write at each of 10
+                   edges, and again at each of the 14 edges after a release. Each
+                   reset edge answers as in reset, a cut write is done whole or not
+                   at all and never after the release, the first transfer after each
+                   release is served within 14 wait states, and ahb_irq returns
+                   within 4 hclk cycles
 
-errors         bad HEC from a HopID bit flip while re-pacer 1 is stopped by a dp1  R3, R5
-               reset, counters and interrupts without register traffic, then read
+registers          every register and field, ERROR cases, W1C, back-to-back accesses   R3, S3
+                   after the manager idles, IRQ clears with the tunnel and ingress
+                   gates closed
 
-credit_fault   release 1.1 only. Header and payload beats sent without credit      section 9.2
-               while both tunnels are disabled and no credit is outstanding: six
-               with the ingress gate long closed, and one a trial on each edge
-               from t + 12 to t + 24 after a tunnel disable, across the edge
-               t + 18 on which the gate closes. DROP_PACKETS, LOST_BEATS and
-               IRQ_STATUS as dp_bam interface, section 2.1 gives them, no credit
-               beat and no DP OUT word
-=============  ==================================================================  ==================
+errors             bad HEC from a HopID bit flip while re-pacer 1 is stopped by a dp1  R3, R5
+                   reset, counters and interrupts without register traffic, then read
+
+credit_fault       release 1.1 on. Header and payload beats sent without credit: six   section 9.2
+                   with both tunnels disabled and the ingress gate long closed, then
+                   one a trial on each edge from t + 12 to t + 24 after the last
+                   clear beat, across the edge t + 18 from which neither tunnel is
+                   enabled and no credit is outstanding. The sweep is run for the
+                   disable of tunnel 0, of tunnel 1 and of both, with the other
+                   tunnel idle, and for each tunnel again with the other enabled and
+                   streaming. DROP_PACKETS, LOST_BEATS and IRQ_STATUS as dp_bam
+                   interface, section 2.1 gives them, no credit beat on the swept
+                   path, and every word of the streaming tunnel in order
+=================  ==================================================================  ==================
 
 15.2 Model checks
 ~~~~~~~~~~~~~~~~~
@@ -1270,6 +1297,74 @@ mutant  change                                      why the bench does not see i
                                                     dp_bam interface bounds that transfer only
                                                     from above.
 ======  ==========================================  ==============================================
+
+15.5 Reset cases
+~~~~~~~~~~~~~~~~
+
+Each reset is tested alone, in mid-traffic and with an access in the first
+cycle after it ends, at each port whose logic it held (dp_bam interface,
+section 7). The table below gives the runs of section 15.1 and the checks that
+cover each case. dpN_rst_n stands for dp0_rst_n and dp1_rst_n, which the runs
+treat alike, each with its own trials.
+
+==========  ===========  ============================  ====================================================
+reset       case         run                           checks
+==========  ===========  ============================  ====================================================
+core_rst_n  alone        reset_core, the core alone    every transfer during the reset answered ERROR
+                         in reset with the link and    without effect, no credit beat and no DP OUT word,
+                         AHB clocks running            every register at its reset value, no credit for
+                                                       1,000 cycles after it
+
+core_rst_n  mid-traffic  reset_core, with tunnel 1     transfers started during the reset answered ERROR,
+                         streaming and junk on the     TUN1_BW_REQ cleared, the traffic after it against
+                         switch port, and during       the model
+                         back-to-back register
+                         traffic
+
+core_rst_n  first cycle  reset_core, a write and       the write taken or not as dp_bam interface, section
+                         reads in the first hclk       7 allows, with its value read back, and transfers
+                         cycle, beats on edges 2 and   from 4 hclk cycles on served. The beat on edge 2
+                         4 after core_rst_n rises, a   ignored, the beat on edge 4 counted (exactly from
+                         lane change during the reset  release 1.1), no entry stored, credit returned or
+                                                       word sent. The starting lane state at the end of the
+                                                       reset, and LANE set by the next change
+
+dpN_rst_n   alone        reset_link,                   dpN_tx_valid at 0 after the first dpN_clk edge of
+                         link_first_access and         the reset, the words of the link in order with none
+                         errors, one link in reset     repeated, the other link's words with none lost, the
+                         with the other link, the      TU structure
+                         core and the AHB side
+                         running
+
+dpN_rst_n   mid-traffic  reset_link, mid-TU pulses at  as above, with the switch's credit bound,
+                         swept phases and a 2,500 ns   TUN0_UNDERRUNS held, no credit beat while the link
+                         reset while buffer 0 fills,   is stopped, and no more words lost than were
+                         and link_first_access         undelivered
+
+dpN_rst_n   first cycle  link_first_access, a read of  every word against the model, dpN_tx_data and
+                         a stored entry and a write    dpN_tx_k at 0 until the first word, which starts a
+                         to the other bank in the      TU, and the values of TUNn_LIMITS and TUNn_CREDITS
+                         first core cycle, and
+                         reset_link, register reads
+                         in the first hclk cycle
+
+hresetn     alone        reset_ahb, with the manager   every edge of the reset answered as in reset
+                         idle and with both tunnels    (HREADYOUT 1, HRESP 0, ahb_irq 0), the registers
+                         streaming                     kept, a write driven during the reset ignored, both
+                                                       links with none lost
+
+hresetn     mid-traffic  reset_ahb, the shortest       a cut write done whole or not at all and never after
+                         pulse cutting a write, a      the release, no stale read data, and a later W1C
+                         read and a W1C write at each  write still clearing its bit
+                         of 10 edges, and writes held
+                         in wait states
+
+hresetn     first cycle  reset_ahb, a transfer in the  every such transfer served OKAY within 14 wait
+                         first hclk cycle after each   states with the expected data, and ahb_irq back
+                         of 44 releases, and a second  within 4 hclk cycles
+                         pulse at each of the 14
+                         edges after a release
+==========  ===========  ============================  ====================================================
 
 ---------------------
 16 Release 1.1 ECO
