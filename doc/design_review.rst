@@ -133,10 +133,10 @@ G3    The ECO-size goals were exact counts that the   low       The goals bound 
       a kept pad, gates that share a scan-enable                rerouted with 4 for neighbours, from
       net, neighbours that the router moves.                    releases 1.1 and 1.2 (section 18.6).
 
-G4    After a link reset the first access can be a    low       Section 18.4 states the case. Function    the bench's reset_link run, on RTL  open
-      read of stored entries with a write to the                is unchanged, since each gate takes its   and the routed netlist. No run
-      other bank in the same cycle, where the plan              own bank's enable.                        forces this first cycle, which
-      said it is always a write.                                                                          signoff/pending lists.
+G4    After a link reset the first access can be a    low       Section 18.4 states the case. Function    link_first_access run, from         passed
+      read of stored entries with a write to the                is unchanged, since each gate takes its   release 1.4, on RTL, synthesized
+      other bank in the same cycle, where the plan              own bank's enable.                        and routed netlists of releases
+      said it is always a write.                                                                          1.0, 1.1 and 1.3
 
 D1    The SRAM power account. The documents gave      low       The account is corrected in dp_bam        run 15's sign-off power report,     passed
       29.1 mW of the 42.5 mW at TT as the eight                 integration notes, sections 10 and 11,    configuration dp_bam_eco
@@ -161,3 +161,11 @@ meet a closed ingress gate, and is then lost without a count, although the
 interface first said that every beat with no open packet counts in LOST_BEATS.
 Such a beat breaks the switch's credit rule, so the interface now leaves its
 outcome open and states that nothing is stored. No design change followed.
+
+G4 was closed in release 1.4, which changed the bench alone. Its
+link_first_access run releases each link while the payload beats of a packet
+arrive, with entries stored that the re-pacer has not yet read, so that the
+first core cycle after the link reset reads a stored entry while the same
+cycle writes the other bank. On a copy of release 1.3's RTL whose bank read
+loses its clock edge in exactly that case the run fails, and reset_link, which
+did not force that cycle, passes.

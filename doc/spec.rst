@@ -1237,65 +1237,109 @@ Their results are kept in runs/.
 15.4 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In sign-off run 6 the bench covers 666 of 668 RTL lines (99.7%) and 311 of 314
-branches (99.0%), with no exclusion. The bench does not reach three places: a
-register access in progress in bam_regs when the AHB side's link goes down,
-the wait in bam_credit's path clear when the clear beat cannot be sent in the
-same cycle, and the scan-mode select of bam_reset_sync.
+With the bench of release 1.4 the runs cover all 668 RTL lines of every
+release, with no exclusion, and 312 of 314 branches of release 1.0 and 313 of
+release 1.1 and release 1.3. The bench does not reach the scan-mode select of
+bam_reset_sync, and in release 1.0 the wait in bam_credit's path clear when
+the clear beat cannot be sent in the same cycle. The register access in
+progress in bam_regs when the AHB side's link goes down, which the bench of
+release 1.0 did not reach, is reached by the shortest hresetn of the reset_ahb
+run.
 
-The mutant draw of that run is caught at 27 of 30 (90%) and 18 of 20 in
-control logic (90%), with two mutants proved equivalent and one set aside by
-the sign-off command as changing only a macro's idle pins. The release 1.1 RTL
-gets a draw of its own, since the text of the changed expression is part of
-the draw. Mutants 8 and 90 are not in it, and release 1.0's mutant 99 is its
-mutant 98. Its mutant 111, the lost core reset of the manager's offered pacing,
-showed only if the settings in use before a core reset are written again before
-the first recomputation after it ends, and the reset_core run of release 1.1
-does that. The other survivors are 5, 11 and 98, with the reasons below. No test yet catches
-the five survivors below, and each stays listed until one does. The reasons
-come from reading the RTL and from simulations of each mutant with monitors
-added to a scratch copy of the bench, not from a proof. The bench cannot reach
-inside the block, since the sign-off design check refuses a bench that does,
-so a gate's state can be tested only where it shows at a port.
+Each release gets a draw of its own, since the text of a changed expression is
+part of the draw, and the RTL is the same in release 1.4 as before. The draw
+of release 1.0 leaves mutants 5, 8, 11, 90 and 99 as survivors, and those of
+releases 1.1 and 1.3 leave 5, 11 and 98, where release 1.0's mutant 99 is
+their mutant 98. Mutants 8 and 90 are not in the later draws. Mutant 111 of
+release 1.1, the lost core reset of the manager's offered pacing, is caught by
+the reset_core run at each of four hclk phases against core_clk, because lane
+changes hold the first recomputation after the reset open until the settings
+have been written again. The draw of release 1.3 also holds mutant 101, which
+the sign-off command proved equivalent in release 1.1's draw and left
+undecided, as a survivor, in release 1.3's run 21.
+
+No port-visible test was found for the survivors below, and each stays listed.
+The reasons come from reading the RTL and from simulations of each mutant, on
+the RTL of releases 1.0, 1.1 and 1.3, with monitors added to a scratch copy of
+the bench, not from a proof. The bench cannot reach inside the block, since the
+sign-off design check refuses a bench that does. The logic behind mutants 5,
+98 and 101 serves no case at all, which is a finding for a later functional
+change: each can be removed or simplified without a change at any port.
 
 ======  ==========================================  ==============================================
-mutant  change                                      why the bench does not see it
+mutant  change                                      why no port shows it
 ======  ==========================================  ==============================================
-5       sw_crd_valid left out of the credit unit's  A credit beat is presented only while its path
-        term of the ingress gate enable             is open, clearing or in its guard, so the path
-                                                    busy term already holds the gate open, and a
-                                                    reset clears both. In functional mode the term
-                                                    changes nothing that can be seen.
+5       sw_crd_valid left out of the credit unit's  The logic serves no case. sw_crd_valid is set
+        term of the ingress gate enable             only on an edge where a path sends from its
+                                                    open or clear state, and the path is then
+                                                    still open or in its guard, so the path busy
+                                                    term holds the gate open for the edge that
+                                                    clears sw_crd_valid. A core reset clears both.
+                                                    A monitor in every run saw sw_crd_valid at 1 on
+                                                    21,287 edges in release 1.0 and 22,058 in
+                                                    releases 1.1 and 1.3, never without another
+                                                    term of the credit unit.
 
-8       the ingress open flag held at 1 in the      The ingress gate no longer closes, which
-        ingress gate enable                         changes only power. In release 1.0 it showed
-                                                    on beats sent without credit while both
-                                                    tunnels were disabled, whose outcome was left
-                                                    open. From release 1.1 sw_rx_valid opens the
-                                                    gate for every beat, so those beats are
-                                                    counted with the gate open or not. Applied by
-                                                    hand to the release 1.1 RTL, it passed all
-                                                    eleven runs.
+8       the ingress open flag held at 1 in the      Release 1.0 only. The ingress gate no longer
+        ingress gate enable                         closes, which changes only power. In release
+                                                    1.0 it showed on beats sent without credit
+                                                    while both tunnels were disabled, whose outcome
+                                                    was left open. From release 1.1 sw_rx_valid
+                                                    opens the gate for every beat, so those beats
+                                                    are counted with the gate open or not. Applied
+                                                    by hand to the release 1.1 RTL, it passed all
+                                                    eleven runs of release 1.1's bench.
 
-90      the ingress open flag inverted in the       As for mutant 8. While a packet is open the
-        ingress gate enable                         tunnel-enable terms, or the credit unit's
-                                                    term in the cycle after a disable, hold the
-                                                    gate open. Applied by hand to the release 1.1
-                                                    RTL, it passed all eleven runs.
+90      the ingress open flag inverted in the       Release 1.0 only. As for mutant 8. While a
+        ingress gate enable                         packet is open the tunnel-enable terms, or the
+                                                    credit unit's term in the cycle after a
+                                                    disable, hold the gate open. Applied by hand to
+                                                    the release 1.1 RTL, it passed all eleven runs
+                                                    of release 1.1's bench.
 
 11      write enable of tunnel 1's odd high macro   The macro model returns the old row in a write
         held at 1                                   cycle, and every entry is read exactly once, so
                                                     the row that is overwritten as it is read is
-                                                    never read again. A macro that returns the
-                                                    written data in a write cycle would show it.
+                                                    never read again. Over all runs 5,824 odd-bank
+                                                    reads of tunnel 1 became writes in release 1.0
+                                                    and 6,070 in releases 1.1 and 1.3, and none of
+                                                    those rows was read before a real write. With
+                                                    a scratch macro model that returns the written
+                                                    data in a write cycle, the mutant fails every
+                                                    run but credit_fault, and the design passes
+                                                    with either model.
 
-99      the AHB side's link-down settle window      Only timing changes. After an hresetn pulse of
-        held true                                   4 hclk cycles, a transfer in the first cycle
-                                                    after release ends 2 hclk cycles sooner (13
-                                                    instead of 15 from release), and after pulses
-                                                    of 6 cycles or more there is no difference.
-                                                    dp_bam interface bounds that transfer only
-                                                    from above.
+98      the AHB side's link-down settle window      The logic serves no case at the stated clocks
+        held true (release 1.0's 99)                and widths. The echo reads 0 only after the
+                                                    core has seen the link down, from when the core
+                                                    takes no request, and its acknowledge can rise
+                                                    only after ahb_link_ready rises again. While
+                                                    the link is still opening the echo can also
+                                                    read 0, but no request has been issued, so the
+                                                    toggle and the acknowledge are both 0. In the
+                                                    reset_ahb run the window alone held the link
+                                                    clear on 117 edges after a release, each time
+                                                    with the core idle. Only timing changes: the
+                                                    first transfer after a release takes 10 wait
+                                                    states instead of 10 to 12, within the 14 that
+                                                    dp_bam interface, section 7 allows, and a
+                                                    first-cycle write cut by a second pulse 5 or 6
+                                                    edges after a release is done instead of not
+                                                    done, both of which section 7 allows. The same
+                                                    held at ten hclk phases against core_clk in 0.1
+                                                    ns steps. An hclk faster than the stated 250
+                                                    MHz was not simulated.
+
+101     the PREPARE match held true for the         Release 1.3's draw. The logic serves no case. A
+        manager's copy of the tunnel enables        CTRL write changes the tunnel enables and
+                                                    restarts the recomputation on the next edge,
+                                                    and a result is kept only on a FINISH edge
+                                                    without a restart, so the copy taken in
+                                                    PREPARE equals the enables on every edge that
+                                                    keeps a result, and a core reset clears both.
+                                                    A monitor found no difference from a copy taken
+                                                    on every edge over 103, 145 and 145 result
+                                                    updates in releases 1.0, 1.1 and 1.3.
 ======  ==========================================  ==============================================
 
 15.5 Reset cases
@@ -1751,7 +1795,8 @@ edges that matter.
   write, which arrives as above. A link reset stops reads but not writes, so
   the first access after it can be a read of stored entries, in the same
   cycle as a write to the other bank. Each gate then takes its own bank's
-  enable as in any other cycle. A reset of the AHB side reaches no enable.
+  enable as in any other cycle, and the link_first_access run forces that
+  cycle on both tunnels. A reset of the AHB side reaches no enable.
 - A read and a write in one cycle. The bank conflict rule keeps them on
   different banks, so each gate passes its own bank's edge. A write and a read
   of one bank in one cycle never occur.
