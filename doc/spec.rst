@@ -1131,8 +1131,9 @@ link_first_access  each link reset in a packet's header gap once its buffer has 
                    link reset then reads a stored entry while a write goes to the
                    other bank. Every word on both links against the model, no more
                    words lost than were undelivered at the reset, no credit beat
-                   while the link is stopped, and register reads swept across the
-                   release
+                   while the link is stopped, TUNn_LIMITS read at swept times
+                   across the release and TUNn_CREDITS 21 to 28 core cycles after
+                   it
 
 reset_ahb          hresetn alone in mid-traffic with writes in flight and driven       R1, R4
                    during the reset, and with the manager idle. The shortest pulse of
@@ -1380,10 +1381,10 @@ dpN_rst_n   alone        reset_link,                   dpN_tx_valid at 0 after t
                          core and the AHB side
                          running
 
-dpN_rst_n   mid-traffic  reset_link, mid-TU pulses at  as above, with the switch's credit bound,
-                         swept phases and a 2,500 ns   TUN0_UNDERRUNS held, no credit beat while the link
-                         reset while buffer 0 fills,   is stopped, and no more words lost than were
-                         and link_first_access         undelivered
+dpN_rst_n   mid-traffic  reset_link, mid-TU pulses at  as above, with the switch's credit bound and
+                         swept phases and a 2,500 ns   TUN0_UNDERRUNS held (reset_link), and no credit
+                         reset while buffer 0 fills,   beat while the link is stopped and no more words
+                         and link_first_access         lost than were undelivered (link_first_access)
 
 dpN_rst_n   first cycle  link_first_access, a read of  every word against the model, dpN_tx_data and
                          a stored entry and a write    dpN_tx_k at 0 until the first word, which starts a
