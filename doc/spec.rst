@@ -1256,8 +1256,10 @@ release 1.1, the lost core reset of the manager's offered pacing, is caught by
 the reset_core run at each of four hclk phases against core_clk, because lane
 changes hold the first recomputation after the reset open until the settings
 have been written again. The draw of release 1.3 also holds mutant 101, which
-the sign-off command proved equivalent in release 1.1's draw and left
-undecided, as a survivor, in release 1.3's run 21.
+the sign-off command proved equivalent in release 1.1's draw and, in release
+1.3's, left undecided, as a survivor, in run 21 and proved equivalent in run
+23. Its proof stops after about a minute, so either outcome can recur. The
+survivors above are those of run 23.
 
 No port-visible test was found for the survivors below, and each stays listed.
 The reasons come from reading the RTL and from simulations of each mutant, on
@@ -1331,8 +1333,9 @@ mutant  change                                      why no port shows it
                                                     ns steps. An hclk faster than the stated 250
                                                     MHz was not simulated.
 
-101     the PREPARE match held true for the         Release 1.3's draw. The logic serves no case. A
-        manager's copy of the tunnel enables        CTRL write changes the tunnel enables and
+101     the PREPARE match held true for the         Release 1.3's draw, a survivor in run 21 only.
+        manager's copy of the tunnel enables        The logic serves no case. A
+                                                    CTRL write changes the tunnel enables and
                                                     restarts the recomputation on the next edge,
                                                     and a result is kept only on a FINISH edge
                                                     without a restart, so the copy taken in

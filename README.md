@@ -19,13 +19,15 @@ density shaded. The cells by clock region of release 1.0, whose placement the
 later releases keep, are drawn in
 [doc/img/dp_bam_regions.png](doc/img/dp_bam_regions.png) (`make regions`).
 
-**Status: release 1.3, signed off.** Run 21 (`make signoff` from a clean
-checkout of commit 31a8d77) rebuilt release 1.0 to GDS, applied the release 1.1
-ECO and the release 1.3 bank clock gates, ran every project check on all three,
-which passed, and gave SIGNOFF PASS for all three configurations. Every target
-of the requirements and every goal of release 1.3 is met. Release 1.3 is
-commit e3d8ce5, tagged v1.3, on which the release run of its configuration
-(run 22) gave SIGNOFF PASS with nothing open.
+**Status: release 1.4, signed off.** Release 1.4 completes the testbench and
+changes nothing else. Run 23 (`make signoff` from a clean checkout of commit
+c313d39) rebuilt release 1.0 to GDS, applied the release 1.1 ECO and the
+release 1.3 bank clock gates, ran every project check on all three, which
+passed, and gave SIGNOFF PASS for all three configurations with the new bench.
+The routed DEF of each release is byte-equal to run 21's and the GDS equal but
+for its write dates, so the layout of release 1.3 is the one signed off.
+Every target of the requirements and every goal of release 1.3 is met.
+Release 1.4 is the commit tagged v1.4.
 
 The releases are listed below.
 
@@ -35,6 +37,22 @@ The releases are listed below.
 | 1.1 | v1.1 (7c4481c) | beats sent without credit are counted, by an ECO on 1.0 | signed off |
 | 1.2 | v1.2 (bb5b573) | power and area recovery on 1.1 | not signed off, not carried forward |
 | 1.3 | v1.3 (e3d8ce5) | SRAM bank clock gating, by an ECO on 1.1 | signed off |
+| 1.4 | v1.4 | the testbench completed, bench only; the layouts of 1.0, 1.1 and 1.3 unchanged | signed off |
+
+Changed in release 1.4: the bench tests each reset alone, in mid-traffic and
+with an access in the first cycle after it, as dp_bam block specification,
+section 15.5 tables them. A new run, link_first_access, forces the first
+access after a link reset to be a read of a stored entry beside a write to the
+other bank (design review item G4), and the credit_fault run sweeps beats sent
+without credit after the disable of either tunnel and of both, with the other
+tunnel idle or streaming. The reset_core run catches the lost core reset of
+the manager's offered pacing at four hclk phases, and reset_ahb cuts transfers
+with the shortest hresetn at every edge. No check was removed or loosened. The
+RTL hunks of both patches are byte-equal to release 1.3's. No port-visible test
+was found for the mutant survivors 5, 11 and 98, and the logic behind 5, 98 and
+release 1.3's 101 serves no case, which the specification, section 15.4 gives
+as a finding for a later functional change. The record is
+[runs/r23_bench.rst](runs/r23_bench.rst).
 
 Changed in release 1.3, against release 1.1: each tunnel's two SRAM banks get a
 clock gate of their own, enabled by the bank's chip enable, so that a macro is
@@ -94,7 +112,9 @@ gives it.
 
 The table gives each target of the requirements against the figure of release
 1.3 in run 21 (`make signoff` from a clean checkout of commit 31a8d77), with its
-margin, the distance from the bar. Release 1.1's figure, from the same run, is
+margin, the distance from the bar. Run 23 rebuilt the same layouts with the
+release 1.4 bench and gave the same figures, but for the coverage and mutant
+rows, which are run 23's. Release 1.1's figure, from the same run, is
 given where release 1.3 moved it. Runs are recorded in
 [runs/](runs/README.rst). Timing of paths that touch the SRAMs, the SRAM power
 and the IR drop rest on the SRAM's typical-only model and assumed power, and
@@ -121,8 +141,8 @@ are estimates.
 | signals on M1 to M7 | none above M7 | none above M7 | - |
 | scan shift through every chain | pass | pass, 10 chains, routed netlist of release 1.3 | - |
 | no control output unknown after reset | pass | pass, bank gate enables included | - |
-| line and branch coverage | 90% | 99.7%, 99.0% | 9.7, 9.0 points |
-| mutants caught | 85%, 70% in control | 93.3%, 95% (release 1.1 draw) | 8.3, 25 points |
+| line and branch coverage | 90% | 100%, 99.7% in run 23 with the release 1.4 bench (release 1.0: 100%, 99.4%) | 10.0, 9.7 points |
+| mutants caught | 85%, 70% in control | 93.3%, 95% in run 23 (draws of releases 1.1 and 1.3; release 1.0 90%, 90%) | 8.3, 25 points |
 
 The goals of release 1.3, derived in dp_bam block specification, section 18,
 before its first layout run, are listed below with run 21's figures.
@@ -188,6 +208,7 @@ scan check, and the credit-latency, four-state and scan-shift simulations.
 | `make bank-duty` | each SRAM bank's enabled clock edges on the workload run of release 1.1 |
 | `make bank-models` | every port arc of release 1.3's SS and FF models against release 1.1's |
 | `make bank-margins` | setup endpoints within 25 and 50 ps of zero at SS, releases 1.1 and 1.3 |
+| `make layout-digest` | checksums of the routed DEF and GDS of releases 1.0, 1.1 and 1.3, the GDS also with its write dates zeroed |
 | `make eco-gds` | the release 1.1 ECO on release 1.0's routed database, in build/eco/pnr |
 | `make eco-bench` | the sign-off command's lock, design and bench checks of the release 1.1 patch |
 | `make eco-views`, `make views` | the same views of release 1.1 in build/eco/views and of release 1.0 in build/views |
@@ -199,9 +220,9 @@ The project needs these tools on the machine: the sign-off command `signoff`,
 whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD and its OpenSTA, Verilator,
 Yosys, KLayout, ImageMagick (for the pictures) and rumur. `make signoff` took
-60 minutes 21 seconds at 8 threads from a clean checkout in run 21, all three
+54 minutes 59 seconds at 8 threads from a clean checkout in run 23, all three
 releases together, and CI took 7 minutes 31 seconds on a clean clone of
-release 1.3 (commit e3d8ce5), beside the release run. Release 1.0 needed no ECO stage of timing, since
+release 1.3 (commit e3d8ce5), beside that release's run. Release 1.0 needed no ECO stage of timing, since
 its routed design met every check. The repository builds from its own checkout
 and the installed tools, and build output goes to build/.
 
