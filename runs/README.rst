@@ -38,6 +38,7 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 21    31a8d77     1.0, 1.1, 1.3, all PASS  +112.6  0        +10.0   0         0      5,753      r20_bank_gating.rst
 22    e3d8ce5     1.3 release run, PASS    +112.6  0        +10.0   0         0      5,753      r20_bank_gating.rst
 23    c313d39     1.4 bench, all PASS      +112.6  0        +10.0   0         0      5,753      r23_bench.rst
+24    f868e26     1.4 release run, PASS    +112.6  0        +10.0   0         0      5,753      r23_bench.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -71,7 +72,8 @@ build, at the commit tagged v1.3. Release 1.2 is not carried forward, and its ro
 went with its configuration. Run 23 is release 1.4, which changed the bench
 alone: `make signoff` from a clean checkout of commit c313d39 rebuilt the
 three releases with layouts equal to run 21's and gave SIGNOFF PASS for all
-three. runs/signoff.csv holds the figures that runs 21 and 23 recorded, equal
+three. Run 24 is the release run of the release 1.3 configuration on run 23's
+build, at the commit tagged v1.4. runs/signoff.csv holds the figures that runs 21 and 23 recorded, equal
 in both, for the three configurations, dp_bam, dp_bam_eco and dp_bam_bank.
 The verdict lines of
 run 6 are below::

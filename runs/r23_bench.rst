@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. r23_bench.rst   run 23, release 1.4 testbench
+.. r23_bench.rst   runs 23 and 24, release 1.4 testbench
 .. ---------------------------------------------------------------------------
 
-======================
-Run 23: testbench 1.4
-======================
+=============================
+Runs 23 and 24: testbench 1.4
+=============================
 
 Release 1.4 completes the testbench and changes nothing else. Only tb/, the
 bench hunks of eco/counted_beats.patch and the runs of design.json changed.
@@ -16,7 +16,9 @@ Run 23 was `make signoff` from a clean checkout of commit c313d39, which
 rebuilt release 1.0, applied the release 1.1 ECO and the release 1.3 bank
 gates, and signed off all three configurations with the new bench. The
 commits after c313d39 change documents, signoff/pending and bad inputs in
-tests/cases only. The figures below are run 23's unless a run is named.
+tests/cases only. Run 24 is the release run of the release 1.3 configuration
+on run 23's build, at commit f868e26, tagged v1.4. The figures below are run
+23's unless a run is named.
 
 1 Runs of the bench
 ===================
@@ -322,6 +324,24 @@ release  file         run 21, bytes                     run 23, bytes           
 
 The digest stops on a GDS cut inside a record (tests/cases), and was seen to
 do so.
+
+Run 24 is the sign-off command's release run of signoff/dp_bam_bank.toml,
+made with `--release -j 8` on commit f868e26 after run 23. No input of the
+build changed between the two commits, so the release run read run 23's
+build. Commit f868e26 is release 1.4 and carries the tag v1.4. The run took 8
+minutes 7 seconds and gave SIGNOFF PASS with nothing open, and the recorded
+figures compared equal. Its mutant draw left the survivors 5, 11 and 98. The
+last lines of its report are below::
+
+    PASS  mutants      2 of 2 items passed, 482 s
+    PASS  goals        16 of 16 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dp_bam_bank: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+CI ran on a clean clone of commit f868e26 with an empty home directory and
+passed its 13 steps in 4 minutes 55 seconds, while the release run used 8
+threads beside it.
 
 5 Before and after
 ==================

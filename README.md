@@ -27,7 +27,8 @@ passed, and gave SIGNOFF PASS for all three configurations with the new bench.
 The routed DEF of each release is byte-equal to run 21's and the GDS equal but
 for its write dates, so the layout of release 1.3 is the one signed off.
 Every target of the requirements and every goal of release 1.3 is met.
-Release 1.4 is the commit tagged v1.4.
+Release 1.4 is commit f868e26, tagged v1.4, on which the release run of
+release 1.3's configuration (run 24) gave SIGNOFF PASS with nothing open.
 
 The releases are listed below.
 
@@ -37,7 +38,7 @@ The releases are listed below.
 | 1.1 | v1.1 (7c4481c) | beats sent without credit are counted, by an ECO on 1.0 | signed off |
 | 1.2 | v1.2 (bb5b573) | power and area recovery on 1.1 | not signed off, not carried forward |
 | 1.3 | v1.3 (e3d8ce5) | SRAM bank clock gating, by an ECO on 1.1 | signed off |
-| 1.4 | v1.4 | the testbench completed, bench only; the layouts of 1.0, 1.1 and 1.3 unchanged | signed off |
+| 1.4 | v1.4 (f868e26) | the testbench completed, bench only; the layouts of 1.0, 1.1 and 1.3 unchanged | signed off |
 
 Changed in release 1.4: the bench tests each reset alone, in mid-traffic and
 with an access in the first cycle after it, as dp_bam block specification,
@@ -221,8 +222,8 @@ whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD and its OpenSTA, Verilator,
 Yosys, KLayout, ImageMagick (for the pictures) and rumur. `make signoff` took
 54 minutes 59 seconds at 8 threads from a clean checkout in run 23, all three
-releases together, and CI took 7 minutes 31 seconds on a clean clone of
-release 1.3 (commit e3d8ce5), beside that release's run. Release 1.0 needed no ECO stage of timing, since
+releases together, and CI took 4 minutes 55 seconds on a clean clone of
+release 1.4 (commit f868e26), beside the release run (run 24). Release 1.0 needed no ECO stage of timing, since
 its routed design met every check. The repository builds from its own checkout
 and the installed tools, and build output goes to build/.
 
