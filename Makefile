@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
         bank-signoff bank-views bank-picture bank-bench bank-except bank-duty bank-models \
-        check-views picture regions timing-classes layout-digest clean
+        check-views picture regions timing-classes layout-digest fast-tree fast-bench clean
 
 # The hand-off of release 1.3: routed layout, abstract, timing views,
 # parasitics, netlist, constraints and clock report of the gated design.
@@ -241,6 +241,31 @@ LAYOUT_DIGEST_FILES = $(PNR_DIR)/dp_bam.final.def $(PNR_DIR)/dp_bam.gds \
 
 layout-digest:
 	set -o pipefail; $(PYTHON) scripts/layout_digest.py $(LAYOUT_DIGEST_FILES) | tee build/layout_digest.txt
+
+# ----------------------------------------------------------------------------
+# 1.2 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade starts from release 1.3's RTL with both patches, in a copy of its
+# own, with core_clk at 0.833 ns.
+FAST_DIR    ?= build/fast
+FAST_CONFIG := signoff/dp_bam_fast.toml
+FAST_TREE   := $(FAST_DIR)/tree
+FAST_DESIGN := $(FAST_DIR)/design.json
+FAST_PERIOD := 0.833
+
+fast-tree: $(FAST_DESIGN)
+
+$(FAST_DESIGN): eco/counted_beats.patch eco/bank_clock_gating.patch design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/eco_design.py
+	rm -rf $(FAST_TREE) && mkdir -p $(FAST_TREE)
+	cp -r rtl tb design.json $(FAST_TREE)/
+	patch -d $(FAST_TREE) -p1 --quiet --no-backup-if-mismatch < eco/counted_beats.patch
+	patch -d $(FAST_TREE) -p1 --quiet --no-backup-if-mismatch < eco/bank_clock_gating.patch
+	$(PYTHON) scripts/eco_design.py $(FAST_TREE) core_clk=$(FAST_PERIOD) > $@.part
+	mv $@.part $@
+
+fast-bench: fast-tree
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff_fast_bench
 
 # ----------------------------------------------------------------------------
 # Closure reports

@@ -32,6 +32,7 @@ step "RTL lint"             make lint
 step "sign-off function"    make bench
 step "release 1.1 bench"    make eco-bench
 step "release 1.3 bench"    make bank-bench
+step "1.2 GHz grade bench"  make fast-bench
 step "synthesis"            make synth
 step "placement"            make place
 step "equivalence"          make equiv
