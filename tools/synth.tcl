@@ -53,7 +53,12 @@ read_rtl -top dp_bam {*}$parameters {*}$rtl_files
 # Constraints
 # ----------------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The 1.2 GHz grade names its own functional constraints.
+set sdc_file constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Cells are built 5% slower than the constraints say, to leave room for the
 # wires and repair of placement.
