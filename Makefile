@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
         bank-signoff bank-views bank-picture bank-bench bank-except bank-duty bank-models \
-        check-views picture regions timing-classes layout-digest fast-tree fast-bench clean
+        check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget clean
 
 # The hand-off of release 1.3: routed layout, abstract, timing views,
 # parasitics, netlist, constraints and clock report of the gated design.
@@ -266,6 +266,21 @@ $(FAST_DESIGN): eco/counted_beats.patch eco/bank_clock_gating.patch design.json 
 
 fast-bench: fast-tree
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff_fast_bench
+
+# Setup slack of release 1.3's routed design by path class, moved to the
+# grade's period, from the timing facts of its sign-off run; and its worst
+# SRAM read and write paths on the same parasitics. The sign-off run is not a
+# prerequisite, so that the target never starts it.
+BANK_SIGNOFF_DIR ?= build/signoff/dp_bam_bank
+
+path-budget:
+	mkdir -p $(FAST_DIR)
+	$(PYTHON) scripts/path_budget.py $(BANK_SIGNOFF_DIR)/timing/func/SS/sta.tsv \
+	  --from-limits signoff/dp_bam.limits.toml --to-limits signoff/dp_bam_fast.limits.toml | tee $(FAST_DIR)/path_budget.rpt
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BANK_PNR_DIR)/dp_bam.final.def LAYOUT_SPEF=$(BANK_SIGNOFF_DIR)/parasitics/SS.spef \
+	  openroad -no_splash -exit -threads 4 scripts/sram_paths.tcl > $(FAST_DIR)/sram_paths.log 2>&1 \
+	  || { tail -5 $(FAST_DIR)/sram_paths.log; exit 1; }
+	grep -E '^(SRAM|Startpoint|Endpoint|.*slack)' $(FAST_DIR)/sram_paths.log | tee $(FAST_DIR)/sram_paths.rpt
 
 # ----------------------------------------------------------------------------
 # Closure reports

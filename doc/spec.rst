@@ -1907,3 +1907,222 @@ cells, removed 12 and rerouted 31 nets. Run 20, the first sign-off, counted 33
 rerouted nets, one over the goal, and the stage now shares one scan-enable net
 between a tunnel's two gates, which run 21 confirmed. The runs and their
 figures are recorded in Runs 20 to 22: SRAM bank clock gating 1.3.
+
+19 1.2 GHz grade (planned)
+--------------------------
+
+The 1.2 GHz grade runs core_clk at 833 ps with a setup uncertainty of 25 ps,
+3% of the period, and replaces release 1.3 in place. Its function at every
+port is release 1.3's, and so are the outline, the pins (position, layer and
+order) and the hand-off views. Every other target holds as the requirements
+give it: dp0_clk, dp1_clk and hclk, modes func and shift, the SS and FF
+corners with 5% OCV, the port budgets in ps, the insertion window of 280 to
+350 ps with at most 150 ps to the regional gates, 80 ps of skew, 85% of the
+core_clk flops gated, the credit return within 5 core cycles, the one-cycle
+wake, 3% IR drop per rail and 35% SLVT. The grade starts from release 1.3's
+RTL with both patches. Its limits are the specification's limits of the
+grade, and its build lives in build/fast. This section is the plan, written
+before any run of the grade.
+
+19.1 Constraints
+~~~~~~~~~~~~~~~~
+
+The functional constraints take the core period and its setup uncertainty
+from two variables, which release 1.0's constraints set to 1,000 and 30 ps and
+constraints/fast/func.sdc to 833 and 25 ps before it reads the same file. Every
+bound of one core period follows the period, as listed below. The port budgets
+of the switch, the lane adapter, the DP OUT adapters and the fabric stay in ps,
+since the delays outside the block do not shrink with its clock. The timer
+writes release 1.0's constraints back unchanged from the new file.
+
+====================================================  ==========  ==========
+bound                                                 1.0 GHz     1.2 GHz
+====================================================  ==========  ==========
+core_clk period                                       1,000       833
+core_clk setup uncertainty                            30          25
+crossings between core_clk and dpN_clk or hclk        1,000       833
+core_rst_n, dp0_rst_n and dp1_rst_n to their stages   1,000       833
+scan_in in mode func                                  1,000       833
+hresetn to core_clk, AHB budget and one core period   2,800       2,633
+====================================================  ==========  ==========
+
+One core period still keeps a Gray pointer within one increment, because the
+write side can move its pointer on every core edge. The shift constraints do
+not depend on core_clk's functional period and are read unchanged.
+
+19.2 Budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets start from release 1.3's routed timing at SS in mode func, as
+sign-off timed it in run 23 (the layout of run 23 is byte-equal to run 21's).
+`make path-budget` sorts every setup endpoint into a class by its start and
+end and moves the worst slack of each class to the new period. A path
+captured at a core_clk edge loses the 167 ps of the period and gains the 5 ps
+of uncertainty, so it moves by -162 ps. A bound of one core period moves by
+-167 ps, since a maximum delay carries no clock uncertainty. Paths within
+dpN_clk or hclk, and port budgets of those clocks, do not move. The table
+below gives each class of core_clk paths. The SRAM rows come from the worst
+path into and out of the macros on the same parasitics.
+
+==============================================  ======  ==========  ==========  ==================================
+class                                           ends    1.0 GHz     833 ps      worst path (start to end)
+==============================================  ======  ==========  ==========  ==================================
+ingress gate enable from sw_rx_valid            1       +112.6      -49.4       sw_rx_valid to the ingress ICG
+32-bit counters                                 256     +166.3      +4.3        underruns[0] to underruns[31]
+other registers                                 16,121  +190.9      +28.9       credit_limit1 to pending[1][9]
+bank gate enables                               4       +205.6      +43.6       slot_valid[0] to tunnel 1 odd gate
+manager gate enable                             1       +221.7      +59.7       decode_pending to the manager ICG
+tunnel 0 gate enable                            1       +229.8      +67.8       hopid0[1] to the tunnel 0 ICG
+inputs sw_rx_* and la_*                         134     +239.3      +77.3       la_gen to lane_input[2]
+tunnel 1 gate enable                            1       +245.8      +83.8       header_data[24] to the tunnel 1 ICG
+SRAM chip enable and address                    592     +310.2      +148.2      slot_valid[0] to ce_in
+outputs sw_crd_*                                22      +313.7      +151.7      sw_crd_hopid[0]
+SRAM read                                       512     +527.4      +365.4      rd_out to slot_data
+SRAM write data (128-bit fanout)                512     +573.0      +411.0      write_data_q[31] to wd_in
+hresetn to core_clk (bound)                     64      +505.3      +338.3      hresetn to the domain reset stage
+core_clk to dp1_clk crossing (bound)            78      +651.5      +484.5      FIFO words to tx_data
+reset ports (bound)                             7       +677.6      +510.6      dp0_rst_n to its core stage
+hclk to core_clk crossing (bound)               25      +782.6      +615.6      AHB write data to command_data
+scan_in in mode func (bound)                    10      +804.6      +637.6      scan_in[6]
+==============================================  ======  ==========  ==========  ==================================
+
+Only the ingress enable fails by moving the period, and the counters and the
+credit unit keep too little for a new layout's spread. Release 1.3's RTL at
+synthesis, which builds its cells 10% slower than the constraints, showed
+-37.6 ps on the underrun counters and -25.7 ps on the credit unit at 1,000 ps,
+which the layout flow then recovered. At 833 ps synthesis must find about
+160 ps more on those paths by structure, and the changes of section 19.4 give
+it that. The one-cycle wake (header register through the hop-ID compare to a
+tunnel gate) has +237.2 ps in release 1.3 and +75.2 ps at 833 ps, with the
+tunnel gates where they stand.
+
+19.3 Clock trunk and the ingress enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The switch port launches at the arrival of the reference register near the
+mean flop insertion, while the ingress gate takes its clock at the trunk's
+west stop. The enable's slack at a corner is
+
+    S = T + g - u - s - a - D - p
+
+where T is the period, g the gate's early clock arrival, u the setup
+uncertainty, s the enable setup of the ICG, a the late arrival of the
+reference register, D the port's input delay of 450 ps and p the delay from
+the port through its input buffer, the wire and the OR gate to the enable pin.
+The table below gives the terms at SS in mode func, from run 23's path and at
+833 ps, first with the gate where release 1.3 has it and then with the gate
+at the planned 130 ps.
+
+===================================  ==========  ==========  ==========
+term (SS, mode func, ps)             1.0 GHz     833 ps      833 ps, plan
+===================================  ==========  ==========  ==========
+T + g                                1,044.6     877.6       956.5
+u                                    -30.0       -25.0       -25.0
+s, ICGx4                             -45.4       -45.4       -45.4
+a                                    -342.9      -342.9      -342.9
+D                                    -450.0      -450.0      -450.0
+p                                    -63.6       -63.6       -63.6
+S                                    +112.6      -49.4       +29.5
+===================================  ==========  ==========  ==========
+
+The enable closes at SS for g of at least 93.9 ps early, or 98.8 ps nominal.
+The trunk therefore places the ingress gate at 130 ps nominal (123.5 ps early),
+20 ps inside the 150 ps bound, by moving pads from below the gate to the
+trunk's west branch ahead of it. The ingress flops stay at 315 ps, so the tree
+below the gate has 185 ps in place of 270 ps, of which release 1.3 spends
+about 150 ps in pads. The OR gate is kept beside the ICG, and placing the ICG
+within 20 um of the sw_rx_valid input buffer should take p from 63.6 to about
+50 ps, which is margin and is not counted above.
+
+At FF in mode func the same path has a = 194.2, p = 34.4, s = 24.9 and the gate
+at 26.0 ps early. The gate at 130 ps SS arrives at about 72 ps at FF, so S is
+833 + 72.0 - 25 - 24.9 - 194.2 - 450 - 34.4 = +176.5 ps. In mode shift the
+port is bounded by the 10,000 ps of the shift constraints and the 10 ns period
+leaves the enable about 9,000 ps. Hold at the enable is met by the reference
+register's early arrival: at FF the port launches at about 176 ps and the gate
+holds until about 80 + 8 ps plus the ICG's hold, some 100 ps of slack, against
+about 170 ps with the gate where it stands.
+
+The targets of the trunk are listed below. Only the ingress gate moves.
+
+==============================  ===========  ==========  ============================
+sink (nominal at SS)            release 1.3  plan        reason
+==============================  ===========  ==========  ============================
+ingress gate                    48.7         130         closes the switch-port enable
+manager gate                    73.3         73          +59.7 ps at 833 ps
+tunnel gates                    97.2         97          +67.8 and +83.8 ps
+bank gates                      about 245    unchanged   +43.6 ps (section 18.3)
+flops                           315          315         the switch's balance
+SRAM clock pins                 303          303         hold gap (section 12.4)
+==============================  ===========  ==========  ============================
+
+Every sink keeps 15 ps inside the window at 295 to 335 ps, and the offsets of
+section 12.5 are read again for the ingress branch after its first tree.
+
+19.4 RTL changes
+~~~~~~~~~~~~~~~~
+
+The grade's RTL is release 1.3's with the two changes below. Both restructure
+logic between the same registers, so every register holds the same value in
+every cycle as in release 1.3, no port or register read can tell them apart,
+and the equivalence proof against release 1.3's RTL pairs the registers one
+for one.
+
+=====  ==============================  ==================================  =========  ====================================
+item   path                            change                              gain, ps   no port sees it
+=====  ==============================  ==================================  =========  ====================================
+C1     the 32-bit counters             the increment split into halves of  about 250  the same count in every cycle; the
+       (UNDERRUNS, DROP_PACKETS,       16 bits, with the upper half's                 carry is the AND of the lower half,
+       LOST_BEATS), bit 0 to bit 31    increment and its select by the                computed beside it
+                                       lower half's all-ones term
+                                       computed in parallel
+C2     credit unit, credit_limit       pending + grant and pending +       about 200  the same pending count in every
+       through the withhold compare    grant + 1 computed side by side                cycle; the returned credit only
+       and the returned credit into    and selected by the returned                   selects between two sums
+       pending                         credit, in place of a carry-in
+                                       that ripples through ten bits
+=====  ==============================  ==================================  =========  ====================================
+
+The gains are read from run 23's paths: the counter spends about 600 ps in an
+OR chain over its 32 bits and the credit path about 360 ps in ten full adders
+after the returned credit. A counter cannot reach its carry into the upper half
+in a bench run (65,536 events), so C1 rests on the equivalence proof, which
+covers every value. The ingress enable needs no RTL change. Taking sw_rx_valid
+out of its enable, with the switch port's input register on the ungated trunk,
+would also close it, at about 140 more ungated flops (98.1% gated), and is kept
+as the fallback if the trunk cannot hold the gate at 130 ps.
+
+The credit return stays at 3 core cycles from buffer read to credit beat
+(make credit-latency on release 1.3), within the 5 that the switch's credit
+loop allows, since neither change adds a register. The one-cycle wake keeps
+its path and cycle.
+
+19.5 Synthesis and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis runs release 1.0's script on the grade's source copy with the
+grade's constraints. It keeps every setting and its reason: cells built 10%
+slower than the constraints for the wires and repairs of placement, registers
+kept by name for the proofs, the regional and bank clock gates as instantiated,
+the small and fractional sizes barred and the FIFO depth of 32. Every
+threshold voltage stays allowed, since the SLVT share is judged on the layout
+against 35%. Placement keeps release 1.3's outline, pins, macro rows, regions,
+guides and density of 0.62, so that the grade replaces release 1.3 in place,
+and times the enables of the clock gates under ideal clocks for the tree to
+come. The floorplan and pin scripts are release 1.0's, so the pins land where
+release 1.3's abstract has them.
+
+19.6 Power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The link rates and the workload's data stay, so the work per second is the
+same. Release 1.3's power at TT on the workload is 26.814 mW: 3.891 mW of clock
+network, 8.231 mW sequential, 1.163 mW combinational, 13.529 mW in the macros
+and 1.047 mW of leakage (run 23). The first three scale at most with the core
+clock's edges, 20% more. The macros take their energy on the edges that their
+bank gates pass, which follow the accesses and not the clock, and their
+leakage stays. The estimate at 1.2 GHz is therefore 26.81 + 0.2 x 13.28 =
+29.5 mW, and 32.0 mW if the bank gates also opened 20% more often. The static
+IR drop scales with the current, from 0.73% (5.1 mV) in run 23 to about 0.80%,
+at most 0.87%, against 3% per rail. More SLVT cells would add leakage, and the
+trial gives their number.
