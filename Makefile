@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
         bank-signoff bank-views bank-picture bank-bench bank-except bank-duty bank-models \
-        check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget clean
+        check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget fast-place-report clean
 
 # The hand-off of release 1.3: routed layout, abstract, timing views,
 # parasitics, netlist, constraints and clock report of the gated design.
@@ -281,6 +281,19 @@ path-budget:
 	  openroad -no_splash -exit -threads 4 scripts/sram_paths.tcl > $(FAST_DIR)/sram_paths.log 2>&1 \
 	  || { tail -5 $(FAST_DIR)/sram_paths.log; exit 1; }
 	grep -E '^(SRAM|Startpoint|Endpoint|.*slack)' $(FAST_DIR)/sram_paths.log | tee $(FAST_DIR)/sram_paths.rpt
+
+# Placed timing of the grade's trial at SS by path class under ideal clocks,
+# and each gate's enable at the clock arrivals that specification 19.3 plans.
+FAST_GATE_PLAN = --gate ingress=130 --gate manager=73 --gate tunnel0=97 --gate tunnel1=97 --gate bank=245 --launch 342.9
+
+fast-place-report: fast-place
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FAST_DIR)/pnr/dp_bam.place.def SDC_FILE=$(abspath constraints/fast/func.sdc) \
+	  PLACE_FACTS=$(FAST_DIR)/pnr/reports/place_facts.tsv \
+	  openroad -no_splash -exit -threads 4 scripts/place_facts.tcl > $(FAST_DIR)/pnr/place_facts.log 2>&1 \
+	  || { tail -5 $(FAST_DIR)/pnr/place_facts.log; exit 1; }
+	$(PYTHON) scripts/path_budget.py $(FAST_DIR)/pnr/reports/place_facts.tsv \
+	  --from-limits signoff/dp_bam_fast.limits.toml --to-limits signoff/dp_bam_fast.limits.toml $(FAST_GATE_PLAN) \
+	  | tee $(FAST_DIR)/pnr/reports/place_classes.rpt
 
 # ----------------------------------------------------------------------------
 # Closure reports
