@@ -17,7 +17,9 @@ check of run 2, R9 on the early sign-off of commit a00d345, and R7 and the
 crossing part of S1 on run 3, the first full pass to GDS. Items G1 to G4 come
 from the review of the release 1.3 plan (dp_bam block specification, section
 18), by a reviewer who had only the requirements and that section, before the
-first layout run of release 1.3.
+first layout run of release 1.3. Items F1 to F11 come from the review of the
+1.2 GHz grade's plan (section 19), by a reviewer who had only the
+requirements, that plan and the specification, before the grade's trial.
 
 The findings are listed below. The runs are those of dp_bam block specification,
 section 15.1.
@@ -146,6 +148,68 @@ D1    The SRAM power account. The documents gave      low       The account is c
       view, which sign-off also counts, and the
       notes said that the macro had no power of
       its own.
+
+F1    The switch port's enable path to the ingress    high      Until the tree exists, the grade's        the trial synthesis and placement   open
+      gate at the grade. Synthesis and placement                constraints give the flops and gates      (p and the planned slack of the
+      time it with ideal clocks, where it shows                 their planned arrivals, so the slack at   path), the grade's routed sign-off
+      about 313 ps for p against the 93.2 ps that               a gate is its planned slack
+      the tree leaves, so sw_rx_valid can land two              (specification 19.1, 19.3).
+      or three levels deep in the activity OR: p of
+      94 to 104 ps gives -1 to -11 ps.
+
+F2    The ingress gate is aimed at 130 ps through     medium    The gate gets an offset of its own, read  the grade's first tree against its  open
+      four to six pads, which read 1 to 4 ps each               after the first tree, and is aimed at     routed clock report
+      earlier routed than estimated, and section                130 ps routed (19.3).
+      12.5 has no offset for a gate pin. At 110 ps
+      routed the enable keeps +10.6 ps.
+
+F3    The grade's bank gates come from the RTL at     medium    The grade's layout flow builds the bank   the grade's clock tree and routed   open
+      the wrapper's drive. Release 1.3's stage chose            gates as release 1.3's stage does, and    clock report
+      ICGx8DC and placed each midway between its                every offset of 12.5 is read again after
+      bank's pins. A weaker gate puts the macros                the first tree (19.3).
+      about 115 ps later (near 418 ps), or, pulled
+      earlier, the bank enable to about -66 ps.
+
+F4    More cell area at the kept outline raises the   medium    The outline is fixed by value in the      the trial placement (die area,      open
+      utilization above the starting 54%. If the                flow settings, and the grade's            floorplan check, utilization)
+      outline followed the netlist's area, the die              utilization is measured and given with
+      would grow to about 21,583 um2 and move every             the trial (19.5).
+      pin.
+
+F5    The plan set no core period for the bench. Run  medium    The grade's configuration runs every      the grade's bench (make fast-       open
+      at 1,000 ps, the workload would give sign-                bench run at 833 ps (19.5).               bench)
+      off's power and IR drop the activity of 1.0
+      GHz, and the lane drop on the routed netlist
+      and the clock ratios of the reset runs would
+      be those of release 1.3.
+
+F6    C1's carry into the upper half is never         medium    The select is the count's event AND the   the grade's bench, coverage and     open
+      reached by the bench, which leaves a branch               lower half's all-ones term. A bench run   mutants, and the equivalence proof
+      and its mutants uncovered; and a select                   that counts past 65,536 events is needed
+      written as the lower half's all-ones term                 before the grade's RTL changes (19.4).
+      alone would step the upper half on an idle
+      cycle at 0xFFFF.
+
+F7    The fallback for the ingress enable, the input  low       C1 and C2 go into a third patch in eco/.  the grade's equivalence proof       open
+      register on the ungated trunk, is not a                   The fallback needs data registers loaded
+      restructure between the same registers, and               on valid and a proof of its own (19.4).
+      the plan did not say where C1 and C2 live.
+
+F8    The plan said synthesis must find about 160     low       The need is stated per class (19.2).      the trial synthesis                 open
+      ps. It needs 199.6 ps on the counters and
+      187.7 ps on the credit unit, so C2's gain of
+      about 200 ps leaves little at synthesis.
+
+F9    The budget table left out the crossings from    low       Both classes are added, at +671.7 and     make path-budget                    passed
+      dpN_clk to core_clk and from core_clk to hclk,            +630.7 ps (19.2).
+      which the period also bounds.
+
+F10   Pads on the trunk's shared west segment would   low       The pads sit on a branch that feeds the   the grade's routed clock report     open
+      move the manager gate to about 154 ps and the             ingress gate alone (19.3).
+      tunnel gates to about 178 ps, over 150 ps.
+
+F11   The power text counted the leakage twice, and   low       Corrected (19.6).                         the grade's sign-off power and IR   open
+      the IR figure's voltage was not given.                                                              drop
 ====  ==============================================  ========  ========================================  ==================================  ======
 
 In run 3 all 600 SRAM input pins meet hold at FF after the clock tree, on

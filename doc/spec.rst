@@ -1950,6 +1950,27 @@ One core period still keeps a Gray pointer within one increment, because the
 write side can move its pointer on every core edge. The shift constraints do
 not depend on core_clk's functional period and are read unchanged.
 
+Before the clock tree is built, synthesis and placement time every path with
+ideal clocks, which would give the switch port's path to the ingress gate
+about 313 ps where it has 93 ps (section 19.3). The grade's constraints
+therefore give core_clk and the gates their planned arrivals until the tree
+exists, and the timer then judges the propagated clocks alone. The flops get
+315 ps. Each gate gets its planned nominal arrival less 5% OCV and less 27.9
+ps, by which the launching register's late arrival (342.9 ps in run 23)
+exceeds 315 ps, so that the slack at a gate under these latencies is the
+planned slack of section 19.3.
+
+==============  =============  ==================
+clock pin       plan, nominal  latency before the
+                               tree
+==============  =============  ==================
+flops, macros   315            315
+ingress gate    130            95.6
+manager gate    73             41.4
+tunnel gates    97             64.3
+bank gates      245            204.9
+==============  =============  ==================
+
 19.2 Budgets at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1984,6 +2005,10 @@ core_clk to dp1_clk crossing (bound)            78      +651.5      +484.5      
 reset ports (bound)                             7       +677.6      +510.6      dp0_rst_n to its core stage
 hclk to core_clk crossing (bound)               25      +782.6      +615.6      AHB write data to command_data
 scan_in in mode func (bound)                    10      +804.6      +637.6      scan_in[6]
+dp1_clk to core_clk crossing (bound)            6       +838.7      +671.7      read_gray[3] to its first stage
+dp0_clk to core_clk crossing (bound)            6       +844.2      +677.2      read_gray[1] to its first stage
+core_clk to dp0_clk crossing (bound)            78      +715.3      +548.3      FIFO words to tx_k and tx_data
+core_clk to hclk crossing (bound)               39      +797.7      +630.7      ahb_error to ahb_hrdata
 ==============================================  ======  ==========  ==========  ==================================
 
 Only the ingress enable fails by moving the period, and the counters and the
@@ -1991,8 +2016,9 @@ credit unit keep too little for a new layout's spread. Release 1.3's RTL at
 synthesis, which builds its cells 10% slower than the constraints, showed
 -37.6 ps on the underrun counters and -25.7 ps on the credit unit at 1,000 ps,
 which the layout flow then recovered. At 833 ps synthesis must find about
-160 ps more on those paths by structure, and the changes of section 19.4 give
-it that. The one-cycle wake (header register through the hop-ID compare to a
+200 ps on the counters and 188 ps on the credit unit by structure, and the
+changes of section 19.4 give it that, the credit unit's with little to spare
+at synthesis. The one-cycle wake (header register through the hop-ID compare to a
 tunnel gate) has +237.2 ps in release 1.3 and +75.2 ps at 833 ps, with the
 tunnel gates where they stand.
 
@@ -2025,14 +2051,24 @@ p                                    -63.6       -63.6       -63.6
 S                                    +112.6      -49.4       +29.5
 ===================================  ==========  ==========  ==========
 
-The enable closes at SS for g of at least 93.9 ps early, or 98.8 ps nominal.
-The trunk therefore places the ingress gate at 130 ps nominal (123.5 ps early),
-20 ps inside the 150 ps bound, by moving pads from below the gate to the
-trunk's west branch ahead of it. The ingress flops stay at 315 ps, so the tree
-below the gate has 185 ps in place of 270 ps, of which release 1.3 spends
-about 150 ps in pads. The OR gate is kept beside the ICG, and placing the ICG
-within 20 um of the sw_rx_valid input buffer should take p from 63.6 to about
-50 ps, which is margin and is not counted above.
+The enable closes at SS for g of at least 93.9 ps early, or 98.8 ps nominal,
+and with g at 123.5 ps for p of at most 93.2 ps. The trunk therefore places the
+ingress gate at 130 ps nominal (123.5 ps early), 20 ps inside the 150 ps bound,
+by moving pads from below the gate to a branch that splits from the trunk
+ahead of the manager tap and feeds the ingress gate alone, so that no other
+gate moves. The gate is aimed at 130 ps on the routed design, with an offset
+of its own read after the first tree (section 12.5), since pads read earlier
+routed than estimated. The ingress flops stay at 315 ps, so the tree below the
+gate has 185 ps in place of 270 ps, of which release 1.3 spends about 150 ps
+in pads.
+
+In release 1.3 p runs through the OR gate that the release 1.1 ECO placed
+beside the ICG, one gate from the enable pin. The grade synthesizes the
+patched RTL, in which sw_rx_valid is one term of the ingress activity OR, so
+synthesis must keep it on the last gate before the enable. It does so only if
+it sees the budget, which the latencies of section 19.1 give it. Placing the
+ICG within 20 um of the sw_rx_valid input buffer should take p to about 50
+ps, which is margin and is not counted above.
 
 At FF in mode func the same path has a = 194.2, p = 34.4, s = 24.9 and the gate
 at 26.0 ps early. The gate at 130 ps SS arrives at about 72 ps at FF, so S is
@@ -2051,31 +2087,38 @@ sink (nominal at SS)            release 1.3  plan        reason
 ingress gate                    48.7         130         closes the switch-port enable
 manager gate                    73.3         73          +59.7 ps at 833 ps
 tunnel gates                    97.2         97          +67.8 and +83.8 ps
-bank gates                      about 245    unchanged   +43.6 ps (section 18.3)
+bank gates                      about 245    245         +43.6 ps (section 18.3)
 flops                           315          315         the switch's balance
 SRAM clock pins                 303          303         hold gap (section 12.4)
 ==============================  ===========  ==========  ============================
 
-Every sink keeps 15 ps inside the window at 295 to 335 ps, and the offsets of
-section 12.5 are read again for the ingress branch after its first tree.
+Every sink keeps 15 ps inside the window at 295 to 335 ps. The grade's tree is
+built anew from its netlist, so the offsets of section 12.5 are read again for
+every branch after the first tree. The bank gates come from the RTL at the
+wrapper's drive, and the grade's layout flow builds them as release 1.3's
+stage does (section 18.1): ICGx8DC, midway between the bank's two clock pins,
+with the pads of its chain above it. A weaker gate would put the macros about
+115 ps later, out of the window.
 
 19.4 RTL changes
 ~~~~~~~~~~~~~~~~
 
-The grade's RTL is release 1.3's with the two changes below. Both restructure
-logic between the same registers, so every register holds the same value in
-every cycle as in release 1.3, no port or register read can tell them apart,
-and the equivalence proof against release 1.3's RTL pairs the registers one
-for one.
+The grade's RTL is release 1.3's with the two changes below, as a third patch
+in eco/ that make applies after release 1.3's, so that rtl/ and both patches
+stay as they are. Both restructure logic between the same registers, so every
+register holds the same value in every cycle as in release 1.3, no port or
+register read can tell them apart, and the equivalence proof against release
+1.3's RTL pairs the registers one for one.
 
 =====  ==============================  ==================================  =========  ====================================
 item   path                            change                              gain, ps   no port sees it
 =====  ==============================  ==================================  =========  ====================================
 C1     the 32-bit counters             the increment split into halves of  about 250  the same count in every cycle; the
-       (UNDERRUNS, DROP_PACKETS,       16 bits, with the upper half's                 carry is the AND of the lower half,
-       LOST_BEATS), bit 0 to bit 31    increment and its select by the                computed beside it
-                                       lower half's all-ones term
-                                       computed in parallel
+       (UNDERRUNS, DROP_PACKETS,       16 bits, with the upper half's                 carry is the count's event AND the
+       LOST_BEATS), bit 0 to bit 31    increment and its select (the                  lower half's all-ones term,
+                                       count's event AND the lower half's             computed beside the lower half
+                                       all-ones term) computed in
+                                       parallel
 C2     credit unit, credit_limit       pending + grant and pending +       about 200  the same pending count in every
        through the withhold compare    grant + 1 computed side by side                cycle; the returned credit only
        and the returned credit into    and selected by the returned                   selects between two sums
@@ -2085,12 +2128,18 @@ C2     credit unit, credit_limit       pending + grant and pending +       about
 
 The gains are read from run 23's paths: the counter spends about 600 ps in an
 OR chain over its 32 bits and the credit path about 360 ps in ten full adders
-after the returned credit. A counter cannot reach its carry into the upper half
-in a bench run (65,536 events), so C1 rests on the equivalence proof, which
-covers every value. The ingress enable needs no RTL change. Taking sw_rx_valid
-out of its enable, with the switch port's input register on the ungated trunk,
-would also close it, at about 140 more ungated flops (98.1% gated), and is kept
-as the fallback if the trunk cannot hold the gate at 130 ps.
+after the returned credit. The equivalence proof covers every value of C1. The
+bench reaches the carry into the upper half only if a run counts past 65,536
+events: LOST_BEATS at one beat a cycle takes 54.6 us at 833 ps, which fits the
+bench's time. Without such a run the carry's branch and its mutants are not
+reached, and the grade's coverage and mutants would show it. The ingress
+enable needs no RTL change. Taking sw_rx_valid out of its enable, with the
+switch port's input register on the ungated trunk, would also close it, at
+about 140 more ungated flops (98.1% gated). It is kept as the fallback if the
+trunk cannot hold the gate at 130 ps. It is not a restructure between the same
+registers, since the ungated data bits would follow the port while the gate is
+closed, so it would need the data registers loaded on valid and a proof of its
+own.
 
 The credit return stays at 3 core cycles from buffer read to credit beat
 (make credit-latency on release 1.3), within the 5 that the switch's credit
@@ -2101,28 +2150,40 @@ its path and cycle.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis runs release 1.0's script on the grade's source copy with the
-grade's constraints. It keeps every setting and its reason: cells built 10%
+grade's constraints, including the planned latencies of section 19.1. It keeps every setting and its reason: cells built 10%
 slower than the constraints for the wires and repairs of placement, registers
 kept by name for the proofs, the regional and bank clock gates as instantiated,
 the small and fractional sizes barred and the FIFO depth of 32. Every
 threshold voltage stays allowed, since the SLVT share is judged on the layout
 against 35%. Placement keeps release 1.3's outline, pins, macro rows, regions,
 guides and density of 0.62, so that the grade replaces release 1.3 in place,
-and times the enables of the clock gates under ideal clocks for the tree to
-come. The floorplan and pin scripts are release 1.0's, so the pins land where
-release 1.3's abstract has them.
+and times the enables of the clock gates at the planned latencies. The
+outline is fixed by value in the flow settings (core 169.074 x 120.960 um, die
+171.234 x 123.120 um) and is not derived from the netlist's area, so more cell
+area raises the utilization instead of moving the pins. The requirements' 54%
+is the starting utilization of the frozen outline, and the floorplan check
+holds the outline. The grade's utilization is measured on its scan netlist
+and given with the trial. The floorplan and pin scripts are release 1.0's, so
+the pins land where release 1.3's abstract has them.
+
+The grade's bench runs every run at 833 ps, since its design description gives
+core_clk that period and the sign-off adds it to every run. Sign-off's power
+and IR drop therefore take their activity from the workload at 1.2 GHz, and
+the lane drop on the routed netlist runs at that period.
 
 19.6 Power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The link rates and the workload's data stay, so the work per second is the
 same. Release 1.3's power at TT on the workload is 26.814 mW: 3.891 mW of clock
-network, 8.231 mW sequential, 1.163 mW combinational, 13.529 mW in the macros
-and 1.047 mW of leakage (run 23). The first three scale at most with the core
+network, 8.231 mW sequential, 1.163 mW combinational and 13.529 mW in the
+macros (run 23). These groups include the leakage, 1.047 mW, of which the
+macros take about 1.03 mW. The first three groups scale at most with the core
 clock's edges, 20% more. The macros take their energy on the edges that their
 bank gates pass, which follow the accesses and not the clock, and their
-leakage stays. The estimate at 1.2 GHz is therefore 26.81 + 0.2 x 13.28 =
-29.5 mW, and 32.0 mW if the bank gates also opened 20% more often. The static
-IR drop scales with the current, from 0.73% (5.1 mV) in run 23 to about 0.80%,
-at most 0.87%, against 3% per rail. More SLVT cells would add leakage, and the
+leakage stays. The estimate at 1.2 GHz is therefore 26.81 + 0.2 x 13.27 =
+29.5 mW. If the bank gates also opened 20% more often, the macros' 12.50 mW of
+clock energy would add 2.5 mW more, 32.0 mW. Sign-off's static IR drop, 0.73%
+(5.095 mV, at 0.7 V) in run 23, scales with the current to about 0.80% and at
+most 0.87%, against 3% per rail. More SLVT cells would add leakage, and the
 trial gives their number.
