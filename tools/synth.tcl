@@ -58,7 +58,7 @@ set sdc_file constraints/func.sdc
 if {[info exists ::env(SYNTH_SDC)]} {
     set sdc_file $::env(SYNTH_SDC)
 }
-read_sdc -read_dir /opt/signoff $sdc_file
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc_file
 
 # Cells are built 5% slower than the constraints say, to leave room for the
 # wires and repair of placement.
