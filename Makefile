@@ -256,12 +256,12 @@ FAST_PERIOD := 0.833
 
 fast-tree: $(FAST_DESIGN)
 
-$(FAST_DESIGN): eco/counted_beats.patch eco/bank_clock_gating.patch design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/eco_design.py
+$(FAST_DESIGN): constraints/fast/func.sdc eco/counted_beats.patch eco/bank_clock_gating.patch design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/eco_design.py
 	rm -rf $(FAST_TREE) && mkdir -p $(FAST_TREE)
 	cp -r rtl tb design.json $(FAST_TREE)/
 	patch -d $(FAST_TREE) -p1 --quiet --no-backup-if-mismatch < eco/counted_beats.patch
 	patch -d $(FAST_TREE) -p1 --quiet --no-backup-if-mismatch < eco/bank_clock_gating.patch
-	$(PYTHON) scripts/eco_design.py $(FAST_TREE) core_clk=$(FAST_PERIOD) > $@.part
+	$(PYTHON) scripts/eco_design.py $(FAST_TREE) --period core_clk=$(FAST_PERIOD) --sdc constraints/fast/func.sdc > $@.part
 	mv $@.part $@
 
 fast-bench: fast-tree
@@ -282,17 +282,16 @@ path-budget:
 	  || { tail -5 $(FAST_DIR)/sram_paths.log; exit 1; }
 	grep -E '^(SRAM|Startpoint|Endpoint|.*slack)' $(FAST_DIR)/sram_paths.log | tee $(FAST_DIR)/sram_paths.rpt
 
-# Placed timing of the grade's trial at SS by path class under ideal clocks,
-# and each gate's enable at the clock arrivals that specification 19.3 plans.
-FAST_GATE_PLAN = --gate ingress=130 --gate manager=73 --gate tunnel0=97 --gate tunnel1=97 --gate bank=245 --launch 342.9
-
+# Placed timing of the grade's trial at SS by path class. The grade's
+# constraints give the clocks their planned arrivals before the tree, so a
+# gate's slack here is its planned slack.
 fast-place-report: fast-place
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FAST_DIR)/pnr/dp_bam.place.def SDC_FILE=$(abspath constraints/fast/func.sdc) \
 	  PLACE_FACTS=$(FAST_DIR)/pnr/reports/place_facts.tsv \
 	  openroad -no_splash -exit -threads 4 scripts/place_facts.tcl > $(FAST_DIR)/pnr/place_facts.log 2>&1 \
 	  || { tail -5 $(FAST_DIR)/pnr/place_facts.log; exit 1; }
 	$(PYTHON) scripts/path_budget.py $(FAST_DIR)/pnr/reports/place_facts.tsv \
-	  --from-limits signoff/dp_bam_fast.limits.toml --to-limits signoff/dp_bam_fast.limits.toml $(FAST_GATE_PLAN) \
+	  --from-limits signoff/dp_bam_fast.limits.toml --to-limits signoff/dp_bam_fast.limits.toml \
 	  | tee $(FAST_DIR)/pnr/reports/place_classes.rpt
 
 # ----------------------------------------------------------------------------

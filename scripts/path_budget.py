@@ -104,10 +104,6 @@ def main():
     parser.add_argument("facts", help="the sign-off timing facts of mode func at SS")
     parser.add_argument("--from-limits", required=True)
     parser.add_argument("--to-limits", required=True)
-    parser.add_argument("--gate", action="append", default=[],
-                        help="planned nominal clock arrival of a gate under ideal clocks, NAME=PS")
-    parser.add_argument("--launch", type=float, default=0.0,
-                        help="planned late clock arrival of the launching registers, ps")
     args = parser.parse_args()
 
     period, uncertainty = core_clock(args.from_limits)
@@ -118,10 +114,6 @@ def main():
         "none": 0.0,
     }
     moves = {kind: move or 0.0 for kind, move in moves.items()}
-    planned = {}
-    for setting in args.gate:
-        name, _, value = setting.partition("=")
-        planned[name] = float(value)
     clock_of, paths = read_facts(args.facts)
 
     worst = {}
@@ -140,24 +132,6 @@ def main():
         slack, kind, end, start = worst[name]
         move = moves[kind]
         print(f"{name:44} {count[name]:6d} {slack:8.1f} {move:7.1f} {slack + move:9.1f}  {end} <- {start}")
-
-    # Enables against the planned clock arrivals, the gate early and the
-    # launching register late, with 5% OCV on the gate
-    if planned:
-        print()
-        print(f"Gate enables at the planned arrivals, launch {args.launch:.1f} ps late")
-        print()
-        print(f"{'class':44} {'ideal':>8} {'gate':>7} {'planned':>9}")
-        for name in sorted(worst):
-            if "gate enable" not in name:
-                continue
-            gate = "bank" if name.startswith("bank") else name.split()[0]
-            if gate not in planned:
-                fail(f"no planned arrival for the {gate} gate")
-            early = 0.95 * planned[gate]
-            slack = worst[name][0] + moves[worst[name][1]]
-            print(f"{name:44} {slack:8.1f} {early:7.1f} {slack + early - args.launch:9.1f}")
-
 
 main()
 

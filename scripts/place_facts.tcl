@@ -57,6 +57,12 @@ foreach pin [get_pins -hierarchical */ENA] {
   }
 }
 close $facts
+
+# The switch port's path to each gate enable, and the worst hold paths
+set paths_file [env_or PLACE_PATHS [file rootname $facts_file]_paths.rpt]
+report_checks -path_delay max -from [get_ports sw_rx_valid] -to [get_pins -hierarchical */ENA] \
+  -format full_clock_expanded -digits 1 > $paths_file
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $paths_file
 if {$count == 0} {
   puts stderr "place_facts: no setup path"
   exit 1
