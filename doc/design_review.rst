@@ -20,6 +20,7 @@ from the review of the release 1.3 plan (dp_bam block specification, section
 first layout run of release 1.3. Items F1 to F11 come from the review of the
 1.2 GHz grade's plan (section 19), by a reviewer who had only the
 requirements, that plan and the specification, before the grade's trial.
+Item F12 was found by that trial, run 25.
 
 The findings are listed below. The runs are those of dp_bam block specification,
 section 15.1.
@@ -170,7 +171,7 @@ F3    The grade's bank gates come from the RTL at     medium    The grade's layo
       about 115 ps later (near 418 ps), or, pulled
       earlier, the bank enable to about -66 ps.
 
-F4    More cell area at the kept outline raises the   medium    The outline is fixed by value in the      the trial placement (die area,      open
+F4    More cell area at the kept outline raises the   medium    The outline is fixed by value in the      the trial placement (die area,      passed
       utilization above the starting 54%. If the                flow settings, and the grade's            floorplan check, utilization)
       outline followed the netlist's area, the die              utilization is measured and given with
       would grow to about 21,583 um2 and move every             the trial (19.5).
@@ -195,7 +196,7 @@ F7    The fallback for the ingress enable, the input  low       C1 and C2 go int
       restructure between the same registers, and               on valid and a proof of its own (19.4).
       the plan did not say where C1 and C2 live.
 
-F8    The plan said synthesis must find about 160     low       The need is stated per class (19.2).      the trial synthesis                 open
+F8    The plan said synthesis must find about 160     low       The need is stated per class (19.2).      the trial synthesis                 passed
       ps. It needs 199.6 ps on the counters and
       187.7 ps on the credit unit, so C2's gain of
       about 200 ps leaves little at synthesis.
@@ -210,6 +211,11 @@ F10   Pads on the trunk's shared west segment would   low       The pads sit on 
 
 F11   The power text counted the leakage twice, and   low       Corrected (19.6).                         the grade's sign-off power and IR   open
       the IR figure's voltage was not given.                                                              drop
+
+F12   Found by the trial (run 25). Release 1.0's pin  medium    The grade's floorplan places each pin at  the grade's floorplan against       open
+      placer orders each group from the netlist, and            the position, layer and order of release  release 1.3's abstract
+      383 of the grade's 419 pins moved along their             1.3's abstract and does not run the pin
+      edges from release 1.3's positions.                       placer (19.7).
 ====  ==============================================  ========  ========================================  ==================================  ======
 
 In run 3 all 600 SRAM input pins meet hold at FF after the clock tree, on

@@ -1908,6 +1908,7 @@ rerouted nets, one over the goal, and the stage now shares one scan-enable net
 between a tunnel's two gates, which run 21 confirmed. The runs and their
 figures are recorded in Runs 20 to 22: SRAM bank clock gating 1.3.
 
+--------------------------
 19 1.2 GHz grade (planned)
 --------------------------
 
@@ -2103,9 +2104,10 @@ with the pads of its chain above it. A weaker gate would put the macros about
 19.4 RTL changes
 ~~~~~~~~~~~~~~~~
 
-The grade's RTL is release 1.3's with the two changes below, as a third patch
-in eco/ that make applies after release 1.3's, so that rtl/ and both patches
-stay as they are. Both restructure logic between the same registers, so every
+The plan named the two changes below for the grade's RTL, as a third patch in
+eco/ that make applies after release 1.3's, so that rtl/ and both patches stay
+as they are. The trial (section 19.7) met both paths without them, so they are
+kept as fallbacks for the routed grade. Both restructure logic between the same registers, so every
 register holds the same value in every cycle as in release 1.3, no port or
 register read can tell them apart, and the equivalence proof against release
 1.3's RTL pairs the registers one for one.
@@ -2163,8 +2165,8 @@ outline is fixed by value in the flow settings (core 169.074 x 120.960 um, die
 area raises the utilization instead of moving the pins. The requirements' 54%
 is the starting utilization of the frozen outline, and the floorplan check
 holds the outline. The grade's utilization is measured on its scan netlist
-and given with the trial. The floorplan and pin scripts are release 1.0's, so
-the pins land where release 1.3's abstract has them.
+and given with the trial. The pins must land where release 1.3's abstract
+has them, and release 1.0's pin placer does not put them there (section 19.7).
 
 The grade's bench runs every run at 833 ps, since its design description gives
 core_clk that period and the sign-off adds it to every run. Sign-off's power
@@ -2187,3 +2189,46 @@ clock energy would add 2.5 mW more, 32.0 mW. Sign-off's static IR drop, 0.73%
 (5.095 mV, at 0.7 V) in run 23, scales with the current to about 0.80% and at
 most 0.87%, against 3% per rail. More SLVT cells would add leakage, and the
 trial gives their number.
+
+19.7 Trial and corrections
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 25 synthesized and placed release 1.3's RTL unchanged at 833 ps with the
+grade's constraints (Runs 25: trial placement of the 1.2 GHz grade). Every
+path class met setup at its planned arrival with placement-estimated wires,
+the worst at +50.6 ps. The table below sets the trial against the plan's
+estimates for the classes that the plan called tight.
+
+==========================================  ==========  ==========
+class (SS, mode func)                       plan        run 25
+==========================================  ==========  ==========
+ingress gate enable from sw_rx_valid        +29.5       +55.2
+32-bit counters                             +4.3        +116.7
+other registers (credit unit)               +28.9       +51.3
+bank gate enables                           +43.6       +128.0
+==========================================  ==========  ==========
+
+The plan is corrected as follows.
+
+- Section 19.2 moved release 1.3's routed slack by the period alone.
+  Synthesis at 833 ps builds the counters and the credit unit faster, and
+  its own estimates there are +27.3 and +5.4 ps. C1 and C2 are therefore not
+  made. They stay the remedy if the routed grade leaves either class under 25
+  ps, and F6 to F8 apply to them only then.
+- The ingress enable's p is 24.3 ps in the trial, with sw_rx_valid on the
+  last gate before the enable and the ICG 1.5 um from the port, where the
+  plan took release 1.3's 63.6 ps. The tree stage places the gate at its tap
+  near x = 20 um and the port gets its input buffer back, so the plan keeps
+  63.6 ps as its bound. The ICG is the wrapper's ICGx2, with 59.0 ps of setup
+  where the plan took 45.4 ps for ICGx4. At 63.6 ps and 59.0 ps the enable
+  keeps +15.9 ps, so the tree stage gives the ingress gate ICGx4, as release
+  1.3 has.
+- The pin placer of release 1.0's floorplan orders each group from the
+  netlist, and 383 of the 419 pins of the trial moved along their edge. The
+  grade's floorplan must therefore place each pin at the position, layer and
+  order of release 1.3's abstract, read from the abstract that make builds
+  for release 1.3, and not run the pin placer.
+- The utilization at the floorplan is 54.00% and the placed standard-cell area
+  5,495.0 um2, against 5,509.1 um2 for release 1.0 placed, so the outline
+  holds the grade with the density of 0.62. The SLVT share is 1.84% placed.
+

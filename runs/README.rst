@@ -39,6 +39,7 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 22    e3d8ce5     1.3 release run, PASS    +112.6  0        +10.0   0         0      5,753      r20_bank_gating.rst
 23    c313d39     1.4 bench, all PASS      +112.6  0        +10.0   0         0      5,753      r23_bench.rst
 24    f868e26     1.4 release run, PASS    +112.6  0        +10.0   0         0      5,753      r23_bench.rst
+25    c5760e5     1.2 GHz grade, placement +50.6   0        -5.1    -         -      5,495      r25_fast_trial.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -75,6 +76,10 @@ three releases with layouts equal to run 21's and gave SIGNOFF PASS for all
 three. Run 24 is the release run of the release 1.3 configuration on run 23's
 build, at the commit tagged v1.4. runs/signoff.csv holds the figures that runs 21 and 23 recorded, equal
 in both, for the three configurations, dp_bam, dp_bam_eco and dp_bam_bank.
+Run 25 is the trial of the 1.2 GHz grade, release 1.3's RTL synthesized and
+placed at 833 ps, and stops at placement. Its slack is placed slack at the
+planned clock arrivals, its hold is before repair and its area is placed
+standard-cell area.
 The verdict lines of
 run 6 are below::
 

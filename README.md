@@ -39,6 +39,18 @@ The releases are listed below.
 | 1.2 | v1.2 (bb5b573) | power and area recovery on 1.1 | not signed off, not carried forward |
 | 1.3 | v1.3 (e3d8ce5) | SRAM bank clock gating, by an ECO on 1.1 | signed off |
 | 1.4 | v1.4 (f868e26) | the testbench completed, bench only; the layouts of 1.0, 1.1 and 1.3 unchanged | signed off |
+| 1.2 GHz grade | - | core_clk at 833 ps, to replace 1.3 in place | planned and tried to placement, not built |
+
+The 1.2 GHz grade is planned in dp_bam block specification, section 19, with
+its design review (items F1 to F12 of doc/design_review.rst), and has not been
+built. Its trial, run 25 at commit c5760e5, synthesized and placed release
+1.3's RTL unchanged at 833 ps with the grade's constraints and the planned
+clock arrivals: placed setup WNS +50.6 ps at SS (credit unit), the switch
+port's enable to the ingress gate +55.2 ps, the counters +116.7 ps, SLVT 1.84%,
+utilization 54.00% at the floorplan and 5,495.0 um2 of placed standard cells.
+The trial moved 383 of the 419 pins, which the grade's floorplan must place
+from release 1.3's abstract. The record is
+[runs/r25_fast_trial.rst](runs/r25_fast_trial.rst).
 
 Changed in release 1.4: the bench tests each reset alone, in mid-traffic and
 with an access in the first cycle after it, as dp_bam block specification,
@@ -209,6 +221,9 @@ scan check, and the credit-latency, four-state and scan-shift simulations.
 | `make bank-duty` | each SRAM bank's enabled clock edges on the workload run of release 1.1 |
 | `make bank-models` | every port arc of release 1.3's SS and FF models against release 1.1's |
 | `make bank-margins` | setup endpoints within 25 and 50 ps of zero at SS, releases 1.1 and 1.3 |
+| `make fast-bench` | the sign-off command's lock, design and bench checks of the 1.2 GHz grade's configuration, release 1.3's sources at 833 ps |
+| `make path-budget` | release 1.3's routed setup slack by path class, moved to the grade's period, and its worst SRAM paths |
+| `make fast-place-report` | the grade's trial synthesis and placement in build/fast, with its placed timing by path class |
 | `make layout-digest` | checksums of the routed DEF and GDS of releases 1.0, 1.1 and 1.3, the GDS also with its write dates zeroed |
 | `make eco-gds` | the release 1.1 ECO on release 1.0's routed database, in build/eco/pnr |
 | `make eco-bench` | the sign-off command's lock, design and bench checks of the release 1.1 patch |
