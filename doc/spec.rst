@@ -1115,8 +1115,9 @@ reset_core         core_rst_n alone in mid-traffic after an odd count of accesse
                    core idle, a lane change during the reset, and beats on edges 2
                    and 4 after core_rst_n rises, of which only the second is taken.
                    From release 1.1, the settings in use before the reset written
-                   again while lane changes hold the first recomputation open, at
-                   four hclk phases to core_clk
+                   again while lane changes hold the first recomputation open, with
+                   the hclk edge that releases the reset 0.23, 0.48, 0.73 and 0.98
+                   of a core period after a core_clk edge
 
 reset_link         dp0_rst_n and dp1_rst_n alone, in mid-TU at swept phases to         R1, S1, S4
                    core_clk and with the tunnel idle and its gate closed. TUNn_LIMITS
@@ -1133,7 +1134,7 @@ link_first_access  each link reset in a packet's header gap once its buffer has 
                    words lost than were undelivered at the reset, no credit beat
                    while the link is stopped, TUNn_LIMITS read at swept times
                    across the release and TUNn_CREDITS 21 to 28 core cycles after
-                   it
+                   it, 21 to 29 at a core period of 0.833 ns
 
 reset_ahb          hresetn alone in mid-traffic with writes in flight and driven       R1, R4
                    during the reset, and with the manager idle. The shortest pulse of
@@ -1162,6 +1163,18 @@ credit_fault       release 1.1 on. Header and payload beats sent without credit:
                    interface, section 2.1 gives them, no credit beat on the swept
                    path, and every word of the streaming tunnel in order
 =================  ==================================================================  ==================
+
+The bench takes the core period from the period of core_clk that the sign-off
+passes to every run, so that each run means the same at 1.0 ns and at the
+0.833 ns of the 1.2 GHz grade. Every wait, window, sweep and bound of the bench
+that counts core cycles is written in core periods, and every phase within a
+core cycle as a fraction of the core period. Waits in hclk or link clock time,
+such as AHB transfers and link resets that need not outlast a core timer, and
+waits that only let traffic flow are written in ns. The hclk edges keep one phase to core_clk only where the hclk
+period is a multiple of the core period, so reset_core stretches one hclk low
+phase to place the edge that releases the core reset, and the later edges move
+on from it. The register reads of link_first_access start on hclk edges, and
+their start is swept over one hclk period in ns.
 
 15.2 Model checks
 ~~~~~~~~~~~~~~~~~
