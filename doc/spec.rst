@@ -1114,10 +1114,13 @@ reset_core         core_rst_n alone in mid-traffic after an odd count of accesse
                    a dp1 reset, access in the first hclk cycle after it. With the
                    core idle, a lane change during the reset, and beats on edges 2
                    and 4 after core_rst_n rises, of which only the second is taken.
-                   From release 1.1, the settings in use before the reset written
-                   again while lane changes hold the first recomputation open, with
-                   the hclk edge that releases the reset 0.23, 0.48, 0.73 and 0.98
-                   of a core period after a core_clk edge
+                   A header on edge 3 and its payload beat on edge 4 counted as
+                   taken or as ignored. After each of these trials both tunnels are
+                   enabled with nothing sent, and no word and no short credit grant
+                   may follow. From release 1.1, the settings in use before the
+                   reset written again while lane changes hold the first
+                   recomputation open, with the hclk edge that releases the reset
+                   0.23, 0.48, 0.73 and 0.98 of a core period after a core_clk edge
 
 reset_link         dp0_rst_n and dp1_rst_n alone, in mid-TU at swept phases to         R1, S1, S4
                    core_clk and with the tunnel idle and its gate closed. TUNn_LIMITS
@@ -1143,7 +1146,10 @@ reset_ahb          hresetn alone in mid-traffic with writes in flight and driven
                    reset edge answers as in reset, a cut write is done whole or not
                    at all and never after the release, the first transfer after each
                    release is served within 14 wait states, and ahb_irq returns
-                   within 4 hclk cycles
+                   within 4 hclk cycles. A write on the first reset edge gets data
+                   that the register does not hold. A W1C write of LANE cut at each
+                   of 10 edges, in both parities of the request toggle, while a lane
+                   change sets LANE again 10 core cycles into the reset
 
 registers          every register and field, ERROR cases, W1C, back-to-back accesses   R3, S3
                    after the manager idles, IRQ clears with the tunnel and ingress
@@ -1156,10 +1162,13 @@ credit_fault       release 1.1 on. Header and payload beats sent without credit:
                    with both tunnels disabled and the ingress gate long closed, then
                    one a trial on each edge from t + 12 to t + 24 after the last
                    clear beat, across the edge t + 18 from which neither tunnel is
-                   enabled and no credit is outstanding. The sweep is run for the
-                   disable of tunnel 0, of tunnel 1 and of both, with the other
-                   tunnel idle, and for each tunnel again with the other enabled and
-                   streaming. DROP_PACKETS, LOST_BEATS and IRQ_STATUS as dp_bam
+                   enabled and no credit is outstanding, and the other kind of beat
+                   again from t + 14 to t + 21. The sweep is run for the disable of
+                   tunnel 0, of tunnel 1 and of both, with the other tunnel idle,
+                   and for each tunnel again with the other enabled and streaming
+                   back to back across the disable and the guard, up to the edge
+                   before the beat and from the edge after it. DROP_PACKETS,
+                   LOST_BEATS and IRQ_STATUS as dp_bam
                    interface, section 2.1 gives them, no credit beat on the swept
                    path, and every word of the streaming tunnel in order
 =================  ==================================================================  ==================
@@ -1384,11 +1393,14 @@ core_rst_n  mid-traffic  reset_core, with tunnel 1     transfers started during 
 
 core_rst_n  first cycle  reset_core, a write and       the write taken or not as dp_bam interface, section
                          reads in the first hclk       7 allows, with its value read back, and transfers
-                         cycle, beats on edges 2 and   from 4 hclk cycles on served. The beat on edge 2
-                         4 after core_rst_n rises, a   ignored, the beat on edge 4 counted (exactly from
-                         lane change during the reset  release 1.1), no entry stored, credit returned or
-                                                       word sent. The starting lane state at the end of the
-                                                       reset, and LANE set by the next change
+                         cycle, beats on edges 2, 3    from 4 hclk cycles on served. The beat on edge 2
+                         and 4 after core_rst_n        ignored, the beat on edge 4 counted (exactly from
+                         rises, a lane change during   release 1.1, and on every release after a beat on
+                         the reset                     edge 3), the counts of a header on edge 3 those of
+                                                       one outcome, taken or ignored, no entry stored,
+                                                       credit returned or word sent, also once both
+                                                       tunnels are enabled. The starting lane state at the
+                                                       end of the reset, and LANE set by the next change
 
 dpN_rst_n   alone        reset_link,                   dpN_tx_valid at 0 after the first dpN_clk edge of
                          link_first_access and         the reset, the words of the link in order with none
@@ -1411,14 +1423,15 @@ dpN_rst_n   first cycle  link_first_access, a read of  every word against the mo
 
 hresetn     alone        reset_ahb, with the manager   every edge of the reset answered as in reset
                          idle and with both tunnels    (HREADYOUT 1, HRESP 0, ahb_irq 0), the registers
-                         streaming                     kept, a write driven during the reset ignored, both
-                                                       links with none lost
+                         streaming                     kept, a write driven during the reset ignored, and
+                                                       one on its first edge with data that the register
+                                                       does not hold, both links with none lost
 
 hresetn     mid-traffic  reset_ahb, the shortest       a cut write done whole or not at all and never after
                          pulse cutting a write, a      the release, no stale read data, and a later W1C
-                         read and a W1C write at each  write still clearing its bit
-                         of 10 edges, and writes held
-                         in wait states
+                         read and a W1C write at each  write still clearing its bit. A cut W1C write of
+                         of 10 edges, and writes held  LANE not done after the release, which LANE set
+                         in wait states                again during the reset shows from the first read
 
 hresetn     first cycle  reset_ahb, a transfer in the  every such transfer served OKAY within 14 wait
                          first hclk cycle after each   states with the expected data, and ahb_irq back
