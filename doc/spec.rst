@@ -1089,6 +1089,14 @@ interface by someone other than the RTL's author. It runs in Verilator with a
 watchdog, and its runs are listed below. The review cases named in the last
 column are those of dp_bam design review.
 
+Two link-reset checks hold in every run. The data words lost across a link
+reset may not exceed what the link FIFO can hold, the DEPTH of 32 words that
+follow the last word presented, counting only their data slots when one D is in
+force (section 10.2). No credit beat may carry a tunnel's path from the tenth
+core edge after its dpN_rst_n falls until the release, since the core takes the
+reset within three edges and a credit follows its read within five cycles. A
+beat of a raised limit or an enable is left to the credit checks.
+
 =================  ==================================================================  ==================
 run                checks                                                              covers
 =================  ==================================================================  ==================
@@ -1126,7 +1134,13 @@ reset_link         dp0_rst_n and dp1_rst_n alone, in mid-TU at swept phases to  
                    core_clk and with the tunnel idle and its gate closed. TUNn_LIMITS
                    and TUNn_CREDITS read in the first hclk cycle after release,
                    TUN0_UNDERRUNS held through a long reset, and dpN_tx_data and
-                   dpN_tx_k held at 0 after release until the first word
+                   dpN_tx_k held at 0 after release until the first word.
+                   TUNn_CREDITS read during 48 resets of a streaming tunnel and
+                   taken on core edges -2 to 21 after their release, and the
+                   occupancy of packets stored during a reset of an idle tunnel.
+                   UNDERRUN0 cleared by its W1C write during the long reset with
+                   none counted after it, and UNDERRUNn of an idle tunnel kept
+                   through a reset or cleared on core edges -6 to 8 of its release
 
 link_first_access  each link reset in a packet's header gap once its buffer has        G4, section 18.4
                    drained, and released 3 to 10 cycles after the first payload beat
@@ -1404,22 +1418,27 @@ core_rst_n  first cycle  reset_core, a write and       the write taken or not as
 
 dpN_rst_n   alone        reset_link,                   dpN_tx_valid at 0 after the first dpN_clk edge of
                          link_first_access and         the reset, the words of the link in order with none
-                         errors, one link in reset     repeated, the other link's words with none lost, the
-                         with the other link, the      TU structure
-                         core and the AHB side
-                         running
+                         errors, one link in reset     repeated and no more lost than the link FIFO held,
+                         with the other link, the      the other link's words with none lost, the TU
+                         core and the AHB side         structure, no credit beat while the link is stopped.
+                         running                       With the tunnel idle, the entries stored during the
+                                                       reset in TUNn_CREDITS and UNDERRUNn kept (reset_link)
 
-dpN_rst_n   mid-traffic  reset_link, mid-TU pulses at  as above, with the switch's credit bound and
-                         swept phases and a 2,500 ns   TUN0_UNDERRUNS held (reset_link), and no credit
-                         reset while buffer 0 fills,   beat while the link is stopped and no more words
-                         and link_first_access         lost than were undelivered (link_first_access)
+dpN_rst_n   mid-traffic  reset_link, mid-TU pulses at  as above, with the switch's credit bound,
+                         swept phases and a 2,500 ns   TUN0_UNDERRUNS held, UNDERRUN0 cleared during the
+                         reset while buffer 0 fills,   reset and none counted after it, O and the
+                         48 short resets, and          occupancy during each reset (reset_link), and no
+                         link_first_access             more words lost than were undelivered
+                                                       (link_first_access)
 
 dpN_rst_n   first cycle  link_first_access, a read of  every word against the model, dpN_tx_data and
                          a stored entry and a write    dpN_tx_k at 0 until the first word, which starts a
-                         to the other bank in the      TU, and the values of TUNn_LIMITS and TUNn_CREDITS
-                         first core cycle, and
-                         reset_link, register reads
-                         in the first hclk cycle
+                         to the other bank in the      TU, and the values of TUNn_LIMITS and TUNn_CREDITS.
+                         first core cycle, and         TUNn_CREDITS taken on each core edge from 1 to 20
+                         reset_link, register reads    after the release, and UNDERRUNn of an idle tunnel
+                         in the first hclk cycle and   cleared by a write taken from 6 edges before the
+                         on each of the first 20       release to 8 after it (reset_link)
+                         core edges
 
 hresetn     alone        reset_ahb, with the manager   every edge of the reset answered as in reset
                          idle and with both tunnels    (HREADYOUT 1, HRESP 0, ahb_irq 0), the registers
