@@ -1197,7 +1197,10 @@ waits that only let traffic flow are written in ns. The hclk edges keep one phas
 period is a multiple of the core period, so reset_core stretches one hclk low
 phase to place the edge that releases the core reset, and the later edges move
 on from it. The register reads of link_first_access start on hclk edges, and
-their start is swept over one hclk period in ns.
+their start is swept over one hclk period in ns. reset_link instead places each
+link release against the core_clk edge that will take its register access, the
+fourth after the first core edge that follows the AHB side's request, so that
+its reads and W1C writes land on the named core edges at either period.
 
 15.2 Model checks
 ~~~~~~~~~~~~~~~~~
