@@ -1189,18 +1189,19 @@ credit_fault       release 1.1 on. Header and payload beats sent without credit:
 
 The bench takes the core period from the period of core_clk that the sign-off
 passes to every run, so that each run means the same at 1.0 ns and at the
-0.833 ns of the 1.2 GHz grade. Every wait, window, sweep and bound of the bench
-that counts core cycles is written in core periods, and every phase within a
-core cycle as a fraction of the core period. Waits in hclk or link clock time,
-such as AHB transfers and link resets that need not outlast a core timer, and
-waits that only let traffic flow are written in ns. The hclk edges keep one phase to core_clk only where the hclk
-period is a multiple of the core period, so reset_core stretches one hclk low
-phase to place the edge that releases the core reset, and the later edges move
-on from it. The register reads of link_first_access start on hclk edges, and
-their start is swept over one hclk period in ns. reset_link instead places each
-link release against the core_clk edge that will take its register access, the
-fourth after the first core edge that follows the AHB side's request, so that
-its reads and W1C writes land on the named core edges at either period.
+0.833 ns of the 1.2 GHz grade. Every wait, window, sweep and bound of the
+bench that counts core cycles is written in core periods, and every phase
+within a core cycle as a fraction of the core period. Waits in hclk or link
+clock time, such as AHB transfers and link resets that need not outlast a core
+timer, and waits that only let traffic flow are written in ns. The hclk edges
+keep one phase to core_clk only where the hclk period is a multiple of the
+core period, so reset_core stretches one hclk low phase to place the edge that
+releases the core reset, and the later edges move on from it. The register
+reads of link_first_access start on hclk edges, and their start is swept over
+one hclk period in ns. reset_link instead places each link release against the
+core_clk edge that will take its register access, the fourth after the first
+core edge that follows the AHB side's request, so that its reads and W1C
+writes land on the named core edges at either period.
 
 15.2 Model checks
 ~~~~~~~~~~~~~~~~~
