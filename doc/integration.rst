@@ -18,6 +18,8 @@ release 1.3 bank clock gates on that. Release 1.2 (tag v1.2) is not carried
 forward. Release 1.4 changes the testbench alone. Its sign-off run from a clean
 checkout (run 23) rebuilt the same layouts, with byte-equal DEF files, and
 gave the same figures, so the views and these notes hold for it unchanged.
+Release 1.4.1 also changes the testbench alone, and run 26 again rebuilt the
+same layouts with the same figures.
 
 Release 1.3 changes no function. Each tunnel's two SRAM banks get a clock gate
 of their own behind the tunnel's regional gate, enabled by the bank's chip

@@ -1278,8 +1278,8 @@ Their results are kept in runs/.
 15.4 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the bench of release 1.4 the runs cover all 668 RTL lines of every
-release, with no exclusion, and 312 of 314 branches of release 1.0 and 313 of
+With the benches of releases 1.4 and 1.4.1 the runs cover all 668 RTL lines of
+every release, with no exclusion, and 312 of 314 branches of release 1.0 and 313 of
 release 1.1 and release 1.3. The bench does not reach the scan-mode select of
 bam_reset_sync, and in release 1.0 the wait in bam_credit's path clear when
 the clear beat cannot be sent in the same cycle. The register access in
@@ -1298,8 +1298,9 @@ changes hold the first recomputation after the reset open until the settings
 have been written again. The draw of release 1.3 also holds mutant 101, which
 the sign-off command proved equivalent in release 1.1's draw and, in release
 1.3's, left undecided, as a survivor, in run 21 and proved equivalent in run
-23. Its proof stops after about a minute, so either outcome can recur. The
-survivors above are those of run 23.
+23 and run 26. Its proof stops after about a minute, so either outcome can
+recur. The survivors above are those of runs 23 and 26, with the benches of
+releases 1.4 and 1.4.1.
 
 No port-visible test was found for the survivors below, and each stays listed.
 The reasons come from reading the RTL and from simulations of each mutant, on

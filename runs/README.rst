@@ -40,6 +40,7 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 23    c313d39     1.4 bench, all PASS      +112.6  0        +10.0   0         0      5,753      r23_bench.rst
 24    f868e26     1.4 release run, PASS    +112.6  0        +10.0   0         0      5,753      r23_bench.rst
 25    c5760e5     1.2 GHz grade, placement +50.6   0        -5.1    -         -      5,495      r25_fast_trial.rst
+26    d3a2c85     1.4.1 bench, all PASS    +112.6  0        +10.0   0         0      5,753      r26_bench.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -79,7 +80,9 @@ in both, for the three configurations, dp_bam, dp_bam_eco and dp_bam_bank.
 Run 25 is the trial of the 1.2 GHz grade, release 1.3's RTL synthesized and
 placed at 833 ps, and stops at placement. Its slack is placed slack at the
 planned clock arrivals, its hold is before repair and its area is placed
-standard-cell area.
+standard-cell area. Run 26 is release 1.4.1, which changed the bench alone:
+`make signoff` from a clean checkout of commit d3a2c85 rebuilt the three
+releases with layouts equal to run 23's and gave SIGNOFF PASS for all three.
 The verdict lines of
 run 6 are below::
 

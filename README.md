@@ -19,16 +19,16 @@ density shaded. The cells by clock region of release 1.0, whose placement the
 later releases keep, are drawn in
 [doc/img/dp_bam_regions.png](doc/img/dp_bam_regions.png) (`make regions`).
 
-**Status: release 1.4, signed off.** Release 1.4 completes the testbench and
-changes nothing else. Run 23 (`make signoff` from a clean checkout of commit
-c313d39) rebuilt release 1.0 to GDS, applied the release 1.1 ECO and the
-release 1.3 bank clock gates, ran every project check on all three, which
-passed, and gave SIGNOFF PASS for all three configurations with the new bench.
-The routed DEF of each release is byte-equal to run 21's and the GDS equal but
-for its write dates, so the layout of release 1.3 is the one signed off.
-Every target of the requirements and every goal of release 1.3 is met.
-Release 1.4 is commit f868e26, tagged v1.4, on which the release run of
-release 1.3's configuration (run 24) gave SIGNOFF PASS with nothing open.
+**Status: release 1.4.1, signed off.** Release 1.4.1 makes the testbench right
+at any core period and closes its listed weaknesses, and changes nothing else.
+Run 26 (`make signoff` from a clean checkout of commit d3a2c85) rebuilt
+release 1.0 to GDS, applied the release 1.1 ECO and the release 1.3 bank clock
+gates, ran every project check on all three, which passed, and gave SIGNOFF
+PASS for all three configurations with the new bench. The routed DEF of each
+release is byte-equal to run 23's and the GDS equal but for its write dates,
+so the layout of release 1.3 is the one signed off. Every target of the
+requirements and every goal of release 1.3 is met. Release 1.4.1 is tagged
+v1.4.1. The 1.2 GHz grade is planned and tried to placement, and not built.
 
 The releases are listed below.
 
@@ -39,6 +39,7 @@ The releases are listed below.
 | 1.2 | v1.2 (bb5b573) | power and area recovery on 1.1 | not signed off, not carried forward |
 | 1.3 | v1.3 (e3d8ce5) | SRAM bank clock gating, by an ECO on 1.1 | signed off |
 | 1.4 | v1.4 (f868e26) | the testbench completed, bench only; the layouts of 1.0, 1.1 and 1.3 unchanged | signed off |
+| 1.4.1 | v1.4.1 | the testbench at any core period, its weaknesses closed, bench only; the layouts unchanged | signed off |
 | 1.2 GHz grade | - | core_clk at 833 ps, to replace 1.3 in place | planned and tried to placement, not built |
 
 The 1.2 GHz grade is planned in dp_bam block specification, section 19, with
@@ -51,6 +52,20 @@ utilization 54.00% at the floorplan and 5,495.0 um2 of placed standard cells.
 The trial moved 383 of the 419 pins, which the grade's floorplan must place
 from release 1.3's abstract. The record is
 [runs/r25_fast_trial.rst](runs/r25_fast_trial.rst).
+
+Changed in release 1.4.1: every wait, window, sweep and bound of the bench that
+counts core cycles is written in core periods, and every phase inside a core
+cycle as a fraction of the period, so every run passes on releases 1.0, 1.1
+and 1.3 at 1.0 ns and at the grade's 0.833 ns (run 26, and the grade's bench
+in CI). link_first_access still forces design review case G4 at 0.833 ns. New
+checks bound the words lost across every link reset by the link FIFO's depth,
+forbid a credit beat while a link is stopped, read TUNn_CREDITS during and on
+each of the first 21 core edges after a link reset, clear UNDERRUNn around a
+link release, count a beat on edge 3 after a core reset as one outcome, and
+sweep both kinds of credit_fault beat with the other tunnel streaming back to
+back. Eight of the ten bench rows of signoff/pending are closed, each by a
+check seen failing on its bad input. The record is
+[runs/r26_bench.rst](runs/r26_bench.rst).
 
 Changed in release 1.4: the bench tests each reset alone, in mid-traffic and
 with an access in the first cycle after it, as dp_bam block specification,
@@ -125,9 +140,9 @@ gives it.
 
 The table gives each target of the requirements against the figure of release
 1.3 in run 21 (`make signoff` from a clean checkout of commit 31a8d77), with its
-margin, the distance from the bar. Run 23 rebuilt the same layouts with the
-release 1.4 bench and gave the same figures, but for the coverage and mutant
-rows, which are run 23's. Release 1.1's figure, from the same run, is
+margin, the distance from the bar. Runs 23 and 26 rebuilt the same layouts
+with the benches of releases 1.4 and 1.4.1 and gave the same figures, but for
+the coverage and mutant rows, which are run 26's. Release 1.1's figure, from the same run, is
 given where release 1.3 moved it. Runs are recorded in
 [runs/](runs/README.rst). Timing of paths that touch the SRAMs, the SRAM power
 and the IR drop rest on the SRAM's typical-only model and assumed power, and
@@ -154,8 +169,8 @@ are estimates.
 | signals on M1 to M7 | none above M7 | none above M7 | - |
 | scan shift through every chain | pass | pass, 10 chains, routed netlist of release 1.3 | - |
 | no control output unknown after reset | pass | pass, bank gate enables included | - |
-| line and branch coverage | 90% | 100%, 99.7% in run 23 with the release 1.4 bench (release 1.0: 100%, 99.4%) | 10.0, 9.7 points |
-| mutants caught | 85%, 70% in control | 93.3%, 95% in run 23 (draws of releases 1.1 and 1.3; release 1.0 90%, 90%) | 8.3, 25 points |
+| line and branch coverage | 90% | 100%, 99.7% in run 26 with the release 1.4.1 bench (release 1.0: 100%, 99.4%) | 10.0, 9.7 points |
+| mutants caught | 85%, 70% in control | 93.3%, 95% in run 26 (draws of releases 1.1 and 1.3; release 1.0 90%, 90%) | 8.3, 25 points |
 
 The goals of release 1.3, derived in dp_bam block specification, section 18,
 before its first layout run, are listed below with run 21's figures.
@@ -203,8 +218,8 @@ integration notes, section 10).
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
 clone. It runs the reference model's tests, RTL lint, the sign-off command's
-lock, design and bench checks of release 1.0, of the release 1.1 patch and of
-the release 1.3 configuration, synthesis, the floorplan and placement, the
+lock, design and bench checks of release 1.0, of the release 1.1 patch, of
+the release 1.3 configuration and of the 1.2 GHz grade's configuration, synthesis, the floorplan and placement, the
 equivalence proofs, the early sign-off of the placed design, the floorplan and
 scan check, and the credit-latency, four-state and scan-shift simulations.
 
@@ -236,9 +251,9 @@ The project needs these tools on the machine: the sign-off command `signoff`,
 whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD and its OpenSTA, Verilator,
 Yosys, KLayout, ImageMagick (for the pictures) and rumur. `make signoff` took
-54 minutes 59 seconds at 8 threads from a clean checkout in run 23, all three
-releases together, and CI took 4 minutes 55 seconds on a clean clone of
-release 1.4 (commit f868e26), beside the release run (run 24). Release 1.0 needed no ECO stage of timing, since
+53 minutes 49 seconds at 8 threads from a clean checkout in run 26, all three
+releases together, and CI took 4 minutes 59 seconds on a clean clone of commit
+d3a2c85, beside run 26. Release 1.0 needed no ECO stage of timing, since
 its routed design met every check. The repository builds from its own checkout
 and the installed tools, and build output goes to build/.
 
