@@ -41,6 +41,7 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 24    f868e26     1.4 release run, PASS    +112.6  0        +10.0   0         0      5,753      r23_bench.rst
 25    c5760e5     1.2 GHz grade, placement +50.6   0        -5.1    -         -      5,495      r25_fast_trial.rst
 26    d3a2c85     1.4.1 bench, all PASS    +112.6  0        +10.0   0         0      5,753      r26_bench.rst
+27    f4a81e2     1.4.1 release run, PASS  +112.6  0        +10.0   0         0      5,753      r26_bench.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -83,6 +84,8 @@ planned clock arrivals, its hold is before repair and its area is placed
 standard-cell area. Run 26 is release 1.4.1, which changed the bench alone:
 `make signoff` from a clean checkout of commit d3a2c85 rebuilt the three
 releases with layouts equal to run 23's and gave SIGNOFF PASS for all three.
+Run 27 is the release run of the release 1.3 configuration on run 26's build,
+at the commit tagged v1.4.1.
 The verdict lines of
 run 6 are below::
 

@@ -328,3 +328,23 @@ The first two stand in signoff/pending.
   run at 0.833 ns on the core-period bench and failed, with their lines at 1.0
   ns equal to run 23's but for reset_core of release 1.1, whose lines moved by
   4 ns.
+
+7 Release run
+=============
+
+Run 27 is the sign-off command's release run of signoff/dp_bam_bank.toml,
+made with `--release -j 8` on commit f4a81e2 after run 26. No input of the
+build changed between the two commits, so the release run read run 26's
+build. Commit f4a81e2 is release 1.4.1 and carries the tag v1.4.1. The run took
+8 minutes 29 seconds and gave SIGNOFF PASS with nothing open, and the recorded
+figures compared equal. Its mutant draw left the survivors 11 and 98. The last
+lines of its report are below::
+
+    PASS  mutants      2 of 2 items passed, 468 s
+    PASS  goals        16 of 16 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dp_bam_bank: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+CI ran on a clean clone of commit f4a81e2 with an empty home directory and
+passed its 14 steps in 5 minutes 7 seconds, beside the release run.

@@ -27,8 +27,9 @@ gates, ran every project check on all three, which passed, and gave SIGNOFF
 PASS for all three configurations with the new bench. The routed DEF of each
 release is byte-equal to run 23's and the GDS equal but for its write dates,
 so the layout of release 1.3 is the one signed off. Every target of the
-requirements and every goal of release 1.3 is met. Release 1.4.1 is tagged
-v1.4.1. The 1.2 GHz grade is planned and tried to placement, and not built.
+requirements and every goal of release 1.3 is met. Release 1.4.1 is commit
+f4a81e2, tagged v1.4.1, on which the release run of release 1.3's
+configuration (run 27) gave SIGNOFF PASS with nothing open. The 1.2 GHz grade is planned and tried to placement, and not built.
 
 The releases are listed below.
 
@@ -39,7 +40,7 @@ The releases are listed below.
 | 1.2 | v1.2 (bb5b573) | power and area recovery on 1.1 | not signed off, not carried forward |
 | 1.3 | v1.3 (e3d8ce5) | SRAM bank clock gating, by an ECO on 1.1 | signed off |
 | 1.4 | v1.4 (f868e26) | the testbench completed, bench only; the layouts of 1.0, 1.1 and 1.3 unchanged | signed off |
-| 1.4.1 | v1.4.1 | the testbench at any core period, its weaknesses closed, bench only; the layouts unchanged | signed off |
+| 1.4.1 | v1.4.1 (f4a81e2) | the testbench at any core period, its weaknesses closed, bench only; the layouts unchanged | signed off |
 | 1.2 GHz grade | - | core_clk at 833 ps, to replace 1.3 in place | planned and tried to placement, not built |
 
 The 1.2 GHz grade is planned in dp_bam block specification, section 19, with
