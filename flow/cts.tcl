@@ -9,6 +9,10 @@ source $flow_dir/scenes.tcl
 # Design
 # ----------------------------------------------------------------------------
 
+# The tree is balanced on measured arrivals, so constraints that plan clock
+# arrivals before the tree leave them out from here on.
+set ::clock_tree_building 1
+
 read_libraries
 read_db $results_dir/$design_name.place.odb
 read_modes
@@ -144,6 +148,14 @@ proc pad_location {load_iterms} {
     }
   }
   return [list $x $y]
+}
+
+# Clock input of a branch's head, a buffer or a bank's clock gate
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
 }
 
 # Puts buffers ahead of the load pins of one net while each brings the mean
@@ -305,6 +317,37 @@ foreach region $gated_regions {
   set sinks_of($region) $flops
 }
 
+# Where the RTL gates each SRAM bank's clock, the bank's gate is a sink of its
+# region in place of the macro pins. The gates come off the tree in the same
+# way and head the SRAM branches below.
+array unset banks_of
+set bank_count 0
+foreach region $gated_regions {
+  set banks_of($region) {}
+  set flops {}
+  foreach iterm $sinks_of($region) {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend flops $iterm
+      continue
+    }
+    set bank_pins [loads_of [[$inst findITerm GCLK] getNet]]
+    foreach pin $bank_pins {
+      if {[[[$pin getInst] getMaster] getType] ne "BLOCK"} {
+        error "cts: the clock gate [$inst getName] drives [[$pin getInst] getName], not only macros"
+      }
+    }
+    lappend banks_of($region) [list $inst $bank_pins]
+    lappend macros_of($region) {*}$bank_pins
+    $iterm disconnect
+    incr bank_count
+  }
+  set sinks_of($region) $flops
+}
+if {($bank_gate_cell eq "") != ($bank_count == 0)} {
+  error "cts: $bank_count bank clock gates found, with the bank gate cell set to '$bank_gate_cell'"
+}
+
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
@@ -373,6 +416,21 @@ estimate_parasitics -placement
 array unset sram_branches
 foreach region $gated_regions {
   set sram_branches($region) {}
+
+  # A bank gate takes the place of the branch buffer, midway between its
+  # bank's two clock pins, so that both macros see the same wire.
+  if {$banks_of($region) ne ""} {
+    foreach bank $banks_of($region) {
+      lassign $bank gate group
+      lassign [centroid $group] x y
+      $gate swapMaster [$db findMaster $bank_gate_cell]
+      move_to $gate $x $y
+      [$gate findITerm CLK] connect [output_net $gate_of($region)]
+      lappend sram_branches($region) [list $gate $group]
+    }
+    continue
+  }
+
   set pins {}
   foreach iterm $macros_of($region) {
     lappend pins [list [lindex [pin_location $iterm] 0] $iterm]
@@ -438,14 +496,30 @@ proc pad_sram_branches {} {
       set measured [lmap iterm $group {sta_pin $iterm}]
       set before [mean_arrival $measured]
       set target [expr {$::macro_insertion + [dict get $::insertion_offsets sram]}]
-      lassign [pad_clock [list [$branch findITerm A]] $measured $target \
+      lassign [pad_clock [list [clock_input $branch]] $measured $target \
         [$branch getName] $::pad_buffers] pads after
-      puts $::balance [format "%-14s %10.1f %10.1f %6d" \
-        [string range [$branch getName] 6 end] $before $after $pads]
+      set label [$branch getName]
+      if {[string match clock_* $label]} {
+        set label [string range $label 6 end]
+      }
+      puts $::balance [format "%-14s %10.1f %10.1f %6d" $label $before $after $pads]
     }
   }
 }
 pad_sram_branches
+
+# A regional gate with a planned arrival of its own gets it from a chain of
+# pads that splits from its trunk stop and feeds that gate alone, so that no
+# other gate moves. Its flops are then brought to the common insertion below
+# it, as every region's are.
+foreach {region target} $gate_insertion {
+  set clock_pin [$gate_of($region) findITerm CLK]
+  set measured [list [sta_pin $clock_pin]]
+  set before [mean_arrival $measured]
+  lassign [pad_clock [list $clock_pin] $measured [expr {$target + [dict get $insertion_offsets ${region}_gate]}] \
+    clock_${region}_gate $pad_buffers] pads after
+  puts $balance [format "%-14s %10.1f %10.1f %6d" ${region}_gate $before $after $pads]
+}
 
 # Each tree is built on its own, so the shorter ones get buffers between
 # their gate and their tree until all flops meet at one insertion. The other

@@ -2,6 +2,12 @@
 # pins.tcl   port groups on their edges
 # ----------------------------------------------------------------------------
 
+# A grade that replaces a release in place takes that release's pins.
+if {$pin_abstract ne ""} {
+  source $flow_dir/pins_abstract.tcl
+  return
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]

@@ -22,6 +22,9 @@ set results_dir     [env_or RESULTS_DIR  $repo_dir/build/pnr]
 set reports_dir     [env_or REPORTS_DIR  $results_dir/reports]
 set netlist_file    [env_or SYNTH_NETLIST_FILES $repo_dir/build/synth/$design_name.synth.v]
 set sdc_file        [env_or SDC_FILE     $repo_dir/constraints/func.sdc]
+
+# Constraints of the grade built, by mode, for the views and reports
+set constraints_dir [env_or CONSTRAINTS_DIR $repo_dir/constraints]
 set thread_count    [env_or NUM_CORES    8]
 
 file mkdir $results_dir $reports_dir
@@ -82,6 +85,9 @@ set macro_row_halo  0.54
 # ----------------------------------------------------------------------------
 # Pins (fractions of the die edge, from its south-west end)
 # ----------------------------------------------------------------------------
+
+# LEF abstract whose signal pins a grade keeps in place of the pin placer's
+set pin_abstract    [env_or PIN_ABSTRACT ""]
 
 set pin_layer_hor   M4
 set pin_layer_ver   M5
@@ -211,6 +217,13 @@ set clock_taps {
 }
 set tunnel_gate_offset 2.16
 
+# Regional gates with a planned clock arrival of their own, nominal at SS in
+# ps, each reached through pads on a branch that feeds it alone (none here)
+set gate_insertion    {}
+
+# Drive of the SRAM bank clock gates, where the RTL has them (none here)
+set bank_gate_cell    ""
+
 # Mean insertion at SS on the routed design as sign-off times it, ps. The
 # SRAMs sit 12 ps before the flops, and the registers that drive them stay
 # with the flops, as dp_bam block specification, section 12.4 derives. Every
@@ -268,3 +281,14 @@ foreach vt {R L SL} {
 # Worst slack after global routing beyond which the run stops, ps
 set route_setup_limit 50
 set route_hold_limit  20
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# A grade of the design (FLOW_GRADE) changes the settings above in a file of
+# its own, flow/grade_NAME.tcl.
+set flow_grade [env_or FLOW_GRADE ""]
+if {$flow_grade ne ""} {
+  source $flow_dir/grade_$flow_grade.tcl
+}

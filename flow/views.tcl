@@ -92,7 +92,7 @@ if {$corner eq "SS"} {
 # the top then adds its own driver to that.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc $repo_dir/constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 

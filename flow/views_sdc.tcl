@@ -29,5 +29,5 @@ link_design $design_name
 read_spef $views_dir/${design_name}_$corner.spef
 
 set ::clock_tree_built 1
-read_sdc $repo_dir/constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 write_sdc -digits 4 $views_dir/${design_name}_${mode}_$corner.sdc

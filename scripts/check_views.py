@@ -701,6 +701,8 @@ def main():
     parser.add_argument("--work", default=f"{REPO}/build/views_check")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--no-yosys", action="store_true")
+    parser.add_argument("--constraints", default=f"{REPO}/constraints",
+                        help="folder of the committed constraints by mode, of the grade built")
     args = parser.parse_args()
     views, work = os.path.abspath(args.views), os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -720,7 +722,7 @@ def main():
         for mode in MODES:
             for corner in SDC_CORNERS:
                 jobs[("sdc", mode, corner)] = (corner, f"{views}/{DESIGN}_{mode}_{corner}.sdc", f"sdc_{mode}_{corner}")
-                jobs[("source", mode, corner)] = (corner, f"{REPO}/constraints/{mode}.sdc", f"source_{mode}_{corner}")
+                jobs[("source", mode, corner)] = (corner, f"{os.path.abspath(args.constraints)}/{mode}.sdc", f"source_{mode}_{corner}")
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             futures = {key: pool.submit(sta_session, views, work, *job) for key, job in jobs.items()}
             sessions = {key: future.result() for key, future in futures.items()}

@@ -62,7 +62,7 @@ if {[catch {read_def $layout_file} message]} {
 set ::clock_tree_built 1
 set ::scan_enable_free 1
 foreach mode {func shift} {
-  read_sdc -mode $mode $repo_dir/constraints/$mode.sdc
+  read_sdc -mode $mode $constraints_dir/$mode.sdc
 }
 
 # Scenes carry the corner in their name. Named like their modes, they gave

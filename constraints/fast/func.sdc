@@ -17,8 +17,10 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 # the 27.9 ps by which the launching register arrives late, so that a gate's
 # slack here is its planned slack. A latency on a gate's clock pin reaches
 # its gated flops too, so each gate's output gets the flops' latency back. The
-# propagated clocks replace all of it.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+# propagated clocks replace all of it, from the start of the tree stage on
+# (clock_tree_building), since the tree is balanced on measured arrivals.
+if {(![info exists ::clock_tree_built] || !$::clock_tree_built)
+    && (![info exists ::clock_tree_building] || !$::clock_tree_building)} {
   set flop_arrival 315.0
   set launch_late   27.9
   set_clock_latency $flop_arrival [get_clocks core_clk]
