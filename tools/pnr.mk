@@ -9,11 +9,19 @@ PNR_NETLIST   ?= build/synth/dp_bam.synth.v
 PNR_SDC       ?= constraints/func.sdc
 PNR_SDC_PARTS ?= $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))common.sdc)
 
+# A grade of the design (flow/grade_NAME.tcl) and the abstract whose pins it
+# keeps; release 1.0 sets neither.
+PNR_GRADE     ?=
+PNR_ABSTRACT  ?=
+GRADE_SCRIPTS  = $(if $(PNR_GRADE),flow/grade_$(PNR_GRADE).tcl) $(if $(PNR_ABSTRACT),flow/pins_abstract.tcl $(PNR_ABSTRACT))
+
 PNR_ENV = SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
           SDC_FILE=$(abspath $(PNR_SDC)) \
           RESULTS_DIR=$(abspath $(PNR_DIR)) \
           REPORTS_DIR=$(abspath $(PNR_DIR))/reports \
-          NUM_CORES=$(PNR_THREADS)
+          NUM_CORES=$(PNR_THREADS) \
+          $(if $(PNR_GRADE),FLOW_GRADE=$(PNR_GRADE)) \
+          $(if $(PNR_ABSTRACT),PIN_ABSTRACT=$(abspath $(PNR_ABSTRACT)))
 
 FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl \
                     flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
@@ -34,7 +42,7 @@ cts: $(PNR_DIR)/dp_bam.cts.odb
 route: $(PNR_DIR)/dp_bam.final.odb
 gds: $(PNR_DIR)/dp_bam.gds
 
-$(PNR_DIR)/dp_bam.floorplan.odb: $(PNR_NETLIST) $(PNR_SDC_PARTS) $(FLOORPLAN_SCRIPTS)
+$(PNR_DIR)/dp_bam.floorplan.odb: $(PNR_NETLIST) $(PNR_SDC_PARTS) $(FLOORPLAN_SCRIPTS) $(GRADE_SCRIPTS)
 	mkdir -p $(PNR_DIR)/reports
 	$(PNR_ENV) $(PNR) -no_init -exit -threads $(PNR_THREADS) \
 	  -log $(PNR_DIR)/floorplan.log flow/floorplan.tcl > /dev/null \
@@ -43,7 +51,7 @@ $(PNR_DIR)/dp_bam.floorplan.odb: $(PNR_NETLIST) $(PNR_SDC_PARTS) $(FLOORPLAN_SCR
 	grep '^floorplan:' $(PNR_DIR)/floorplan.log
 	grep -E '^\[WARNING (STA|ORD|PDN|PPL|TAP)' $(PNR_DIR)/floorplan.log | sort | uniq -c || true
 
-$(PNR_DIR)/dp_bam.place.odb: $(PNR_DIR)/dp_bam.floorplan.odb $(PLACE_SCRIPTS)
+$(PNR_DIR)/dp_bam.place.odb: $(PNR_DIR)/dp_bam.floorplan.odb $(PLACE_SCRIPTS) $(GRADE_SCRIPTS)
 	$(PNR_ENV) $(PNR) -no_init -exit -threads $(PNR_THREADS) \
 	  -log $(PNR_DIR)/place.log flow/place.tcl > /dev/null \
 	  || { tail -20 $(PNR_DIR)/place.log; rm -f $@; exit 1; }
@@ -55,7 +63,7 @@ $(PNR_DIR)/dp_bam.place.odb: $(PNR_DIR)/dp_bam.floorplan.odb $(PLACE_SCRIPTS)
 $(PNR_DIR)/dp_bam.floorplan.def $(PNR_DIR)/dp_bam.floorplan.v: $(PNR_DIR)/dp_bam.floorplan.odb ;
 $(PNR_DIR)/dp_bam.place.def: $(PNR_DIR)/dp_bam.place.odb ;
 
-$(PNR_DIR)/dp_bam.cts.odb: $(PNR_DIR)/dp_bam.place.odb $(PNR_SDC_PARTS) $(CTS_SCRIPTS)
+$(PNR_DIR)/dp_bam.cts.odb: $(PNR_DIR)/dp_bam.place.odb $(PNR_SDC_PARTS) $(CTS_SCRIPTS) $(GRADE_SCRIPTS)
 	$(PNR_ENV) $(PNR) -no_init -exit -threads $(PNR_THREADS) \
 	  -log $(PNR_DIR)/cts.log flow/cts.tcl > /dev/null \
 	  || { tail -20 $(PNR_DIR)/cts.log; rm -f $@; exit 1; }
@@ -63,7 +71,7 @@ $(PNR_DIR)/dp_bam.cts.odb: $(PNR_DIR)/dp_bam.place.odb $(PNR_SDC_PARTS) $(CTS_SC
 	grep '^cts:' $(PNR_DIR)/cts.log
 	cat $(PNR_DIR)/reports/cts_balance.rpt $(PNR_DIR)/reports/cts_timing.rpt
 
-$(PNR_DIR)/dp_bam.final.odb: $(PNR_DIR)/dp_bam.cts.odb $(PNR_SDC_PARTS) $(ROUTE_SCRIPTS)
+$(PNR_DIR)/dp_bam.final.odb: $(PNR_DIR)/dp_bam.cts.odb $(PNR_SDC_PARTS) $(ROUTE_SCRIPTS) $(GRADE_SCRIPTS)
 	$(PNR_ENV) $(PNR) -no_init -exit -threads $(PNR_THREADS) \
 	  -log $(PNR_DIR)/route.log flow/route.tcl > /dev/null \
 	  || { tail -20 $(PNR_DIR)/route.log; rm -f $@; exit 1; }
@@ -81,7 +89,7 @@ $(PNR_DIR)/dp_bam.gds: $(PNR_DIR)/dp_bam.final.odb flow/gds.py
 # in reports/clock.spef for the reports of the other corners.
 clock-report: $(PNR_DIR)/dp_bam.final.odb
 	LAYOUT_DEF=$(PNR_DIR)/dp_bam.final.def CLOCK_REPORT=$(PNR_DIR)/reports/clock.rpt \
-	  CLOCK_CORNER=SS NUM_CORES=$(PNR_THREADS) \
+	  CLOCK_CORNER=SS NUM_CORES=$(PNR_THREADS) CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) \
 	  openroad -no_init -exit -threads $(PNR_THREADS) -log $(PNR_DIR)/clock_report.log \
 	  scripts/clock_report.tcl > /dev/null \
 	  || { cat $(PNR_DIR)/reports/clock.rpt 2>/dev/null; tail -5 $(PNR_DIR)/clock_report.log; exit 1; }

@@ -7,6 +7,9 @@ VIEW_THREADS  ?= 4
 VIEW_CORNERS  ?= SS FF TT
 VIEW_MODES    ?= func shift
 
+# Constraints by mode of the grade whose views are written
+CONSTRAINTS_DIR ?= constraints
+
 # The layout is named by its absolute path, which no rule of the layout flow
 # matches, so the views follow a newer layout but never start that flow. Run
 # them after 'make route gds'.
@@ -14,7 +17,7 @@ VIEW_LAYOUT    = $(abspath $(PNR_DIR))/dp_bam.final.odb
 VIEW_GDS       = $(abspath $(PNR_DIR))/dp_bam.gds
 VIEW_SCRIPTS   = flow/views.tcl flow/settings.tcl
 VIEW_ENV       = RESULTS_DIR=$(abspath $(PNR_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-                 NUM_CORES=$(VIEW_THREADS)
+                 NUM_CORES=$(VIEW_THREADS) CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR))
 
 VIEW_FILES = $(VIEWS_DIR)/dp_bam.gds \
              $(VIEWS_DIR)/dp_bam.lef \
@@ -59,7 +62,7 @@ STA_UNMATCHED = '^(Warning [0-9]+: .*(not found|does nothing)|Error)'
 # held open by scan_en, which OpenSTA does not, and its shift SDC referred the
 # scan ports to such a register.
 define view_sdc_rule
-$(VIEWS_DIR)/dp_bam_%_$(1).sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_DIR)/dp_bam.v $(VIEWS_DIR)/dp_bam_$(1).spef flow/views_sdc.tcl flow/settings.tcl
+$(VIEWS_DIR)/dp_bam_%_$(1).sdc: $(CONSTRAINTS_DIR)/%.sdc constraints/%.sdc constraints/common.sdc $(VIEWS_DIR)/dp_bam.v $(VIEWS_DIR)/dp_bam_$(1).spef flow/views_sdc.tcl flow/settings.tcl
 	mkdir -p $(VIEWS_DIR)/logs
 	VIEW_MODE=$$* VIEW_CORNER=$(1) $(VIEW_ENV) sta -no_init -no_splash -exit -threads $(VIEW_THREADS) \
 	  flow/views_sdc.tcl > $(VIEWS_DIR)/logs/sdc_$$*_$(1).log 2>&1 \
@@ -92,7 +95,7 @@ $(VIEWS_DIR)/dp_bam_clock_SS.rpt: $(CLOCK_REPORT_INPUTS)
 $(VIEWS_DIR)/dp_bam_clock_%.rpt: $(VIEWS_DIR)/dp_bam_clock_SS.rpt $(CLOCK_REPORT_INPUTS)
 	mkdir -p $(VIEWS_DIR)/logs
 	LAYOUT_DEF=$(PNR_DIR)/dp_bam.final.def CLOCK_REPORT=$@ CLOCK_CORNER=$* \
-	  CLOCK_SPEF=$(PNR_DIR)/reports/clock.spef NUM_CORES=$(VIEW_THREADS) \
+	  CLOCK_SPEF=$(PNR_DIR)/reports/clock.spef NUM_CORES=$(VIEW_THREADS) CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) \
 	  openroad -no_init -exit -threads $(VIEW_THREADS) -log $(VIEWS_DIR)/logs/clock_$*.log \
 	  scripts/clock_report.tcl > /dev/null \
 	  || { cat $@ 2>/dev/null; tail -5 $(VIEWS_DIR)/logs/clock_$*.log; rm -f $@; exit 1; }
