@@ -12,7 +12,8 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
         bank-signoff bank-views bank-picture bank-bench bank-except bank-duty bank-models \
-        check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget fast-place-report clean
+        check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget fast-place-report \
+        fast-signoff fast-views fast-picture fast-abstract fast-models fast-early clean
 
 # The hand-off of release 1.3: routed layout, abstract, timing views,
 # parasitics, netlist, constraints and clock report of the gated design.
@@ -220,7 +221,7 @@ VIEWS_CHECK_DIR ?= build/views_check
 
 check-views: views
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_OUT) \
-	  --work $(VIEWS_CHECK_DIR) --jobs $(VIEW_THREADS)
+	  --work $(VIEWS_CHECK_DIR) --jobs $(VIEW_THREADS) --constraints $(CONSTRAINTS_DIR)
 
 # Small picture of the routed layout for the README, reduced to 64 colours.
 # It is committed with this target as its generator.
@@ -266,6 +267,83 @@ $(FAST_DESIGN): constraints/fast/func.sdc eco/counted_beats.patch eco/bank_clock
 
 fast-bench: fast-tree
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff_fast_bench
+
+# The grade's checks run on its layout, constraints and RTL, with the
+# settings of the make call below. The four-state run also checks every bank
+# gate's enable.
+FAST_SIGNOFF_OUT ?= build/signoff/dp_bam_fast
+FAST_CHECK_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(FAST_PNR_DIR) VIEWS_DIR=$(FAST_VIEWS_DIR) \
+                  CONSTRAINTS_DIR=constraints/fast PNR_SDC=$(FAST_SDC) PNR_SDC_PARTS="$(FAST_SDC_PARTS)" \
+                  CHECKS_DIR=$(FAST_DIR)/checks RTL_FILES="$(FAST_RTL_FILES)" \
+                  FOUR_STATE_PROBES=scripts/four_state_banks.sv \
+                  -o $(FAST_PNR_DIR)/dp_bam.final.odb -o $(FAST_PNR_DIR)/dp_bam.final.def \
+                  -o $(FAST_PNR_DIR)/dp_bam.final.v -o $(FAST_PNR_DIR)/dp_bam.gds
+
+# The grade from synthesis to GDS, its hand-off views, the sign-off command on
+# its configuration and the project's own checks of the targets that the
+# command does not measure. Every step runs, and the target fails if any
+# failed.
+fast-signoff: fast-gds fast-synth $(FAST_ABSTRACT)
+	@status=0; \
+	for step in views clock-report slvt-share credit-latency four-state; do \
+	  echo "== 1.2 GHz grade $$step"; \
+	  $(FAST_CHECK_MAKE) $$step || { echo "== 1.2 GHz grade $$step FAILED"; status=1; }; \
+	done; \
+	echo "== 1.2 GHz grade check-floorplan"; \
+	$(PYTHON) scripts/check_floorplan.py --def $(FAST_PNR_DIR)/dp_bam.final.def \
+	  --floorplan $(FAST_PNR_DIR)/dp_bam.floorplan.def --netlist $(FAST_PNR_DIR)/dp_bam.final.v \
+	  --limits signoff/dp_bam_fast.limits.toml \
+	  || { echo "== 1.2 GHz grade check-floorplan FAILED"; status=1; }; \
+	echo "== 1.2 GHz grade pins and macros against release 1.3"; \
+	$(MAKE) --no-print-directory fast-abstract || { echo "== fast-abstract FAILED"; status=1; }; \
+	echo "== 1.2 GHz grade equivalence"; \
+	$(MAKE) --no-print-directory fast-equiv || { echo "== 1.2 GHz grade equiv FAILED"; status=1; }; \
+	echo "== 1.2 GHz grade scan-shift on the routed netlist"; \
+	$(FAST_CHECK_MAKE) scan-shift SCAN_NETLIST=$(FAST_PNR_DIR)/dp_bam.final.v CHECKS_DIR=$(FAST_DIR)/checks/final \
+	  || { echo "== 1.2 GHz grade scan-shift FAILED"; status=1; }; \
+	echo "== 1.2 GHz grade sign-off"; \
+	signoff run $(FAST_CONFIG) -j $(THREADS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "== 1.2 GHz grade check-views"; \
+	$(FAST_CHECK_MAKE) check-views SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) VIEWS_CHECK_DIR=$(FAST_DIR)/views_check \
+	  || { echo "== 1.2 GHz grade check-views FAILED"; status=1; }; \
+	echo "== 1.2 GHz grade port arcs against release 1.3"; \
+	$(MAKE) --no-print-directory fast-models -o $(FAST_PNR_DIR)/dp_bam.gds || { echo "== fast-models FAILED"; status=1; }; \
+	exit $$status
+
+fast-views: fast-gds
+	$(FAST_CHECK_MAKE) views
+
+# The README's picture of the grade, drawn from its routed layout
+fast-picture: fast-gds
+	mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FAST_PNR_DIR)/dp_bam.final.def LAYOUT_PNG=build/picture/dp_bam_fast_route.png \
+	  openroad -no_init -exit -threads 2 -log build/picture/fast_picture.log scripts/layout_picture.tcl > /dev/null
+	convert build/picture/dp_bam_fast_route.png -colors 64 PNG8:doc/img/dp_bam_fast_route.png
+	ls -l doc/img/dp_bam_fast_route.png
+
+# Every signal pin of the grade's abstract at the layer, rectangle and order
+# of release 1.3's, and every macro at its place and orientation.
+fast-abstract: $(FAST_ABSTRACT)
+	$(FAST_CHECK_MAKE) $(FAST_VIEWS_DIR)/dp_bam.lef
+	$(PYTHON) scripts/compare_abstract.py $(FAST_ABSTRACT) $(FAST_VIEWS_DIR)/dp_bam.lef \
+	  --release-def $(BANK_PNR_DIR)/dp_bam.final.def --grade-def $(FAST_PNR_DIR)/dp_bam.final.def
+
+# Port arcs of the grade's SS and FF timing models against release 1.3's,
+# for the integration notes. The grade has a new tree and layout, so every
+# arc may change: this lists the changes and fails only where a model can't
+# be read or an arc is missing.
+fast-models: fast-views bank-views
+	@status=0; \
+	for corner in SS FF; do \
+	  echo "== $$corner"; \
+	  $(PYTHON) scripts/compare_models.py $(BANK_DIR)/views/dp_bam_$$corner.lib $(FAST_VIEWS_DIR)/dp_bam_$$corner.lib \
+	    --list-only --top 40 | tee $(FAST_DIR)/models_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# Placed grade against the early sign-off, as CI runs it
+fast-early: fast-place
+	signoff run $(FAST_CONFIG) --early $(FAST_PNR_DIR)/dp_bam.place.def --out build/signoff_fast_early
 
 # Setup slack of release 1.3's routed design by path class, moved to the
 # grade's period, from the timing facts of its sign-off run; and its worst

@@ -426,7 +426,8 @@ foreach region $gated_regions {
       $gate swapMaster [$db findMaster $bank_gate_cell]
       move_to $gate $x $y
       [$gate findITerm CLK] connect [output_net $gate_of($region)]
-      lappend sram_branches($region) [list $gate $group]
+      regexp {u_([a-z]+)_gate} [$gate getName] -> bank_word
+      lappend sram_branches($region) [list $gate $group clock_${region}_$bank_word]
     }
     continue
   }
@@ -459,7 +460,7 @@ foreach region $gated_regions {
     foreach iterm $group {
       $iterm connect [output_net $branch]
     }
-    lappend sram_branches($region) [list $branch $group]
+    lappend sram_branches($region) [list $branch $group [$branch getName]]
     incr index
   }
 }
@@ -492,17 +493,14 @@ foreach region $gated_regions {
 proc pad_sram_branches {} {
   foreach region $::gated_regions {
     foreach item $::sram_branches($region) {
-      lassign $item branch group
+      lassign $item branch group name
       set measured [lmap iterm $group {sta_pin $iterm}]
       set before [mean_arrival $measured]
       set target [expr {$::macro_insertion + [dict get $::insertion_offsets sram]}]
       lassign [pad_clock [list [clock_input $branch]] $measured $target \
-        [$branch getName] $::pad_buffers] pads after
-      set label [$branch getName]
-      if {[string match clock_* $label]} {
-        set label [string range $label 6 end]
-      }
-      puts $::balance [format "%-14s %10.1f %10.1f %6d" $label $before $after $pads]
+        $name $::pad_buffers] pads after
+      puts $::balance [format "%-14s %10.1f %10.1f %6d" \
+        [string range $name 6 end] $before $after $pads]
     }
   }
 }
@@ -512,7 +510,7 @@ pad_sram_branches
 # pads that splits from its trunk stop and feeds that gate alone, so that no
 # other gate moves. Its flops are then brought to the common insertion below
 # it, as every region's are.
-foreach {region target} $gate_insertion {
+foreach {region target} $planned_gate_insertion {
   set clock_pin [$gate_of($region) findITerm CLK]
   set measured [list [sta_pin $clock_pin]]
   set before [mean_arrival $measured]

@@ -16,7 +16,7 @@ if {$pin_abstract eq ""} {
 # from the trunk's west stop, ahead of the manager tap, so that the switch
 # port's path to its enable closes at 833 ps (section 19.3). The other gates
 # stay where release 1.3 has them.
-set gate_insertion {ingress 130}
+set planned_gate_insertion {ingress 130}
 
 # The bank gates come from the RTL at the wrapper's drive. They get the drive
 # that release 1.3's stage chose for all four, with the clock cells'

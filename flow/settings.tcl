@@ -219,7 +219,7 @@ set tunnel_gate_offset 2.16
 
 # Regional gates with a planned clock arrival of their own, nominal at SS in
 # ps, each reached through pads on a branch that feeds it alone (none here)
-set gate_insertion    {}
+set planned_gate_insertion    {}
 
 # Drive of the SRAM bank clock gates, where the RTL has them (none here)
 set bank_gate_cell    ""

@@ -41,6 +41,9 @@ step "floorplan and scan"   make check-floorplan
 step "credit latency"       make credit-latency
 step "four-state reset"     make four-state
 step "scan shift"           make scan-shift
+step "1.2 GHz grade placement"    make fast-place
+step "1.2 GHz grade equivalence"  make fast-equiv FAST_EQUIV_NETLISTS=place
+step "1.2 GHz grade early"        make fast-early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

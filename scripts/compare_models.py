@@ -168,6 +168,8 @@ def main():
     parser.add_argument("--limit", type=float, default=1.0, help="largest change without a finding, ps")
     parser.add_argument("--top", type=int, default=10, help="arcs listed, largest change first")
     parser.add_argument("--explained", help="port arcs whose change over the limit has a written cause")
+    parser.add_argument("--list-only", action="store_true",
+                        help="list the changes by kind of arc and pass on any change, for a model of a new layout")
     args = parser.parse_args()
 
     before_templates, before = read_model(args.before)
@@ -221,6 +223,15 @@ def main():
     listing(port_arcs)
     print(f"{len(clock_arcs)} arcs of the clock tree, largest change first")
     listing(clock_arcs)
+    if args.list_only:
+        kinds = {}
+        for change, signed, key in port_arcs:
+            kinds.setdefault((key[2], key[4]), []).append(signed)
+        print(f"{'type':<20} {'table':<18} {'arcs':>5} {'least ps':>9} {'most ps':>9} {'mean ps':>9}")
+        for (kind, table), values in sorted(kinds.items()):
+            print(f"{kind:<20} {table:<18} {len(values):>5} {min(values):>+9.2f} {max(values):>+9.2f} "
+                  f"{sum(values) / len(values):>+9.2f}")
+        return
     for entry in explained:
         if entry[:3] in used:
             print(f"explained: {entry[0]} {entry[1]} {entry[2]}, up to {entry[3]:g} ps: {entry[4]}")

@@ -20,7 +20,16 @@ module credit_latency_tb #(
   logic dp1_clk  = 1'b0;
   logic hclk     = 1'b0;
 
-  always #0.5   core_clk = ~core_clk;
+  // core_clk runs at 1.0 ns unless +core_period_ns= gives a grade's period;
+  // the latency is counted in core cycles.
+  realtime core_half = 0.5;
+  initial begin
+    real period;
+    if ($value$plusargs("core_period_ns=%f", period)) begin
+      core_half = period / 2.0;
+    end
+  end
+  always #(core_half) core_clk = ~core_clk;
   always #1.2345 dp0_clk = ~dp0_clk;
   always #1.2345 dp1_clk = ~dp1_clk;
   always #2.0   hclk     = ~hclk;
@@ -57,9 +66,15 @@ module credit_latency_tb #(
   logic         dp1_tx_valid;
   logic [9:0]   scan_out;
 
+  // The routed netlist (NETLIST defined) has no parameters, and its macros
+  // keep their RTL paths as escaped names.
+`ifdef NETLIST
+  dp_bam dut (
+`else
   dp_bam #(
     .DEPTH (DEPTH)
   ) dut (
+`endif
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .sw_rx_valid   (sw_rx_valid),
@@ -117,6 +132,27 @@ module credit_latency_tb #(
   logic [1:0] odd_read;
   logic [1:0] banks_agree;
 
+`ifdef NETLIST
+  assign even_read[0] = dut.\g_tunnel[0].u_buffer.u_even_low.u_macro .ce_in
+                      & ~dut.\g_tunnel[0].u_buffer.u_even_low.u_macro .we_in;
+  assign odd_read[0]  = dut.\g_tunnel[0].u_buffer.u_odd_low.u_macro .ce_in
+                      & ~dut.\g_tunnel[0].u_buffer.u_odd_low.u_macro .we_in;
+  assign even_read[1] = dut.\g_tunnel[1].u_buffer.u_even_low.u_macro .ce_in
+                      & ~dut.\g_tunnel[1].u_buffer.u_even_low.u_macro .we_in;
+  assign odd_read[1]  = dut.\g_tunnel[1].u_buffer.u_odd_low.u_macro .ce_in
+                      & ~dut.\g_tunnel[1].u_buffer.u_odd_low.u_macro .we_in;
+
+  // the high macro of a bank follows the low one
+  assign banks_agree[0] = (dut.\g_tunnel[0].u_buffer.u_even_low.u_macro .ce_in
+                       === dut.\g_tunnel[0].u_buffer.u_even_high.u_macro .ce_in)
+                        & (dut.\g_tunnel[0].u_buffer.u_odd_low.u_macro .ce_in
+                       === dut.\g_tunnel[0].u_buffer.u_odd_high.u_macro .ce_in);
+  assign banks_agree[1] = (dut.\g_tunnel[1].u_buffer.u_even_low.u_macro .ce_in
+                       === dut.\g_tunnel[1].u_buffer.u_even_high.u_macro .ce_in)
+                        & (dut.\g_tunnel[1].u_buffer.u_odd_low.u_macro .ce_in
+                       === dut.\g_tunnel[1].u_buffer.u_odd_high.u_macro .ce_in);
+
+`else
   assign even_read[0] = dut.g_tunnel[0].u_buffer.u_even_low.u_macro.ce_in
                       & ~dut.g_tunnel[0].u_buffer.u_even_low.u_macro.we_in;
   assign odd_read[0]  = dut.g_tunnel[0].u_buffer.u_odd_low.u_macro.ce_in
@@ -135,6 +171,8 @@ module credit_latency_tb #(
                        === dut.g_tunnel[1].u_buffer.u_even_high.u_macro.ce_in)
                         & (dut.g_tunnel[1].u_buffer.u_odd_low.u_macro.ce_in
                        === dut.g_tunnel[1].u_buffer.u_odd_high.u_macro.ce_in);
+
+`endif
 
   logic [10:0] hopid [2] = '{11'd8, 11'd9};
   int          tunnel      = 0;

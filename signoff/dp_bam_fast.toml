@@ -5,9 +5,11 @@
 include = "signoff/dp_bam_fast.limits.toml"
 design  = "build/fast/design.json"
 
-# Trial synthesis and placement of the grade (make fast-place)
+# The grade's synthesis and routed layout (make fast-gds)
 [files]
 synth = "build/fast/synth/dp_bam.synth.v"
+def   = "build/fast/pnr/dp_bam.final.def"
+gds   = "build/fast/pnr/dp_bam.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
