@@ -25,7 +25,7 @@ grep -v '^poppy: note' $(2); \
 test $$status -eq 0 && grep -q ': PASS' $(2)
 endef
 
-.PHONY: credit-latency four-state scan-shift simulator-present
+.PHONY: credit-latency credit-latency-netlist four-state scan-shift simulator-present
 
 simulator-present:
 	@command -v $(SIM) > /dev/null || { echo "simulator $(SIM) not found"; exit 1; }
@@ -37,6 +37,19 @@ simulator-present:
 credit-latency: simulator-present
 	@mkdir -p $(CHECKS_DIR)
 	@$(call simulate,credit_latency_tb,$(CHECKS_DIR)/credit_latency.log,$(RTL_MODELS) $(CHECK_RTL) scripts/credit_latency.sv)
+
+# The same run on a routed netlist, with the cell models and no delays, at a
+# given core period. The netlist is not a prerequisite, so that a check
+# never starts the layout flow.
+CREDIT_NETLIST   ?= build/pnr/dp_bam.final.v
+CREDIT_PERIOD_NS ?= 1.0
+
+credit-latency-netlist: simulator-present
+	@test -f $(CREDIT_NETLIST) || { echo "credit-latency-netlist: $(CREDIT_NETLIST) not found"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	sed -E 's/\b(\w+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g' $(CREDIT_NETLIST) > $(CHECKS_DIR)/credit_latency_netlist.v
+	@$(call simulate,credit_latency_tb,$(CHECKS_DIR)/credit_latency_netlist.log,-D NETLIST $(NETLIST_MODELS) \
+	    $(CHECKS_DIR)/credit_latency_netlist.v scripts/credit_latency.sv +core_period_ns=$(CREDIT_PERIOD_NS))
 
 four-state: simulator-present
 	@mkdir -p $(CHECKS_DIR)

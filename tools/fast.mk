@@ -64,13 +64,13 @@ $(FAST_PNR_DIR)/dp_bam.floorplan.odb: $(FAST_SYNTH_DIR)/dp_bam.synth.v $(FAST_AB
 	$(FAST_PNR_MAKE) $@
 
 $(FAST_PNR_DIR)/dp_bam.place.odb: $(FAST_PNR_DIR)/dp_bam.floorplan.odb $(wildcard flow/*.tcl)
-	$(FAST_PNR_MAKE) -o $< $@
+	$(FAST_PNR_MAKE) $@
 
 $(FAST_PNR_DIR)/dp_bam.cts.odb: $(FAST_PNR_DIR)/dp_bam.place.odb $(FAST_SDC_PARTS) $(wildcard flow/*.tcl)
-	$(FAST_PNR_MAKE) -o $< $@
+	$(FAST_PNR_MAKE) $@
 
 $(FAST_PNR_DIR)/dp_bam.final.odb: $(FAST_PNR_DIR)/dp_bam.cts.odb $(FAST_SDC_PARTS) $(wildcard flow/*.tcl)
-	$(FAST_PNR_MAKE) -o $< $@
+	$(FAST_PNR_MAKE) $@
 
 $(FAST_PNR_DIR)/dp_bam.gds: $(FAST_PNR_DIR)/dp_bam.final.odb flow/gds.py
 	klayout -zz -rd def_file=$(FAST_PNR_DIR)/dp_bam.final.def -rd gds_file=$@ -r flow/gds.py \
