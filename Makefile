@@ -15,9 +15,10 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
         check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget fast-place-report \
         fast-signoff fast-views fast-picture fast-abstract fast-models fast-early clean
 
-# The hand-off of release 1.3: routed layout, abstract, timing views,
-# parasitics, netlist, constraints and clock report of the gated design.
-all: bank-views
+# The hand-off of release 1.3 and of the 1.2 GHz grade that replaces it in
+# place: routed layout, abstract, timing views, parasitics, netlist,
+# constraints and clock reports.
+all: bank-views fast-views
 
 include tools/*.mk
 
@@ -61,9 +62,9 @@ check-floorplan: $(PNR_DIR)/dp_bam.place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/dp_bam.place.def
 
 # The whole sign-off from committed files: release 1.0 from synthesis to
-# GDS, the release 1.1 ECO on its routed design and the release 1.3 bank
-# clock gates on that one, each with its hand-off views, the sign-off command
-# and the project's own checks of the targets that the command does not
+# GDS, the release 1.1 ECO on its routed design, the release 1.3 bank clock
+# gates on that one and the 1.2 GHz grade from synthesis to GDS, each with its
+# hand-off views, the sign-off command and the project's own checks of the targets that the command does not
 # measure. Every step runs, and the target fails if any failed.
 SIGNOFF_FLAGS     ?= --record
 SIGNOFF_OUT       ?= build/signoff/dp_bam
@@ -93,6 +94,8 @@ signoff: gds
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo "== release 1.3 bank clock gates"; \
 	$(MAKE) --no-print-directory bank-signoff || status=1; \
+	echo "== 1.2 GHz grade"; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	exit $$status
 
 # The release 1.1 ECO and its checks. The project's own checks run on the
@@ -232,13 +235,14 @@ picture: $(PNR_DIR)/dp_bam.final.def
 	convert build/picture/dp_bam_route.png -colors 64 PNG8:doc/img/dp_bam_route.png
 	ls -l doc/img/dp_bam_route.png
 
-# Checksums of the routed DEF and GDS of releases 1.0, 1.1 and 1.3, to show
+# Checksums of the routed DEF and GDS of releases 1.0, 1.1, 1.3 and the grade, to show
 # that a change outside the layout leaves the layouts byte-equal. The GDS
 # digest is also given with its write dates zeroed. The layouts are not
 # prerequisites, so that the target never starts the layout flow.
 LAYOUT_DIGEST_FILES = $(PNR_DIR)/dp_bam.final.def $(PNR_DIR)/dp_bam.gds \
                       $(ECO_PNR_DIR)/dp_bam.final.def $(ECO_PNR_DIR)/dp_bam.gds \
-                      $(BANK_PNR_DIR)/dp_bam.final.def $(BANK_PNR_DIR)/dp_bam.gds
+                      $(BANK_PNR_DIR)/dp_bam.final.def $(BANK_PNR_DIR)/dp_bam.gds \
+                      $(FAST_PNR_DIR)/dp_bam.final.def $(FAST_PNR_DIR)/dp_bam.gds
 
 layout-digest:
 	set -o pipefail; $(PYTHON) scripts/layout_digest.py $(LAYOUT_DIGEST_FILES) | tee build/layout_digest.txt
@@ -289,6 +293,9 @@ fast-signoff: fast-gds fast-synth $(FAST_ABSTRACT)
 	  echo "== 1.2 GHz grade $$step"; \
 	  $(FAST_CHECK_MAKE) $$step || { echo "== 1.2 GHz grade $$step FAILED"; status=1; }; \
 	done; \
+	echo "== 1.2 GHz grade credit latency on the routed netlist"; \
+	$(FAST_CHECK_MAKE) credit-latency-netlist CREDIT_NETLIST=$(FAST_PNR_DIR)/dp_bam.final.v CREDIT_PERIOD_NS=$(FAST_PERIOD) \
+	  || { echo "== 1.2 GHz grade credit-latency-netlist FAILED"; status=1; }; \
 	echo "== 1.2 GHz grade check-floorplan"; \
 	$(PYTHON) scripts/check_floorplan.py --def $(FAST_PNR_DIR)/dp_bam.final.def \
 	  --floorplan $(FAST_PNR_DIR)/dp_bam.floorplan.def --netlist $(FAST_PNR_DIR)/dp_bam.final.v \

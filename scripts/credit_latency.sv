@@ -124,6 +124,14 @@ module credit_latency_tb #(
   // takes, so each event is stamped with the number of that rising edge.
   longint edge_count = 0;
 
+  // The run takes about 12,000 core cycles; a design that stops answering
+  // ends it here with an error instead of leaving it waiting.
+  initial begin
+    #1000000;
+    $display("ERROR watchdog: the run did not end within 1 ms of simulated time");
+    $finish;
+  end
+
   always @(posedge core_clk) begin
     edge_count <= edge_count + 1;
   end
