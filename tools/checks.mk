@@ -48,8 +48,12 @@ credit-latency-netlist: simulator-present
 	@test -f $(CREDIT_NETLIST) || { echo "credit-latency-netlist: $(CREDIT_NETLIST) not found"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	sed -E 's/\b(\w+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g' $(CREDIT_NETLIST) > $(CHECKS_DIR)/credit_latency_netlist.v
-	@$(call simulate,credit_latency_tb,$(CHECKS_DIR)/credit_latency_netlist.log,-D NETLIST $(NETLIST_MODELS) \
-	    $(CHECKS_DIR)/credit_latency_netlist.v scripts/credit_latency.sv +core_period_ns=$(CREDIT_PERIOD_NS))
+	@timeout 900 $(SIM) sim --top credit_latency_tb $(SIM_OPTIONS) -D NETLIST $(NETLIST_MODELS) \
+	    $(CHECKS_DIR)/credit_latency_netlist.v scripts/credit_latency.sv +core_period_ns=$(CREDIT_PERIOD_NS) \
+	    > $(CHECKS_DIR)/credit_latency_netlist.log 2>&1; status=$$?; \
+	grep -v '^poppy: note' $(CHECKS_DIR)/credit_latency_netlist.log; \
+	test $$status -ne 124 || echo "credit-latency-netlist: no end after 900 s"; \
+	test $$status -eq 0 && grep -q ': PASS' $(CHECKS_DIR)/credit_latency_netlist.log
 
 four-state: simulator-present
 	@mkdir -p $(CHECKS_DIR)
