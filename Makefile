@@ -337,10 +337,11 @@ fast-abstract: $(FAST_ABSTRACT)
 
 # Port arcs of the grade's SS and FF timing models against release 1.3's,
 # for the integration notes. The grade has a new tree and layout, so every
-# arc may change: this lists the changes and fails only where a model can't
-# be read or an arc is missing.
+# arc may change, and the tables' index points with it: this reads the
+# grade's tables at release 1.3's points, lists the changes by kind of arc
+# and fails only where a model can't be read or an arc is missing.
 fast-models: fast-views bank-views
-	@status=0; \
+	@set -o pipefail; status=0; \
 	for corner in SS FF; do \
 	  echo "== $$corner"; \
 	  $(PYTHON) scripts/compare_models.py $(BANK_DIR)/views/dp_bam_$$corner.lib $(FAST_VIEWS_DIR)/dp_bam_$$corner.lib \

@@ -47,3 +47,19 @@ dp_bam_eco,setup_slack_ns,0.113828
 dp_bam_eco,synth_cells,32546
 dp_bam_eco,timed_endpoints,35833
 dp_bam_eco,wire_length_um,218392
+dp_bam_fast,bench_link_words_pct,100
+dp_bam_fast,bench_window_end_ns,5349
+dp_bam_fast,bench_window_start_ns,1349
+dp_bam_fast,cell_area_um2,5741.31
+dp_bam_fast,core_area_um2,20451.2
+dp_bam_fast,die_area_um2,21082.3
+dp_bam_fast,excepted_endpoints,12719
+dp_bam_fast,exceptions,21
+dp_bam_fast,hold_slack_ns,0.009883
+dp_bam_fast,max_delays_ns,13.466
+dp_bam_fast,period_ns,0.833
+dp_bam_fast,power_mw,29.2939
+dp_bam_fast,setup_slack_ns,0.035069
+dp_bam_fast,synth_cells,32605
+dp_bam_fast,timed_endpoints,35841
+dp_bam_fast,wire_length_um,221971

@@ -64,6 +64,53 @@ def common_differences(key, template_before, values_before, template_after, valu
     return [value(axes_after, values_after, point) - value(axes_before, values_before, point) for point in points]
 
 
+def interpolated_differences(key, template_before, values_before, template_after, values_after):
+    """After less before at the earlier table's index points, the later
+    table read by linear interpolation between its own points, for models of
+    two layouts whose index points differ. Points outside the later table's
+    range are left out."""
+    axes_before = grid(template_before, len(values_before))
+    axes_after = grid(template_after, len(values_after))
+    if len(axes_before) != len(axes_after):
+        fail(f"{key}: tables of {len(axes_before)} and {len(axes_after)} axes")
+
+    def read(axes, values, point):
+        # Multilinear interpolation over the corners of the cell that holds the point
+        corners = [([], 1.0)]
+        for axis, coordinate in zip(axes, point):
+            if len(axis) == 1:
+                steps = [(0, 1.0)]
+            else:
+                upper = next((index for index in range(1, len(axis)) if axis[index] >= coordinate), len(axis) - 1)
+                low, high = axis[upper - 1], axis[upper]
+                weight = (coordinate - low) / (high - low) if high != low else 0.0
+                steps = [(upper - 1, 1.0 - weight), (upper, weight)]
+            corners = [(indices + [index], share * part) for indices, share in corners for index, part in steps]
+        total = 0.0
+        for indices, share in corners:
+            position = 0
+            for axis, index in zip(axes, indices):
+                position = position * len(axis) + index
+            total += share * values[position]
+        return total
+
+    inside = [[point for point in axis if min(other) <= point <= max(other)]
+              for axis, other in zip(axes_before, axes_after)]
+    if any(not points for points in inside):
+        fail(f"{key}: no index point of the earlier table lies in the later table's range")
+    points = [[]]
+    for axis in inside:
+        points = [point + [coordinate] for point in points for coordinate in axis]
+
+    def value(axes, values, point):
+        position = 0
+        for axis, coordinate in zip(axes, point):
+            position = position * len(axis) + axis.index(coordinate)
+        return values[position]
+
+    return [read(axes_after, values_after, point) - value(axes_before, values_before, point) for point in points]
+
+
 def read_explained(path):
     """Lines of PIN RELATED TYPE BOUND_PS REASON; # starts a comment."""
     entries = []
@@ -183,8 +230,9 @@ def main():
     for key in before:
         template_before, values_before = before[key]
         template_after, values_after = after[key]
-        differences = common_differences(key, before_templates.get(template_before, {}), values_before,
-                                         after_templates.get(template_after, {}), values_after)
+        compare = interpolated_differences if args.list_only else common_differences
+        differences = compare(key, before_templates.get(template_before, {}), values_before,
+                              after_templates.get(template_after, {}), values_after)
         change = max(abs(value) for value in differences)
         signed = max(differences, key=abs)
         changes.append((change, signed, key))
