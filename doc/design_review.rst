@@ -150,7 +150,7 @@ D1    The SRAM power account. The documents gave      low       The account is c
       notes said that the macro had no power of
       its own.
 
-F1    The switch port's enable path to the ingress    high      Until the tree exists, the grade's        the trial synthesis and placement   open
+F1    The switch port's enable path to the ingress    high      Until the tree exists, the grade's        the trial synthesis and placement   passed
       gate at the grade. Synthesis and placement                constraints give the flops and gates      (p and the planned slack of the
       time it with ideal clocks, where it shows                 their planned arrivals, so the slack at   path), the grade's routed sign-off
       about 313 ps for p against the 93.2 ps that               a gate is its planned slack
@@ -158,13 +158,13 @@ F1    The switch port's enable path to the ingress    high      Until the tree e
       or three levels deep in the activity OR: p of
       94 to 104 ps gives -1 to -11 ps.
 
-F2    The ingress gate is aimed at 130 ps through     medium    The gate gets an offset of its own, read  the grade's first tree against its  open
+F2    The ingress gate is aimed at 130 ps through     medium    The gate gets an offset of its own, read  the grade's first tree against its  passed
       four to six pads, which read 1 to 4 ps each               after the first tree, and is aimed at     routed clock report
       earlier routed than estimated, and section                130 ps routed (19.3).
       12.5 has no offset for a gate pin. At 110 ps
       routed the enable keeps +10.6 ps.
 
-F3    The grade's bank gates come from the RTL at     medium    The grade's layout flow builds the bank   the grade's clock tree and routed   open
+F3    The grade's bank gates come from the RTL at     medium    The grade's layout flow builds the bank   the grade's clock tree and routed   passed
       the wrapper's drive. Release 1.3's stage chose            gates as release 1.3's stage does, and    clock report
       ICGx8DC and placed each midway between its                every offset of 12.5 is read again after
       bank's pins. A weaker gate puts the macros                the first tree (19.3).
@@ -177,21 +177,21 @@ F4    More cell area at the kept outline raises the   medium    The outline is f
       would grow to about 21,583 um2 and move every             the trial (19.5).
       pin.
 
-F5    The plan set no core period for the bench. Run  medium    The grade's configuration runs every      the grade's bench (make fast-       open
+F5    The plan set no core period for the bench. Run  medium    The grade's configuration runs every      the grade's bench (make fast-       passed
       at 1,000 ps, the workload would give sign-                bench run at 833 ps (19.5).               bench)
       off's power and IR drop the activity of 1.0
       GHz, and the lane drop on the routed netlist
       and the clock ratios of the reset runs would
       be those of release 1.3.
 
-F6    C1's carry into the upper half is never         medium    The select is the count's event AND the   the grade's bench, coverage and     open
+F6    C1's carry into the upper half is never         medium    The select is the count's event AND the   the grade's bench, coverage and     n/a
       reached by the bench, which leaves a branch               lower half's all-ones term. A bench run   mutants, and the equivalence proof
       and its mutants uncovered; and a select                   that counts past 65,536 events is needed
       written as the lower half's all-ones term                 before the grade's RTL changes (19.4).
       alone would step the upper half on an idle
       cycle at 0xFFFF.
 
-F7    The fallback for the ingress enable, the input  low       C1 and C2 go into a third patch in eco/.  the grade's equivalence proof       open
+F7    The fallback for the ingress enable, the input  low       C1 and C2 go into a third patch in eco/.  the grade's equivalence proof       n/a
       register on the ungated trunk, is not a                   The fallback needs data registers loaded
       restructure between the same registers, and               on valid and a proof of its own (19.4).
       the plan did not say where C1 and C2 live.
@@ -205,18 +205,35 @@ F9    The budget table left out the crossings from    low       Both classes are
       dpN_clk to core_clk and from core_clk to hclk,            +630.7 ps (19.2).
       which the period also bounds.
 
-F10   Pads on the trunk's shared west segment would   low       The pads sit on a branch that feeds the   the grade's routed clock report     open
+F10   Pads on the trunk's shared west segment would   low       The pads sit on a branch that feeds the   the grade's routed clock report     passed
       move the manager gate to about 154 ps and the             ingress gate alone (19.3).
       tunnel gates to about 178 ps, over 150 ps.
 
-F11   The power text counted the leakage twice, and   low       Corrected (19.6).                         the grade's sign-off power and IR   open
+F11   The power text counted the leakage twice, and   low       Corrected (19.6).                         the grade's sign-off power and IR   passed
       the IR figure's voltage was not given.                                                              drop
 
-F12   Found by the trial (run 25). Release 1.0's pin  medium    The grade's floorplan places each pin at  the grade's floorplan against       open
+F12   Found by the trial (run 25). Release 1.0's pin  medium    The grade's floorplan places each pin at  the grade's floorplan against       passed
       placer orders each group from the netlist, and            the position, layer and order of release  release 1.3's abstract
       383 of the grade's 419 pins moved along their             1.3's abstract and does not run the pin
       edges from release 1.3's positions.                       placer (19.7).
 ====  ==============================================  ========  ========================================  ==================================  ======
+
+The grade's items were closed by its layout runs (Runs 28 to 32: the 1.2 GHz
+grade built to GDS and signed off). F1: with the planned latencies,
+synthesis kept sw_rx_valid on the last gate before the ingress enable, which
+meets setup at +35.1 ps at SS and +170.3 ps at FF on the routed grade (run
+30). F2: the ingress gate's offset was read after the first tree (4.9 ps
+against 2 ps, run 28); the gate stands at 123.9 ps routed, three pads, since a
+fourth would pass 130 ps by about 20 ps, and the enable keeps +35.1 ps. F3:
+the bank gates are ICGx8DC midway between each bank's clock pins, and their
+macros sit at 299.1 to 304.7 ps at SS (run 30). F5: the grade's bench, its
+gate-level runs and its power activity run at 833 ps (run 30). F6 and F7 do
+not apply, since C1 and C2 were not made: no class of paths came under 25 ps
+(specification 19.8). F10: the ingress pads sit on a branch of their own, and
+the manager and tunnel gates stand at 70.1 and 96.2 ps (run 30). F11: power
+29.29 mW and IR drop 1.38% of 0.7 V (run 30). F12: the grade's floorplan
+places every pin from release 1.3's abstract, and make fast-abstract finds
+0 of 419 pins moved (run 30).
 
 In run 3 all 600 SRAM input pins meet hold at FF after the clock tree, on
 estimated wires, the worst by 13.2 ps, and hold repair at that stage added 914

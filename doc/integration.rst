@@ -448,3 +448,50 @@ IR drop                                         the same SRAM power
 release 1.3's saving at the SRAM clock pins,    the typical view's clock energy, which does not
 15.58 mW                                        depend on the chip enable
 ==============================================  ================================================
+
+-----------------
+12 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade runs core_clk at 833 ps and replaces release 1.3 in place:
+its function at every port is release 1.3's, and it is built anew from
+release 1.3's RTL from synthesis to GDS (dp_bam block specification, section
+19). Its views come from `make fast-views` in build/fast/views, with the same
+files as release 1.3's. The figures below are from run 30, the grade's
+sign-off on its routed layout, each with release 1.3's figure from run 21.
+
+- Clock: core_clk's period is 833 ps with a setup uncertainty of 25 ps. The
+  crossing bounds of one core period and the hresetn bound follow it (section
+  19.1). dp0_clk, dp1_clk and hclk, the port budgets in ps and mode shift are
+  unchanged.
+- Abstract: the outline, every signal pin's layer and rectangle and the pin
+  order along each edge are release 1.3's. `make fast-abstract` compares the
+  grade's LEF with release 1.3's pin by pin and the eight macros' places and
+  orientations, and found no difference.
+- Timing models: every port arc of release 1.3's models is present. The
+  grade's output ports have stronger drivers, which timing repair at 833 ps
+  sized up, and its input paths meet a tree built anew. Means over the arcs
+  and table points, grade less release 1.3, from `make fast-models`:
+
+  =================================  ================  ================
+  kind (ps)                          SS                FF
+  =================================  ================  ================
+  clock to output, falling / rising  -116.3 / -170.9   -44.8 / -53.7
+  output transition, fall / rise     -259.6 / -368.9   -107.3 / -129.8
+  input setup, fall / rise           +53.0 / +47.2     +25.1 / +22.8
+  input hold, fall / rise            -50.0 / -46.8     -24.3 / -22.9
+  =================================  ================  ================
+
+  The transitions differ most at the largest load of the tables (92 fF).
+  core_clk's minimum period arc is 66.7 ps shorter at SS. A top level that
+  took release 1.3's models must time the block again with the grade's.
+- Clock tree: the SRAM clock pins are at 299.1 to 304.7 ps at SS (302.4 to
+  308.8), the flops at 307.1 to 321.0 ps, the ingress gate at 123.9 ps (48.7),
+  the manager and tunnel gates at 70.1 and 96.2 ps, and the skew of core_clk
+  is 21.9 ps (20.0).
+- Power at TT on the workload at 1.2 GHz is 29.29 mW (26.81 mW), of which the
+  macros take 13.51 mW, an estimate as in section 11. The static IR drop is
+  1.38% on VSS and 1.20% on VDD (0.73% and 0.65%).
+- The block's worst internal setup slack at SS is +35.1 ps, on the switch
+  port's sw_rx_valid to the ingress gate's enable (+112.6 ps at 1.0 GHz), and
+  the worst hold slack +9.9 ps (shift FF).

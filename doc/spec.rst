@@ -1959,8 +1959,8 @@ between a tunnel's two gates, which run 21 confirmed. The runs and their
 figures are recorded in Runs 20 to 22: SRAM bank clock gating 1.3.
 
 --------------------------
-19 1.2 GHz grade (planned)
---------------------------
+19 1.2 GHz grade
+----------------
 
 The 1.2 GHz grade runs core_clk at 833 ps with a setup uncertainty of 25 ps,
 3% of the period, and replaces release 1.3 in place. Its function at every
@@ -1972,8 +1972,10 @@ corners with 5% OCV, the port budgets in ps, the insertion window of 280 to
 core_clk flops gated, the credit return within 5 core cycles, the one-cycle
 wake, 3% IR drop per rail and 35% SLVT. The grade starts from release 1.3's
 RTL with both patches. Its limits are the specification's limits of the
-grade, and its build lives in build/fast. This section is the plan, written
-before any run of the grade.
+grade, and its build lives in build/fast. Sections 19.1 to 19.7 are the
+plan, written before any layout run of the grade, with the trial's
+corrections; section 19.8 gives the grade as built and every place where it
+differs from the plan.
 
 19.1 Constraints
 ~~~~~~~~~~~~~~~~
@@ -2281,4 +2283,61 @@ The plan is corrected as follows.
 - The utilization at the floorplan is 54.00% and the placed standard-cell area
   5,495.0 um2, against 5,509.1 um2 for release 1.0 placed, so the outline
   holds the grade with the density of 0.62. The SLVT share is 1.84% placed.
+19.8 As built
+~~~~~~~~~~~~~
+
+Runs 28 to 32 built the grade from synthesis to GDS and signed it off (Runs
+28 to 32: the 1.2 GHz grade built to GDS and signed off). The layout flow is
+release 1.0's scripts with the grade's settings in flow/grade_fast.tcl; make
+fast-gds builds it stage by stage, each stage writing its database, and make
+fast-signoff runs the sign-off command and every project check on it. The
+table sets the plan against the grade as built, at SS in mode func unless
+named.
+
+=========================================  ========================  ============================
+item                                       plan                      built (run 30)
+=========================================  ========================  ============================
+ingress gate, nominal insertion            130 ps                    123.9 ps, three pads
+ingress gate enable from sw_rx_valid       +29.5 ps SS, +176.5 FF    +35.1 ps SS, +170.3 ps FF
+manager and tunnel gates                   73, 97 ps                 70.1, 96.2 ps
+bank gates                                 about 245 ps, ICGx8DC     217.7 to 223.8 ps, ICGx8DC
+flops, SRAM clock pins                     315, 303 ps               307.1 to 321.0, 299.1 to
+                                                                     304.7 ps
+core_clk skew                              under 80 ps               21.9 ps
+32-bit counters, credit unit               +4.3, +28.9 ps; C1, C2    C1 and C2 not made; no class
+                                           as fallbacks              under 25 ps, worst +35.1 ps
+credit return                              3 core cycles             3, RTL and routed netlist
+pins                                       release 1.3's abstract    0 of 419 moved
+utilization at the floorplan               54.00%                    54.00%
+SLVT share                                 1.84% placed (trial)      2.59%
+power at TT, workload at 1.2 GHz           29.5 mW (32.0 at most)    29.29 mW
+static IR drop                             0.80%, at most 0.87%      1.38% VSS, 1.20% VDD
+=========================================  ========================  ============================
+
+The grade differs from the plan in these places.
+
+- The tree stage ends the planned latencies of section 19.1 at its start, not
+  when the tree is built: it balances the branches on measured arrivals,
+  which the planned latencies would replace (run 28's first attempt).
+- The ingress gate stands at 123.9 ps routed, not 130 ps. A pad moves it by
+  about 20 ps, and a fourth pad would pass 130 ps by more than the gap, so it
+  keeps three. The enable still closes at +35.1 ps, with the gate at 113.8 ps
+  early and the switch port's reference register at 342.2 ps late, against the
+  plan's 123.5 and 342.9 ps: the setup of the ICG and p together take 94.5 ps
+  where the plan allowed 109.0 ps.
+- The insertion offsets of section 12.5 were read again after the first tree
+  for every branch (run 28) and are listed in the grade's settings, but the
+  tree is built with release 1.0's offsets and 2 ps for the ingress gate:
+  built with the offsets read (run 29), three branches took one more pad each,
+  and the skew rose from 21.9 to 33.8 ps with the even banks' macros after
+  their flops.
+- The bank gates are ICGx8DC midway between each bank's clock pins as planned,
+  and the chains above them have three or four pads each before the trees are
+  balanced and one more after, and the macros sit at 299.1 to 304.7 ps, up to 3.9 ps under
+  the plan's 303 ps.
+- The IR drop is 1.38%, above the plan's estimate, which scaled release 1.3's
+  drop by the current alone; its cause was not traced. It stays within the 3%
+  bar.
+- The pads of the SRAM branches are named by region and bank, since names
+  taken from the bank gates' instances broke the parasitics.
 

@@ -42,6 +42,9 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 25    c5760e5     1.2 GHz grade, placement +50.6   0        -5.1    -         -      5,495      r25_fast_trial.rst
 26    d3a2c85     1.4.1 bench, all PASS    +112.6  0        +10.0   0         0      5,753      r26_bench.rst
 27    f4a81e2     1.4.1 release run, PASS  +112.6  0        +10.0   0         0      5,753      r26_bench.rst
+28    ae68226     grade routed, sign-off   +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
+29    b775721     grade tree, offsets      -       -        -       0         -      -          r28_fast_grade.rst
+30    c8153a0     grade fast-signoff, PASS +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -85,7 +88,13 @@ standard-cell area. Run 26 is release 1.4.1, which changed the bench alone:
 `make signoff` from a clean checkout of commit d3a2c85 rebuilt the three
 releases with layouts equal to run 23's and gave SIGNOFF PASS for all three.
 Run 27 is the release run of the release 1.3 configuration on run 26's build,
-at the commit tagged v1.4.1.
+at the commit tagged v1.4.1. Runs 28 to 32 are the 1.2 GHz grade, release
+1.5: run 28 is its first routed layout with the sign-off command, which
+passed every check but record; run 29 built its tree again with the insertion
+offsets read in run 28 and was judged by the clock report alone, so its row
+has no timing; run 30 is make fast-signoff on run 28's layout, which recorded
+the grade's row of runs/signoff.csv. Their figures are the grade's, at 833
+ps.
 The verdict lines of
 run 6 are below::
 

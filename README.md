@@ -9,27 +9,26 @@ returns path credits to the switch. It is one flat level on ASAP7, timed at
 SS (0.63 V, 100 C) with a 1.0 GHz core clock, behind a core clock trunk with
 four regional clock gates.
 
-![routed dp_bam](doc/img/dp_bam_route.png)
+![routed dp_bam, 1.2 GHz grade](doc/img/dp_bam_fast_route.png)
 
-The picture shows the routed design of release 1.3 from run 21 (commit
-31a8d77), drawn by `make bank-picture`: tunnel 0's four macros along the
-north edge, tunnel 1's along the south edge, the ingress and manager logic in
-the west strip and the re-pacers and link FIFOs in the centre band, with cell
-density shaded. The cells by clock region of release 1.0, whose placement the
-later releases keep, are drawn in
+The picture shows the routed 1.2 GHz grade (release 1.5) from run 28, whose
+layout runs 30 to 32 rebuilt byte-equal (commit ae68226), drawn by `make
+fast-picture`: tunnel 0's four macros along the north edge, tunnel 1's along
+the south edge, the ingress and manager logic in the west strip and the
+re-pacers and link FIFOs in the centre band, with cell density shaded.
+Release 1.3's layout, which the grade replaces in place, is drawn in
+[doc/img/dp_bam_route.png](doc/img/dp_bam_route.png) (`make bank-picture`),
+and the cells by clock region of release 1.0 in
 [doc/img/dp_bam_regions.png](doc/img/dp_bam_regions.png) (`make regions`).
 
-**Status: release 1.4.1, signed off.** Release 1.4.1 makes the testbench right
-at any core period and closes its listed weaknesses, and changes nothing else.
-Run 26 (`make signoff` from a clean checkout of commit d3a2c85) rebuilt
-release 1.0 to GDS, applied the release 1.1 ECO and the release 1.3 bank clock
-gates, ran every project check on all three, which passed, and gave SIGNOFF
-PASS for all three configurations with the new bench. The routed DEF of each
-release is byte-equal to run 23's and the GDS equal but for its write dates,
-so the layout of release 1.3 is the one signed off. Every target of the
-requirements and every goal of release 1.3 is met. Release 1.4.1 is commit
-f4a81e2, tagged v1.4.1, on which the release run of release 1.3's
-configuration (run 27) gave SIGNOFF PASS with nothing open. The 1.2 GHz grade is planned and tried to placement, and not built.
+**Status: release 1.5, the 1.2 GHz grade, built and signed off on its working build (run 30); its sign-off from a clean checkout is not yet recorded.** The grade runs core_clk
+at 833 ps with release 1.3's function, outline, pins and macro places, built
+anew from release 1.3's RTL from synthesis to GDS. Run 30 (`make
+fast-signoff` at commit c8153a0) gave SIGNOFF PASS for the grade's
+configuration, signoff/dp_bam_fast.toml, with every project check passing,
+and recorded its figures in runs/signoff.csv. Every target of the
+requirements is met at 833 ps. Release 1.3 stays signed off as release 1.4.1
+left it.
 
 The releases are listed below.
 
@@ -41,18 +40,25 @@ The releases are listed below.
 | 1.3 | v1.3 (e3d8ce5) | SRAM bank clock gating, by an ECO on 1.1 | signed off |
 | 1.4 | v1.4 (f868e26) | the testbench completed, bench only; the layouts of 1.0, 1.1 and 1.3 unchanged | signed off |
 | 1.4.1 | v1.4.1 (f4a81e2) | the testbench at any core period, its weaknesses closed, bench only; the layouts unchanged | signed off |
-| 1.2 GHz grade | - | core_clk at 833 ps, to replace 1.3 in place | planned and tried to placement, not built |
+| 1.5 | - | the 1.2 GHz grade: core_clk at 833 ps, release 1.3's function, outline and pins, built from synthesis to GDS, in place of 1.3 | signed off on its working build (run 30) |
 
-The 1.2 GHz grade is planned in dp_bam block specification, section 19, with
-its design review (items F1 to F12 of doc/design_review.rst), and has not been
-built. Its trial, run 25 at commit c5760e5, synthesized and placed release
-1.3's RTL unchanged at 833 ps with the grade's constraints and the planned
-clock arrivals: placed setup WNS +50.6 ps at SS (credit unit), the switch
-port's enable to the ingress gate +55.2 ps, the counters +116.7 ps, SLVT 1.84%,
-utilization 54.00% at the floorplan and 5,495.0 um2 of placed standard cells.
-The trial moved 383 of the 419 pins, which the grade's floorplan must place
-from release 1.3's abstract. The record is
-[runs/r25_fast_trial.rst](runs/r25_fast_trial.rst).
+Changed in release 1.5: the grade's layout flow is release 1.0's scripts with
+the grade's settings ([flow/grade_fast.tcl](flow/grade_fast.tcl)). Its
+floorplan takes every signal pin from release 1.3's abstract
+([flow/pins_abstract.tcl](flow/pins_abstract.tcl)), and `make fast-abstract`
+finds none of the 419 moved and the eight macros in place. The tree stage puts
+the ingress gate on a pad branch of its own from the trunk's west stop (123.9
+ps routed, planned 130), which closes the switch port's path to the ingress
+enable at +35.1 ps, and builds the bank gates from the RTL as release 1.3's
+stage built them, ICGx8DC midway between each bank's clock pins. No RTL,
+patch or bench file changed, and C1 and C2 of the plan were not needed. The
+plan, its review (items F1 to F12, all closed) and the grade as built are in
+dp_bam block specification, section 19, and the runs in
+[runs/r28_fast_grade.rst](runs/r28_fast_grade.rst). What changes for chip
+integration, the timing models' port arcs among it, is in
+[doc/integration.rst](doc/integration.rst), section 12. Releases 1.0, 1.1 and
+1.3 stay as they were: with the changed layout scripts their routed DEFs came
+out byte-equal to run 26's (make layout-digest on the working build).
 
 Changed in release 1.4.1: every wait, window, sweep and bound of the bench that
 counts core cycles is written in core periods, and every phase inside a core
@@ -137,7 +143,45 @@ are in [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit
 171.234 x 123.120 um, 21,082 um2), as dp_bam block specification, section 11.1
 gives it.
 
-## Targets and results
+## Targets and results of the 1.2 GHz grade
+
+The table gives each target of the requirements at the grade's period against
+the grade's figure from run 30 (`make fast-signoff`, commit c8153a0), with
+its margin. The clock figures come from the
+project's clock report of the routed design with extracted wires
+(`build/fast/views/dp_bam_clock_SS.rpt`, also TT and FF). Timing of paths that
+touch the SRAMs, the SRAM power and the IR drop rest on the SRAM's
+typical-only model and assumed power, and are estimates.
+
+| target | bar | measured, 1.2 GHz grade, run 30 | margin |
+|---|---|---|---|
+| core_clk period at SS, mode func | 833 ps, 25 ps setup uncertainty | setup WNS +35.1 ps (sw_rx_valid to the ingress gate's enable), TNS 0; TT +113.6, FF +144.0 ps | +35.1 ps |
+| setup, mode shift | 10 ns | +5,231.4 ps at SS | +5,231.4 ps |
+| hold, every mode and corner, 8 ps uncertainty | 0 | worst +9.9 ps (shift FF); func FF +10.6 ps | +9.9 ps |
+| slew, capacitance, fanout; port budgets in ps; constraints | pass | pass (sign-off electrical, sdc, constrained, exceptions) | - |
+| cells | 100,000 limit | 32,605 after synthesis, 37,014 placed | 62,986 under the limit |
+| outline | die 21,081 to 21,083 um2, utilization 54% | 21,082.3 um2, 54.00% at the floorplan, release 1.3's outline | 0.7 um2 |
+| pins and macros | release 1.3's | 0 of 419 pins moved, 8 macros in place (make fast-abstract) | - |
+| link words per link clock (bench at 833 ps) | 100% | 100% | 0 |
+| Gen3 x2 to x1 lane drop on the routed netlist at 833 ps | no symbol lost or repeated | pass (gatesim, 24 items) | - |
+| credit return, uncontended | at most 5 core cycles | 3, on the RTL and on the routed netlist | 2 cycles |
+| SLVT share | at most 35% | 2.59% | 32.4 points |
+| core_clk flops behind a regional gate | at least 85% | 99.76% | 14.8 points |
+| core_clk insertion to flops and SRAM clock pins, SS | 280 to 350 ps | 299.1 to 321.0 ps | 19.1 ps |
+| core_clk insertion to regional gates, SS | at most 150 ps | 70.1 to 123.9 ps (ingress 123.9) | 26.1 ps |
+| skew within each clock, SS | 80 ps | 21.9 ps core_clk (TT 22.1, FF 23.9), 1.0 to 2.2 ps others | 58.1 ps |
+| gate enables at the gate's clock, mode func | 0 | ingress +35.1 ps SS, +170.3 ps FF; manager, tunnels +170.0 ps or more; bank gates +162.9 ps or more (SS) | +35.1 ps |
+| gate enables at the gate's clock, mode shift | 0 | +9,004.9 ps or more | +9,004.9 ps |
+| static IR drop | at most 3% per rail | 1.38% (VSS), 1.20% (VDD) | 1.62 points |
+| power at TT, workload at 1.2 GHz | 29.5 mW estimated (32.0 at most), section 19.6 | 29.29 mW, of which the macros 13.51 mW (estimate) | - |
+| signals on M1 to M7 | none above M7 | none above M7 | - |
+| scan shift through every chain | pass | pass, 10 chains, routed netlist | - |
+| no control output unknown after reset | pass | pass, bank gate enables included | - |
+| equivalence, synthesized, scan and routed netlists | equivalent | equivalent, register by register for the layout netlists | - |
+| line and branch coverage | 90% | 100%, 99.7% (313 of 314) | 10.0, 9.7 points |
+| mutants caught | 85%, 70% in control | 93.3%, 95% (survivors 5, 11, 98) | 8.3, 25 points |
+
+## Targets and results of release 1.3
 
 The table gives each target of the requirements against the figure of release
 1.3 in run 21 (`make signoff` from a clean checkout of commit 31a8d77), with its
@@ -222,15 +266,21 @@ clone. It runs the reference model's tests, RTL lint, the sign-off command's
 lock, design and bench checks of release 1.0, of the release 1.1 patch, of
 the release 1.3 configuration and of the 1.2 GHz grade's configuration, synthesis, the floorplan and placement, the
 equivalence proofs, the early sign-off of the placed design, the floorplan and
-scan check, and the credit-latency, four-state and scan-shift simulations.
+scan check, the credit-latency, four-state and scan-shift simulations, and the
+1.2 GHz grade through placement (with release 1.3's layout, whose abstract
+gives its pins), its equivalence proofs to the scan netlist and the early
+sign-off of its placed design.
 
 | command | result |
 |---|---|
 | `make ci` | the CI steps above, ending with a count of passed and failed steps |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching in build/pnr |
 | `make model` | the Murphi models of the credit loop (outside CI) |
-| `make signoff` | release 1.0 from synthesis to GDS, the release 1.1 ECO on it and the release 1.3 bank gates on that, each with its hand-off views, own checks, whole sign-off run recorded in runs/signoff.csv and check of the views, and release 1.3's port arcs against release 1.1's |
-| `make` | the hand-off views of release 1.3 in build/bank/views: GDS, abstract LEF, SS, TT and FF Liberty and SPEF, netlist, SDC of each mode and corner, clock report of each corner |
+| `make signoff` | release 1.0 from synthesis to GDS, the release 1.1 ECO on it and the release 1.3 bank gates on that, and the 1.2 GHz grade from synthesis to GDS, each with its hand-off views, own checks, whole sign-off run recorded in runs/signoff.csv and check of the views, release 1.3's port arcs against release 1.1's and the grade's against release 1.3's |
+| `make` | the hand-off views of release 1.3 in build/bank/views and of the 1.2 GHz grade in build/fast/views: GDS, abstract LEF, SS, TT and FF Liberty and SPEF, netlist, SDC of each mode and corner, clock report of each corner |
+| `make fast-gds`, `make fast-signoff` | the 1.2 GHz grade from synthesis to GDS in build/fast, stage by stage (fast-floorplan, fast-place, fast-cts, fast-route), and its sign-off with every project check |
+| `make fast-abstract`, `make fast-models` | the grade's pins and macros against release 1.3's abstract and layout, and its port arcs against release 1.3's models |
+| `make fast-equiv`, `make fast-early`, `make fast-picture` | the grade's proofs of its synthesized, scan and routed netlists, its early sign-off on the placed design, and the picture above |
 | `make bank-gds` | the release 1.3 bank clock gates on release 1.1's routed database, in build/bank/pnr |
 | `make bank-except` | writes the cells that the stage added, removed or rewired into the frozen exceptions of its configuration |
 | `make bank-bench` | the sign-off command's lock, design and bench checks of the release 1.3 configuration |
@@ -239,8 +289,8 @@ scan check, and the credit-latency, four-state and scan-shift simulations.
 | `make bank-margins` | setup endpoints within 25 and 50 ps of zero at SS, releases 1.1 and 1.3 |
 | `make fast-bench` | the sign-off command's lock, design and bench checks of the 1.2 GHz grade's configuration, release 1.3's sources at 833 ps |
 | `make path-budget` | release 1.3's routed setup slack by path class, moved to the grade's period, and its worst SRAM paths |
-| `make fast-place-report` | the grade's trial synthesis and placement in build/fast, with its placed timing by path class |
-| `make layout-digest` | checksums of the routed DEF and GDS of releases 1.0, 1.1 and 1.3, the GDS also with its write dates zeroed |
+| `make fast-place-report` | the grade's placed timing by path class, at the planned clock arrivals |
+| `make layout-digest` | checksums of the routed DEF and GDS of releases 1.0, 1.1, 1.3 and the grade, the GDS also with its write dates zeroed |
 | `make eco-gds` | the release 1.1 ECO on release 1.0's routed database, in build/eco/pnr |
 | `make eco-bench` | the sign-off command's lock, design and bench checks of the release 1.1 patch |
 | `make eco-views`, `make views` | the same views of release 1.1 in build/eco/views and of release 1.0 in build/views |
@@ -266,8 +316,8 @@ and the installed tools, and build output goes to build/.
 | tb/ | top-level testbench and the SRAM model |
 | eco/ | the release 1.1 patch of the RTL and testbench, and the release 1.3 patch of the RTL |
 | model/ | Python reference model and Murphi models of the credit loop |
-| constraints/ | SDC for modes func and shift |
-| flow/ | floorplan, power grid, scan, placement, clock tree and routing scripts |
+| constraints/ | SDC for modes func and shift, and the grade's in constraints/fast |
+| flow/ | floorplan, power grid, scan, placement, clock tree and routing scripts, and the grade's settings |
 | tools/ | everything that names the implementation tools |
 | scripts/ | the project's own checks and CI steps |
 | signoff/ | sign-off configuration, the specification's limits, open items |
