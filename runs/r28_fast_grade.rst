@@ -138,6 +138,10 @@ The insertion window, the gate bound and the skew are judged at SS, where
 every branch keeps 19.1 ps or more inside the window; in mode shift every
 enable keeps over 9,000 ps. 99.76% of the core_clk flops are gated.
 
+The routed grade met every check of the sign-off command and of the project
+without a repair, so no ECO stage of timing or electrical repair was run on
+the routed database, as for release 1.0.
+
 Sign-off's figures: setup +35.1 ps (func SS), +113.6 (func TT), +144.0
 (func FF), +5,231.4 ps (shift SS); hold +28.2 (SS), +16.8 (TT), +10.6 ps
 (func FF) and +9.9 ps (shift FF); 37,014 placed cells, 5,741.3 um2 of
