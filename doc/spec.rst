@@ -2336,8 +2336,9 @@ The grade differs from the plan in these places.
   balanced and one more after, and the macros sit at 299.1 to 304.7 ps, up to 3.9 ps under
   the plan's 303 ps.
 - The IR drop is 1.38%, above the plan's estimate, which scaled release 1.3's
-  drop by the current alone; its cause was not traced. It stays within the 3%
-  bar.
+  drop by the current alone. It sits at one clock-tree leaf buffer in the
+  short row beside tunnel 0's even low macro (9.7 mV), while every other 20 um
+  square stays under 1.0%. It stays within the 3% bar.
 - The pads of the SRAM branches are named by region and bank, since names
   taken from the bank gates' instances broke the parasitics.
 

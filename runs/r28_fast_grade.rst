@@ -157,8 +157,12 @@ combinational 1.261 mW, macros 13.507 mW, leakage 1.051 mW within these. The
 macro part rests on the SRAM's typical-only view and the assumed 1.2 mW per
 macro, and is an estimate. The static IR drop is 1.38% on VSS (9.675 mV) and
 1.20% on VDD, within the 3% bar but above the plan's 0.80% to 0.87%, which
-scaled release 1.3's drop by the current alone; the worst node draws 1.13 mA.
-Where the extra drop sits was not traced.
+scaled release 1.3's drop by the current alone. The drop is not spread: the
+worst node, 9.675 mV, is a leaf buffer of a clock tree
+(clkbuf_3_1__f__09072_) at x = 67.3, y = 89.6 um, in the short row beside
+tunnel 0's even low macro, whose rail reaches the grid through few vias.
+Binned over 20 um squares, the worst node of every other square reads 1.2 to
+6.9 mV (at most 0.99%). Its neighbours on the same row read 9.6 mV.
 
 For chip integration, `make fast-models` lists the port arcs of the grade's
 SS and FF models against release 1.3's, the grade's tables read at release
@@ -201,6 +205,7 @@ models_FF.rpt and summed up in dp_bam integration notes, section 12.
 
 - Timing of paths that touch the SRAMs and the SRAM part of power rest on the
   SRAM's typical-only view, and sign-off's DRC drew 47 of 234 windows.
-- The cause of the IR drop above the plan's estimate was not traced.
+- The IR drop's hot spot was found in sign-off's node voltages; no run
+  moved the buffer to confirm that the drop falls with it.
 - The bench faults were not rerun on the grade's RTL; the grade's bench is
   release 1.4.1's locked bench at 833 ps.
