@@ -2337,7 +2337,7 @@ The grade differs from the plan in these places.
   the plan's 303 ps.
 - The IR drop is 1.38%, above the plan's estimate, which scaled release 1.3's
   drop by the current alone. It sits at one clock-tree leaf buffer in the
-  short row beside tunnel 0's even low macro (9.7 mV), while every other 20 um
+  channel between tunnel 0's even low and odd low macros (9.7 mV), while every other 20 um
   square stays under 1.0%. It stays within the 3% bar.
 - The pads of the SRAM branches are named by region and bank, since names
   taken from the bank gates' instances broke the parasitics.

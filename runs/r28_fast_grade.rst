@@ -159,8 +159,8 @@ macro, and is an estimate. The static IR drop is 1.38% on VSS (9.675 mV) and
 1.20% on VDD, within the 3% bar but above the plan's 0.80% to 0.87%, which
 scaled release 1.3's drop by the current alone. The drop is not spread: the
 worst node, 9.675 mV, is a leaf buffer of a clock tree
-(clkbuf_3_1__f__09072_) at x = 67.3, y = 89.6 um, in the short row beside
-tunnel 0's even low macro, whose rail reaches the grid through few vias.
+(clkbuf_3_1__f__09072_) at x = 67.3, y = 89.6 um, in the channel between
+tunnel 0's even low and odd low macros, 10 um wide.
 Binned over 20 um squares, the worst node of every other square reads 1.2 to
 6.9 mV (at most 0.99%). Its neighbours on the same row read 9.6 mV.
 
