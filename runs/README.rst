@@ -45,6 +45,7 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 28    ae68226     grade routed, sign-off   +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
 29    b775721     grade tree, offsets      -       -        -       0         -      -          r28_fast_grade.rst
 30    c8153a0     grade fast-signoff, PASS +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
+31    ebe9dee     all four, all PASS       +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -93,8 +94,10 @@ at the commit tagged v1.4.1. Runs 28 to 32 are the 1.2 GHz grade, release
 passed every check but record; run 29 built its tree again with the insertion
 offsets read in run 28 and was judged by the clock report alone, so its row
 has no timing; run 30 is make fast-signoff on run 28's layout, which recorded
-the grade's row of runs/signoff.csv. Their figures are the grade's, at 833
-ps.
+the grade's row of runs/signoff.csv; run 31 is make signoff from a clean
+checkout of commit ebe9dee, which rebuilt the four configurations, gave
+SIGNOFF PASS for each, the layouts of 1.0, 1.1 and 1.3 byte-equal to run
+26's and the grade's to run 28's. Their figures are the grade's, at 833 ps.
 The verdict lines of
 run 6 are below::
 

@@ -184,7 +184,46 @@ The output ports have stronger drivers in the grade, whose timing repair at
 anew; the widest single changes are listed in build/fast/models_SS.rpt and
 models_FF.rpt and summed up in dp_bam integration notes, section 12.
 
-5 Bad inputs
+5 Run 31: make signoff from a clean checkout
+============================================
+
+Run 31 was `make signoff` at 8 threads from a clean checkout of commit
+ebe9dee, with an empty build folder. It rebuilt release 1.0 from synthesis to
+GDS, the release 1.1 ECO, the release 1.3 bank gates and the 1.2 GHz grade
+from synthesis to GDS, ran every project check on each and the sign-off
+command on the four configurations. It took 80 min 44 s. No check failed::
+
+    SIGNOFF PASS dp_bam: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dp_bam_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dp_bam_bank: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dp_bam_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv came out equal, the grade's rows included. `make
+layout-digest` on run 31's build:
+
+=======  ===========  ================================  ================================
+layout   file         md5                               md5, GDS write dates zeroed
+=======  ===========  ================================  ================================
+1.0      final DEF    c115c9c8a47b5b25cd20093b132421d0  -
+1.0      GDS          989443b1e1d6993e4ca4d0ff4a98b7e0  8fd79a14a96fbf02b54b6f1cf29eaf1d
+1.1      final DEF    38dfcb2ffe9d470a6396bceb0e017ab6  -
+1.1      GDS          c8cd2c7cf7a53a1c78aaf800eb9f7441  df698227f205fc645bd0de60a8361946
+1.3      final DEF    d67dc24b28594f55b876b54a7305d04f  -
+1.3      GDS          fbcc8ecdce2013502afc6ee80f6b747e  82a88b178d2de6f07b808f6d90a1deb5
+grade    final DEF    f8f8f174c6f1cbc53600a9741502c9d0  -
+grade    GDS          39eca7c29833de22abf14c9353627300  8d20b49915caeb8af8863dd44c39b165
+=======  ===========  ================================  ================================
+
+The DEFs of releases 1.0, 1.1 and 1.3 are byte-equal to run 26's and their
+GDS equal with the write dates zeroed, so the layout scripts' changes for the
+grade leave them as they were. The grade's DEF is byte-equal to runs 28 and
+30's: the grade's flow repeats exactly at 8 threads.
+
+CI ran beside run 31 on a clean clone of commit ebe9dee with an empty home
+folder: 17 of 17 steps passed in 10 min 24 s, the grade's placement 111 s,
+its proofs 10 s and its early sign-off 136 s among them.
+
+6 Bad inputs
 ============
 
 - scripts/compare_abstract.py (make fast-abstract) on a copy of release 1.3's
@@ -200,7 +239,7 @@ models_FF.rpt and summed up in dp_bam integration notes, section 12.
   `credit-latency-netlist: no end after 900 s`, exit 1. The same run on the
   grade's own routed netlist passes in about 3 s.
 
-6 Not checked
+7 Not checked
 =============
 
 - Timing of paths that touch the SRAMs and the SRAM part of power rest on the

@@ -21,14 +21,16 @@ Release 1.3's layout, which the grade replaces in place, is drawn in
 and the cells by clock region of release 1.0 in
 [doc/img/dp_bam_regions.png](doc/img/dp_bam_regions.png) (`make regions`).
 
-**Status: release 1.5, the 1.2 GHz grade, built and signed off on its working build (run 30); its sign-off from a clean checkout is not yet recorded.** The grade runs core_clk
+**Status: release 1.5, the 1.2 GHz grade, signed off.** The grade runs core_clk
 at 833 ps with release 1.3's function, outline, pins and macro places, built
-anew from release 1.3's RTL from synthesis to GDS. Run 30 (`make
-fast-signoff` at commit c8153a0) gave SIGNOFF PASS for the grade's
-configuration, signoff/dp_bam_fast.toml, with every project check passing,
-and recorded its figures in runs/signoff.csv. Every target of the
-requirements is met at 833 ps. Release 1.3 stays signed off as release 1.4.1
-left it.
+anew from release 1.3's RTL from synthesis to GDS. Run 31 (`make signoff`
+from a clean checkout of commit ebe9dee) rebuilt releases 1.0, 1.1 and 1.3 and
+the grade, ran every project check on each, which passed, and gave SIGNOFF
+PASS for all four configurations; the grade's is signoff/dp_bam_fast.toml.
+runs/signoff.csv came out equal to run 30's record, the grade's routed DEF is
+byte-equal to run 28's, and those of releases 1.0, 1.1 and 1.3 to run 26's.
+Every target of the requirements is met at 833 ps. Release 1.5 is tagged
+v1.5.
 
 The releases are listed below.
 
@@ -40,7 +42,7 @@ The releases are listed below.
 | 1.3 | v1.3 (e3d8ce5) | SRAM bank clock gating, by an ECO on 1.1 | signed off |
 | 1.4 | v1.4 (f868e26) | the testbench completed, bench only; the layouts of 1.0, 1.1 and 1.3 unchanged | signed off |
 | 1.4.1 | v1.4.1 (f4a81e2) | the testbench at any core period, its weaknesses closed, bench only; the layouts unchanged | signed off |
-| 1.5 | - | the 1.2 GHz grade: core_clk at 833 ps, release 1.3's function, outline and pins, built from synthesis to GDS, in place of 1.3 | signed off on its working build (run 30) |
+| 1.5 | v1.5 | the 1.2 GHz grade: core_clk at 833 ps, release 1.3's function, outline and pins, built from synthesis to GDS, in place of 1.3 | signed off |
 
 Changed in release 1.5: the grade's layout flow is release 1.0's scripts with
 the grade's settings ([flow/grade_fast.tcl](flow/grade_fast.tcl)). Its
@@ -57,8 +59,8 @@ dp_bam block specification, section 19, and the runs in
 [runs/r28_fast_grade.rst](runs/r28_fast_grade.rst). What changes for chip
 integration, the timing models' port arcs among it, is in
 [doc/integration.rst](doc/integration.rst), section 12. Releases 1.0, 1.1 and
-1.3 stay as they were: with the changed layout scripts their routed DEFs came
-out byte-equal to run 26's (make layout-digest on the working build).
+1.3 stay as they were: run 31 rebuilt their routed DEFs byte-equal to run
+26's.
 
 Changed in release 1.4.1: every wait, window, sweep and bound of the bench that
 counts core cycles is written in core periods, and every phase inside a core
@@ -146,8 +148,8 @@ gives it.
 ## Targets and results of the 1.2 GHz grade
 
 The table gives each target of the requirements at the grade's period against
-the grade's figure from run 30 (`make fast-signoff`, commit c8153a0), with
-its margin. The clock figures come from the
+the grade's figure from run 30 (`make fast-signoff`, commit c8153a0), which
+run 31 gave again on the same layout, with its margin. The clock figures come from the
 project's clock report of the routed design with extracted wires
 (`build/fast/views/dp_bam_clock_SS.rpt`, also TT and FF). Timing of paths that
 touch the SRAMs, the SRAM power and the IR drop rest on the SRAM's
@@ -302,10 +304,12 @@ The project needs these tools on the machine: the sign-off command `signoff`,
 whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD and its OpenSTA, Verilator,
 Yosys, KLayout, ImageMagick (for the pictures) and rumur. `make signoff` took
-53 minutes 49 seconds at 8 threads from a clean checkout in run 26, all three
+80 minutes 44 seconds at 8 threads from a clean checkout in run 31, all four
+configurations together, and CI took 10 minutes 24 seconds on a clean clone of
+commit ebe9dee beside it. Before the grade, it took 53 minutes 49 seconds in run 26, all three
 releases together, and CI took 4 minutes 59 seconds on a clean clone of commit
-d3a2c85, beside run 26. Release 1.0 needed no ECO stage of timing, since
-its routed design met every check. The repository builds from its own checkout
+d3a2c85, beside run 26. Release 1.0 and the grade needed no ECO stage of
+timing, since their routed designs met every check. The repository builds from its own checkout
 and the installed tools, and build output goes to build/.
 
 ## Repository
