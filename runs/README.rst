@@ -46,6 +46,7 @@ run   commit      stage reached            WNS     TNS      hold    overflow  DR
 29    b775721     grade tree, offsets      -       -        -       0         -      -          r28_fast_grade.rst
 30    c8153a0     grade fast-signoff, PASS +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
 31    ebe9dee     all four, all PASS       +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
+32    106c789     1.5 release run, PASS    +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
 ====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -97,7 +98,9 @@ has no timing; run 30 is make fast-signoff on run 28's layout, which recorded
 the grade's row of runs/signoff.csv; run 31 is make signoff from a clean
 checkout of commit ebe9dee, which rebuilt the four configurations, gave
 SIGNOFF PASS for each, the layouts of 1.0, 1.1 and 1.3 byte-equal to run
-26's and the grade's to run 28's. Their figures are the grade's, at 833 ps.
+26's and the grade's to run 28's; run 32 is the release run of the grade's
+configuration on run 31's build, at the commit tagged v1.5. Their figures are
+the grade's, at 833 ps.
 The verdict lines of
 run 6 are below::
 

@@ -223,7 +223,21 @@ CI ran beside run 31 on a clean clone of commit ebe9dee with an empty home
 folder: 17 of 17 steps passed in 10 min 24 s, the grade's placement 111 s,
 its proofs 10 s and its early sign-off 136 s among them.
 
-6 Bad inputs
+6 Run 32: the release run
+=========================
+
+Run 32 was the release run of the grade's configuration on run 31's build, at
+the commit tagged v1.5 (106c789): `signoff run signoff/dp_bam_fast.toml -j 8`.
+It took 10 min 6 s and gave SIGNOFF PASS with nothing open, and the 18
+recorded figures compared equal::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dp_bam_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI passed 17 of 17 steps on a clean clone of the tag commit with an empty home
+folder in 10 min 36 s, beside run 32.
+
+7 Bad inputs
 ============
 
 - scripts/compare_abstract.py (make fast-abstract) on a copy of release 1.3's
@@ -239,7 +253,7 @@ its proofs 10 s and its early sign-off 136 s among them.
   `credit-latency-netlist: no end after 900 s`, exit 1. The same run on the
   grade's own routed netlist passes in about 3 s.
 
-7 Not checked
+8 Not checked
 =============
 
 - Timing of paths that touch the SRAMs and the SRAM part of power rest on the

@@ -29,8 +29,11 @@ the grade, ran every project check on each, which passed, and gave SIGNOFF
 PASS for all four configurations; the grade's is signoff/dp_bam_fast.toml.
 runs/signoff.csv came out equal to run 30's record, the grade's routed DEF is
 byte-equal to run 28's, and those of releases 1.0, 1.1 and 1.3 to run 26's.
-Every target of the requirements is met at 833 ps. Release 1.5 is tagged
-v1.5.
+Every target of the requirements is met at 833 ps. Release 1.5 is commit
+106c789, tagged v1.5, on which the release run of the grade's configuration
+(run 32) gave SIGNOFF PASS with nothing open and the recorded figures equal.
+The grade's open items are its mutant survivors and one branch that the
+locked bench does not reach, as release 1.3's (signoff/pending).
 
 The releases are listed below.
 
