@@ -12,12 +12,13 @@ EQUIV_DIR     := build/equiv
 build/pnr/dp_bam.place.v: build/pnr/dp_bam.place.odb ;
 
 # Liberty by real path, since eqcheck refuses a path through a link
+EQUIV_MACRO   ?= fakeram_256x64
 ASAP7_LIB_DIR := $(realpath $(FLOW_HOME))/platforms/asap7/lib/NLDM
 EQUIV_LIBERTY := $(foreach vt,RVT LVT SLVT, \
                      $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                      $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                      $(foreach group,SIMPLE AO OA,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
-                 $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+                 $(ASAP7_LIB_DIR)/$(EQUIV_MACRO).lib
 comma := ,
 EQUIV_LIBERTY_LIST := $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(EQUIV_LIBERTY))))
 

@@ -90,6 +90,7 @@ $(PNR_DIR)/dp_bam.gds: $(PNR_DIR)/dp_bam.final.odb flow/gds.py
 clock-report: $(PNR_DIR)/dp_bam.final.odb
 	LAYOUT_DEF=$(PNR_DIR)/dp_bam.final.def CLOCK_REPORT=$(PNR_DIR)/reports/clock.rpt \
 	  CLOCK_CORNER=SS NUM_CORES=$(PNR_THREADS) CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) \
+	  $(if $(VIEW_GRADE),FLOW_GRADE=$(VIEW_GRADE)) \
 	  openroad -no_init -exit -threads $(PNR_THREADS) -log $(PNR_DIR)/clock_report.log \
 	  scripts/clock_report.tcl > /dev/null \
 	  || { cat $(PNR_DIR)/reports/clock.rpt 2>/dev/null; tail -5 $(PNR_DIR)/clock_report.log; exit 1; }

@@ -30,7 +30,11 @@ foreach vt {RVT LVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
     }
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+set macro_lib fakeram_256x64
+if {[info exists ::env(SYNTH_MACRO)]} {
+    set macro_lib $::env(SYNTH_MACRO)
+}
+read_liberty $lib_dir/$macro_lib.lib
 
 # Scan flops are swapped in after the floorplan, and DFFHQx4 has no scan
 # twin. The small and fractional sizes are barred as in the layout flow.

@@ -7,8 +7,10 @@ VIEW_THREADS  ?= 4
 VIEW_CORNERS  ?= SS FF TT
 VIEW_MODES    ?= func shift
 
-# Constraints by mode of the grade whose views are written
+# Constraints by mode of the grade whose views are written, and a grade
+# whose layout settings the views read (one with macros of its own)
 CONSTRAINTS_DIR ?= constraints
+VIEW_GRADE      ?=
 
 # The layout is named by its absolute path, which no rule of the layout flow
 # matches, so the views follow a newer layout but never start that flow. Run
@@ -17,7 +19,8 @@ VIEW_LAYOUT    = $(abspath $(PNR_DIR))/dp_bam.final.odb
 VIEW_GDS       = $(abspath $(PNR_DIR))/dp_bam.gds
 VIEW_SCRIPTS   = flow/views.tcl flow/settings.tcl
 VIEW_ENV       = RESULTS_DIR=$(abspath $(PNR_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-                 NUM_CORES=$(VIEW_THREADS) CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR))
+                 NUM_CORES=$(VIEW_THREADS) CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) \
+                 $(if $(VIEW_GRADE),FLOW_GRADE=$(VIEW_GRADE))
 
 VIEW_FILES = $(VIEWS_DIR)/dp_bam.gds \
              $(VIEWS_DIR)/dp_bam.lef \
@@ -96,6 +99,7 @@ $(VIEWS_DIR)/dp_bam_clock_%.rpt: $(VIEWS_DIR)/dp_bam_clock_SS.rpt $(CLOCK_REPORT
 	mkdir -p $(VIEWS_DIR)/logs
 	LAYOUT_DEF=$(PNR_DIR)/dp_bam.final.def CLOCK_REPORT=$@ CLOCK_CORNER=$* \
 	  CLOCK_SPEF=$(PNR_DIR)/reports/clock.spef NUM_CORES=$(VIEW_THREADS) CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) \
+	  $(if $(VIEW_GRADE),FLOW_GRADE=$(VIEW_GRADE)) \
 	  openroad -no_init -exit -threads $(VIEW_THREADS) -log $(VIEWS_DIR)/logs/clock_$*.log \
 	  scripts/clock_report.tcl > /dev/null \
 	  || { cat $@ 2>/dev/null; tail -5 $(VIEWS_DIR)/logs/clock_$*.log; rm -f $@; exit 1; }
