@@ -13,7 +13,8 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 .PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
         bank-signoff bank-views bank-picture bank-bench bank-except bank-duty bank-models \
         check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget fast-place-report \
-        fast-signoff fast-views fast-picture fast-abstract fast-models fast-early clean
+        fast-signoff fast-views fast-picture fast-abstract fast-models fast-early \
+        wide-tree wide-bench clean
 
 # The hand-off of release 1.3 and of the 1.2 GHz grade that replaces it in
 # place: routed layout, abstract, timing views, parasitics, netlist,
@@ -379,6 +380,33 @@ fast-place-report: fast-place
 	$(PYTHON) scripts/path_budget.py $(FAST_DIR)/pnr/reports/place_facts.tsv \
 	  --from-limits signoff/dp_bam_fast.limits.toml --to-limits signoff/dp_bam_fast.limits.toml \
 	  | tee $(FAST_DIR)/pnr/reports/place_classes.rpt
+
+# ----------------------------------------------------------------------------
+# Wide-memory derivative
+# ----------------------------------------------------------------------------
+
+# The derivative starts from release 1.3's RTL with both patches and a third
+# that builds each bank on one 256x128 macro, in a copy of its own, with
+# core_clk at 1.0 ns.
+WIDE_DIR    ?= build/wide
+WIDE_CONFIG := signoff/dp_bam_wide.toml
+WIDE_TREE   := $(WIDE_DIR)/tree
+WIDE_DESIGN := $(WIDE_DIR)/design.json
+WIDE_PATCHES := eco/counted_beats.patch eco/bank_clock_gating.patch eco/wide_memory.patch
+
+wide-tree: $(WIDE_DESIGN)
+
+$(WIDE_DESIGN): $(WIDE_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/eco_design.py
+	rm -rf $(WIDE_TREE) && mkdir -p $(WIDE_TREE)
+	cp -r rtl tb design.json $(WIDE_TREE)/
+	for patch in $(WIDE_PATCHES); do \
+	  patch -d $(WIDE_TREE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py $(WIDE_TREE) > $@.part
+	mv $@.part $@
+
+wide-bench: wide-tree
+	signoff run $(WIDE_CONFIG) --only lock,design,bench --out build/signoff_wide_bench
 
 # ----------------------------------------------------------------------------
 # Closure reports

@@ -18,10 +18,10 @@ set_timing_derate -late  1.05 -net_delay
 # The SRAM has a typical view only, so it carries twice the derate of the
 # cells. Its setup and hold times grow by the same 10%, which takes the hold
 # time of its inputs from 50 to 55 ps.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x*]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x*]
 
 source /opt/signoff/sdc.tcl
 

@@ -2342,3 +2342,258 @@ The grade differs from the plan in these places.
 - The pads of the SRAM branches are named by region and bank, since names
   taken from the bank gates' instances broke the parasitics.
 
+
+-----------------------------
+20 Wide-memory derivative
+-----------------------------
+
+The wide-memory derivative holds each credit-buffer bank in one
+fakeram_256x128 macro in place of the low and high fakeram_256x64 of release
+1.3, so the block has four macros instead of eight. Each tunnel keeps 512
+entries of 128 bits as an even and an odd bank of 256 entries, and a write and
+a read still proceed in each cycle. The function at every port is release
+1.3's, with one bank clock gate per bank, which now clocks one macro. core_clk
+runs at 1.0 ns and every target of the requirements holds as written. The
+derivative takes release 1.3's place on the die: the same outline (die 171.234
+x 123.120 um) and the same pins (position, layer and order), read from release
+1.3's abstract. Its configuration is dp_bam_wide, and its build lives in
+build/wide. Sections 20.1 to 20.6 are the plan, written before the
+derivative's first layout run.
+
+20.1 Change
+~~~~~~~~~~~
+
+The RTL is release 1.3's with both patches and a third, eco/wide_memory.patch,
+applied to a copy of the sources. The patch adds the wrapper bam_sram_256x128
+and builds each bank of bam_buffer on one wrapper (u_even and u_odd), written
+with the whole 128-bit entry and read as a whole. The bank gates, the
+schedule, the occupancy and every port stay. The bench is unchanged and runs
+with a simulation model of the macro (tb/fakeram_256x128.sv), written from its
+Liberty view and abstract as the 256x64 model was: a read during a write
+returns the old word, a cycle with the chip enable low holds the output, and
+an unknown control input in an enabled cycle gives unknown data.
+
+The macro's figures are listed below. Its Liberty view is the 256x64's with
+twice the word width: the same read delay, setup and hold, clock-pin energy
+and leakage.
+
+=====================  ==========================================================
+item                   value
+=====================  ==========================================================
+size                   16.72 x 84.0 um (1,376 um2), 5,504 um2 for the four macros
+pins                   267 signal pins on the west edge on M4, at a pitch of 0.288 um
+pin order, from south  rd_out 0 to 127 (0.05 to 36.6 um), wd_in 0 to 127 (39.2 to
+                       75.8 um), addr_in (78.4 to 80.4 um), we_in, ce_in, clk (83.6 um)
+read, clock to rd_out  218 ps, 240 ps with the 10% derate of the typical-only view
+input setup and hold   50 ps each, 55 ps derated
+clock pin energy       1.345 pJ an edge, 128.9 uW leakage
+assumed power          1.2 mW for each macro (the specification's limits)
+=====================  ==========================================================
+
+20.2 Floorplan
+~~~~~~~~~~~~~~
+
+The core is 120.96 um tall and a macro 84.0 um, so every macro covers the band
+from 37 to 84 um above the core's south edge wherever it stands, and no two
+macros can share a column. The four macros therefore stand side by side as
+two pairs, one for each tunnel. Within a pair the even bank (west) has its
+pins on its east edge and the odd bank (east) on its west edge, so both face
+one channel that holds that tunnel's write register, read multiplexer and read
+slots. Both macros of a pair have the same orientation about x, so the pins of
+the same bit (wd_in[k] or rd_out[k]) face each other at the same height, and
+each write-register bit reaches its two pins by one straight M4 wire across
+the channel.
+
+Tunnel 0's pair hangs from the north edge (S and FS), with its read data at
+the north end of its channel, and tunnel 1's pair stands on the south edge (FN
+and N), with its read data at the south end. Tunnel 0's read slots thus lie
+beside the open band north of tunnel 1's pair, where its re-pacer and link
+FIFO go, toward the dp0 pins (east edge, 52% to 97% of its height). Tunnel
+1's read slots lie beside the east strip, where its re-pacer and FIFO go,
+toward the dp1 pins (3% to 48%). The ingress, the credit unit, the manager,
+the registers and bam_ahb keep the west strip of release 1.0, and the open
+band south of tunnel 0's pair takes what does not fit there. The columns are
+listed below, in um from the core's west edge, with each macro's orientation.
+
+=========================  =================  ===========  ==================
+column                     x                  orientation  holds
+=========================  =================  ===========  ==================
+west strip                 0 to 47.36         -            ingress, credit unit,
+                                                           manager, registers, AHB
+tunnel 0, even bank        47.36 to 64.08     S            -
+tunnel 0 channel           64.08 to 77.09     -            write register,
+                                                           read slots
+tunnel 0, odd bank         77.09 to 93.81     FS           -
+keep-outs of both pairs    93.81 to 95.97     -            nothing
+tunnel 1, even bank        95.97 to 112.69    FN           -
+tunnel 1 channel           112.69 to 125.71   -            write register,
+                                                           read slots
+tunnel 1, odd bank         125.71 to 142.43   N            -
+east strip                 142.43 to 169.07   -            tunnel 1 re-pacer and
+                                                           link FIFO
+=========================  =================  ===========  ==================
+
+Tunnel 0's macros stand from 36.96 to 120.96 um and tunnel 1's from 0 to 84.0
+um, each moved by less than one M4 track so that the clock pin lies on a
+track. Above tunnel 1's pair a band of 37 um by 73 um (x = 96 to 169 um) lies
+open for tunnel 0's re-pacer and FIFO, and below tunnel 0's pair a band of 37
+um by 46 um. The two pairs stand back to back with only their 1.08 um
+keep-outs between them, so the rows there are cut and no standard cell stands
+in a gap that the grid does not feed. The floorplan script finds the macros by
+query and places them from these rules, with the channel width and the least
+east strip (20 um) as settings.
+
+Each channel is sized from what it carries. A channel has the pins of two
+macro edges, 534 pins at 0.288 um in each, which is one pin every six M4
+tracks (0.048 um). Each write-register bit drives one wire across it, and each
+read bit one wire from each macro to its multiplexer, so the channel's M4
+needs one track in six. Its vertical traffic is small, because the write data
+enter and the slot outputs leave over the neighbouring macro on M5 to M7,
+which the macros leave free (their obstructions are M1 to M4 only): about 30
+wires for addresses, enables, clocks and scan. The cells set the width. Each
+0.288 um of edge height has about one row, and each row holds one write flop
+(1.35 um as SDFHx1), its share of the SRAM input hold buffers (up to five
+HB1xp67 of 0.216 um for each of its two macro pins, 2.2 um), or a multiplexer
+(0.49 um) and two slot flops (2.7 um): about 3.7 to 4.1 um in all. A channel of
+13.0 um leaves rows of 10.8 um inside the keep-outs, about 38% full with
+every hold buffer that the rule of thumb allows, and room for repair. Each
+channel has three VDD and VSS pairs of the M5 straps (5.4 um pitch) over its
+whole height, fed from the M6 straps that cross the macros.
+
+The outline is release 1.3's by value. With the scan netlist of the
+derivative's synthesis, 4,686.4 um2 of cells against 4,686.9 for release 1.3,
+and the macros' 5,503.8 um2, the utilization at the floorplan is about 54.0%.
+
+20.3 Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.0's (section 13): M1 and M2 rails, M5 and M6 straps at
+5.4 um over the whole core, macros included, M7 straps and the M8 and M9 mesh
+at 21.6 um. Each macro's M4 supply rails join the M5 straps that cross it.
+The macros draw their current over 84 um of height where release 1.3's drew it
+over 42 um, and each tall macro now stands in both halves of the core.
+
+Release 1.3 dropped 0.73% on VSS and 0.65% on VDD at 26.814 mW (run 21). The
+derivative's power falls to about 20.1 mW (section 20.5), so by the current
+alone the drop would be about 0.55% and 0.49%. The worst node of release 1.5,
+a clock leaf buffer in a 10 um channel between two macros, shows that a
+cluster of clock cells under few straps can double the drop locally. The
+channels here are 13 um wide with three strap pairs each, and the bank gates
+stand at the channel ends. The estimate is therefore 0.6% per rail and at
+most 1.4% at a local cluster, against 3%.
+
+20.4 Clock trunk and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk runs from the core_clk pin east along the centre line (60.48 um), as
+in release 1.0. The line crosses tunnel 0's pair from x = 47 to 94 um and
+tunnel 1's from 96 to 142 um, where no cell can stand, so the stops east of
+the manager stand in the two channels: the middle stop at x = 70.5 um from the
+core's west edge in tunnel 0's channel and the tunnel stop at x = 119.1 um in
+tunnel 1's. The segments are 46.6 um and 48.6 um long on M6 and M7 over the
+macros. The root,
+west and manager stops and the ingress, manager and ungated taps stay where
+release 1.0 has them. Both tunnel gates hang from the tunnel stop, just north
+and south of the line, as in release 1.0.
+
+Each bank gate drives one macro clock pin and stands at it: at the south end
+of tunnel 0's channel (y about 37.4 um) and at the north end of tunnel 1's
+(y about 83.6 um). The SRAM branches fall from eight pins to four, and a bank
+gate's load falls from two pins of 25 fF and 26 um of wire to one pin and a
+short stub. The branch from tunnel 0's gate to its bank gates is 67 to 80 um
+long, against about 21 um for tunnel 1.
+
+The targets and the plan are listed below, at SS on the routed design.
+
+==========================================  ==============  ================================
+segment                                     target          plan
+==========================================  ==============  ================================
+core_clk pin to each regional gate          at most 150 ps  about 50 to 100 ps, release
+                                                            1.3's trunk depth
+core_clk pin to flop clock pins             280 to 350 ps   315 ps, balanced as release 1.0
+core_clk pin to the four SRAM clock pins    280 to 350 ps   303 ps, 12 ps before the flops
+                                                            (section 12.4)
+skew within each clock                      at most 80 ps   about 25 ps
+core_clk flops behind a regional gate       at least 85%    99.8%, release 1.3's RTL
+==========================================  ==============  ================================
+
+The bank gates are ICGx8DC in LVT, release 1.3's choice, which now drives a
+lighter load, and the tree stage pads each SRAM branch to its target as for
+release 1.3's grade. The balance offsets of section 12.5 are kept for the first
+routed run, and read again from its clock report if a branch lands more than
+10 ps from its target.
+
+20.5 Budgets
+~~~~~~~~~~~~
+
+The budgets below are at SS in mode func with 5% OCV and the 30 ps setup
+uncertainty, from release 1.3's routed timing (run 21) and the derivative's
+geometry.
+
+=====================================  ==========  =============================================
+path                                   release     derivative
+                                       1.3 slack
+=====================================  ==========  =============================================
+write register to both macros          +318.5 ps   the same fanout, one pin on each of two
+                                                   macros 13 um apart, at least as good
+ingress write data to write register   -           about 30 um to tunnel 0's channel and 80 um
+                                                   to tunnel 1's, within about 40 ps of the
+                                                   release 1.3 paths
+read, macro to read slot               about 690   read data 240 ps derated, one AO22 and a few
+                                       ps left     um to the slot in the channel
+read slot to re-pacer                  -           30 to 60 um over the odd macro, about 30 ps
+sw_rx_valid to the ingress gate        +112.6 ps   unchanged: the west strip, the trunk's west
+enable                                             stop and the gate stay
+bank gate enables, func                +205.6 ps   the gate moves to its macro's clock pin in
+                                                   the channel beside the buffer's control,
+                                                   at least +150 ps
+bank gate enables, shift               +8,935.6    scan_en opens them; about 8.9 ns
+tunnel gate enables, func              +229.8 ps   the gate at x = 119 um; tunnel 0's header
+                                                   logic up to 60 um from it, at least +180 ps
+SRAM input hold at FF                  met by      the same 55 ps derated hold; hold buffers in
+                                       buffers     the channels as in release 1.3
+=====================================  ==========  =============================================
+
+Power at TT on the workload is estimated from release 1.3's 26.814 mW (run
+21), of which the macros take 13.529 mW: 9.6 mW assumed (eight macros at 1.2
+mW), 1.031 mW of leakage, 2.854 mW at the clock pins for the bank duty of
+section 18.5 and 0.044 mW on the other pins. With one macro a bank, each
+enabled bank edge clocks one pin, so the clock pins take 1.427 mW. The other
+pins switch as often as before, since each write bit still drives one pin on
+each bank. The macros then take 4.8 + 0.516 + 1.427 + 0.044 = 6.79 mW, and
+the rest of the block, 13.285 mW, changes only by the shorter SRAM branches
+and the bank gates' lighter load (under 0.05 mW). The estimate is 20.1 mW,
+of which the macro part (6.79 mW) rests on the typical-only view and the
+assumed 1.2 mW a macro.
+
+20.6 Targets
+~~~~~~~~~~~~
+
+The derivative is judged on its routed design against the targets below,
+each measured as for release 1.3.
+
+==========================================  ===================================
+target                                      bar
+==========================================  ===================================
+setup and hold, func and shift, SS and FF   0, with 5% OCV
+insertion to flop and SRAM clock pins       280 to 350 ps
+insertion to regional gates                 at most 150 ps
+skew within each clock                      at most 80 ps
+gate enables at the gate's clock arrival    meet setup, both modes, SS and FF
+core_clk flops behind a regional gate       at least 85%
+credit return, RTL and routed netlist       at most 5 core cycles
+static IR drop                              at most 3% per rail
+SLVT share                                  at most 35%
+signal layers                               M1 to M7
+lane drop on the routed netlist             no symbol lost or repeated
+scan shift                                  every chain
+four-state run                              no control output unknown after reset
+utilization at the floorplan                reported, about 54.0%
+power at TT on the workload                 reported against 20.1 mW
+pins                                        release 1.3's abstract, 0 of 419 moved
+==========================================  ===================================
+
+A trial placement on this floorplan comes first, with scan flops, clock gates,
+OCV and uncertainty. If its setup at SS is not within about 5% of the period
+(50 ps) of the plan's figures, or global routing overflows, the floorplan is
+redesigned at the cause before the clock tree is built.

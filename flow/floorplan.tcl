@@ -86,7 +86,7 @@ foreach pass {first final} {
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
   source $platform_dir/openRoad/make_tracks.tcl
 
-  source $flow_dir/macros.tcl
+  source $flow_dir/$macro_script
 
   tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_row_halo

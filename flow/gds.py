@@ -33,7 +33,7 @@ config = options.lefdef_config
 lef_dir = os.path.join(platform_dir, "lef")
 config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + [
     os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")
-] + [os.path.join(lef_dir, "fakeram_256x64.lef")]
+] + [os.path.join(lef_dir, globals().get("macro_lef", "fakeram_256x64.lef"))]
 config.macro_layout_files = sorted(glob.glob(os.path.join(platform_dir, "gds", "asap7sc7p5t_28_*_220121a.gds")))
 config.read_lef_with_def = False
 

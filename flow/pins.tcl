@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # A grade that replaces a release in place takes that release's pins.
+if {$pin_abstract eq "" && [info exists pins_from_abstract]} {
+  error "pins: PIN_ABSTRACT names no abstract of release 1.3"
+}
 if {$pin_abstract ne ""} {
   source $flow_dir/pins_abstract.tcl
   return

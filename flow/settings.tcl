@@ -76,6 +76,7 @@ set tap_distance    25
 # ----------------------------------------------------------------------------
 
 set macro_master    fakeram_256x64
+set macro_script    macros.tcl
 set ingress_share   0.28
 set east_share      0.095
 set macro_channel   10.0
