@@ -14,12 +14,13 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
         bank-signoff bank-views bank-picture bank-bench bank-except bank-duty bank-models \
         check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget fast-place-report \
         fast-signoff fast-views fast-picture fast-abstract fast-models fast-early \
-        wide-tree wide-bench clean
+        wide-tree wide-bench wide-signoff wide-views wide-picture wide-abstract wide-models wide-early \
+        wide-place-report clean
 
-# The hand-off of release 1.3 and of the 1.2 GHz grade that replaces it in
-# place: routed layout, abstract, timing views, parasitics, netlist,
-# constraints and clock reports.
-all: bank-views fast-views
+# The hand-off of release 1.3, of the 1.2 GHz grade and of the wide-memory
+# derivative, which each take its place: routed layout, abstract, timing
+# views, parasitics, netlist, constraints and clock reports.
+all: bank-views fast-views wide-views
 
 include tools/*.mk
 
@@ -97,6 +98,8 @@ signoff: gds
 	$(MAKE) --no-print-directory bank-signoff || status=1; \
 	echo "== 1.2 GHz grade"; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	echo "== wide-memory derivative"; \
+	$(MAKE) --no-print-directory wide-signoff || status=1; \
 	exit $$status
 
 # The release 1.1 ECO and its checks. The project's own checks run on the
@@ -222,10 +225,11 @@ bank-duty: eco-tree
 # Hand-off views read back as chip integration would, after the sign-off run,
 # whose figures are printed beside the views' own for information
 VIEWS_CHECK_DIR ?= build/views_check
+CHECK_VIEWS_OPTIONS ?=
 
 check-views: views
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_OUT) \
-	  --work $(VIEWS_CHECK_DIR) --jobs $(VIEW_THREADS) --constraints $(CONSTRAINTS_DIR)
+	  --work $(VIEWS_CHECK_DIR) --jobs $(VIEW_THREADS) --constraints $(CONSTRAINTS_DIR) $(CHECK_VIEWS_OPTIONS)
 
 # Small picture of the routed layout for the README, reduced to 64 colours.
 # It is committed with this target as its generator.
@@ -236,14 +240,16 @@ picture: $(PNR_DIR)/dp_bam.final.def
 	convert build/picture/dp_bam_route.png -colors 64 PNG8:doc/img/dp_bam_route.png
 	ls -l doc/img/dp_bam_route.png
 
-# Checksums of the routed DEF and GDS of releases 1.0, 1.1, 1.3 and the grade, to show
-# that a change outside the layout leaves the layouts byte-equal. The GDS
-# digest is also given with its write dates zeroed. The layouts are not
+# Checksums of the routed DEF and GDS of releases 1.0, 1.1, 1.3, the grade
+# and the wide-memory derivative, to show that a change outside the layout
+# leaves the layouts byte-equal. The GDS digest is also given with its write
+# dates zeroed. The layouts are not
 # prerequisites, so that the target never starts the layout flow.
 LAYOUT_DIGEST_FILES = $(PNR_DIR)/dp_bam.final.def $(PNR_DIR)/dp_bam.gds \
                       $(ECO_PNR_DIR)/dp_bam.final.def $(ECO_PNR_DIR)/dp_bam.gds \
                       $(BANK_PNR_DIR)/dp_bam.final.def $(BANK_PNR_DIR)/dp_bam.gds \
-                      $(FAST_PNR_DIR)/dp_bam.final.def $(FAST_PNR_DIR)/dp_bam.gds
+                      $(FAST_PNR_DIR)/dp_bam.final.def $(FAST_PNR_DIR)/dp_bam.gds \
+                      $(WIDE_PNR_DIR)/dp_bam.final.def $(WIDE_PNR_DIR)/dp_bam.gds
 
 layout-digest:
 	set -o pipefail; $(PYTHON) scripts/layout_digest.py $(LAYOUT_DIGEST_FILES) | tee build/layout_digest.txt
@@ -407,6 +413,95 @@ $(WIDE_DESIGN): $(WIDE_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) scr
 
 wide-bench: wide-tree
 	signoff run $(WIDE_CONFIG) --only lock,design,bench --out build/signoff_wide_bench
+
+# The derivative's checks run on its layout, settings and RTL, with the
+# settings of the make call below. The four-state run also checks every bank
+# gate's enable.
+WIDE_SIGNOFF_OUT ?= build/signoff/dp_bam_wide
+WIDE_CHECK_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(WIDE_PNR_DIR) VIEWS_DIR=$(WIDE_VIEWS_DIR) \
+                  VIEW_GRADE=wide PNR_SDC=$(WIDE_SDC) PNR_SDC_PARTS="$(WIDE_SDC_PARTS)" \
+                  CHECKS_DIR=$(WIDE_DIR)/checks RTL_FILES="$(WIDE_RTL_FILES)" \
+                  FOUR_STATE_PROBES=scripts/four_state_banks.sv $(WIDE_CHECK_MACRO) \
+                  -o $(WIDE_PNR_DIR)/dp_bam.final.odb -o $(WIDE_PNR_DIR)/dp_bam.final.def \
+                  -o $(WIDE_PNR_DIR)/dp_bam.final.v -o $(WIDE_PNR_DIR)/dp_bam.gds
+
+# The derivative from synthesis to GDS, its hand-off views, the sign-off
+# command on its configuration and the project's own checks of the targets
+# that the command does not measure. Every step runs, and the target fails if
+# any failed.
+wide-signoff: wide-gds wide-synth $(WIDE_ABSTRACT)
+	@status=0; \
+	for step in views clock-report slvt-share credit-latency four-state; do \
+	  echo "== wide-memory derivative $$step"; \
+	  $(WIDE_CHECK_MAKE) $$step || { echo "== wide-memory derivative $$step FAILED"; status=1; }; \
+	done; \
+	echo "== wide-memory derivative credit latency on the routed netlist"; \
+	$(WIDE_CHECK_MAKE) credit-latency-netlist CREDIT_NETLIST=$(WIDE_PNR_DIR)/dp_bam.final.v CREDIT_PERIOD_NS=1.0 \
+	  || { echo "== wide-memory derivative credit-latency-netlist FAILED"; status=1; }; \
+	echo "== wide-memory derivative check-floorplan"; \
+	$(PYTHON) scripts/check_floorplan.py --def $(WIDE_PNR_DIR)/dp_bam.final.def \
+	  --floorplan $(WIDE_PNR_DIR)/dp_bam.floorplan.def --netlist $(WIDE_PNR_DIR)/dp_bam.final.v \
+	  --limits signoff/dp_bam_wide.limits.toml $(WIDE_FLOORPLAN_OPTIONS) \
+	  || { echo "== wide-memory derivative check-floorplan FAILED"; status=1; }; \
+	echo "== wide-memory derivative pins against release 1.3"; \
+	$(MAKE) --no-print-directory wide-abstract || { echo "== wide-abstract FAILED"; status=1; }; \
+	echo "== wide-memory derivative equivalence"; \
+	$(MAKE) --no-print-directory wide-equiv || { echo "== wide-memory derivative equiv FAILED"; status=1; }; \
+	echo "== wide-memory derivative scan-shift on the routed netlist"; \
+	$(WIDE_CHECK_MAKE) scan-shift SCAN_NETLIST=$(WIDE_PNR_DIR)/dp_bam.final.v CHECKS_DIR=$(WIDE_DIR)/checks/final \
+	  || { echo "== wide-memory derivative scan-shift FAILED"; status=1; }; \
+	echo "== wide-memory derivative sign-off"; \
+	signoff run $(WIDE_CONFIG) -j $(THREADS) --out $(WIDE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "== wide-memory derivative check-views"; \
+	$(WIDE_CHECK_MAKE) check-views SIGNOFF_OUT=$(WIDE_SIGNOFF_OUT) VIEWS_CHECK_DIR=$(WIDE_DIR)/views_check \
+	  CHECK_VIEWS_OPTIONS="$(WIDE_VIEWS_OPTIONS)" || { echo "== wide-memory derivative check-views FAILED"; status=1; }; \
+	echo "== wide-memory derivative port arcs against release 1.3"; \
+	$(MAKE) --no-print-directory wide-models -o $(WIDE_PNR_DIR)/dp_bam.gds || { echo "== wide-models FAILED"; status=1; }; \
+	exit $$status
+
+wide-views: wide-gds
+	$(WIDE_CHECK_MAKE) views
+
+# The README's picture of the derivative, drawn from its routed layout
+wide-picture: wide-gds
+	mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WIDE_PNR_DIR)/dp_bam.final.def LAYOUT_PNG=build/picture/dp_bam_wide_route.png \
+	  LAYOUT_MACRO_LEF=$(WIDE_MACRO).lef \
+	  openroad -no_init -exit -threads 2 -log build/picture/wide_picture.log scripts/layout_picture.tcl > /dev/null
+	convert build/picture/dp_bam_wide_route.png -colors 64 PNG8:doc/img/dp_bam_wide_route.png
+	ls -l doc/img/dp_bam_wide_route.png
+
+# Every signal pin of the derivative's abstract at the layer, rectangle and
+# order of release 1.3's. The macros differ, so only the pins are compared.
+wide-abstract: $(WIDE_ABSTRACT)
+	$(WIDE_CHECK_MAKE) $(WIDE_VIEWS_DIR)/dp_bam.lef
+	$(PYTHON) scripts/compare_abstract.py $(WIDE_ABSTRACT) $(WIDE_VIEWS_DIR)/dp_bam.lef
+
+# Port arcs of the derivative's SS and FF timing models against release
+# 1.3's, for the integration notes: listed by kind of arc, failing only where
+# a model can't be read or an arc is missing.
+wide-models: wide-views bank-views
+	@set -o pipefail; status=0; \
+	for corner in SS FF; do \
+	  echo "== $$corner"; \
+	  $(PYTHON) scripts/compare_models.py $(BANK_DIR)/views/dp_bam_$$corner.lib $(WIDE_VIEWS_DIR)/dp_bam_$$corner.lib \
+	    --list-only --top 40 | tee $(WIDE_DIR)/models_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# Placed derivative against the early sign-off, as CI runs it
+wide-early: wide-place
+	signoff run $(WIDE_CONFIG) --early $(WIDE_PNR_DIR)/dp_bam.place.def --out build/signoff_wide_early
+
+# Placed timing of the derivative's trial at SS by path class
+wide-place-report: wide-place
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WIDE_PNR_DIR)/dp_bam.place.def SDC_FILE=$(abspath $(WIDE_SDC)) \
+	  FLOW_GRADE=wide PLACE_FACTS=$(WIDE_PNR_DIR)/reports/place_facts.tsv \
+	  openroad -no_splash -exit -threads 4 scripts/place_facts.tcl > $(WIDE_PNR_DIR)/place_facts.log 2>&1 \
+	  || { tail -5 $(WIDE_PNR_DIR)/place_facts.log; exit 1; }
+	$(PYTHON) scripts/path_budget.py $(WIDE_PNR_DIR)/reports/place_facts.tsv \
+	  --from-limits signoff/dp_bam_wide.limits.toml --to-limits signoff/dp_bam_wide.limits.toml \
+	  | tee $(WIDE_PNR_DIR)/reports/place_classes.rpt
 
 # ----------------------------------------------------------------------------
 # Closure reports

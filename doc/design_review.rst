@@ -20,7 +20,9 @@ from the review of the release 1.3 plan (dp_bam block specification, section
 first layout run of release 1.3. Items F1 to F11 come from the review of the
 1.2 GHz grade's plan (section 19), by a reviewer who had only the
 requirements, that plan and the specification, before the grade's trial.
-Item F12 was found by that trial, run 25.
+Item F12 was found by that trial, run 25. Items W1 to W10 come from the review
+of the wide-memory derivative's plan (section 20), by a reviewer who had only
+the requirements and that plan, before the derivative's trial placement.
 
 The findings are listed below. The runs are those of dp_bam block specification,
 section 15.1.
@@ -216,6 +218,50 @@ F12   Found by the trial (run 25). Release 1.0's pin  medium    The grade's floo
       placer orders each group from the netlist, and            the position, layer and order of release  release 1.3's abstract
       383 of the grade's 419 pins moved along their             1.3's abstract and does not run the pin
       edges from release 1.3's positions.                       placer (19.7).
+
+W1    The requirements give each tunnel four 256x64   high      The derivative is defined by dp_bam       sign-off lock and design checks of  open
+      SRAMs, and the derivative has two 256x128.                architecture plan, section 13, with       dp_bam_wide
+                                                                limits of its own; section 20 states the
+                                                                departure, and releases 1.0 to 1.5 keep
+                                                                the requirements' organisation.
+
+W2    The east strip of 25.6 um holds about 1,340     high      Both pairs move 16 um west (west share    trial placement: density by         open
+      um2 of cells at 0.62 against about 1,840 um2              0.185); the east strip is 42.7 um and at  region, global-route overflow
+      for tunnel 1's re-pacer and FIFO, and the west            least 35 um by setting (20.2).
+      strip of 47 um needed about 16 um.
+
+W3    The dp0 pins from 62.9 to 84 um face the east   medium    No region constraint, as release 1.0      dp0 output slack at SS and FF on    open
+      strip that holds tunnel 1's FIFO.                         found guides cost slack (11.2); tunnel    the routed design
+                                                                0's FIFO reaches those pins from the
+                                                                band above (20.2).
+
+W4    Both tunnel gates hung from the stop in tunnel  medium    Each tunnel gate hangs from the stop in   gate enable setup at SS and FF,     open
+      1's channel, so tunnel 0's enable ran at least            its own channel (20.4), and the enable    clock report branches
+      73 um and its SRAM branch 66 to 77 um back                budget is recomputed for 23 and 72 um
+      west.                                                     (20.5).
+
+W5    The budget had shift rows for the bank gates    low       Every gate's shift enable is stated       sign-off gate-enable checks in      open
+      only.                                                     (20.5).                                   mode shift
+
+W6    4,686.4 plus 5,503.8 um2 over the core is       low       The count is stated: plain flops at       floorplan report and the floorplan  open
+      49.8%, not 54.0%.                                         their scan twins' area, taps and macros   check
+                                                                (20.2, 11.1).
+
+W7    The power falls mainly because a 256x128 macro  low       The estimate is also given at 2.4 mW a    sign-off power at TT on the         open
+      is charged 1.2 mW, as a 256x64 was, and the               macro (24.9 mW), and the pin count        workload
+      address and control pins halve.                           corrected (20.5).
+
+W8    The IR text relied on the bank gates at the     low       The cluster is named and the estimate     sign-off static IR drop, worst      open
+      channel ends, while the trunk stops, tunnel               doubled there (20.3); each channel holds  node per rail
+      gates and first tree buffers stand mid-                   one tunnel gate only (W4).
+      channel.
+
+W9    M7 is vertical, so the trunk runs on M6;        low       Corrected (20.4).                         routed clock report                 open
+      tunnel 1's branch was given as 21 um.
+
+W10   The slot to re-pacer path was given 30 ps,      low       Budgeted at 70 ps (20.5).                 trial placement: slot to re-pacer   open
+      while 30 to 60 um loading the slot flop can                                                         slack at SS
+      take 70 ps.
 ====  ==============================================  ========  ========================================  ==================================  ======
 
 The grade's items were closed by its layout runs (Runs 28 to 32: the 1.2 GHz

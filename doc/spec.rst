@@ -2357,8 +2357,15 @@ runs at 1.0 ns and every target of the requirements holds as written. The
 derivative takes release 1.3's place on the die: the same outline (die 171.234
 x 123.120 um) and the same pins (position, layer and order), read from release
 1.3's abstract. Its configuration is dp_bam_wide, and its build lives in
-build/wide. Sections 20.1 to 20.6 are the plan, written before the
-derivative's first layout run.
+build/wide. Sections 20.1 to 20.6 are the plan, written and reviewed before
+the derivative's trial placement.
+
+The requirements give each tunnel four 256x64 SRAMs. The derivative departs
+from that organisation, as dp_bam architecture plan, section 13, defines it
+and the specification's limits of the derivative
+(fakeram_256x128 at 1.2 mW each) confirm. Releases 1.0 to 1.5 keep the
+requirements' organisation, and the derivative is a configuration of its own
+beside them.
 
 20.1 Change
 ~~~~~~~~~~~
@@ -2384,6 +2391,7 @@ size                   16.72 x 84.0 um (1,376 um2), 5,504 um2 for the four macro
 pins                   267 signal pins on the west edge on M4, at a pitch of 0.288 um
 pin order, from south  rd_out 0 to 127 (0.05 to 36.6 um), wd_in 0 to 127 (39.2 to
                        75.8 um), addr_in (78.4 to 80.4 um), we_in, ce_in, clk (83.6 um)
+obstructions           M1 to M4 over the whole macro
 read, clock to rd_out  218 ps, 240 ps with the 10% derate of the typical-only view
 input setup and hold   50 ps each, 55 ps derated
 clock pin energy       1.345 pJ an edge, 128.9 uW leakage
@@ -2408,61 +2416,76 @@ Tunnel 0's pair hangs from the north edge (S and FS), with its read data at
 the north end of its channel, and tunnel 1's pair stands on the south edge (FN
 and N), with its read data at the south end. Tunnel 0's read slots thus lie
 beside the open band north of tunnel 1's pair, where its re-pacer and link
-FIFO go, toward the dp0 pins (east edge, 52% to 97% of its height). Tunnel
-1's read slots lie beside the east strip, where its re-pacer and FIFO go,
-toward the dp1 pins (3% to 48%). The ingress, the credit unit, the manager,
-the registers and bam_ahb keep the west strip of release 1.0, and the open
-band south of tunnel 0's pair takes what does not fit there. The columns are
-listed below, in um from the core's west edge, with each macro's orientation.
+FIFO go, toward the dp0 pins (east edge, 62.9 to 118.4 um). Tunnel 1's read
+slots lie beside the east strip, where its re-pacer and FIFO go, toward the
+dp1 pins (3.5 to 58.0 um). The ingress, the credit unit, the manager, the
+registers, bam_ahb and the header-flag arrays take the west strip, and the
+open band south of tunnel 0's pair takes what does not fit there.
 
-=========================  =================  ===========  ==================
+The strips are sized from the cell area of release 1.0's placed design (run
+9), with the placement density of 0.62. Each tunnel's re-pacer and link FIFO
+take about 1,840 um2 of cells (the FIFO about 1,540 um2) and need about 2,970
+um2 of core. The west units and both header-flag arrays take about 1,200 um2
+and need about 1,950 um2, 16 um of the core's height. The columns are listed
+below, in um from the core's west edge, with each macro's orientation.
+
+=========================  =================  ===========  ===========================
 column                     x                  orientation  holds
-=========================  =================  ===========  ==================
-west strip                 0 to 47.36         -            ingress, credit unit,
-                                                           manager, registers, AHB
-tunnel 0, even bank        47.36 to 64.08     S            -
-tunnel 0 channel           64.08 to 77.09     -            write register,
-                                                           read slots
-tunnel 0, odd bank         77.09 to 93.81     FS           -
-keep-outs of both pairs    93.81 to 95.97     -            nothing
-tunnel 1, even bank        95.97 to 112.69    FN           -
-tunnel 1 channel           112.69 to 125.71   -            write register,
-                                                           read slots
-tunnel 1, odd bank         125.71 to 142.43   N            -
-east strip                 142.43 to 169.07   -            tunnel 1 re-pacer and
-                                                           link FIFO
-=========================  =================  ===========  ==================
+=========================  =================  ===========  ===========================
+west strip                 0 to 31.27         -            ingress, credit unit,
+                                                           manager, registers, AHB,
+                                                           header flags
+tunnel 0, even bank        31.27 to 47.99     S            -
+tunnel 0 channel           47.99 to 61.00     -            write register, read slots
+tunnel 0, odd bank         61.00 to 77.72     FS           -
+keep-outs of both pairs    77.72 to 79.88     -            nothing
+tunnel 1, even bank        79.88 to 96.60     FN           -
+tunnel 1 channel           96.60 to 109.61    -            write register, read slots
+tunnel 1, odd bank         109.61 to 126.33   N            -
+east strip                 126.33 to 169.07   -            tunnel 1 re-pacer and FIFO
+=========================  =================  ===========  ===========================
 
 Tunnel 0's macros stand from 36.96 to 120.96 um and tunnel 1's from 0 to 84.0
 um, each moved by less than one M4 track so that the clock pin lies on a
-track. Above tunnel 1's pair a band of 37 um by 73 um (x = 96 to 169 um) lies
-open for tunnel 0's re-pacer and FIFO, and below tunnel 0's pair a band of 37
-um by 46 um. The two pairs stand back to back with only their 1.08 um
-keep-outs between them, so the rows there are cut and no standard cell stands
-in a gap that the grid does not feed. The floorplan script finds the macros by
-query and places them from these rules, with the channel width and the least
-east strip (20 um) as settings.
+track. The open areas are then as follows: the east strip below tunnel 0's
+band, 42.7 x 84 um (3,590 um2) for tunnel 1's re-pacer and FIFO; the band
+north of tunnel 1's pair, 89.2 x 36.4 um (3,250 um2) for tunnel 0's; the west
+strip, 31.3 x 121 um (3,780 um2); and the band south of tunnel 0's pair, 46.5
+x 37 um (1,720 um2). The dp0 pins from 62.9 to 84 um face the east strip, and
+tunnel 0's FIFO outputs reach them from the band above, at most about 21 um.
+The placement has no region constraint, as for release 1.0 (section 11.2).
+The two pairs stand back to back with only their 1.08 um keep-outs between
+them, so the rows there are cut and no standard cell stands in a gap that the
+grid does not feed. The floorplan script finds the macros by query and places
+them from these rules, with the west strip's share (0.185), the channel width
+and the least east strip (35 um) as settings.
 
 Each channel is sized from what it carries. A channel has the pins of two
 macro edges, 534 pins at 0.288 um in each, which is one pin every six M4
 tracks (0.048 um). Each write-register bit drives one wire across it, and each
 read bit one wire from each macro to its multiplexer, so the channel's M4
 needs one track in six. Its vertical traffic is small, because the write data
-enter and the slot outputs leave over the neighbouring macro on M5 to M7,
-which the macros leave free (their obstructions are M1 to M4 only): about 30
-wires for addresses, enables, clocks and scan. The cells set the width. Each
+enter and the slot outputs leave over the neighbouring macro on M5 and M6,
+which the macros leave free: about 30 wires for addresses, enables, clocks
+and scan, against 361 M3 and 271 M5 tracks. The cells set the width. Each
 0.288 um of edge height has about one row, and each row holds one write flop
 (1.35 um as SDFHx1), its share of the SRAM input hold buffers (up to five
 HB1xp67 of 0.216 um for each of its two macro pins, 2.2 um), or a multiplexer
 (0.49 um) and two slot flops (2.7 um): about 3.7 to 4.1 um in all. A channel of
-13.0 um leaves rows of 10.8 um inside the keep-outs, about 38% full with
-every hold buffer that the rule of thumb allows, and room for repair. Each
-channel has three VDD and VSS pairs of the M5 straps (5.4 um pitch) over its
-whole height, fed from the M6 straps that cross the macros.
+13.0 um leaves rows of 10.8 um inside the keep-outs, about 30% full with every
+hold buffer that the rule of thumb allows. The rows at the centre line also
+take the trunk stop, the tunnel gate and its first tree buffers (about 57%
+full there), and the rows at the clock end the two bank gates (ICGx8DC, 2.59
+um each). Each channel has two or three VDD and VSS pairs of the M5 straps
+(5.4 um pitch) over its whole height, fed from the M6 straps that cross the
+macros.
 
-The outline is release 1.3's by value. With the scan netlist of the
-derivative's synthesis, 4,686.4 um2 of cells against 4,686.9 for release 1.3,
-and the macros' 5,503.8 um2, the utilization at the floorplan is about 54.0%.
+The outline is release 1.3's by value. The utilization at the floorplan is
+counted as in section 11.1, with each plain flop at the area of its scan twin,
+the taps and the macros, over the core area. The derivative's synthesis has
+4,686.4 um2 of cells before scan against 4,686.9 um2 for release 1.3, and the
+macros 5,503.8 um2 against 5,503.8 um2, so the utilization is about 54.0%, as
+release 1.3's.
 
 20.3 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2475,41 +2498,40 @@ over 42 um, and each tall macro now stands in both halves of the core.
 
 Release 1.3 dropped 0.73% on VSS and 0.65% on VDD at 26.814 mW (run 21). The
 derivative's power falls to about 20.1 mW (section 20.5), so by the current
-alone the drop would be about 0.55% and 0.49%. The worst node of release 1.5,
-a clock leaf buffer in a 10 um channel between two macros, shows that a
-cluster of clock cells under few straps can double the drop locally. The
-channels here are 13 um wide with three strap pairs each, and the bank gates
-stand at the channel ends. The estimate is therefore 0.6% per rail and at
-most 1.4% at a local cluster, against 3%.
+alone the drop would be about 0.55% on VSS and 0.49% on VDD. The worst node of
+release 1.5, a clock leaf buffer in a 10 um channel between two macros, shows
+that a cluster of clock cells under few straps can double the drop locally,
+and each channel here holds such a cluster at the centre line. The estimate
+is therefore 0.6% per rail and at most 1.2% at a cluster, and with the macros
+at 2.4 mW each (section 20.5) 0.7% and 1.4%, against 3%.
 
 20.4 Clock trunk and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trunk runs from the core_clk pin east along the centre line (60.48 um), as
-in release 1.0. The line crosses tunnel 0's pair from x = 47 to 94 um and
-tunnel 1's from 96 to 142 um, where no cell can stand, so the stops east of
-the manager stand in the two channels: the middle stop at x = 70.5 um from the
-core's west edge in tunnel 0's channel and the tunnel stop at x = 119.1 um in
-tunnel 1's. The segments are 46.6 um and 48.6 um long on M6 and M7 over the
-macros. The root,
-west and manager stops and the ingress, manager and ungated taps stay where
-release 1.0 has them. Both tunnel gates hang from the tunnel stop, just north
-and south of the line, as in release 1.0.
+in release 1.0. The line crosses tunnel 0's pair from x = 31 to 78 um and
+tunnel 1's from 80 to 126 um, where no cell can stand, so the stops east of
+the manager stand in the two channels: the middle stop at x = 54.5 um in
+tunnel 0's channel and the tunnel stop at x = 103.1 um in tunnel 1's. The
+segments are 30.6 um and 48.6 um long on M6, the horizontal layer, between
+the straps. The root, west and manager stops and the ingress, manager and
+ungated taps stay where release 1.0 has them. Each tunnel gate hangs from the
+stop in its own channel, just north or south of the line.
 
 Each bank gate drives one macro clock pin and stands at it: at the south end
 of tunnel 0's channel (y about 37.4 um) and at the north end of tunnel 1's
 (y about 83.6 um). The SRAM branches fall from eight pins to four, and a bank
 gate's load falls from two pins of 25 fF and 26 um of wire to one pin and a
-short stub. The branch from tunnel 0's gate to its bank gates is 67 to 80 um
-long, against about 21 um for tunnel 1.
+short stub. Each branch from a tunnel gate to its bank gates runs about 30 um
+down its own channel.
 
 The targets and the plan are listed below, at SS on the routed design.
 
 ==========================================  ==============  ================================
 segment                                     target          plan
 ==========================================  ==============  ================================
-core_clk pin to each regional gate          at most 150 ps  about 50 to 100 ps, release
-                                                            1.3's trunk depth
+core_clk pin to each regional gate          at most 150 ps  about 50 to 130 ps, three or
+                                                            four trunk stages
 core_clk pin to flop clock pins             280 to 350 ps   315 ps, balanced as release 1.0
 core_clk pin to the four SRAM clock pins    280 to 350 ps   303 ps, 12 ps before the flops
                                                             (section 12.4)
@@ -2519,37 +2541,41 @@ core_clk flops behind a regional gate       at least 85%    99.8%, release 1.3's
 
 The bank gates are ICGx8DC in LVT, release 1.3's choice, which now drives a
 lighter load, and the tree stage pads each SRAM branch to its target as for
-release 1.3's grade. The balance offsets of section 12.5 are kept for the first
+the 1.2 GHz grade. The balance offsets of section 12.5 are kept for the first
 routed run, and read again from its clock report if a branch lands more than
 10 ps from its target.
 
 20.5 Budgets
 ~~~~~~~~~~~~
 
-The budgets below are at SS in mode func with 5% OCV and the 30 ps setup
-uncertainty, from release 1.3's routed timing (run 21) and the derivative's
-geometry.
+The budgets below are at SS with 5% OCV and the 30 ps setup uncertainty,
+from release 1.3's routed timing (run 21) and the derivative's geometry. In
+mode shift scan_en opens every gate through its test enable, and the 10 ns
+period leaves each gate's enable about 8.9 ns, as in release 1.3.
 
 =====================================  ==========  =============================================
-path                                   release     derivative
+path, mode func                        release     derivative
                                        1.3 slack
 =====================================  ==========  =============================================
 write register to both macros          +318.5 ps   the same fanout, one pin on each of two
                                                    macros 13 um apart, at least as good
-ingress write data to write register   -           about 30 um to tunnel 0's channel and 80 um
+ingress write data to write register   -           about 20 um to tunnel 0's channel and 70 um
                                                    to tunnel 1's, within about 40 ps of the
                                                    release 1.3 paths
 read, macro to read slot               about 690   read data 240 ps derated, one AO22 and a few
                                        ps left     um to the slot in the channel
-read slot to re-pacer                  -           30 to 60 um over the odd macro, about 30 ps
+read slot to re-pacer                  -           20 to 60 um over the odd macro, up to 70 ps
+                                                   with the slot flop's load
 sw_rx_valid to the ingress gate        +112.6 ps   unchanged: the west strip, the trunk's west
 enable                                             stop and the gate stay
-bank gate enables, func                +205.6 ps   the gate moves to its macro's clock pin in
-                                                   the channel beside the buffer's control,
-                                                   at least +150 ps
-bank gate enables, shift               +8,935.6    scan_en opens them; about 8.9 ns
-tunnel gate enables, func              +229.8 ps   the gate at x = 119 um; tunnel 0's header
-                                                   logic up to 60 um from it, at least +180 ps
+bank gate enables                      +205.6 ps   the gate moves to its macro's clock pin in
+                                                   the channel beside the buffer's control and
+                                                   takes its clock later on a lighter load, at
+                                                   least +150 ps
+tunnel gate enables                    +229.8 ps   tunnel 0's gate at x = 54.5 um, at least 23
+                                                   um from the west strip; tunnel 1's at 103.1
+                                                   um, at least 72 um, with repeaters only in
+                                                   tunnel 0's channel; at least +150 ps
 SRAM input hold at FF                  met by      the same 55 ps derated hold; hold buffers in
                                        buffers     the channels as in release 1.3
 =====================================  ==========  =============================================
@@ -2558,13 +2584,16 @@ Power at TT on the workload is estimated from release 1.3's 26.814 mW (run
 21), of which the macros take 13.529 mW: 9.6 mW assumed (eight macros at 1.2
 mW), 1.031 mW of leakage, 2.854 mW at the clock pins for the bank duty of
 section 18.5 and 0.044 mW on the other pins. With one macro a bank, each
-enabled bank edge clocks one pin, so the clock pins take 1.427 mW. The other
+enabled bank edge clocks one pin, so the clock pins take 1.427 mW. The data
 pins switch as often as before, since each write bit still drives one pin on
-each bank. The macros then take 4.8 + 0.516 + 1.427 + 0.044 = 6.79 mW, and
-the rest of the block, 13.285 mW, changes only by the shorter SRAM branches
-and the bank gates' lighter load (under 0.05 mW). The estimate is 20.1 mW,
-of which the macro part (6.79 mW) rests on the typical-only view and the
-assumed 1.2 mW a macro.
+each bank, and the address and control pins halve in number. The macros then
+take 4.8 + 0.516 + 1.427 + 0.044 = 6.79 mW at most, and the rest of the
+block, 13.285 mW, changes only by the shorter SRAM branches and the bank
+gates' lighter load (under 0.05 mW). The estimate is 20.1 mW. The 1.2 mW a
+macro is the specification's figure for fakeram_256x128. Since each access
+still moves the same bits, a macro twice as wide may draw more in silicon:
+at 2.4 mW each the estimate is 24.9 mW. Both rest on the typical-only view
+and the assumed active power, and are estimates.
 
 20.6 Targets
 ~~~~~~~~~~~~

@@ -16,28 +16,30 @@ set macro_lefs      [list $platform_dir/lef/fakeram_256x128.lef]
 set macro_libs      [list $lib_dir/fakeram_256x128.lib]
 set macro_script    macros_wide.tcl
 
-# Columns (section 20.2): the bank channel of each tunnel, and the least room
-# left east of the banks for the link FIFO of tunnel 1
+# Columns (section 20.2): the west strip, the bank channel of each tunnel,
+# and the least room left east of the banks for tunnel 1's re-pacer and link
+# FIFO
+set ingress_share   0.185
 set bank_channel    13.0
-set east_strip_min  20.0
+set east_strip_min  35.0
 
 # Trunk stops on the centre line (section 20.4). The line crosses tunnel 0's
-# banks between x = 48 and 95 um and tunnel 1's between 97 and 144 um, so the
-# stops east of the manager stand in the two bank channels, and both tunnel
-# gates hang from the stop in tunnel 1's channel.
+# banks between x = 32 and 79 um and tunnel 1's between 81 and 128 um, so the
+# stops east of the manager stand in the two bank channels, and each tunnel
+# gate hangs from the stop in its own channel.
 set trunk_stops {
   root     {}      4.0
   west     root   20.0
   manager  west   25.0
-  middle   west   71.6
-  tunnel   middle 120.2
+  middle   west   55.6
+  tunnel   middle 104.2
 }
 set clock_taps {
   ingress  {west     20.0}
   manager  {manager  25.0}
   ungated  {west     22.0}
-  tunnel0  {tunnel  120.2}
-  tunnel1  {tunnel  120.2}
+  tunnel0  {middle   55.6}
+  tunnel1  {tunnel  104.2}
 }
 
 # The bank gates come from the RTL, one for each macro, with the drive and

@@ -44,6 +44,10 @@ step "scan shift"           make scan-shift
 step "1.2 GHz grade placement"    make fast-place
 step "1.2 GHz grade equivalence"  make fast-equiv FAST_EQUIV_NETLISTS=place
 step "1.2 GHz grade early"        make fast-early
+step "wide-memory derivative bench"        make wide-bench
+step "wide-memory derivative placement"    make wide-place
+step "wide-memory derivative equivalence"  make wide-equiv WIDE_EQUIV_NETLISTS=place
+step "wide-memory derivative early"        make wide-early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
