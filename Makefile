@@ -15,7 +15,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
         check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget fast-place-report \
         fast-signoff fast-views fast-picture fast-abstract fast-models fast-early \
         wide-tree wide-bench wide-signoff wide-views wide-picture wide-abstract wide-models wide-early \
-        wide-place-report clean
+        wide-place-report wide-check-floorplan clean
 
 # The hand-off of release 1.3, of the 1.2 GHz grade and of the wide-memory
 # derivative, which each take its place: routed layout, abstract, timing
@@ -418,6 +418,8 @@ wide-bench: wide-tree
 # settings of the make call below. The four-state run also checks every bank
 # gate's enable.
 WIDE_SIGNOFF_OUT ?= build/signoff/dp_bam_wide
+WIDE_FLOORPLAN_OPTIONS := --grade wide
+WIDE_VIEWS_OPTIONS     := --macro $(WIDE_MACRO)
 WIDE_CHECK_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(WIDE_PNR_DIR) VIEWS_DIR=$(WIDE_VIEWS_DIR) \
                   VIEW_GRADE=wide PNR_SDC=$(WIDE_SDC) PNR_SDC_PARTS="$(WIDE_SDC_PARTS)" \
                   CHECKS_DIR=$(WIDE_DIR)/checks RTL_FILES="$(WIDE_RTL_FILES)" \
@@ -488,6 +490,11 @@ wide-models: wide-views bank-views
 	    --list-only --top 40 | tee $(WIDE_DIR)/models_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
+
+# Placed derivative against its floorplan and scan targets, as CI runs it
+wide-check-floorplan: $(WIDE_PNR_DIR)/dp_bam.place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(WIDE_PNR_DIR)/dp_bam.place.def \
+	  --limits signoff/dp_bam_wide.limits.toml $(WIDE_FLOORPLAN_OPTIONS)
 
 # Placed derivative against the early sign-off, as CI runs it
 wide-early: wide-place

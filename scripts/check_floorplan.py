@@ -52,6 +52,13 @@ ORIENTATIONS = {
     (1, "odd"): "N",
 }
 
+# Macro plans by the flow's placement script: release 1.0's rows of low and
+# high halves, or the wide derivative's pairs with one macro a bank
+HALF_NAME = r"^(.*)(even|odd)_(low|high)"
+BANK_NAME = r"^(.*)u_(even|odd)\.u_macro$"
+HALF_MACROS = 8
+BANK_MACROS = 4
+
 
 class Report:
     def __init__(self):
@@ -444,51 +451,60 @@ def check_macros(report, layout, masters, settings):
     x0, y0, x1, y1 = core_box(layout)
     halo_x = float(settings.get("macro_halo", "0"))
     halo_y = float(settings.get("macro_row_halo", "0"))
+    wide = settings.get("macro_script") == "macros_wide.tcl"
     macros = {}
     for name, (master_name, place) in layout.components.items():
         if masters[master_name].kind.startswith("BLOCK"):
             macros[name] = (master_name, place)
-    report.item("macro count", len(macros) == 8, f"{len(macros)}")
+    if wide:
+        master_name = settings.get("macro_master", "")
+        count = sum(1 for m, _ in macros.values() if m == master_name)
+        report.item("macro count", count == len(macros) == BANK_MACROS,
+                    f"{len(macros)}, {count} of {master_name} (wants {BANK_MACROS})")
+    else:
+        report.item("macro count", len(macros) == HALF_MACROS, f"{len(macros)}")
 
     roles = {}
     for name, (master_name, place) in macros.items():
-        role = re.match(r"^(.*)(even|odd)_(low|high)", name)
+        role = re.match(BANK_NAME if wide else HALF_NAME, name)
         tunnel = re.search(r"(\d+)\D*$", role.group(1)) if role else None
         if not role or not tunnel or place is None:
             report.item("macro role", False, f"{name} unplaced or unnamed")
             continue
-        roles[(int(tunnel.group(1)), role.group(2), role.group(3))] = (name, masters[master_name], place)
+        half = "" if wide else role.group(3)
+        roles[(int(tunnel.group(1)), role.group(2), half)] = (name, masters[master_name], place)
 
     for (tunnel, bank, half), (name, master, place) in sorted(roles.items()):
         box = instance_box(master, place)
+        label = f"{bank} {half}" if half else bank
         expected = ORIENTATIONS.get((tunnel, bank))
-        report.item(f"orient t{tunnel} {bank} {half}", place[2] == expected, f"{place[2]} (wants {expected})")
+        report.item(f"orient t{tunnel} {label}", place[2] == expected, f"{place[2]} (wants {expected})")
         if tunnel == 0:
-            report.item(f"north row t0 {bank} {half}", abs(box[3] - y1) <= FLUSH_TOLERANCE and box[3] <= y1 + 1e-6,
+            report.item(f"north row t0 {label}", abs(box[3] - y1) <= FLUSH_TOLERANCE and box[3] <= y1 + 1e-6,
                         f"top {box[3]:.3f} against core {y1:.3f}")
         else:
-            report.item(f"south row t1 {bank} {half}", abs(box[1] - y0) <= FLUSH_TOLERANCE and box[1] >= y0 - 1e-6,
+            report.item(f"south row t1 {label}", abs(box[1] - y0) <= FLUSH_TOLERANCE and box[1] >= y0 - 1e-6,
                         f"bottom {box[1]:.3f} against core {y0:.3f}")
-        report.item(f"west strip t{tunnel} {bank} {half}", box[0] - x0 >= INGRESS_SHARE * (x1 - x0),
-                    f"{box[0] - x0:.2f} um from the west edge")
+        if not wide:
+            report.item(f"west strip t{tunnel} {label}", box[0] - x0 >= INGRESS_SHARE * (x1 - x0),
+                        f"{box[0] - x0:.2f} um from the west edge")
         clock = pin_point(master, place, "clk")
         centre = (box[1] + box[3]) / 2
         toward = clock[1] < centre if tunnel == 0 else clock[1] > centre
-        report.item(f"clock pin t{tunnel} {bank} {half}", toward, f"clk at y {clock[1]:.3f}")
+        report.item(f"clock pin t{tunnel} {label}", toward, f"clk at y {clock[1]:.3f}")
 
-    for tunnel in (0, 1):
-        for half in ("low", "high"):
-            even, odd = roles.get((tunnel, "even", half)), roles.get((tunnel, "odd", half))
-            if not even or not odd:
-                report.item(f"pair t{tunnel} {half}", False, "missing")
-                continue
-            even_box, odd_box = instance_box(even[1], even[2]), instance_box(odd[1], odd[2])
-            even_pins = pin_point(even[1], even[2], "clk")[0]
-            odd_pins = pin_point(odd[1], odd[2], "clk")[0]
-            channel = odd_box[0] - even_box[2]
-            facing = abs(even_pins - even_box[2]) < 0.1 and abs(odd_pins - odd_box[0]) < 0.1
-            report.item(f"channel t{tunnel} {half}", facing and CHANNEL[0] <= channel <= CHANNEL[1],
-                        f"{channel:.2f} um, pins {'facing' if facing else 'not facing'}")
+    if wide:
+        check_bank_pairs(report, layout, roles, settings, halo_x)
+    else:
+        for tunnel in (0, 1):
+            for half in ("low", "high"):
+                even, odd = roles.get((tunnel, "even", half)), roles.get((tunnel, "odd", half))
+                if not even or not odd:
+                    report.item(f"pair t{tunnel} {half}", False, "missing")
+                    continue
+                channel, facing = facing_channel(even, odd)
+                report.item(f"channel t{tunnel} {half}", facing and CHANNEL[0] <= channel <= CHANNEL[1],
+                            f"{channel:.2f} um, pins {'facing' if facing else 'not facing'}")
 
     boxes = [instance_box(masters[m], p) for m, p in macros.values() if p]
     inside = all(b[0] >= x0 - 1e-6 and b[1] >= y0 - 1e-6 and b[2] <= x1 + 1e-6 and b[3] <= y1 + 1e-6 for b in boxes)
@@ -513,6 +529,63 @@ def check_macros(report, layout, masters, settings):
                 break
     report.item("macro keep-outs", not intruders,
                 f"{len(intruders)} cells within {halo_x} x {halo_y} um" + (f", such as {intruders[0]}" if intruders else ""))
+
+
+def facing_channel(even, odd):
+    """Width between an even and an odd macro, and whether both pin edges face it."""
+    even_box, odd_box = instance_box(even[1], even[2]), instance_box(odd[1], odd[2])
+    even_pins = pin_point(even[1], even[2], "clk")[0]
+    odd_pins = pin_point(odd[1], odd[2], "clk")[0]
+    facing = abs(even_pins - even_box[2]) < 0.1 and abs(odd_pins - odd_box[0]) < 0.1
+    return odd_box[0] - even_box[2], facing
+
+
+def check_bank_pairs(report, layout, roles, settings, halo_x):
+    x0, y0, x1, y1 = core_box(layout)
+    site = layout.sites[layout.rows[0][3]][0]
+    ingress_share = float(settings.get("ingress_share", "nan"))
+    bank_channel = float(settings.get("bank_channel", "nan"))
+    east_strip_min = float(settings.get("east_strip_min", "nan"))
+
+    pairs = {}
+    for tunnel in (0, 1):
+        even, odd = roles.get((tunnel, "even", "")), roles.get((tunnel, "odd", ""))
+        if not even or not odd:
+            report.item(f"pair t{tunnel}", False, "missing")
+            continue
+        channel, facing = facing_channel(even, odd)
+        report.item(f"channel t{tunnel}", facing and abs(channel - bank_channel) <= site + 1e-6,
+                    f"{channel:.3f} um (wants {bank_channel} +- {site}), pins {'facing' if facing else 'not facing'}")
+        pairs[tunnel] = [instance_box(even[1], even[2]), instance_box(odd[1], odd[2])]
+    if len(pairs) != 2:
+        return
+
+    # The placement script rounds the west strip to whole sites.
+    west_strip = min(b[0] for b in pairs[0] + pairs[1]) - x0
+    report.item("west strip", west_strip >= ingress_share * (x1 - x0) - site / 2 - 1e-6,
+                f"{west_strip:.2f} um (at least {ingress_share} of {x1 - x0:.3f} um)")
+
+    # Tunnel 0's pair stands west of tunnel 1's, and only their keep-outs lie
+    # between them. A row left in that gap would hold cells that no strap feeds.
+    west_pair_east = max(b[2] for b in pairs[0])
+    east_pair_west = min(b[0] for b in pairs[1])
+    gap = east_pair_west - west_pair_east
+    report.item("pairs back to back", abs(gap - 2 * halo_x) <= site / 2 + 1e-6,
+                f"{gap:.3f} um between the pairs (wants {2 * halo_x:.2f}, two keep-outs)")
+    low = max(min(b[1] for b in pairs[0]), min(b[1] for b in pairs[1]))
+    high = min(max(b[3] for b in pairs[0]), max(b[3] for b in pairs[1]))
+    between = [
+        row for row in layout.rows
+        if row[0] < east_pair_west - 1e-6 and row[2] > west_pair_east + 1e-6
+        and row[1] < high - 1e-6 and row[1] + layout.sites[row[3]][1] > low + 1e-6
+    ]
+    report.item("rows between pairs", not between,
+                f"{len(between)} rows from y {low:.3f} to {high:.3f}"
+                + (f", such as one at ({between[0][0]:.3f}, {between[0][1]:.3f})" if between else ""))
+
+    east_strip = x1 - max(b[2] for boxes in pairs.values() for b in boxes)
+    report.item("east strip", east_strip >= east_strip_min,
+                f"{east_strip:.2f} um east of the banks (at least {east_strip_min})")
 
 
 def check_pins(report, layout):
@@ -612,25 +685,28 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--netlist")
     parser.add_argument("--settings", default=os.path.join(repo, "flow/settings.tcl"))
+    parser.add_argument("--grade", help="grade whose settings (grade_NAME.tcl beside the settings) apply on top")
     parser.add_argument("--limits", default=os.path.join(repo, "signoff/dp_bam.limits.toml"))
     parser.add_argument("--lef", action="append", default=None)
     arguments = parser.parse_args()
     folder = os.path.dirname(arguments.placed)
     arguments.floorplan = arguments.floorplan or os.path.join(folder, "dp_bam.floorplan.def")
     arguments.netlist = arguments.netlist or os.path.join(folder, "dp_bam.place.v")
-    lefs = arguments.lef or [
-        os.path.join(platform, "lef", name)
-        for name in (
-            "asap7sc7p5t_28_R_1x_220121a.lef",
-            "asap7sc7p5t_28_L_1x_220121a.lef",
-            "asap7sc7p5t_28_SL_1x_220121a.lef",
-            "fakeram_256x64.lef",
-        )
-    ]
 
     try:
-        masters, sites = read_lefs(lefs)
         settings = read_settings(arguments.settings)
+        if arguments.grade:
+            settings.update(read_settings(os.path.join(os.path.dirname(arguments.settings), f"grade_{arguments.grade}.tcl")))
+        lefs = arguments.lef or [
+            os.path.join(platform, "lef", name)
+            for name in (
+                "asap7sc7p5t_28_R_1x_220121a.lef",
+                "asap7sc7p5t_28_L_1x_220121a.lef",
+                "asap7sc7p5t_28_SL_1x_220121a.lef",
+                f"{settings['macro_master']}.lef",
+            )
+        ]
+        masters, sites = read_lefs(lefs)
         with open(arguments.limits, "rb") as handle:
             limits = tomllib.load(handle)
         floorplan = read_def(arguments.floorplan)
@@ -641,13 +717,19 @@ def main():
         print(f"FAIL  check could not run: {error}")
         return 2
 
+    # A master or site that no LEF defines, such as another grade's macro,
+    # stops the check.
     report = Report()
-    check_settings(report, settings, limits)
-    check_outline(report, floorplan, masters, settings)
-    check_macros(report, placed, masters, settings)
-    check_pins(report, placed)
-    check_routing(report, placed)
-    check_chains(report, netlist, masters)
+    try:
+        check_settings(report, settings, limits)
+        check_outline(report, floorplan, masters, settings)
+        check_macros(report, placed, masters, settings)
+        check_pins(report, placed)
+        check_routing(report, placed)
+        check_chains(report, netlist, masters)
+    except KeyError as error:
+        print(f"FAIL  check could not run: {error} is not defined in the LEF views or netlist")
+        return 2
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
 

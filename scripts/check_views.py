@@ -335,11 +335,11 @@ def exception_ports(text):
     return sorted(ports)
 
 
-def sta_session(views, work, corner, sdc, name, split_ports=()):
+def sta_session(views, work, macro, corner, sdc, name, split_ports=()):
     facts = os.path.join(work, f"{name}.tsv")
     log = os.path.join(work, f"{name}.log")
     environment = dict(os.environ, VIEW_CORNER=corner, VIEWS_DIR=views, VIEW_SDC=sdc, VIEW_FACTS=facts,
-                       VIEW_SPLIT_PORTS=" ".join(split_ports))
+                       VIEW_SPLIT_PORTS=" ".join(split_ports), VIEW_MACRO=macro)
     with open(log, "w") as handle:
         status = subprocess.run(["sta", "-no_splash", "-exit", "-threads", "1", f"{REPO}/scripts/check_views.tcl"],
                                 cwd=work, env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -362,14 +362,14 @@ def gather(rows, kind):
     return [row[1:] for row in rows if row[0] == kind]
 
 
-def yosys_link(views, work):
+def yosys_link(views, work, macro):
     lib_dir = f"{os.environ['FLOW_HOME']}/platforms/asap7/lib/NLDM"
     libraries = []
     for vt in ("RVT", "LVT", "SLVT"):
         for group in ("AO", "OA", "SIMPLE", "INVBUF", "SEQ"):
             libraries += sorted(fnmatch.filter(os.listdir(lib_dir), f"asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib*"))
     script = "".join(f"read_liberty -lib {lib_dir}/{library}\n" for library in libraries)
-    script += f"read_liberty -lib {lib_dir}/fakeram_256x64.lib\n"
+    script += f"read_liberty -lib {lib_dir}/{macro}.lib\n"
     script += f"read_verilog {views}/{DESIGN}.v\nhierarchy -check -top {DESIGN}\nstat\n"
     with open(os.path.join(work, "yosys_link.ys"), "w") as handle:
         handle.write(script)
@@ -665,7 +665,7 @@ def check_constraints(views, signoff, sessions, report):
     print()
 
 
-def check_netlist(views, work, sessions, report, use_yosys):
+def check_netlist(views, work, macro, sessions, report, use_yosys):
     print("4. Netlist with the kit's cells and the macro alone")
     rows = sessions[("sdc", "func", "SS")]["rows"]
     cells = gather(rows, "cells")
@@ -682,7 +682,7 @@ def check_netlist(views, work, sessions, report, use_yosys):
         if not passed:
             report.miss("netlist: unresolved cells in sta")
     if use_yosys:
-        status, count, log = yosys_link(views, work)
+        status, count, log = yosys_link(views, work, macro)
         passed = status == 0 and count is not None
         print(f"   {'yosys':<8} {count if count is not None else '-':>10} {'-' if passed else '?':>11} {'pass' if passed else 'MISS'}")
         if not passed:
@@ -703,6 +703,7 @@ def main():
     parser.add_argument("--no-yosys", action="store_true")
     parser.add_argument("--constraints", default=f"{REPO}/constraints",
                         help="folder of the committed constraints by mode, of the grade built")
+    parser.add_argument("--macro", default="fakeram_256x64", help="SRAM macro of the grade built")
     args = parser.parse_args()
     views, work = os.path.abspath(args.views), os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -724,7 +725,7 @@ def main():
                 jobs[("sdc", mode, corner)] = (corner, f"{views}/{DESIGN}_{mode}_{corner}.sdc", f"sdc_{mode}_{corner}")
                 jobs[("source", mode, corner)] = (corner, f"{os.path.abspath(args.constraints)}/{mode}.sdc", f"source_{mode}_{corner}")
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            futures = {key: pool.submit(sta_session, views, work, *job) for key, job in jobs.items()}
+            futures = {key: pool.submit(sta_session, views, work, args.macro, *job) for key, job in jobs.items()}
             sessions = {key: future.result() for key, future in futures.items()}
         for key in jobs:
             if key[0] == "model" and sessions[key]["problems"]:
@@ -733,7 +734,7 @@ def main():
         check_models(views, sessions, report)
         check_abstract(views, report)
         check_constraints(views, os.path.abspath(args.signoff), sessions, report)
-        check_netlist(views, work, sessions, report, not args.no_yosys)
+        check_netlist(views, work, args.macro, sessions, report, not args.no_yosys)
     except (Miss, KeyError, ValueError, IndexError) as error:
         report.miss(f"cannot check: {error!r}")
 

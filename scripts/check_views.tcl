@@ -6,6 +6,10 @@ set corner     $::env(VIEW_CORNER)
 set views_dir  $::env(VIEWS_DIR)
 set sdc_file   $::env(VIEW_SDC)
 set facts_file $::env(VIEW_FACTS)
+set macro_name fakeram_256x64
+if {[info exists ::env(VIEW_MACRO)] && $::env(VIEW_MACRO) ne ""} {
+  set macro_name $::env(VIEW_MACRO)
+}
 
 set facts [open $facts_file w]
 proc fact {args} {
@@ -24,7 +28,7 @@ foreach vt {RVT LVT SLVT} {
     }
   }
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/$macro_name.lib
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -111,7 +115,7 @@ dict for {clock pins} $references {
 
 # Register and macro clock pins: earliest and latest rising arrival, and the
 # extremes of the midpoint that the clock report gives
-set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "name == clk"]
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_name" *] -filter "name == clk"]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set early {}

@@ -47,6 +47,7 @@ step "1.2 GHz grade early"        make fast-early
 step "wide-memory derivative bench"        make wide-bench
 step "wide-memory derivative placement"    make wide-place
 step "wide-memory derivative equivalence"  make wide-equiv WIDE_EQUIV_NETLISTS=place
+step "wide-memory derivative floorplan"     make wide-check-floorplan
 step "wide-memory derivative early"        make wide-early
 
 echo "ci: $passed passed, $failed failed"

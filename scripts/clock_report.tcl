@@ -541,6 +541,17 @@ if {[array size bank_gate] == 0} {
   puts $report "its macros' insertion is the mean over its clock pins."
   puts $report ""
   puts $report [format "%-40s %-6s %8s %8s %8s %8s  %s" gate mode slack gate macros launch startpoint]
+
+  # Every bank gate clocks an equal share of the macros: the low and high
+  # half of its bank, or the one macro of a wide bank.
+  set macro_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      incr macro_count
+    }
+  }
+  set bank_macros [expr {$macro_count / [array size bank_gate]}]
+
   foreach name [lsort [array names bank_gate]] {
     set enable [get_pins -quiet "$name/ENA"]
     set clock_pin [get_pins -quiet "$name/CLK"]
@@ -556,8 +567,8 @@ if {[array size bank_gate] == 0} {
       }
     }
     set figures [spread $macro_pins]
-    if {[llength $macro_pins] != 2 || $figures eq ""} {
-      fault "$name drives [llength $macro_pins] macro clock pins, expected 2"
+    if {[llength $macro_pins] != $bank_macros || $figures eq ""} {
+      fault "$name drives [llength $macro_pins] macro clock pins, expected $bank_macros"
       continue
     }
     set macro_mean [format %.1f [lindex $figures 2]]

@@ -12,12 +12,16 @@ set png_width  600
 if {[info exists ::env(LAYOUT_WIDTH)]} {
   set png_width $::env(LAYOUT_WIDTH)
 }
+set macro_lef  fakeram_256x64.lef
+if {[info exists ::env(LAYOUT_MACRO_LEF)] && $::env(LAYOUT_MACRO_LEF) ne ""} {
+  set macro_lef $::env(LAYOUT_MACRO_LEF)
+}
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/$macro_lef
 read_def $def_file
 file delete -force $png_file
 
