@@ -12,9 +12,19 @@ SCAN_NETLIST ?= build/pnr/dp_bam.place.v
 # Checkers bound into the RTL of a later release by the four-state run
 FOUR_STATE_PROBES ?=
 
+# SRAM model, and how the credit-latency run finds a bank's macros: split
+# (a low and a high 256x64 macro a bank) or wide (one 256x128 macro a bank)
+MACRO_MODEL ?= tb/fakeram_256x64.sv
+BANK_FORM   ?= split
+
+ifeq ($(filter split wide,$(BANK_FORM)),)
+$(error BANK_FORM is $(BANK_FORM), not split or wide)
+endif
+BANK_DEFINES = $(if $(filter wide,$(BANK_FORM)),-D WIDE_BANKS)
+
 CELL_MODELS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-RTL_MODELS      = $(if $(DEPTH),-G DEPTH=$(DEPTH)) -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/fakeram_256x64.sv
-NETLIST_MODELS  = $(addprefix -v ,$(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)) tb/fakeram_256x64.sv
+RTL_MODELS      = $(if $(DEPTH),-G DEPTH=$(DEPTH)) -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODEL)
+NETLIST_MODELS  = $(addprefix -v ,$(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)) $(MACRO_MODEL)
 SIM_OPTIONS     = --seed $(CHECK_SEED) --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify
 TWO_STATE       = --two-state=random:$(CHECK_SEED) --two-state-module dp_bam
 
@@ -36,7 +46,7 @@ simulator-present:
 
 credit-latency: simulator-present
 	@mkdir -p $(CHECKS_DIR)
-	@$(call simulate,credit_latency_tb,$(CHECKS_DIR)/credit_latency.log,$(RTL_MODELS) $(CHECK_RTL) scripts/credit_latency.sv)
+	@$(call simulate,credit_latency_tb,$(CHECKS_DIR)/credit_latency.log,$(BANK_DEFINES) $(RTL_MODELS) $(CHECK_RTL) scripts/credit_latency.sv)
 
 # The same run on a routed netlist, with the cell models and no delays, at a
 # given core period. The netlist is not a prerequisite, so that a check
@@ -48,7 +58,7 @@ credit-latency-netlist: simulator-present
 	@test -f $(CREDIT_NETLIST) || { echo "credit-latency-netlist: $(CREDIT_NETLIST) not found"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	sed -E 's/\b(\w+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g' $(CREDIT_NETLIST) > $(CHECKS_DIR)/credit_latency_netlist.v
-	@timeout 900 $(SIM) sim --top credit_latency_tb $(SIM_OPTIONS) -D NETLIST $(NETLIST_MODELS) \
+	@timeout 900 $(SIM) sim --top credit_latency_tb $(SIM_OPTIONS) -D NETLIST $(BANK_DEFINES) $(NETLIST_MODELS) \
 	    $(CHECKS_DIR)/credit_latency_netlist.v scripts/credit_latency.sv +core_period_ns=$(CREDIT_PERIOD_NS) \
 	    > $(CHECKS_DIR)/credit_latency_netlist.log 2>&1; status=$$?; \
 	grep -v '^poppy: note' $(CHECKS_DIR)/credit_latency_netlist.log; \

@@ -2,13 +2,14 @@
 # sim.mk   testbench runs in Verilator and Poppy
 # ----------------------------------------------------------------------------
 
-SIM_DIR      := build/sim
+SIM_DIR      ?= build/sim
 SIM_THREADS  ?= 4
 SIM_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_MACROS   := tb/fakeram_256x64.sv
-SIM_BENCH    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-SIM_PERIOD   = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-SIM_RUNS     = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+SIM_MACROS   ?= tb/fakeram_256x64.sv
+SIM_DESIGN   ?= design.json
+SIM_BENCH    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))')
+SIM_PERIOD   = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
+SIM_RUNS     = $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))'
 SIM_BINARY   := $(SIM_DIR)/verilator/Vdp_bam_tb
 
 # A run passes when its last line, after the simulator's own closing report, is BENCH PASS
