@@ -124,23 +124,48 @@ module credit_latency_tb #(
   // takes, so each event is stamped with the number of that rising edge.
   longint edge_count = 0;
 
-  // The run takes about 12,000 core cycles; a design that stops answering
-  // ends it here with an error instead of leaving it waiting.
-  initial begin
-    #1000000;
-    $display("ERROR watchdog: the run did not end within 1 ms of simulated time");
-    $finish;
-  end
+  // The run takes about 15,000 core cycles at any core period. A design that
+  // stops answering ends it here, as a failure, after a bound in core cycles
+  // rather than in time, so that it scales with the period.
+  localparam longint WATCHDOG_CYCLES = 20000;
 
   always @(posedge core_clk) begin
     edge_count <= edge_count + 1;
+    if (edge_count == WATCHDOG_CYCLES) begin
+      $error("credit latency: FAIL, the run did not end within %0d core cycles", WATCHDOG_CYCLES);
+      $finish;
+    end
   end
 
   logic [1:0] even_read;
   logic [1:0] odd_read;
   logic [1:0] banks_agree;
 
+  // The wide-memory form (WIDE_BANKS defined) has one 256x128 macro a bank,
+  // so there is no pair to compare.
+`ifdef WIDE_BANKS
 `ifdef NETLIST
+  assign even_read[0] = dut.\g_tunnel[0].u_buffer.u_even.u_macro .ce_in
+                      & ~dut.\g_tunnel[0].u_buffer.u_even.u_macro .we_in;
+  assign odd_read[0]  = dut.\g_tunnel[0].u_buffer.u_odd.u_macro .ce_in
+                      & ~dut.\g_tunnel[0].u_buffer.u_odd.u_macro .we_in;
+  assign even_read[1] = dut.\g_tunnel[1].u_buffer.u_even.u_macro .ce_in
+                      & ~dut.\g_tunnel[1].u_buffer.u_even.u_macro .we_in;
+  assign odd_read[1]  = dut.\g_tunnel[1].u_buffer.u_odd.u_macro .ce_in
+                      & ~dut.\g_tunnel[1].u_buffer.u_odd.u_macro .we_in;
+`else
+  assign even_read[0] = dut.g_tunnel[0].u_buffer.u_even.u_macro.ce_in
+                      & ~dut.g_tunnel[0].u_buffer.u_even.u_macro.we_in;
+  assign odd_read[0]  = dut.g_tunnel[0].u_buffer.u_odd.u_macro.ce_in
+                      & ~dut.g_tunnel[0].u_buffer.u_odd.u_macro.we_in;
+  assign even_read[1] = dut.g_tunnel[1].u_buffer.u_even.u_macro.ce_in
+                      & ~dut.g_tunnel[1].u_buffer.u_even.u_macro.we_in;
+  assign odd_read[1]  = dut.g_tunnel[1].u_buffer.u_odd.u_macro.ce_in
+                      & ~dut.g_tunnel[1].u_buffer.u_odd.u_macro.we_in;
+`endif
+  assign banks_agree = 2'b11;
+
+`elsif NETLIST
   assign even_read[0] = dut.\g_tunnel[0].u_buffer.u_even_low.u_macro .ce_in
                       & ~dut.\g_tunnel[0].u_buffer.u_even_low.u_macro .we_in;
   assign odd_read[0]  = dut.\g_tunnel[0].u_buffer.u_odd_low.u_macro .ce_in
@@ -204,6 +229,18 @@ module credit_latency_tb #(
       if (odd_read[tunnel] === 1'b1) begin
         read_edges.push_back(edge_count + 1);
       end
+    end
+  end
+
+  // An unknown credit beat can be neither counted nor ruled out, so the run
+  // ends at the first one. A netlist full of unknown values simulates many
+  // times slower, and would take most of a minute to reach the watchdog.
+  always @(negedge core_clk) begin
+    if (core_rst_n && (sw_crd_valid !== 1'b0)
+        && $isunknown({sw_crd_valid, sw_crd_hopid, sw_crd_count})) begin
+      $error("credit latency: FAIL, edge %0d: credit beat unknown (valid %b, hop %h, count %h)",
+             edge_count, sw_crd_valid, sw_crd_hopid, sw_crd_count);
+      $finish;
     end
   end
 
