@@ -420,6 +420,7 @@ wide-bench: wide-tree
 WIDE_SIGNOFF_OUT ?= build/signoff/dp_bam_wide
 WIDE_FLOORPLAN_OPTIONS := --grade wide
 WIDE_VIEWS_OPTIONS     := --macro $(WIDE_MACRO)
+WIDE_CHECK_MACRO       := MACRO_MODEL=tb/fakeram_256x128.sv BANK_FORM=wide
 WIDE_CHECK_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(WIDE_PNR_DIR) VIEWS_DIR=$(WIDE_VIEWS_DIR) \
                   VIEW_GRADE=wide PNR_SDC=$(WIDE_SDC) PNR_SDC_PARTS="$(WIDE_SDC_PARTS)" \
                   CHECKS_DIR=$(WIDE_DIR)/checks RTL_FILES="$(WIDE_RTL_FILES)" \
