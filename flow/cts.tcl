@@ -384,6 +384,30 @@ foreach iterm $sinks_of(ungated) {
   $iterm connect [output_net $ungated_buffer]
 }
 
+# Where a grade sets a clock port buffer, each other clock's port drives one
+# buffer at its pin, so that the port net stays short when the tree lies far
+# from the pin and the hand-off model's clock arcs hold for the top's driver.
+foreach clock $other_clocks {
+  set clock_root($clock) [[$block findBTerm $clock] getNet]
+}
+if {$clock_port_buffer ne ""} {
+  foreach clock $other_clocks {
+    set bterm [$block findBTerm $clock]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2.0, [$core xMin] + $dbu), [$core xMax] - $dbu) / $dbu}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2.0, [$core yMin] + $dbu), [$core yMax] - $dbu) / $dbu}]
+    set loads [loads_of $clock_root($clock)]
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    set inst [add_buffer clock_${clock}_port $clock_port_buffer $x $y $clock_root($clock)]
+    set clock_root($clock) [output_net $inst]
+    foreach iterm $loads {
+      $iterm connect $clock_root($clock)
+    }
+  }
+}
+
 # The trunk keeps its cells where they were put.
 detailed_placement
 foreach inst [concat $clock_cells $gate_cells] {
@@ -399,7 +423,7 @@ foreach region $gated_regions {
   lappend tree_nets [output_net $gate_of($region)]
 }
 foreach clock $other_clocks {
-  lappend tree_nets [[$block findBTerm $clock] getNet]
+  lappend tree_nets $clock_root($clock)
 }
 
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
@@ -529,7 +553,7 @@ foreach region $gated_regions {
 }
 set root_of(ungated) [output_net $ungated_buffer]
 foreach clock $other_clocks {
-  set root_of($clock) [[$block findBTerm $clock] getNet]
+  set root_of($clock) $clock_root($clock)
 }
 set routed_target $flop_insertion
 foreach region $regions {

@@ -225,6 +225,9 @@ set planned_gate_insertion    {}
 # Drive of the SRAM bank clock gates, where the RTL has them (none here)
 set bank_gate_cell    ""
 
+# Buffer at the pin of each clock port other than core_clk (none here)
+set clock_port_buffer ""
+
 # Mean insertion at SS on the routed design as sign-off times it, ps. The
 # SRAMs sit 12 ps before the flops, and the registers that drive them stay
 # with the flops, as dp_bam block specification, section 12.4 derives. Every
