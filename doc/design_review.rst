@@ -22,7 +22,8 @@ first layout run of release 1.3. Items F1 to F11 come from the review of the
 requirements, that plan and the specification, before the grade's trial.
 Item F12 was found by that trial, run 25. Items W1 to W10 come from the review
 of the wide-memory derivative's plan (section 20), by a reviewer who had only
-the requirements and that plan, before the derivative's trial placement.
+the requirements and that plan, before the derivative's trial placement, and
+W11 and W12 from its first routed run, run 34.
 
 The findings are listed below. The runs are those of dp_bam block specification,
 section 15.1.
@@ -219,49 +220,60 @@ F12   Found by the trial (run 25). Release 1.0's pin  medium    The grade's floo
       383 of the grade's 419 pins moved along their             1.3's abstract and does not run the pin
       edges from release 1.3's positions.                       placer (19.7).
 
-W1    The requirements give each tunnel four 256x64   high      The derivative is defined by dp_bam       sign-off lock and design checks of  open
+W1    The requirements give each tunnel four 256x64   high      The derivative is defined by dp_bam       sign-off lock and design checks of  passed
       SRAMs, and the derivative has two 256x128.                architecture plan, section 13, with       dp_bam_wide
                                                                 limits of its own; section 20 states the
                                                                 departure, and releases 1.0 to 1.5 keep
                                                                 the requirements' organisation.
 
-W2    The east strip of 25.6 um holds about 1,340     high      Both pairs move 16 um west (west share    trial placement: density by         open
+W2    The east strip of 25.6 um holds about 1,340     high      Both pairs move 16 um west (west share    trial placement: density by         passed
       um2 of cells at 0.62 against about 1,840 um2              0.185); the east strip is 42.7 um and at  region, global-route overflow
       for tunnel 1's re-pacer and FIFO, and the west            least 35 um by setting (20.2).
       strip of 47 um needed about 16 um.
 
-W3    The dp0 pins from 62.9 to 84 um face the east   medium    No region constraint, as release 1.0      dp0 output slack at SS and FF on    open
+W3    The dp0 pins from 62.9 to 84 um face the east   medium    No region constraint, as release 1.0      dp0 output slack at SS and FF on    passed
       strip that holds tunnel 1's FIFO.                         found guides cost slack (11.2); tunnel    the routed design
                                                                 0's FIFO reaches those pins from the
                                                                 band above (20.2).
 
-W4    Both tunnel gates hung from the stop in tunnel  medium    Each tunnel gate hangs from the stop in   gate enable setup at SS and FF,     open
+W4    Both tunnel gates hung from the stop in tunnel  medium    Each tunnel gate hangs from the stop in   gate enable setup at SS and FF,     passed
       1's channel, so tunnel 0's enable ran at least            its own channel (20.4), and the enable    clock report branches
       73 um and its SRAM branch 66 to 77 um back                budget is recomputed for 23 and 72 um
       west.                                                     (20.5).
 
-W5    The budget had shift rows for the bank gates    low       Every gate's shift enable is stated       sign-off gate-enable checks in      open
+W5    The budget had shift rows for the bank gates    low       Every gate's shift enable is stated       sign-off gate-enable checks in      passed
       only.                                                     (20.5).                                   mode shift
 
-W6    4,686.4 plus 5,503.8 um2 over the core is       low       The count is stated: plain flops at       floorplan report and the floorplan  open
+W6    4,686.4 plus 5,503.8 um2 over the core is       low       The count is stated: plain flops at       floorplan report and the floorplan  passed
       49.8%, not 54.0%.                                         their scan twins' area, taps and macros   check
                                                                 (20.2, 11.1).
 
-W7    The power falls mainly because a 256x128 macro  low       The estimate is also given at 2.4 mW a    sign-off power at TT on the         open
+W7    The power falls mainly because a 256x128 macro  low       The estimate is also given at 2.4 mW a    sign-off power at TT on the         passed
       is charged 1.2 mW, as a 256x64 was, and the               macro (24.9 mW), and the pin count        workload
       address and control pins halve.                           corrected (20.5).
 
-W8    The IR text relied on the bank gates at the     low       The cluster is named and the estimate     sign-off static IR drop, worst      open
+W8    The IR text relied on the bank gates at the     low       The cluster is named and the estimate     sign-off static IR drop, worst      passed
       channel ends, while the trunk stops, tunnel               doubled there (20.3); each channel holds  node per rail
       gates and first tree buffers stand mid-                   one tunnel gate only (W4).
       channel.
 
-W9    M7 is vertical, so the trunk runs on M6;        low       Corrected (20.4).                         routed clock report                 open
+W9    M7 is vertical, so the trunk runs on M6;        low       Corrected (20.4).                         routed clock report                 passed
       tunnel 1's branch was given as 21 um.
 
-W10   The slot to re-pacer path was given 30 ps,      low       Budgeted at 70 ps (20.5).                 trial placement: slot to re-pacer   open
+W10   The slot to re-pacer path was given 30 ps,      low       Budgeted at 70 ps (20.5).                 trial placement: slot to re-pacer   passed
       while 30 to 60 um loading the slot flop can                                                         slack at SS
       take 70 ps.
+
+W11   Found by run 34. Tunnel 0's even macro on the   medium    The west strip is 45.63 um, so the macro  view check of run 36: ahb_hrdata    passed
+      north edge covered the AHB pins up to 44.5 um,            clears the pins (20.2, 20.7).             within 0.4 ps
+      their output buffers stood up to 10 um from
+      the pins, and the ahb_hrdata model read 6.8 ps
+      under the block.
+
+W12   Found by run 34. dp0_clk's port net ran 79 um   medium    Each clock port but core_clk drives one   view check of run 35 and run 36     passed
+      to its first tree buffer, and the model's                 buffer at its pin (20.4, 20.7).
+      clock tree path read 11 ps under the clock
+      report.
 ====  ==============================================  ========  ========================================  ==================================  ======
 
 The grade's items were closed by its layout runs (Runs 28 to 32: the 1.2 GHz
@@ -302,3 +314,17 @@ first core cycle after the link reset reads a stored entry while the same
 cycle writes the other bank. On a copy of release 1.3's RTL whose bank read
 loses its clock edge in exactly that case the run fails, and reset_link, which
 did not force that cycle, passes.
+
+The derivative's items were closed by its runs (Runs 33 to 38: the
+wide-memory derivative built and signed off). W1: the sign-off command's lock
+and design checks pass on dp_bam_wide (run 37). W2: both pairs moved west
+and back again for W11; the east strip is 28.4 um, tunnel 1's FIFO spills
+into the band above it and keeps over 270 ps at placement, and global
+routing has no overflow (run 36). W3: the dp0 outputs meet their budget with
+over 1 ns, the dp1 outputs with over 0.95 ns (run 36). W4: the tunnel gates' enables keep +183.0 and +214.1 ps
+(run 36). W5: every gate's enable keeps over 8.8 ns in mode shift (run 36).
+W6: the floorplan report gives 53.97% as counted in section 11.1. W7: power
+19.983 mW at 1.2 mW a macro (run 36); the 2.4 mW case is an estimate only.
+W8: the IR drop is 0.77% and peaks at clock leaf buffers (run 36). W9: the
+routed clock report of run 36 was read against the corrected text. W10: the read slots' paths to the re-pacers
+keep over 100 ps at placement (run 36).

@@ -495,3 +495,59 @@ sign-off on its routed layout, each with release 1.3's figure from run 21.
 - The block's worst internal setup slack at SS is +35.1 ps, on the switch
   port's sw_rx_valid to the ingress gate's enable (+112.6 ps at 1.0 GHz), and
   the worst hold slack +9.9 ps (shift FF).
+
+-------------------------
+13 Wide-memory derivative
+-------------------------
+
+The wide-memory derivative holds each credit-buffer bank in one
+fakeram_256x128 and runs core_clk at 1.0 ns. It takes release 1.3's place on
+the die: its function at every port, its outline and its pins are release
+1.3's, and it is built anew from synthesis to GDS (dp_bam block
+specification, section 20). Its views come from `make wide-views` in
+build/wide/views, with the same files as release 1.3's. The figures below are
+from run 36, the derivative's layout, which run 37 rebuilt and signed off,
+each with release 1.3's figure from run 21.
+
+- Macros: four fakeram_256x128 (16.72 x 84.0 um) in place of eight
+  fakeram_256x64. Tunnel 0's pair hangs from the north edge at x = 45.6 to
+  92.1 um from the core's west edge, tunnel 1's stands on the south edge at
+  94.2 to 140.7 um, each pair with its pins facing a 13 um channel. M1 to M4
+  are taken over the macros and M5 to M7 are free, as before.
+- SRAM clock pins: four, each behind its own bank gate, at 302.8 to 306.8 ps
+  at SS (302.4 to 308.8). The flops lie at 301.1 to 319.7 ps by region, the
+  regional gates at 48.6 to 98.4 ps (48.7 to 97.2), and the skew of core_clk
+  is 18.9 ps (20.0). The ports of dp0_clk, dp1_clk and hclk each drive one
+  BUFx12f at the pin, so a top sees that buffer's input as the clock load.
+- Abstract: the outline, every signal pin's layer and rectangle and the pin
+  order along each edge are release 1.3's. `make wide-abstract` compares the
+  derivative's LEF with release 1.3's pin by pin and found no difference.
+- Timing models: every port arc of release 1.3's models is present. The
+  layout is new, so most arcs move. Means over the arcs and table points,
+  derivative less release 1.3, from `make wide-models`:
+
+  =================================  ================  ================
+  kind (ps)                          SS                FF
+  =================================  ================  ================
+  clock to output, falling / rising  -7.3 / -10.1      -3.7 / -5.1
+  output transition, fall / rise     +0.8 / +0.9       +0.3 / +0.3
+  input setup, fall / rise           +13.2 / +7.9      +6.3 / +5.6
+  input hold, fall / rise            -11.3 / -7.3      -5.3 / -5.1
+  =================================  ================  ================
+
+  The dp0 outputs come up to 181 ps earlier at SS, since link FIFO 0 now
+  lies beside its pins, and the dp1 outputs up to 220 ps later, since FIFO
+  1 fills the narrower east strip and part of the band above it. Every
+  output keeps over 0.95 ns of its budget at SS. The minimum period arcs grow by 76
+  ps for core_clk (within 1.0 ns) and 149 ps for dp1_clk (within 2.469 ns).
+  A top level that took release 1.3's models must time the block again with
+  the derivative's.
+- Power at TT on the workload is 19.98 mW (26.81 mW), of which the macros
+  take 6.77 mW (13.53 mW): 4.8 mW assumed for the four macros at 1.2 mW
+  each, their leakage and the view's clock-pin energy, which falls with the
+  pin count. The macro part is an estimate as in section 11. The static IR
+  drop is 0.77% on VSS and 0.68% on VDD (0.73% and 0.65%), at leaf buffers
+  of tunnel 0's clock tree beside the gap between the pairs.
+- The block's worst internal setup slack at SS is +73.3 ps, on the switch
+  port's sw_rx_valid to the ingress gate's enable (+112.6 ps), and the worst
+  hold slack +9.2 ps (func FF, +10.0 ps).

@@ -12,42 +12,46 @@ Hold is the worst hold slack. A dash marks a figure the stage does not give.
 
 The runs are listed below in the order in which they were made.
 
-====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
-run   commit      stage reached            WNS     TNS      hold    overflow  DRC    area um2   record
-====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
-1     749eddb     synthesis, DEPTH 8-32    0       0        -       -         -      4,671      r01_depth.rst
-2     a00d345     placement                +57.5   0        -3.7    0         -      5,304      r02_trial_place.rst
-3     25c1bf4*    GDS, sign-off FAIL (3)   +158.8  0        +8.8    0         0      -          r03_first_pass.rst
-4     fe84c26*    GDS, sign-off FAIL (1)   +150.5  0        +10.0   0         0      -          r03_first_pass.rst
-5     23a5e8a     GDS, SIGNOFF PASS        +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
-6     2069ea2     GDS, SIGNOFF PASS        +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
-7     46271c9     own checks, bad inputs   -       -        -       -         -      -          r07_own_checks.rst
-8     a9770d6     GDS, fresh clone, PASS   +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
-9     3569d2e*    GDS, sign-off trial      +166.3  0        +9.9    0         0      5,751      r09_closure.rst
-10    3b76508*    routed, guide trial      +135.9  0        +1.0    1         -      -          r09_closure.rst
-11    cd3e23a     GDS, PASS, views FAIL    +166.3  0        +9.9    0         0      5,751      r09_closure.rst
-12    0f7d10c     GDS, SIGNOFF PASS        +166.3  0        +9.9    0         0      5,751      r09_closure.rst
-13    6ac3e85     release run, PASS        +166.3  0        +9.9    0         0      5,751      r13_release.rst
-14    289b0e0     1.0 and ECO, both PASS   +113.8  0        +9.9    0         0      5,752      r14_eco.rst
-15    5c12aee     1.0 and ECO, both PASS   +113.8  0        +9.9    0         0      5,752      r14_eco.rst
-16    7c4481c     ECO release run, PASS    +113.8  0        +9.9    0         0      5,752      r16_release.rst
-17    86c741e     recovery, FAIL (goals)   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
-18    e09b993     1.0-1.2, recovery OPEN   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
-19    bb5b573     recovery release, FAIL   +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
-20    8a11ce1*    bank gates, goals FAIL   +114.1  0        +10.0   0         0      5,753      r20_bank_gating.rst
-21    31a8d77     1.0, 1.1, 1.3, all PASS  +112.6  0        +10.0   0         0      5,753      r20_bank_gating.rst
-22    e3d8ce5     1.3 release run, PASS    +112.6  0        +10.0   0         0      5,753      r20_bank_gating.rst
-23    c313d39     1.4 bench, all PASS      +112.6  0        +10.0   0         0      5,753      r23_bench.rst
-24    f868e26     1.4 release run, PASS    +112.6  0        +10.0   0         0      5,753      r23_bench.rst
-25    c5760e5     1.2 GHz grade, placement +50.6   0        -5.1    -         -      5,495      r25_fast_trial.rst
-26    d3a2c85     1.4.1 bench, all PASS    +112.6  0        +10.0   0         0      5,753      r26_bench.rst
-27    f4a81e2     1.4.1 release run, PASS  +112.6  0        +10.0   0         0      5,753      r26_bench.rst
-28    ae68226     grade routed, sign-off   +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
-29    b775721     grade tree, offsets      -       -        -       0         -      -          r28_fast_grade.rst
-30    c8153a0     grade fast-signoff, PASS +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
-31    ebe9dee     all four, all PASS       +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
-32    106c789     1.5 release run, PASS    +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
-====  ==========  =======================  ======  =======  ======  ========  =====  =========  ============================
+====  ==========  =========================  ======  =======  ======  ========  =====  =========  ============================
+run   commit      stage reached              WNS     TNS      hold    overflow  DRC    area um2   record
+====  ==========  =========================  ======  =======  ======  ========  =====  =========  ============================
+1     749eddb     synthesis, DEPTH 8-32      0       0        -       -         -      4,671      r01_depth.rst
+2     a00d345     placement                  +57.5   0        -3.7    0         -      5,304      r02_trial_place.rst
+3     25c1bf4*    GDS, sign-off FAIL (3)     +158.8  0        +8.8    0         0      -          r03_first_pass.rst
+4     fe84c26*    GDS, sign-off FAIL (1)     +150.5  0        +10.0   0         0      -          r03_first_pass.rst
+5     23a5e8a     GDS, SIGNOFF PASS          +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
+6     2069ea2     GDS, SIGNOFF PASS          +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
+7     46271c9     own checks, bad inputs     -       -        -       -         -      -          r07_own_checks.rst
+8     a9770d6     GDS, fresh clone, PASS     +153.0  0        +9.5    0         0      5,750      r03_first_pass.rst
+9     3569d2e*    GDS, sign-off trial        +166.3  0        +9.9    0         0      5,751      r09_closure.rst
+10    3b76508*    routed, guide trial        +135.9  0        +1.0    1         -      -          r09_closure.rst
+11    cd3e23a     GDS, PASS, views FAIL      +166.3  0        +9.9    0         0      5,751      r09_closure.rst
+12    0f7d10c     GDS, SIGNOFF PASS          +166.3  0        +9.9    0         0      5,751      r09_closure.rst
+13    6ac3e85     release run, PASS          +166.3  0        +9.9    0         0      5,751      r13_release.rst
+14    289b0e0     1.0 and ECO, both PASS     +113.8  0        +9.9    0         0      5,752      r14_eco.rst
+15    5c12aee     1.0 and ECO, both PASS     +113.8  0        +9.9    0         0      5,752      r14_eco.rst
+16    7c4481c     ECO release run, PASS      +113.8  0        +9.9    0         0      5,752      r16_release.rst
+17    86c741e     recovery, FAIL (goals)     +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
+18    e09b993     1.0-1.2, recovery OPEN     +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
+19    bb5b573     recovery release, FAIL     +54.7   0        +10.0   0         0      5,711      r17_recovery.rst
+20    8a11ce1*    bank gates, goals FAIL     +114.1  0        +10.0   0         0      5,753      r20_bank_gating.rst
+21    31a8d77     1.0, 1.1, 1.3, all PASS    +112.6  0        +10.0   0         0      5,753      r20_bank_gating.rst
+22    e3d8ce5     1.3 release run, PASS      +112.6  0        +10.0   0         0      5,753      r20_bank_gating.rst
+23    c313d39     1.4 bench, all PASS        +112.6  0        +10.0   0         0      5,753      r23_bench.rst
+24    f868e26     1.4 release run, PASS      +112.6  0        +10.0   0         0      5,753      r23_bench.rst
+25    c5760e5     1.2 GHz grade, placement   +50.6   0        -5.1    -         -      5,495      r25_fast_trial.rst
+26    d3a2c85     1.4.1 bench, all PASS      +112.6  0        +10.0   0         0      5,753      r26_bench.rst
+27    f4a81e2     1.4.1 release run, PASS    +112.6  0        +10.0   0         0      5,753      r26_bench.rst
+28    ae68226     grade routed, sign-off     +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
+29    b775721     grade tree, offsets        -       -        -       0         -      -          r28_fast_grade.rst
+30    c8153a0     grade fast-signoff, PASS   +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
+31    ebe9dee     all four, all PASS         +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
+32    106c789     1.5 release run, PASS      +35.1   0        +9.9    0         0      5,741      r28_fast_grade.rst
+33    c007c4e     wide-memory, placement     +23.0   0        -2.8    -         -      5,753      r33_wide.rst
+34    c007c4e     wide routed, sign-off      +73.4   0        +1.3    0         0      5,720      r33_wide.rst
+35    8ba4cf2*    wide clock port buffers    +98.7   0        +3.5    0         0      5,748      r33_wide.rst
+36    8ba4cf2     wide pairs east, sign-off  +73.3   0        +9.2    0         0      5,723      r33_wide.rst
+====  ==========  =========================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
 command's. A star marks a run on a working tree ahead of its commit. Run 3 had
