@@ -211,3 +211,44 @@ on VDD (4.75 mV), at the south-west corner of the band north of tunnel 1's
 pair, beside the keep-out gap; in run 34 it had peaked in tunnel 0's channel
 (7.32 mV). Power by group at TT: clock network 3.756 mW, sequential 8.190,
 combinational 1.265, macros 6.772, of which leakage 0.527 mW in all.
+
+8 The credit-latency check on its bad routed netlist
+====================================================
+
+The bad input is the 1.2 GHz grade laid out from a copy with
+tests/cases/credit_latency_three_stages.patch applied, whose three added
+flops on the read flag have no reset. Before, `make credit-latency-netlist`
+on it printed two errors and then ran until the 900 s bound::
+
+    ERROR no credit grant on hop 8 after the enable
+    ERROR no buffer read of tunnel 0 was measured
+    credit-latency-netlist: no end after 900 s
+
+Simulated time did advance (about 0.32 us a second of wall time, against a
+1 ms watchdog), so the run was not stuck at one time: the unknown read flag
+ran into the credit counters, the credit beat was unknown from 160 ns on and
+ahb_hreadyout from about 6.3 us, and the bench waited for a ready that never
+came. The check now ends as a failure at the first unknown credit beat after
+reset and after 20,000 core cycles (a run takes about 15,000). On the same
+netlist it fails in 1.6 s, exit 2::
+
+    credit latency: FAIL, edge 193: credit beat unknown (valid x, hop 00X, count xxx)
+
+With the beat check alone taken out it ends at the cycle bound in 49 s, and
+tests/cases/credit_latency_bus_stuck.sed, a bus transfer that never ends,
+reaches the cycle bound in 0.4 s on release 1.0's RTL. The good netlists of
+releases 1.0, 1.1 and 1.3 still pass at 1.0 ns, and release 1.3's at 0.833
+ns, each with 59 reads a tunnel at 3 core cycles.
+
+9 Not checked
+=============
+
+- SRAM timing and power rest on the macro's typical-only view, and DRC was
+  sampled (47 of 234 windows), as for the releases.
+- The power at 2.4 mW a wide macro (section 20.5) is an estimate only.
+- The clock report's count of macro pins behind each bank gate, which now
+  follows the design's macro count, was not seen failing on a bad input.
+- The bench faults of the earlier releases were not rerun on the
+  derivative's RTL; its own bench run, coverage and mutants were.
+- A write enable held at 1 on all four wide macros passes every bench run
+  (signoff/pending, wide_mutant_survivors).
