@@ -1958,7 +1958,7 @@ rerouted nets, one over the goal, and the stage now shares one scan-enable net
 between a tunnel's two gates, which run 21 confirmed. The runs and their
 figures are recorded in Runs 20 to 22: SRAM bank clock gating 1.3.
 
---------------------------
+----------------
 19 1.2 GHz grade
 ----------------
 
@@ -2283,6 +2283,7 @@ The plan is corrected as follows.
 - The utilization at the floorplan is 54.00% and the placed standard-cell area
   5,495.0 um2, against 5,509.1 um2 for release 1.0 placed, so the outline
   holds the grade with the density of 0.62. The SLVT share is 1.84% placed.
+
 19.8 As built
 ~~~~~~~~~~~~~
 
@@ -2343,9 +2344,9 @@ The grade differs from the plan in these places.
   taken from the bank gates' instances broke the parasitics.
 
 
------------------------------
+-------------------------
 20 Wide-memory derivative
------------------------------
+-------------------------
 
 The wide-memory derivative holds each credit-buffer bank in one
 fakeram_256x128 macro in place of the low and high fakeram_256x64 of release
@@ -2426,39 +2427,44 @@ The strips are sized from the cell area of release 1.0's placed design (run
 9), with the placement density of 0.62. Each tunnel's re-pacer and link FIFO
 take about 1,840 um2 of cells (the FIFO about 1,540 um2) and need about 2,970
 um2 of core. The west units and both header-flag arrays take about 1,200 um2
-and need about 1,950 um2, 16 um of the core's height. The columns are listed
-below, in um from the core's west edge, with each macro's orientation.
+and need about 1,950 um2. The west strip must also keep tunnel 0's even macro,
+which stands on the north edge, clear of the AHB pins there (up to 44.5 um
+from the die's west edge), so that each AHB output buffer stands under its
+pin. The columns are listed below, in um from the core's west edge, with each
+macro's orientation.
 
 =========================  =================  ===========  ===========================
 column                     x                  orientation  holds
 =========================  =================  ===========  ===========================
-west strip                 0 to 31.27         -            ingress, credit unit,
+west strip                 0 to 45.63         -            ingress, credit unit,
                                                            manager, registers, AHB,
                                                            header flags
-tunnel 0, even bank        31.27 to 47.99     S            -
-tunnel 0 channel           47.99 to 61.00     -            write register, read slots
-tunnel 0, odd bank         61.00 to 77.72     FS           -
-keep-outs of both pairs    77.72 to 79.88     -            nothing
-tunnel 1, even bank        79.88 to 96.60     FN           -
-tunnel 1 channel           96.60 to 109.61    -            write register, read slots
-tunnel 1, odd bank         109.61 to 126.33   N            -
-east strip                 126.33 to 169.07   -            tunnel 1 re-pacer and FIFO
+tunnel 0, even bank        45.63 to 62.35     S            -
+tunnel 0 channel           62.35 to 75.36     -            write register, read slots
+tunnel 0, odd bank         75.36 to 92.08     FS           -
+keep-outs of both pairs    92.08 to 94.24     -            nothing
+tunnel 1, even bank        94.24 to 110.96    FN           -
+tunnel 1 channel           110.96 to 123.98   -            write register, read slots
+tunnel 1, odd bank         123.98 to 140.70   N            -
+east strip                 140.70 to 169.07   -            tunnel 1 re-pacer and FIFO
 =========================  =================  ===========  ===========================
 
 Tunnel 0's macros stand from 36.96 to 120.96 um and tunnel 1's from 0 to 84.0
 um, each moved by less than one M4 track so that the clock pin lies on a
 track. The open areas are then as follows: the east strip below tunnel 0's
-band, 42.7 x 84 um (3,590 um2) for tunnel 1's re-pacer and FIFO; the band
-north of tunnel 1's pair, 89.2 x 36.4 um (3,250 um2) for tunnel 0's; the west
-strip, 31.3 x 121 um (3,780 um2); and the band south of tunnel 0's pair, 46.5
-x 37 um (1,720 um2). The dp0 pins from 62.9 to 84 um face the east strip, and
-tunnel 0's FIFO outputs reach them from the band above, at most about 21 um.
-The placement has no region constraint, as for release 1.0 (section 11.2).
-The two pairs stand back to back with only their 1.08 um keep-outs between
-them, so the rows there are cut and no standard cell stands in a gap that the
-grid does not feed. The floorplan script finds the macros by query and places
-them from these rules, with the west strip's share (0.185), the channel width
-and the least east strip (35 um) as settings.
+band, 28.4 x 84 um (2,380 um2) for tunnel 1's re-pacer and FIFO; the band
+north of tunnel 1's pair, 74.8 x 36.4 um (2,720 um2) for tunnel 0's; the west
+strip, 45.6 x 121 um (5,520 um2); and the band south of tunnel 0's pair, 46.5
+x 37 um (1,720 um2). Tunnel 1's re-pacer and FIFO thus fill the east strip to
+about 0.77 and spill into the band above it, which the review's finding W2
+and the AHB pins (W11) trade against each other. The dp0 pins from 62.9 to 84
+um face the east strip, and tunnel 0's FIFO outputs reach them from the band
+above, at most about 21 um. The placement has no region constraint, as for
+release 1.0 (section 11.2). The two pairs stand back to back with only their
+1.08 um keep-outs between them, so the rows there are cut and no standard
+cell stands in a gap that the grid does not feed. The floorplan script finds
+the macros by query and places them from these rules, with the west strip's
+share (0.27), the channel width and the least east strip (28 um) as settings.
 
 Each channel is sized from what it carries. A channel has the pins of two
 macro edges, 534 pins at 0.288 um in each, which is one pin every six M4
@@ -2509,14 +2515,16 @@ at 2.4 mW each (section 20.5) 0.7% and 1.4%, against 3%.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trunk runs from the core_clk pin east along the centre line (60.48 um), as
-in release 1.0. The line crosses tunnel 0's pair from x = 31 to 78 um and
-tunnel 1's from 80 to 126 um, where no cell can stand, so the stops east of
-the manager stand in the two channels: the middle stop at x = 54.5 um in
-tunnel 0's channel and the tunnel stop at x = 103.1 um in tunnel 1's. The
-segments are 30.6 um and 48.6 um long on M6, the horizontal layer, between
-the straps. The root, west and manager stops and the ingress, manager and
+in release 1.0. The line crosses tunnel 0's pair from x = 46 to 92 um and
+tunnel 1's from 94 to 141 um, where no cell can stand, so the stops east of
+the manager stand in the two channels: the middle stop at x = 68.8 um in
+tunnel 0's channel and the tunnel stop at x = 117.4 um in tunnel 1's, from
+the core's west edge. The segments are 44.9 um and 48.6 um long on M6, the
+horizontal layer, between the straps. The root, west and manager stops and the ingress, manager and
 ungated taps stay where release 1.0 has them. Each tunnel gate hangs from the
-stop in its own channel, just north or south of the line.
+stop in its own channel, just north or south of the line. Each port of
+dp0_clk, dp1_clk and hclk drives one BUFx12f at its pin, which drives the
+tree, so that the port's own net stays short (W12).
 
 Each bank gate drives one macro clock pin and stands at it: at the south end
 of tunnel 0's channel (y about 37.4 um) and at the north end of tunnel 1's
@@ -2572,8 +2580,8 @@ bank gate enables                      +205.6 ps   the gate moves to its macro's
                                                    the channel beside the buffer's control and
                                                    takes its clock later on a lighter load, at
                                                    least +150 ps
-tunnel gate enables                    +229.8 ps   tunnel 0's gate at x = 54.5 um, at least 23
-                                                   um from the west strip; tunnel 1's at 103.1
+tunnel gate enables                    +229.8 ps   tunnel 0's gate at x = 68.8 um, at least 23
+                                                   um from the west strip; tunnel 1's at 117.4
                                                    um, at least 72 um, with repeaters only in
                                                    tunnel 0's channel; at least +150 ps
 SRAM input hold at FF                  met by      the same 55 ps derated hold; hold buffers in
@@ -2626,3 +2634,74 @@ A trial placement on this floorplan comes first, with scan flops, clock gates,
 OCV and uncertainty. If its setup at SS is not within about 5% of the period
 (50 ps) of the plan's figures, or global routing overflows, the floorplan is
 redesigned at the cause before the clock tree is built.
+
+20.7 Trial and corrections
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 33 placed the derivative on the reviewed floorplan with a west strip of
+31.27 um (Runs 33 to 38: the wide-memory derivative built and signed off).
+The placed setup slack at SS was +23.0 ps, on a chain of ten full adders in
+the bandwidth manager, whose wires add under 1 ps, and every unit landed in
+its column. Runs 34 and 35 routed it and passed every check of the sign-off
+command, but the project's check of the hand-off views found the timing
+model off the block in two places, and the plan was corrected as follows.
+
+- dp0_clk's first tree buffer stood 79 um from its pin, since its tree lies
+  in the band north of tunnel 1's pair, and the model's clock tree path
+  read 11 ps under the clock report, because the model cannot carry the
+  top's driver into a long port net. Each clock port other than core_clk
+  now drives one buffer at its pin (W12, run 35).
+- Tunnel 0's even macro, hanging from the north edge at 32.3 um from the
+  die's west edge, covered the AHB pins there (up to 44.5 um). Their output
+  buffers stood up to 10 um from their pins and ahb_hrdata's model read up
+  to 6.8 ps under the block. The west strip is widened to 45.63 um, which
+  narrows the east strip to 28.4 um (W11, run 36).
+
+Run 36's placement on the corrected floorplan read +8.1 ps at SS, on a
+32-bit counter of the ingress, within 5% of the period, and the floorplan
+stood.
+
+20.8 As built
+~~~~~~~~~~~~~
+
+Run 36 built the derivative to GDS at commit 8ba4cf2, and run 37, `make
+signoff` from a clean checkout of that commit, built it again and gave
+SIGNOFF PASS with every project check passing. The layout flow is release
+1.0's scripts with the derivative's settings in flow/grade_wide.tcl and the
+macro placement of flow/macros_wide.tcl; make wide-gds builds it stage by
+stage, each stage writing its database, and make wide-signoff runs the
+sign-off command and every project check on it. The table sets the plan
+against the derivative as built, at SS in mode func unless named.
+
+=========================================  ========================  ============================
+item                                       plan                      built (run 36)
+=========================================  ========================  ============================
+west strip, channels, east strip           45.63, 13.0, 28.4 um      45.63, 13.014, 28.38 um
+utilization at the floorplan               about 54.0%               53.97%
+regional gates                             50 to 130 ps              48.6 to 98.4 ps
+flops, SRAM clock pins                     315, 303 ps               301.1 to 319.7, 302.8 to
+                                                                     306.8 ps
+core_clk skew                              about 25 ps               18.9 ps (clock report),
+                                                                     23.3 ps (sign-off)
+ingress gate enable from sw_rx_valid       +112.6 ps, unchanged      +73.3 ps
+tunnel and bank gate enables               at least +150 ps          +183.0 ps, +198.1 ps
+setup WNS, hold WNS                        -                         +73.3 ps, +9.2 ps (func FF)
+power at TT on the workload                20.1 mW                   19.983 mW
+macro power                                6.79 mW                   6.772 mW
+static IR drop                             0.6%, 1.2% at a cluster   0.77% VSS, 0.68% VDD
+pins                                       release 1.3's abstract    0 of 419 moved
+=========================================  ========================  ============================
+
+The derivative differs from the plan in these places.
+
+- The ingress gate's enable keeps +73.3 ps, not release 1.3's +112.6 ps.
+  Synthesis builds the switch port's term as four gates after the input
+  buffer (106 ps from the port to the gate's enable in run 34), where
+  release 1.3 kept the one OR gate of release 1.1's ECO beside the gate
+  (62.1 ps).
+- The east strip is 28.4 um, not the 42.7 um that finding W2 asked for, to
+  keep the AHB pins clear (W11). Tunnel 1's FIFO fills it and part of the
+  band above, and its paths keep over 270 ps at placement.
+- The IR drop peaks at two leaf buffers of tunnel 0's tree at the south
+  edge of the band north of tunnel 1's pair, beside the keep-out gap (5.41 mV
+  on VSS, 4.75 mV on VDD), not in a channel.

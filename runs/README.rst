@@ -51,6 +51,7 @@ run   commit      stage reached              WNS     TNS      hold    overflow  
 34    c007c4e     wide routed, sign-off      +73.4   0        +1.3    0         0      5,720      r33_wide.rst
 35    8ba4cf2*    wide clock port buffers    +98.7   0        +3.5    0         0      5,748      r33_wide.rst
 36    8ba4cf2     wide pairs east, sign-off  +73.3   0        +9.2    0         0      5,723      r33_wide.rst
+37    8ba4cf2     all five, all PASS         +73.3   0        +9.2    0         0      5,723      r33_wide.rst
 ====  ==========  =========================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off

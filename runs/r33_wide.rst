@@ -212,6 +212,29 @@ pair, beside the keep-out gap; in run 34 it had peaked in tunnel 0's channel
 (7.32 mV). Power by group at TT: clock network 3.756 mW, sequential 8.190,
 combinational 1.265, macros 6.772, of which leakage 0.527 mW in all.
 
+6 Run 37: make signoff from a clean checkout
+============================================
+
+Run 37 was `make signoff` at 8 threads from a clean checkout of commit
+8ba4cf2, with an empty build folder. It rebuilt release 1.0, the release 1.1
+ECO, the release 1.3 bank gates, the 1.2 GHz grade and the derivative, ran
+every project check on each and the sign-off command on the five
+configurations, recording their figures. It took 101 min 48 s. No check
+failed::
+
+    SIGNOFF PASS dp_bam: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dp_bam_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dp_bam_bank: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dp_bam_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dp_bam_wide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv came out equal for the four earlier configurations and
+gained the derivative's rows. The routed DEFs of releases 1.0, 1.1 and 1.3
+are byte-equal to run 26's (c115c9c8..., 38dfcb2f..., d67dc24b...), the
+grade's to run 28's (f8f8f174...) and the derivative's to run 36's
+(8cbe97e9...). CI passed 22 of 22 steps on a clean clone with an empty home
+folder in 11 min 48 s, beside run 37.
+
 8 The credit-latency check on its bad routed netlist
 ====================================================
 

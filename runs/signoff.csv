@@ -63,3 +63,19 @@ dp_bam_fast,setup_slack_ns,0.035069
 dp_bam_fast,synth_cells,32605
 dp_bam_fast,timed_endpoints,35841
 dp_bam_fast,wire_length_um,221971
+dp_bam_wide,bench_link_words_pct,100
+dp_bam_wide,bench_window_end_ns,5417
+dp_bam_wide,bench_window_start_ns,1417
+dp_bam_wide,cell_area_um2,5723.41
+dp_bam_wide,core_area_um2,20451.2
+dp_bam_wide,die_area_um2,21082.3
+dp_bam_wide,excepted_endpoints,12719
+dp_bam_wide,exceptions,21
+dp_bam_wide,hold_slack_ns,0.009155
+dp_bam_wide,max_delays_ns,13.8
+dp_bam_wide,period_ns,1
+dp_bam_wide,power_mw,19.9827
+dp_bam_wide,setup_slack_ns,0.073254
+dp_bam_wide,synth_cells,32605
+dp_bam_wide,timed_endpoints,35761
+dp_bam_wide,wire_length_um,239634

@@ -9,31 +9,36 @@ returns path credits to the switch. It is one flat level on ASAP7, timed at
 SS (0.63 V, 100 C) with a 1.0 GHz core clock, behind a core clock trunk with
 four regional clock gates.
 
-![routed dp_bam, 1.2 GHz grade](doc/img/dp_bam_fast_route.png)
+![routed dp_bam, wide-memory derivative](doc/img/dp_bam_wide_route.png)
 
-The picture shows the routed 1.2 GHz grade (release 1.5) from run 28, whose
-layout runs 30 to 32 rebuilt byte-equal (commit ae68226), drawn by `make
-fast-picture`: tunnel 0's four macros along the north edge, tunnel 1's along
-the south edge, the ingress and manager logic in the west strip and the
-re-pacers and link FIFOs in the centre band, with cell density shaded.
-Release 1.3's layout, which the grade replaces in place, is drawn in
-[doc/img/dp_bam_route.png](doc/img/dp_bam_route.png) (`make bank-picture`),
-and the cells by clock region of release 1.0 in
+The picture shows the routed wide-memory derivative (release 1.6) from run
+36 (commit 8ba4cf2), drawn by `make wide-picture`: tunnel 0's two 256x128
+macros hanging from the north edge and tunnel 1's standing on the south edge,
+each pair facing its bank channel, the ingress and manager logic in the west
+strip, tunnel 0's re-pacer and link FIFO in the band north of tunnel 1's pair
+and tunnel 1's in the east strip, with cell density shaded. The 1.2 GHz grade
+(release 1.5) is drawn in
+[doc/img/dp_bam_fast_route.png](doc/img/dp_bam_fast_route.png) (`make
+fast-picture`), release 1.3's layout, with release 1.0's floorplan of eight
+macros in two rows, in [doc/img/dp_bam_route.png](doc/img/dp_bam_route.png)
+(`make bank-picture`), and the cells by clock region of release 1.0 in
 [doc/img/dp_bam_regions.png](doc/img/dp_bam_regions.png) (`make regions`).
 
-**Status: release 1.5, the 1.2 GHz grade, signed off.** The grade runs core_clk
-at 833 ps with release 1.3's function, outline, pins and macro places, built
-anew from release 1.3's RTL from synthesis to GDS. Run 31 (`make signoff`
-from a clean checkout of commit ebe9dee) rebuilt releases 1.0, 1.1 and 1.3 and
-the grade, ran every project check on each, which passed, and gave SIGNOFF
-PASS for all four configurations; the grade's is signoff/dp_bam_fast.toml.
-runs/signoff.csv came out equal to run 30's record, the grade's routed DEF is
-byte-equal to run 28's, and those of releases 1.0, 1.1 and 1.3 to run 26's.
-Every target of the requirements is met at 833 ps. Release 1.5 is commit
-106c789, tagged v1.5, on which the release run of the grade's configuration
-(run 32) gave SIGNOFF PASS with nothing open and the recorded figures equal.
-The grade's open items are its mutant survivors and one branch that the
-locked bench does not reach, as release 1.3's (signoff/pending).
+**Status: release 1.6, the wide-memory derivative, signed off.** The
+derivative keeps each tunnel's 512 entries in two fakeram_256x128 macros, one
+a bank, in place of four 256x64, with release 1.3's function, outline and pins
+at 1.0 GHz, built anew from synthesis to GDS. Run 37 (`make signoff` from a
+clean checkout of commit 8ba4cf2) rebuilt releases 1.0, 1.1 and 1.3, the
+1.2 GHz grade and the derivative, ran every project check on each, which
+passed, and gave SIGNOFF PASS for all five configurations; the derivative's
+is signoff/dp_bam_wide.toml. The routed DEFs of releases 1.0, 1.1, 1.3 and
+the grade are byte-equal to run 31's, and the derivative's to run 36's. Every
+target of the requirements is met. Release 1.6 is tagged v1.6, on which the
+release run of the derivative's configuration (run 38) gave SIGNOFF PASS with
+nothing open. The derivative's open items are its mutant survivors and one
+branch that the locked bench does not reach, as release 1.3's, and a fault
+of the write enables that no bench run sees (signoff/pending). Release 1.5,
+the 1.2 GHz grade, stays signed off as run 31 left it.
 
 The releases are listed below.
 
@@ -45,7 +50,29 @@ The releases are listed below.
 | 1.3 | v1.3 (e3d8ce5) | SRAM bank clock gating, by an ECO on 1.1 | signed off |
 | 1.4 | v1.4 (f868e26) | the testbench completed, bench only; the layouts of 1.0, 1.1 and 1.3 unchanged | signed off |
 | 1.4.1 | v1.4.1 (f4a81e2) | the testbench at any core period, its weaknesses closed, bench only; the layouts unchanged | signed off |
-| 1.5 | v1.5 | the 1.2 GHz grade: core_clk at 833 ps, release 1.3's function, outline and pins, built from synthesis to GDS, in place of 1.3 | signed off |
+| 1.5 | v1.5 (106c789) | the 1.2 GHz grade: core_clk at 833 ps, release 1.3's function, outline and pins, built from synthesis to GDS, in place of 1.3 | signed off |
+| 1.6 | v1.6 | the wide-memory derivative: four fakeram_256x128 in place of eight 256x64, release 1.3's function, outline and pins at 1.0 GHz, built from synthesis to GDS, in place of 1.3 | signed off |
+
+Changed in release 1.6: a third patch,
+[eco/wide_memory.patch](eco/wide_memory.patch), builds each bank of the credit
+buffer on one 256x128 wrapper, applied to a copy of release 1.3's sources with
+both of its patches; no file under rtl/ and no bench file changed, and the
+bench runs with a model of the macro ([tb/fakeram_256x128.sv](tb/fakeram_256x128.sv)).
+The floorplan is designed again ([flow/macros_wide.tcl](flow/macros_wide.tcl),
+settings in [flow/grade_wide.tcl](flow/grade_wide.tcl)): tunnel 0's pair hangs
+from the north edge and tunnel 1's stands on the south edge, each pair's pins
+facing a 13 um channel that holds its write register and read slots, so each
+write bit reaches both of its pins by one straight wire. The trunk stops stand
+in the channels, each tunnel gate in its own, each bank gate at its macro's
+clock pin, and each clock port but core_clk drives one buffer at its pin. Power
+at TT on the workload falls from 26.81 to 19.98 mW, of which the macros take
+6.77 mW (an estimate). The plan, its review (items W1 to W12, all closed) and
+the derivative as built are in dp_bam block specification, section 20, the
+runs in [runs/r33_wide.rst](runs/r33_wide.rst), and what changes for chip
+integration in [doc/integration.rst](doc/integration.rst), section 13. The
+credit-latency check on a routed netlist now ends as a failure at the first
+unknown credit beat or after 20,000 core cycles, so its bad input fails in
+1.6 s where it ran to the 900 s bound.
 
 Changed in release 1.5: the grade's layout flow is release 1.0's scripts with
 the grade's settings ([flow/grade_fast.tcl](flow/grade_fast.tcl)). Its
@@ -147,6 +174,45 @@ are in [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit
 346f8a3 with DEPTH 32, and the core outline at 169.074 x 120.960 um (die
 171.234 x 123.120 um, 21,082 um2), as dp_bam block specification, section 11.1
 gives it.
+
+## Targets and results of the wide-memory derivative
+
+The table gives each target of the requirements against the derivative's
+figure from run 36 (the sign-off command on the layout of commit 8ba4cf2)
+and from run 37, `make signoff` from a clean checkout of that commit, which
+rebuilt the same layout and ran every project check, with its margin. The clock figures come from the project's clock report of
+the routed design with extracted wires (`build/wide/views/dp_bam_clock_SS.rpt`,
+also TT and FF). Timing of paths that touch the SRAMs, the SRAM power and the
+IR drop rest on the SRAM's typical-only model and assumed power, and are
+estimates.
+
+| target | bar | measured, wide-memory derivative, runs 36 and 37 | margin |
+|---|---|---|---|
+| core_clk period at SS, mode func | 1.0 ns, 30 ps setup uncertainty | setup WNS +73.3 ps (sw_rx_valid to the ingress gate's enable), TNS 0; TT +196.1, FF +263.8 ps | +73.3 ps |
+| setup, mode shift | 10 ns | +5,269.2 ps at SS | +5,269.2 ps |
+| hold, every mode and corner, 8 ps uncertainty | 0 | worst +9.2 ps (func FF); shift FF +11.4 ps | +9.2 ps |
+| slew, capacitance, fanout; port budgets in ps; constraints | pass | pass (sign-off electrical, sdc, constrained, exceptions) | - |
+| cells | 100,000 limit | 32,605 after synthesis, 36,850 placed | 63,150 under the limit |
+| outline | die 21,081 to 21,083 um2, utilization 54% | 21,082.3 um2, 53.97% at the floorplan, release 1.3's outline | 0.7 um2 |
+| pins | release 1.3's | 0 of 419 pins moved (make wide-abstract) | - |
+| link words per link clock (bench) | 100% | 100% | 0 |
+| Gen3 x2 to x1 lane drop on the routed netlist | no symbol lost or repeated | pass (gatesim, 24 items) | - |
+| credit return, uncontended | at most 5 core cycles | 3, on the RTL and on the routed netlist | 2 cycles |
+| SLVT share | at most 35% | 1.23% | 33.8 points |
+| core_clk flops behind a regional gate | at least 85% | 99.76% | 14.8 points |
+| core_clk insertion to flops and SRAM clock pins, SS | 280 to 350 ps | 301.1 to 319.7 ps (SRAM pins 302.8 to 306.8) | 21.1 ps |
+| core_clk insertion to regional gates, SS | at most 150 ps | 48.6 to 98.4 ps | 51.6 ps |
+| skew within each clock, SS | 80 ps | 18.9 ps core_clk (sign-off 23.3), 0.6 to 4.6 ps others | 61.1 ps |
+| gate enables at the gate's clock, mode func | 0 | ingress +73.3 ps; manager, tunnels +183.0 ps or more; bank gates +198.1 ps or more (SS) | +73.3 ps |
+| gate enables at the gate's clock, mode shift | 0 | +8,889.3 ps or more | +8,889.3 ps |
+| static IR drop | at most 3% per rail | 0.77% (VSS), 0.68% (VDD) | 2.23 points |
+| power at TT on the workload | 20.1 mW estimated, section 20.5 | 19.98 mW, of which the macros 6.77 mW (estimate) | - |
+| signals on M1 to M7 | none above M7 | none above M7 | - |
+| scan shift through every chain | pass | pass, 10 chains, routed netlist | - |
+| no control output unknown after reset | pass | pass, bank gate enables included | - |
+| equivalence, synthesized, scan and routed netlists | equivalent | equivalent, register by register for the layout netlists | - |
+| line and branch coverage | 90% | 100%, 99.7% (313 of 314) | 10.0, 9.7 points |
+| mutants caught | 85%, 70% in control | 96.7%, 95% (survivors 5 and 98) | 11.7, 25 points |
 
 ## Targets and results of the 1.2 GHz grade
 
@@ -269,20 +335,24 @@ integration notes, section 10).
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
 clone. It runs the reference model's tests, RTL lint, the sign-off command's
 lock, design and bench checks of release 1.0, of the release 1.1 patch, of
-the release 1.3 configuration and of the 1.2 GHz grade's configuration, synthesis, the floorplan and placement, the
+the release 1.3 configuration, of the 1.2 GHz grade's and of the wide-memory derivative's configuration, synthesis, the floorplan and placement, the
 equivalence proofs, the early sign-off of the placed design, the floorplan and
 scan check, the credit-latency, four-state and scan-shift simulations, and the
 1.2 GHz grade through placement (with release 1.3's layout, whose abstract
 gives its pins), its equivalence proofs to the scan netlist and the early
-sign-off of its placed design.
+sign-off of its placed design, and the wide-memory derivative through
+placement in the same way, with its floorplan check.
 
 | command | result |
 |---|---|
 | `make ci` | the CI steps above, ending with a count of passed and failed steps |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching in build/pnr |
 | `make model` | the Murphi models of the credit loop (outside CI) |
-| `make signoff` | release 1.0 from synthesis to GDS, the release 1.1 ECO on it and the release 1.3 bank gates on that, and the 1.2 GHz grade from synthesis to GDS, each with its hand-off views, own checks, whole sign-off run recorded in runs/signoff.csv and check of the views, release 1.3's port arcs against release 1.1's and the grade's against release 1.3's |
-| `make` | the hand-off views of release 1.3 in build/bank/views and of the 1.2 GHz grade in build/fast/views: GDS, abstract LEF, SS, TT and FF Liberty and SPEF, netlist, SDC of each mode and corner, clock report of each corner |
+| `make signoff` | release 1.0 from synthesis to GDS, the release 1.1 ECO on it and the release 1.3 bank gates on that, the 1.2 GHz grade and the wide-memory derivative from synthesis to GDS, each with its hand-off views, own checks, whole sign-off run recorded in runs/signoff.csv and check of the views, release 1.3's port arcs against release 1.1's and the grade's and the derivative's against release 1.3's |
+| `make` | the hand-off views of release 1.3 in build/bank/views, of the 1.2 GHz grade in build/fast/views and of the wide-memory derivative in build/wide/views: GDS, abstract LEF, SS, TT and FF Liberty and SPEF, netlist, SDC of each mode and corner, clock report of each corner |
+| `make wide-gds`, `make wide-signoff` | the wide-memory derivative from synthesis to GDS in build/wide, stage by stage (wide-floorplan, wide-place, wide-cts, wide-route), and its sign-off with every project check |
+| `make wide-abstract`, `make wide-models`, `make wide-check-floorplan` | the derivative's pins against release 1.3's abstract, its port arcs against release 1.3's models, and its placed floorplan and scan chains |
+| `make wide-equiv`, `make wide-early`, `make wide-picture`, `make wide-bench` | the derivative's proofs, its early sign-off, the picture above, and the sign-off command's lock, design and bench checks of its configuration |
 | `make fast-gds`, `make fast-signoff` | the 1.2 GHz grade from synthesis to GDS in build/fast, stage by stage (fast-floorplan, fast-place, fast-cts, fast-route), and its sign-off with every project check |
 | `make fast-abstract`, `make fast-models` | the grade's pins and macros against release 1.3's abstract and layout, and its port arcs against release 1.3's models |
 | `make fast-equiv`, `make fast-early`, `make fast-picture` | the grade's proofs of its synthesized, scan and routed netlists, its early sign-off on the placed design, and the picture above |
@@ -295,7 +365,7 @@ sign-off of its placed design.
 | `make fast-bench` | the sign-off command's lock, design and bench checks of the 1.2 GHz grade's configuration, release 1.3's sources at 833 ps |
 | `make path-budget` | release 1.3's routed setup slack by path class, moved to the grade's period, and its worst SRAM paths |
 | `make fast-place-report` | the grade's placed timing by path class, at the planned clock arrivals |
-| `make layout-digest` | checksums of the routed DEF and GDS of releases 1.0, 1.1, 1.3 and the grade, the GDS also with its write dates zeroed |
+| `make layout-digest` | checksums of the routed DEF and GDS of releases 1.0, 1.1, 1.3, the grade and the derivative, the GDS also with its write dates zeroed |
 | `make eco-gds` | the release 1.1 ECO on release 1.0's routed database, in build/eco/pnr |
 | `make eco-bench` | the sign-off command's lock, design and bench checks of the release 1.1 patch |
 | `make eco-views`, `make views` | the same views of release 1.1 in build/eco/views and of release 1.0 in build/views |
@@ -320,11 +390,11 @@ and the installed tools, and build output goes to build/.
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench and the SRAM model |
-| eco/ | the release 1.1 patch of the RTL and testbench, and the release 1.3 patch of the RTL |
+| tb/ | top-level testbench and the models of both SRAMs |
+| eco/ | the release 1.1 patch of the RTL and testbench, the release 1.3 patch of the RTL and the wide-memory derivative's |
 | model/ | Python reference model and Murphi models of the credit loop |
 | constraints/ | SDC for modes func and shift, and the grade's in constraints/fast |
-| flow/ | floorplan, power grid, scan, placement, clock tree and routing scripts, and the grade's settings |
+| flow/ | floorplan, power grid, scan, placement, clock tree and routing scripts, the grade's and the derivative's settings, and the derivative's macro placement |
 | tools/ | everything that names the implementation tools |
 | scripts/ | the project's own checks and CI steps |
 | signoff/ | sign-off configuration, the specification's limits, open items |
