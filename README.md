@@ -51,7 +51,7 @@ The releases are listed below.
 | 1.4 | v1.4 (f868e26) | the testbench completed, bench only; the layouts of 1.0, 1.1 and 1.3 unchanged | signed off |
 | 1.4.1 | v1.4.1 (f4a81e2) | the testbench at any core period, its weaknesses closed, bench only; the layouts unchanged | signed off |
 | 1.5 | v1.5 (106c789) | the 1.2 GHz grade: core_clk at 833 ps, release 1.3's function, outline and pins, built from synthesis to GDS, in place of 1.3 | signed off |
-| 1.6 | v1.6 | the wide-memory derivative: four fakeram_256x128 in place of eight 256x64, release 1.3's function, outline and pins at 1.0 GHz, built from synthesis to GDS, in place of 1.3 | signed off |
+| 1.6 | v1.6 (d6cedb4) | the wide-memory derivative: four fakeram_256x128 in place of eight 256x64, release 1.3's function, outline and pins at 1.0 GHz, built from synthesis to GDS, in place of 1.3 | signed off |
 
 Changed in release 1.6: a third patch,
 [eco/wide_memory.patch](eco/wide_memory.patch), builds each bank of the credit
@@ -377,9 +377,10 @@ The project needs these tools on the machine: the sign-off command `signoff`,
 whose verdict alone signs the design off, the four implementation tools named
 in [tools/README.rst](tools/README.rst), OpenROAD and its OpenSTA, Verilator,
 Yosys, KLayout, ImageMagick (for the pictures) and rumur. `make signoff` took
-80 minutes 44 seconds at 8 threads from a clean checkout in run 31, all four
-configurations together, and CI took 10 minutes 24 seconds on a clean clone of
-commit ebe9dee beside it. Before the grade, it took 53 minutes 49 seconds in run 26, all three
+101 minutes 48 seconds at 8 threads from a clean checkout in run 37, all five
+configurations together, and CI took 11 minutes 48 seconds on a clean clone
+of commit 8ba4cf2 beside it. In run 31, with four configurations, it took 80
+minutes 44 seconds. Before the grade, it took 53 minutes 49 seconds in run 26, all three
 releases together, and CI took 4 minutes 59 seconds on a clean clone of commit
 d3a2c85, beside run 26. Release 1.0 and the grade needed no ECO stage of
 timing, since their routed designs met every check. The repository builds from its own checkout
