@@ -52,6 +52,7 @@ run   commit      stage reached              WNS     TNS      hold    overflow  
 35    8ba4cf2*    wide clock port buffers    +98.7   0        +3.5    0         0      5,748      r33_wide.rst
 36    8ba4cf2     wide pairs east, sign-off  +73.3   0        +9.2    0         0      5,723      r33_wide.rst
 37    8ba4cf2     all five, all PASS         +73.3   0        +9.2    0         0      5,723      r33_wide.rst
+38    d6cedb4     1.6 release run, PASS      +73.3   0        +9.2    0         0      5,723      r33_wide.rst
 ====  ==========  =========================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off

@@ -235,6 +235,15 @@ grade's to run 28's (f8f8f174...) and the derivative's to run 36's
 (8cbe97e9...). CI passed 22 of 22 steps on a clean clone with an empty home
 folder in 11 min 48 s, beside run 37.
 
+7 Run 38: the release run
+=========================
+
+Run 38 was `signoff run signoff/dp_bam_wide.toml --release` on run 37's build
+at the tag commit d6cedb4 (v1.6). It took 10 min 32 s and gave SIGNOFF PASS
+with nothing open, the recorded figures comparing equal::
+
+    SIGNOFF PASS dp_bam_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 8 The credit-latency check on its bad routed netlist
 ====================================================
 
