@@ -2705,3 +2705,341 @@ The derivative differs from the plan in these places.
 - The IR drop peaks at two leaf buffers of tunnel 0's tree at the south
   edge of the band north of tunnel 1's pair, beside the keep-out gap (5.41 mV
   on VSS, 4.75 mV on VDD), not in a channel.
+
+21 Compact derivative
+---------------------
+
+The compact derivative puts the wide-memory design of release 1.6 (section
+20) into a smaller outline, for a router die with less room. Its sources are
+release 1.6's, release 1.3's RTL with its three patches, with no new patch:
+the function at every port, the four fakeram_256x128 macros, the bank gates,
+the clocks and every target of the requirements stay as written, at 1.0 GHz.
+Only the outline and with it the pins, the floorplan, the power grid and the
+clock trunk change. Its configuration is dp_bam_compact, and its build lives
+in build/compact. Sections 21.1 to 21.7 are the plan, written and reviewed
+before any layout run of the derivative.
+
+21.1 Outline
+~~~~~~~~~~~~
+
+The outline is sized as section 11.1 sizes release 1.0's: standard cells at
+their scan area, the taps and the macros over the core area, now at 65%
+starting utilization in place of 54%, at 1.4:1 with the long sides north and
+south, the height rounded to whole 0.27 um rows and the width to the 0.054 um
+site, with the 1.08 um margin on each side. The floorplan script computes it
+from the derivative's synthesis, as it did for release 1.0 before RTL freeze,
+with the tap area of a first pass. The figures below start from release 1.6's
+floorplan report (run 36); the tap area falls with the row count, so the
+table gives both ends.
+
+========================  ==================  =============================
+item                      release 1.6         compact derivative (plan)
+========================  ==================  =============================
+cell area, scan (um2)     5,309.5             5,309.5 (the same netlist)
+macro area (um2)          5,617.9             5,617.9
+tap area (um2)            110.0               about 100 to 110
+starting utilization      54% (frozen core)   65%
+core area (um2)           20,451              16,965 to 16,981
+rows, core height (um)    448, 120.960        408, 110.160
+sites, core width (um)    3,131, 169.074      2,852 to 2,855, 154.008 to 154.170
+aspect                    1.398               1.398 to 1.400
+die (um)                  171.234 x 123.120   156.168 to 156.330 x 112.320
+die area (um2)            21,082              17,541 to 17,559
+========================  ==================  =============================
+
+The specification's limits of the derivative hold the die area between
+17,300 and 17,650 um2. The project's floorplan check reads the outline from
+the routed DEF and fails unless the aspect ratio of the core lies within 1.4
++- 0.01, the utilization at the floorplan within 65% +- 1 point, and the die
+area within the specification's range; it is shown failing on a DEF with
+release 1.6's outline.
+
+21.2 Pins
+~~~~~~~~~
+
+The pins keep release 1.6's sides, layers and order by interface: the switch
+port, credit return and lane-adapter state on the west edge with core_clk
+mid-west, the AHB registers and hclk on the north edge, the scan ports on the
+south edge and tunnel 0's stream north of tunnel 1's on the east edge. The
+pin script reads release 1.6's abstract and places each signal pin at the
+same fraction of its edge's length on the new die (0.912 in both
+directions), on the nearest track of its layer, keeping the order along each
+edge; where two pins would fall closer than two tracks, the later one moves
+on to the second track after the earlier. Release 1.6's closest pins stand
+0.096 um apart (two M4 or M5 tracks), 0.088 um once scaled, so such pins keep
+two tracks and the pins after them move on by a few tracks at most. The pins
+then lie about as follows, in um along the die edge from its south or west
+end.
+
+=====================  ==========  =====  ======================  =====================
+interface              edge        layer  release 1.6             compact (0.912 scale)
+=====================  ==========  =====  ======================  =====================
+sw_rx_*, sw_crd_*      west        M4     34.2 to 96.1            31.2 to 87.7
+core_clk, core_rst_n   west        M4     65.1 to 65.2            59.4 to 59.5
+la_*                   west        M4     109.9 to 110.7          100.3 to 101.0
+ahb_*, hclk, hresetn   north       M5     3.5 to 44.5             3.2 to 40.6
+scan_*                 south       M5     3.5 to 44.5             3.2 to 40.6
+dp0_*                  east        M4     64.0 to 78.6            58.4 to 71.7
+dp1_*                  east        M4     49.1 to 59.1            44.8 to 53.9
+=====================  ==========  =====  ======================  =====================
+
+A script compares each pin's side, layer and order along its edge with
+release 1.6's abstract and fails on any difference; it is shown failing on
+an abstract with one pin moved to another side and on one with two pins
+swapped.
+
+21.3 Floorplan
+~~~~~~~~~~~~~~
+
+The macros are 84.0 um tall in a core of 110.16 um, so only 26.16 um of
+height is left above and below them, against 36.96 um in release 1.6, and
+the four still stand side by side. Release 1.6's back-to-back pairs with
+tunnel 0's pair on the north edge and tunnel 1's on the south do not carry
+over: the band north of tunnel 1's pair would be about 47.5 x 26.2 um (1,240
+um2), against the 2,870 um2 of core that tunnel 0's re-pacer and link FIFO
+need at the placement density below. Nor can a pair stand on the north or
+the south edge west of about 41 um, since the AHB pins (north, to 40.6 um)
+and the scan pins (south, to 40.6 um) would then lie over a macro, with
+their buffers up to 84 um from the pins (finding W11 of release 1.6). A west
+strip 41 um wide would hold the west units at a density of about 0.24 and
+leave 18 um east of the banks for both link FIFOs.
+
+The derivative's macros therefore stand in the middle of the core's height,
+13.08 um from both the south and the north core edge, as two facing pairs
+back to back, as in release 1.6. Each pair's pins face a 13.0 um channel
+that holds its write register, read multiplexer and read slots, and each
+write-register bit reaches its two macro pins by one straight M4 wire. A
+band of 13.08 um (48 rows) runs along the whole width above and below the
+macros, so every pin of the north and south edges has rows under it, and the
+rows there are not cut. West of the pairs a narrow strip holds the ingress,
+the credit unit, the manager, the registers and bam_ahb, and east of them a
+wide strip holds both link FIFOs, near the dp pins in the middle of the east
+edge (44.8 to 71.7 um). Tunnel 0's pair keeps its read data at the north end
+of its channel (S and FS) beside its re-pacer in the north band, and tunnel
+1's at the south end (FN and N) beside its re-pacer in the south band, so
+each re-pacer writes its link FIFO from its own band toward its own half of
+the east strip.
+
+The strips, bands and channels are sized from release 1.6's placed
+standard-cell area by unit (run 36's placed DEF, read by
+scripts/unit_areas.py; cells that flat synthesis does not name join the unit
+of most of their loads), at the placement density of 0.62 that the flow
+uses:
+
+===============================  ===========  =============  ============================
+unit                             cells (um2)  core at 0.62   where
+===============================  ===========  =============  ============================
+ingress, manager, credit,        673.8        1,087          west strip and the west ends
+registers, AHB, clock control,                               of both bands
+resets and unassigned cells
+tunnel 0 buffer (write register, 644.2        1,039          tunnel 0 channel, its ends in
+read slots, flags, hold)                                     the bands
+tunnel 1 buffer                  638.8        1,030          tunnel 1 channel, its ends
+tunnel 0 re-pacer                295.4        476            north band over tunnel 0's
+                                                             channel and odd bank
+tunnel 1 re-pacer                295.6        477            south band over tunnel 1's
+tunnel 0 link FIFO               1,483.9      2,393          east strip, north half, and
+                                                             the north band's east end
+tunnel 1 link FIFO               1,482.9      2,392          east strip, south half, and
+                                                             the south band's east end
+all                              5,514.7      8,895          -
+===============================  ===========  =============  ============================
+
+The columns are listed below, in um from the core's west edge (a core of
+154.008 um; a wider core by rounding widens the east strip), with each
+macro's orientation. The west strip is a setting (a share of the core width,
+0.0877, rounded to sites) and every other column follows from it, the
+channel width and the macro width.
+
+=========================  ==================  ===========  ===================================
+column                     x                   orientation  holds
+=========================  ==================  ===========  ===================================
+west strip                 0 to 13.50          -            west units, 1,487 um2 with the
+                                                            bands' ends, density about 0.45
+tunnel 0, even bank        13.50 to 30.22      S            -
+tunnel 0 channel           30.22 to 43.22      -            write register, read slots
+tunnel 0, odd bank         43.22 to 59.94      FS           -
+keep-outs of both pairs    59.94 to 62.10      -            nothing
+tunnel 1, even bank        62.10 to 78.82      FN           -
+tunnel 1 channel           78.82 to 91.82      -            write register, read slots
+tunnel 1, odd bank         91.82 to 108.54     N            -
+east strip                 108.54 to 154.01    -            both link FIFOs
+=========================  ==================  ===========  ===================================
+
+The macros stand from 13.08 to 97.08 um, each moved by less than one M4
+track so that its clock pin lies on a track. The open areas are then: the
+east strip, 45.5 x 110.2 um (5,009 um2), holding both FIFOs (4,785 um2 of
+core at 0.62, a density of 0.59 with their cells alone); the north and the
+south band over the pairs, 95.0 x 13.1 um (1,243 um2) each, holding a
+re-pacer (476 um2) and the ends of a channel; the west strip with the bands'
+west ends over it, 1,487 um2 plus about 350 um2, for the west units (1,087
+um2); and the channels, 13.0 x 84 um (1,092 um2) each, with their buffers
+at a density of about 0.59, as in release 1.6. The placement has no region
+constraint, as for release 1.0 (section 11.2). The two pairs stand back to
+back with only their 1.08 um keep-outs between them, so the rows there are
+cut and no standard cell stands in a gap that the grid does not feed. The
+floorplan script finds the macros by query and places them from these rules.
+
+Each channel is sized from what it carries, as in release 1.6 (section
+20.2): the 534 pins of two macro edges at 0.288 um, one wire per pin on M4,
+which needs one track in six, and about 30 vertical wires against 270 M3 and
+270 M5 tracks; the cells set the width at 13.0 um (rows of 10.8 um inside
+the keep-outs, about 30% full with every hold buffer).
+
+The routing demand around the 128-bit buses at the higher density is as
+follows. Over a macro only M5 and above are free, so the horizontal wires
+that cross the pairs use M6, with about 1,300 tracks over 84 um, about 900
+after the straps and the router's 0.25 adjustment. The write data cross
+tunnel 0's even bank twice (128 bits to each channel, 256 wires) and tunnel
+1's even bank once (128), and the buses between the channels and the bands
+run in the bands (M2, M4 and M6, about 290 + 270 + 200 tracks in 13.08 um,
+less the rails and straps). Each re-pacer's 72-bit FIFO word and its
+control cross the band to the east strip (about 80 wires in a band of some
+500 horizontal tracks), and each tunnel's 128 read bits leave its channel at
+the read end into its band. The highest demand is thus about 260 of 900 M6
+tracks over tunnel 0's even bank and about 130 of 500 tracks in each band, a
+third or less of the capacity. Release 1.6's global route did not overflow,
+with 128-bit demands of the same kind over 1.1 times the width. The trial's
+global route judges the estimate; the gcells next to the channel mouths,
+where each band meets 534 macro pins, are the first to watch.
+
+21.4 Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.6's (section 20.3): M1 and M2 rails, M5 and M6 straps
+at 5.4 um over the whole core, macros included, M7 straps and the M8 and M9
+mesh at 21.6 um, each macro's M4 supply rails joined to the M5 straps that
+cross it. The bands and the channels lie under full straps. The grid's
+pitch stays, so it has about 17% fewer straps for the same current.
+
+Release 1.6 dropped 0.77% on VSS and 0.68% on VDD at 19.98 mW in 21,082 um2
+of die (run 36). The derivative's power is about the same (section 21.6) in
+17,550 um2, so the power density rises from 0.95 to 1.14 W/mm2, by 1.20. With
+the drop proportional to the current density, the estimate is 0.93% on VSS
+and 0.82% on VDD. The worst nodes of release 1.6 were clock leaf buffers at
+the edge of a keep-out gap; here the clock clusters at the trunk stops in
+the channels and the FIFO trees in the east strip can double the local
+drop, so the estimate at a cluster is 1.9%, against 3%. With the macros at
+2.4 mW each the power rises by about 4.8 mW and the estimate to 1.2% per
+rail and 2.3% at a cluster.
+
+21.5 Clock trunk and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk runs from the core_clk pin (west edge, 59.4 um) east along the
+core's centre line (56.16 um from the die's south edge), as in release 1.6,
+and its stops stand where cells can: the root, west and manager stops in
+the west strip at 4.0, 9.0 and 11.0 um from the die's west edge, the middle
+stop in tunnel 0's channel at 37.8 um and the tunnel stop in tunnel 1's
+channel at 86.4 um. The segments are 5.0, 2.0, 28.8 and 48.6 um long on M6,
+against 16, 5, 49.9 and 48.6 um in release 1.6. Each tunnel gate hangs from
+the stop in its own channel; the ingress and ungated taps stay at the west
+stop and the manager tap at the manager stop. Each port of dp0_clk, dp1_clk
+and hclk drives one BUFx12f at its pin, as in release 1.6 (W12). Each bank
+gate drives one macro clock pin and stands at it: at the south end of tunnel
+0's channel (about 14.6 um from the die's south edge) and at the north end
+of tunnel 1's (about 97.9 um), each about 42 um down or up its channel from
+the tunnel gate.
+
+Shorter distances make every branch shorter: the trunk to the tunnel gates
+is about 32 um shorter than release 1.6's, about 10 ps at SS, and the west
+regions' trees span a strip of 13.5 um where release 1.6's spanned 45.6 um.
+Each branch reaches the 280 ps floor by planned delay on its own branch: the
+tree stage pads each regional branch and each SRAM branch to its target,
+with pads that feed that branch alone, as for release 1.6 (section 12.5), and
+adds no detour. The targets are release 1.6's: 315 ps at the flops and 303
+ps at the SRAM clock pins. The link FIFOs now lie 65 to 115 um east of their
+tunnel gates, where release 1.6's tunnel 0 FIFO lay 25 to 100 um from its
+gate, so their trees are a stage deeper at most and their pads fewer.
+
+==========================================  ==============  ================================
+segment                                     target          plan
+==========================================  ==============  ================================
+core_clk pin to each regional gate          at most 150 ps  about 40 to 90 ps, three or four
+                                                            trunk stages
+core_clk pin to flop clock pins             280 to 350 ps   315 ps, padded on each branch
+core_clk pin to the four SRAM clock pins    280 to 350 ps   303 ps, 12 ps before the flops
+skew within each clock                      at most 80 ps   about 25 ps
+core_clk flops behind a regional gate       at least 85%    99.76%, release 1.6's RTL
+==========================================  ==============  ================================
+
+The balance offsets of section 12.5 are kept for the first routed run and
+read again from its clock report if a branch lands more than 10 ps from its
+target.
+
+21.6 Budgets
+~~~~~~~~~~~~
+
+The budgets are at SS with 5% OCV and the 30 ps setup uncertainty, from
+release 1.6's routed timing (run 36) and the derivative's geometry. In mode
+shift scan_en opens every gate through its test enable, and the 10 ns period
+leaves each gate's enable about 8.9 ns (release 1.6: at least +8,889 ps).
+
+=====================================  ==========  =============================================
+path, mode func                        release     derivative
+                                       1.6 slack
+=====================================  ==========  =============================================
+write register to both macros          -           the same channel, pins and fanout as
+                                                   release 1.6: unchanged
+ingress write data to write register   -           about 20 um to tunnel 0's channel and 70 um
+                                                   to tunnel 1's, as in release 1.6
+read, macro to read slot               about 690   read data 240 ps derated, one AO22 in the
+                                       ps left     channel: unchanged
+read slot to re-pacer                  -           the re-pacer in the band at the read end,
+                                                   10 to 30 um, shorter than release 1.6's
+re-pacer to link FIFO                  +102.1,     72 bits from the band over the pair to the
+                                       +222.9 ps   east strip, 50 to 110 um, up to 60 ps of
+                                       (placed)    wire and repeaters; at least +50 ps
+sw_rx_valid to the ingress gate        +73.3 ps    the pin, the ingress and the gate stay in
+enable                                             the west strip: about +73 ps, at least +50
+bank gate enables                      +198.1 ps   the gate at its macro's clock pin, 42 um
+                                                   from the tunnel gate: at least +150 ps
+tunnel gate enables                    +183.0 ps   tunnel 0's gate 25 um from the west strip,
+                                                   tunnel 1's 73 um: at least +150 ps
+SRAM input hold at FF                  met by      the same 55 ps derated hold, buffers in the
+                                       buffers     channels as in release 1.6
+=====================================  ==========  =============================================
+
+Power at TT on the workload is estimated from release 1.6's 19.983 mW (run
+36), of which the macros take 6.772 mW, which the derivative keeps: the same
+macros, bank duty and assumed power. The other 13.21 mW is the standard
+cells' internal and leakage power, which does not change with the outline,
+and the switching of wires, which falls with their length: lengths fall by
+about 9% with the edges, and the wire share of the switching is at most
+about a third, so at most 0.4 mW less, while the added clock pads take about
+0.1 mW. The estimate is 19.7 mW, with the macros' part (6.77 mW) an estimate
+on the typical-only view and the specification's 1.2 mW a macro.
+
+21.7 Targets
+~~~~~~~~~~~~
+
+The derivative is judged on its routed design against the targets below,
+each measured as for release 1.6.
+
+==========================================  ===================================
+target                                      bar
+==========================================  ===================================
+setup and hold, func and shift, SS and FF   0, with 5% OCV
+insertion to flop and SRAM clock pins       280 to 350 ps
+insertion to regional gates                 at most 150 ps
+skew within each clock                      at most 80 ps
+gate enables at the gate's clock arrival    meet setup, both modes, SS and FF
+core_clk flops behind a regional gate       at least 85%
+credit return, RTL and routed netlist       at most 5 core cycles
+static IR drop                              at most 3% per rail
+SLVT share                                  at most 35%
+signal layers                               M1 to M7
+lane drop on the routed netlist             no symbol lost or repeated
+scan shift                                  every chain
+four-state run                              no control output unknown after reset
+die area                                    17,300 to 17,650 um2
+aspect, utilization at the floorplan        1.4 +- 0.01, 65% +- 1 point, reported
+power at TT on the workload                 reported against 19.7 mW
+pins                                        release 1.6's sides, layers and order
+==========================================  ===================================
+
+A trial placement and global route on this floorplan come first, with scan
+flops, clock gates, OCV and uncertainty. If the placed setup at SS is not
+within about 5% of the period (50 ps) of the plan's figures, or global
+routing overflows, the floorplan is redesigned at the cause, and the reason
+recorded, before the clock tree is built.
