@@ -23,7 +23,10 @@ requirements, that plan and the specification, before the grade's trial.
 Item F12 was found by that trial, run 25. Items W1 to W10 come from the review
 of the wide-memory derivative's plan (section 20), by a reviewer who had only
 the requirements and that plan, before the derivative's trial placement, and
-W11 and W12 from its first routed run, run 34.
+W11 and W12 from its first routed run, run 34. Items C1 to C8 come from the
+review of the compact derivative's plan (section 21), by a reviewer who had
+only the requirements and that plan, before any layout run of the
+derivative.
 
 The findings are listed below. The runs are those of dp_bam block specification,
 section 15.1.
@@ -274,6 +277,49 @@ W12   Found by run 34. dp0_clk's port net ran 79 um   medium    Each clock port 
       to its first tree buffer, and the model's                 buffer at its pin (20.4, 20.7).
       clock tree path read 11 ps under the clock
       report.
+
+C1    The derivative keeps four 256x128 macros where  high      Section 21 states that the derivative     sign-off lock and design checks of  open
+      the requirements ask for eight 256x64, and                keeps release 1.6's departure, defined    dp_bam_compact
+      its power at 1.2 mW a macro counts half the               by the architecture plan and its limits
+      requirements' macro power.                                (W1); the 2.4 mW case is estimated
+                                                                (21.4).
+
+C2    65% differs from the requirements' 54%, and     high      The 65% and the range come from the       the floorplan check on the          open
+      the 65 +- 1 point window admits outlines of               architecture plan and the limits; the     floorplan DEF (utilization, die
+      17,290 to 17,820 um2 against the range of                 floorplan check holds both the            area, aspect), failing on release
+      17,300 to 17,650. The outline was not frozen.             utilization and the die area, and the     1.6's layout
+                                                                trial's outline is frozen by value
+                                                                (21.1).
+
+C3    The region areas were gross. Net of keep-outs   medium    Each region is budgeted in net rows with  trial placement: unit areas by      open
+      the bands hold 1,129 um2 of rows, not 1,243,              its cells, and the FIFOs' spill goes to   region, global-route overflow
+      and the east strip 4,916 um2, which the FIFOs             the band ends over tunnel 1's pair
+      fill to 0.60 before their trees and buffers.              (21.3).
+
+C4    The channel figures disagreed (density 0.59,    medium    The buffer fills 71% of the channel's     trial global route: overflow and
+      30% full). A buffer of 644 um2 fills 71% of               rows, and at least 130 um2 spills into    congestion at the channel mouths    open
+      the 907 um2 of channel rows.                              the band rows at the channel's ends;
+                                                                the mouths' congestion is read at the
+                                                                trial (21.3).
+
+C5    Distances counted only x. Tunnel 0's FIFO       medium    The budgets use both directions: 50 to    trial placement: re-pacer to FIFO   open
+      word runs up to 173 um from its re-pacer, and             173 um and at least +20 ps for tunnel 0,  slack per tunnel; routed clock
+      its tree reaches sinks up to 172 um from its              and the tree's far clusters take a stage  report
+      gate.                                                     more (21.5, 21.6). Under +50 ps, the
+                                                                re-pacer moves east.
+
+C6    The IR estimate scaled by die power density     medium    Corrected: 1.28 on the cells' density,    sign-off static IR drop per rail    open
+      (1.20, not the cells' 1.28), added 4.8 mW                 2.8 mW more at 2.4 mW a macro, and the
+      where 2.4 mW a macro adds 2.8, and left out               east strip's fill; straps are added
+      the east strip's fill of 0.60.                            there if the drop passes 2% (21.4).
+
+C7    The plan's checks left out orientations,        medium    Release 1.6's floorplan check runs on     CI's floorplan check on the         open
+      keep-outs, channels, chains and layers, the               the derivative; the views and CI          placed DEF; make compact-signoff
+      hand-off views and CI.                                    coverage join the targets (21.7).
+
+C8    The SRAM timing figures rest on the typical-    low       Marked as estimates, each slack labelled  -                                   passed
+      only view and were not marked as estimates;               placed or routed, and the shift
+      budgets mixed placed and routed slacks.                   uncertainty stated (21.6).
 ====  ==============================================  ========  ========================================  ==================================  ======
 
 The grade's items were closed by its layout runs (Runs 28 to 32: the 1.2 GHz

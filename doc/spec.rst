@@ -2716,8 +2716,11 @@ the function at every port, the four fakeram_256x128 macros, the bank gates,
 the clocks and every target of the requirements stay as written, at 1.0 GHz.
 Only the outline and with it the pins, the floorplan, the power grid and the
 clock trunk change. Its configuration is dp_bam_compact, and its build lives
-in build/compact. Sections 21.1 to 21.7 are the plan, written and reviewed
-before any layout run of the derivative.
+in build/compact. It keeps release 1.6's departure from the requirements'
+organisation of four 256x64 macros a tunnel, as section 20 states it: the
+derivative is defined by dp_bam architecture plan, section 14, and its
+limits charge 1.2 mW for each fakeram_256x128. Sections 21.1 to 21.7 are the
+plan, written and reviewed before any layout run of the derivative.
 
 21.1 Outline
 ~~~~~~~~~~~~
@@ -2747,12 +2750,19 @@ die (um)                  171.234 x 123.120   156.168 to 156.330 x 112.320
 die area (um2)            21,082              17,541 to 17,559
 ========================  ==================  =============================
 
-The specification's limits of the derivative hold the die area between
-17,300 and 17,650 um2. The project's floorplan check reads the outline from
-the routed DEF and fails unless the aspect ratio of the core lies within 1.4
-+- 0.01, the utilization at the floorplan within 65% +- 1 point, and the die
-area within the specification's range; it is shown failing on a DEF with
-release 1.6's outline.
+The 65% and the die area range come from dp_bam architecture plan, section
+14, and the derivative's limits, in place of the 54% of the requirements,
+which stays for releases 1.0 to 1.6. The specification's limits of the
+derivative hold the die area between 17,300 and 17,650 um2, which is
+narrower than the utilization alone: 66% would give 405 rows and about
+17,290 um2, and 64% 411 rows and about 17,820 um2. The netlist is release
+1.6's and is not changed, so the outline computed by the trial's floorplan
+is frozen by value in the derivative's settings from then on, as release
+1.0's was at RTL freeze. The project's floorplan check reads the floorplan
+DEF and fails unless the core's aspect ratio lies within 1.4 +- 1%, the
+utilization at the floorplan within 65% +- 1 point, and the die area within
+the specification's range (the die's own aspect is 1.390 with the margins);
+it is shown failing on release 1.6's layout.
 
 21.2 Pins
 ~~~~~~~~~
@@ -2813,7 +2823,7 @@ band of 13.08 um (48 rows) runs along the whole width above and below the
 macros, so every pin of the north and south edges has rows under it, and the
 rows there are not cut. West of the pairs a narrow strip holds the ingress,
 the credit unit, the manager, the registers and bam_ahb, and east of them a
-wide strip holds both link FIFOs, near the dp pins in the middle of the east
+wide strip holds most of both link FIFOs, near the dp pins in the middle of the east
 edge (44.8 to 71.7 um). Tunnel 0's pair keeps its read data at the north end
 of its channel (S and FS) beside its re-pacer in the north band, and tunnel
 1's at the south end (FN and N) beside its re-pacer in the south band, so
@@ -2866,15 +2876,34 @@ tunnel 1, odd bank         91.82 to 108.54     N            -
 east strip                 108.54 to 154.01    -            both link FIFOs
 =========================  ==================  ===========  ===================================
 
-The macros stand from 13.08 to 97.08 um, each moved by less than one M4
-track so that its clock pin lies on a track. The open areas are then: the
-east strip, 45.5 x 110.2 um (5,009 um2), holding both FIFOs (4,785 um2 of
-core at 0.62, a density of 0.59 with their cells alone); the north and the
-south band over the pairs, 95.0 x 13.1 um (1,243 um2) each, holding a
-re-pacer (476 um2) and the ends of a channel; the west strip with the bands'
-west ends over it, 1,487 um2 plus about 350 um2, for the west units (1,087
-um2); and the channels, 13.0 x 84 um (1,092 um2) each, with their buffers
-at a density of about 0.59, as in release 1.6. The placement has no region
+The macros stand from 13.08 to 97.08 um of the core's height, each moved by
+less than one M4 track so that its clock pin lies on a track. Net of the
+1.08 um keep-outs beside the macros and the 0.54 um keep-outs above and
+below them, the rows of each region and the cells planned in them are as
+follows.
+
+=======================  ==========  ==============================================
+region                   rows (um2)  cells planned (um2)
+=======================  ==========  ==============================================
+east strip               4,916       both link FIFOs, 2,967, a fill of 0.60; their
+                                     trees, the dp clock buffers and repeaters spill
+                                     into the band ends over tunnel 1's pair
+north band over pairs    1,129       tunnel 0's re-pacer, 295; tunnel 0's channel
+                                     spill; the FIFO spill at its east end
+south band over pairs    1,129       tunnel 1's re-pacer, 296; tunnel 1's channel
+                                     spill; the FIFO spill at its east end
+west strip               1,369       west units, 674, with the AHB flops at the
+                                     north end, a fill of 0.49
+each channel             907         write register, read multiplexer and read
+                                     slots; the rest of the buffer's 644 spills
+=======================  ==========  ==============================================
+
+A tunnel buffer's 644 um2 fills 71% of its channel's rows, more than the
+placement density of 0.62 allows, so at least 130 um2 of it, mostly input
+hold buffers and flag logic, goes to the band rows at the channel's ends, as
+in release 1.6, where the same channel held the same buffer. Those mouths,
+where a band meets 534 macro pins, are where the trial's global route is
+watched first. The placement has no region
 constraint, as for release 1.0 (section 11.2). The two pairs stand back to
 back with only their 1.08 um keep-outs between them, so the rows there are
 cut and no standard cell stands in a gap that the grid does not feed. The
@@ -2882,9 +2911,9 @@ floorplan script finds the macros by query and places them from these rules.
 
 Each channel is sized from what it carries, as in release 1.6 (section
 20.2): the 534 pins of two macro edges at 0.288 um, one wire per pin on M4,
-which needs one track in six, and about 30 vertical wires against 270 M3 and
-270 M5 tracks; the cells set the width at 13.0 um (rows of 10.8 um inside
-the keep-outs, about 30% full with every hold buffer).
+which needs one track in six, and about 30 vertical wires and the read
+data's 128 against 361 M3 and 270 M5 tracks. The cells set the width at
+13.0 um.
 
 The routing demand around the 128-bit buses at the higher density is as
 follows. Over a macro only M5 and above are free, so the horizontal wires
@@ -2900,8 +2929,8 @@ the read end into its band. The highest demand is thus about 260 of 900 M6
 tracks over tunnel 0's even bank and about 130 of 500 tracks in each band, a
 third or less of the capacity. Release 1.6's global route did not overflow,
 with 128-bit demands of the same kind over 1.1 times the width. The trial's
-global route judges the estimate; the gcells next to the channel mouths,
-where each band meets 534 macro pins, are the first to watch.
+global route judges the estimate: it must end without overflow, and the
+congestion at the channel mouths is read from its report.
 
 21.4 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2914,14 +2943,18 @@ pitch stays, so it has about 17% fewer straps for the same current.
 
 Release 1.6 dropped 0.77% on VSS and 0.68% on VDD at 19.98 mW in 21,082 um2
 of die (run 36). The derivative's power is about the same (section 21.6) in
-17,550 um2, so the power density rises from 0.95 to 1.14 W/mm2, by 1.20. With
-the drop proportional to the current density, the estimate is 0.93% on VSS
-and 0.82% on VDD. The worst nodes of release 1.6 were clock leaf buffers at
-the edge of a keep-out gap; here the clock clusters at the trunk stops in
-the channels and the FIFO trees in the east strip can double the local
-drop, so the estimate at a cluster is 1.9%, against 3%. With the macros at
-2.4 mW each the power rises by about 4.8 mW and the estimate to 1.2% per
-rail and 2.3% at a cluster.
+17,550 um2. The macro area does not shrink, so the standard cells' 13.2 mW
+now flows in about 11,350 um2 of core outside the macros, against 14,830,
+and their current density rises by about 1.28. With the drop proportional
+to that density, the estimate is 0.99% on VSS and 0.87% on VDD. The east
+strip is the densest region: the FIFOs fill its rows to 0.60 where release
+1.6 averaged 0.37, so if the drop follows the local fill, the FIFO rows see
+about 1.25%, and about 2.5% where a clock cluster doubles it, about half a
+point under the 3% limit. With the macros at 2.4 mW each the power rises by
+2.8 mW (9.6 against 6.77 mW), which adds about 0.1 point at the FIFOs. The
+sign-off command judges the drop at the specification's 1.2 mW a macro. If
+the routed drop passes 2% on either rail, straps are added over the east
+strip before the release.
 
 21.5 Clock trunk and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2932,7 +2965,7 @@ and its stops stand where cells can: the root, west and manager stops in
 the west strip at 4.0, 9.0 and 11.0 um from the die's west edge, the middle
 stop in tunnel 0's channel at 37.8 um and the tunnel stop in tunnel 1's
 channel at 86.4 um. The segments are 5.0, 2.0, 28.8 and 48.6 um long on M6,
-against 16, 5, 49.9 and 48.6 um in release 1.6. Each tunnel gate hangs from
+against 16, 5, 44.9 and 48.6 um in release 1.6. Each tunnel gate hangs from
 the stop in its own channel; the ingress and ungated taps stay at the west
 stop and the manager tap at the manager stop. Each port of dp0_clk, dp1_clk
 and hclk drives one BUFx12f at its pin, as in release 1.6 (W12). Each bank
@@ -2941,16 +2974,21 @@ gate drives one macro clock pin and stands at it: at the south end of tunnel
 of tunnel 1's (about 97.9 um), each about 42 um down or up its channel from
 the tunnel gate.
 
-Shorter distances make every branch shorter: the trunk to the tunnel gates
-is about 32 um shorter than release 1.6's, about 10 ps at SS, and the west
-regions' trees span a strip of 13.5 um where release 1.6's spanned 45.6 um.
+The trunk to the tunnel gates is about 32 um shorter than release 1.6's,
+about 10 ps at SS, and the west regions' trees span a strip of 13.5 x 110 um
+and the bands' west ends, where release 1.6's spanned a strip of 45.6 um.
 Each branch reaches the 280 ps floor by planned delay on its own branch: the
 tree stage pads each regional branch and each SRAM branch to its target,
 with pads that feed that branch alone, as for release 1.6 (section 12.5), and
 adds no detour. The targets are release 1.6's: 315 ps at the flops and 303
-ps at the SRAM clock pins. The link FIFOs now lie 65 to 115 um east of their
-tunnel gates, where release 1.6's tunnel 0 FIFO lay 25 to 100 um from its
-gate, so their trees are a stage deeper at most and their pads fewer.
+ps at the SRAM clock pins. Tunnel 0's FIFO rows lie 73 to 172 um from its
+gate in tunnel 0's channel, counting both directions, and tunnel 1's 24 to
+124 um from its gate, where release 1.6's tunnel 0 FIFO lay 25 to 100 um from
+its gate. Tunnel 0's tree therefore reaches sinks from 0 to about 170 um, so
+the tree builder gives its far FIFO clusters a stage more and the padding
+of its near clusters grows; the 280 ps floor is met by pads at the near
+clusters and the 350 ps ceiling by the stage count at the far ones, which
+the tree stage balances to 315 ps as in release 1.6.
 
 ==========================================  ==============  ================================
 segment                                     target          plan
@@ -2971,9 +3009,12 @@ target.
 ~~~~~~~~~~~~
 
 The budgets are at SS with 5% OCV and the 30 ps setup uncertainty, from
-release 1.6's routed timing (run 36) and the derivative's geometry. In mode
-shift scan_en opens every gate through its test enable, and the 10 ns period
-leaves each gate's enable about 8.9 ns (release 1.6: at least +8,889 ps).
+release 1.6's timing (run 36, routed unless marked placed) and the
+derivative's geometry. The SRAM figures rest on the macro's typical-only
+view with its 10% derate and are estimates. In mode shift scan_en opens
+every gate through its test enable, and the 10 ns period less the 300 ps
+shift uncertainty leaves each gate's enable about 8.6 ns or more (release
+1.6: at least +8,889 ps).
 
 =====================================  ==========  =============================================
 path, mode func                        release     derivative
@@ -2983,21 +3024,23 @@ write register to both macros          -           the same channel, pins and fa
                                                    release 1.6: unchanged
 ingress write data to write register   -           about 20 um to tunnel 0's channel and 70 um
                                                    to tunnel 1's, as in release 1.6
-read, macro to read slot               about 690   read data 240 ps derated, one AO22 in the
-                                       ps left     channel: unchanged
+read, macro to read slot               about 690   read data 240 ps derated (an estimate),
+                                       ps left     one AO22 in the channel: unchanged
 read slot to re-pacer                  -           the re-pacer in the band at the read end,
                                                    10 to 30 um, shorter than release 1.6's
 re-pacer to link FIFO                  +102.1,     72 bits from the band over the pair to the
-                                       +222.9 ps   east strip, 50 to 110 um, up to 60 ps of
-                                       (placed)    wire and repeaters; at least +50 ps
+                                       +222.9 ps   FIFO rows: tunnel 1's 20 to 120 um, tunnel
+                                       (placed)    0's 50 to 173 um to its farthest entry, up
+                                                   to 95 ps of wire and repeaters; at least
+                                                   +20 ps for tunnel 0, +50 ps for tunnel 1
 sw_rx_valid to the ingress gate        +73.3 ps    the pin, the ingress and the gate stay in
 enable                                             the west strip: about +73 ps, at least +50
 bank gate enables                      +198.1 ps   the gate at its macro's clock pin, 42 um
                                                    from the tunnel gate: at least +150 ps
 tunnel gate enables                    +183.0 ps   tunnel 0's gate 25 um from the west strip,
                                                    tunnel 1's 73 um: at least +150 ps
-SRAM input hold at FF                  met by      the same 55 ps derated hold, buffers in the
-                                       buffers     channels as in release 1.6
+SRAM input hold at FF                  met by      the same 55 ps derated hold (an estimate),
+                                       buffers     buffers in the channels as in release 1.6
 =====================================  ==========  =============================================
 
 Power at TT on the workload is estimated from release 1.6's 19.983 mW (run
@@ -3036,10 +3079,24 @@ die area                                    17,300 to 17,650 um2
 aspect, utilization at the floorplan        1.4 +- 0.01, 65% +- 1 point, reported
 power at TT on the workload                 reported against 19.7 mW
 pins                                        release 1.6's sides, layers and order
+macros, keep-outs, channels, chains         release 1.6's floorplan check:
+                                            orientations S, FS, FN and N, 1.08
+                                            um keep-outs, 13.0 um channels,
+                                            chains by clock, no row between the
+                                            pairs
+hand-off views                              GDS, LEF, Liberty at SS and FF,
+                                            netlist, SPEF, SDC, per-region
+                                            insertion and skew reports
 ==========================================  ===================================
+
+CI runs the derivative's flow through global placement, its equivalence to
+the scan netlist, the floorplan check on its placed DEF and the sign-off
+command's early run on that DEF.
 
 A trial placement and global route on this floorplan come first, with scan
 flops, clock gates, OCV and uncertainty. If the placed setup at SS is not
 within about 5% of the period (50 ps) of the plan's figures, or global
 routing overflows, the floorplan is redesigned at the cause, and the reason
-recorded, before the clock tree is built.
+recorded, before the clock tree is built. If tunnel 0's re-pacer to FIFO
+paths keep under +50 ps there, its re-pacer moves east in the north band,
+and the read slot path that then grows is budgeted again.
