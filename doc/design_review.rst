@@ -296,8 +296,8 @@ C3    The region areas were gross. Net of keep-outs   medium    Each region is b
       and the east strip 4,916 um2, which the FIFOs             the band ends over tunnel 1's pair
       fill to 0.60 before their trees and buffers.              (21.3).
 
-C4    The channel figures disagreed (density 0.59,    medium    The buffer fills 71% of the channel's     trial global route: overflow and
-      30% full). A buffer of 644 um2 fills 71% of               rows, and at least 130 um2 spills into    congestion at the channel mouths    open
+C4    The channel figures disagreed (density 0.59,    medium    The buffer fills 71% of the channel's     trial global route: overflow and    open
+      30% full). A buffer of 644 um2 fills 71% of               rows, and at least 130 um2 spills into    congestion at the channel mouths
       the 907 um2 of channel rows.                              the band rows at the channel's ends;
                                                                 the mouths' congestion is read at the
                                                                 trial (21.3).
