@@ -15,12 +15,14 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
         check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget fast-place-report \
         fast-signoff fast-views fast-picture fast-abstract fast-models fast-early \
         wide-tree wide-bench wide-signoff wide-views wide-picture wide-abstract wide-models wide-early \
-        wide-place-report wide-check-floorplan clean
+        wide-place-report wide-check-floorplan compact-tree compact-bench compact-signoff compact-views \
+        compact-picture compact-abstract compact-models compact-check-floorplan compact-early compact-place-report \
+        unit-areas clean
 
 # The hand-off of release 1.3, of the 1.2 GHz grade and of the wide-memory
 # derivative, which each take its place: routed layout, abstract, timing
 # views, parasitics, netlist, constraints and clock reports.
-all: bank-views fast-views wide-views
+all: bank-views fast-views wide-views compact-views
 
 include tools/*.mk
 
@@ -100,6 +102,8 @@ signoff: gds
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	echo "== wide-memory derivative"; \
 	$(MAKE) --no-print-directory wide-signoff || status=1; \
+	echo "== compact derivative"; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 # The release 1.1 ECO and its checks. The project's own checks run on the
@@ -510,6 +514,138 @@ wide-place-report: wide-place
 	$(PYTHON) scripts/path_budget.py $(WIDE_PNR_DIR)/reports/place_facts.tsv \
 	  --from-limits signoff/dp_bam_wide.limits.toml --to-limits signoff/dp_bam_wide.limits.toml \
 	  | tee $(WIDE_PNR_DIR)/reports/place_classes.rpt
+
+# ----------------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------------
+
+# Release 1.6's design, RTL and patches unchanged, in an outline of its own
+# at 65% starting utilization, with release 1.6's pins scaled to its edges.
+COMPACT_CONFIG      := signoff/dp_bam_compact.toml
+COMPACT_LIMITS      := signoff/dp_bam_compact.limits.toml
+COMPACT_TREE        := $(COMPACT_DIR)/tree
+COMPACT_DESIGN      := $(COMPACT_DIR)/design.json
+COMPACT_SIGNOFF_OUT ?= build/signoff/dp_bam_compact
+COMPACT_FLOORPLAN_OPTIONS := --grade compact
+COMPACT_VIEWS_OPTIONS     := --macro $(COMPACT_MACRO)
+
+compact-tree: $(COMPACT_DESIGN)
+
+$(COMPACT_DESIGN): $(WIDE_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/eco_design.py
+	rm -rf $(COMPACT_TREE) && mkdir -p $(COMPACT_TREE)
+	cp -r rtl tb design.json $(COMPACT_TREE)/
+	for patch in $(WIDE_PATCHES); do \
+	  patch -d $(COMPACT_TREE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py $(COMPACT_TREE) > $@.part
+	mv $@.part $@
+
+compact-bench: compact-tree
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff_compact_bench
+
+# Release 1.6's abstract from its routed layout alone
+ifneq ($(abspath $(VIEWS_DIR)),$(abspath $(WIDE_VIEWS_DIR)))
+$(COMPACT_ABSTRACT): $(WIDE_PNR_DIR)/dp_bam.final.odb
+	$(WIDE_CHECK_MAKE) $@
+endif
+
+COMPACT_CHECK_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(COMPACT_PNR_DIR) VIEWS_DIR=$(COMPACT_VIEWS_DIR) \
+                     VIEW_GRADE=compact PNR_SDC=$(COMPACT_SDC) PNR_SDC_PARTS="$(COMPACT_SDC_PARTS)" \
+                     CHECKS_DIR=$(COMPACT_DIR)/checks RTL_FILES="$(COMPACT_RTL_FILES)" \
+                     FOUR_STATE_PROBES=scripts/four_state_banks.sv $(WIDE_CHECK_MACRO) \
+                     -o $(COMPACT_PNR_DIR)/dp_bam.final.odb -o $(COMPACT_PNR_DIR)/dp_bam.final.def \
+                     -o $(COMPACT_PNR_DIR)/dp_bam.final.v -o $(COMPACT_PNR_DIR)/dp_bam.gds
+
+# The derivative from synthesis to GDS, its hand-off views, the sign-off
+# command on its configuration and the project's own checks of the targets
+# that the command does not measure. Every step runs, and the target fails if
+# any failed.
+compact-signoff: compact-gds compact-synth $(COMPACT_ABSTRACT)
+	@status=0; \
+	for step in views clock-report slvt-share credit-latency four-state; do \
+	  echo "== compact derivative $$step"; \
+	  $(COMPACT_CHECK_MAKE) $$step || { echo "== compact derivative $$step FAILED"; status=1; }; \
+	done; \
+	echo "== compact derivative credit latency on the routed netlist"; \
+	$(COMPACT_CHECK_MAKE) credit-latency-netlist CREDIT_NETLIST=$(COMPACT_PNR_DIR)/dp_bam.final.v CREDIT_PERIOD_NS=1.0 \
+	  || { echo "== compact derivative credit-latency-netlist FAILED"; status=1; }; \
+	echo "== compact derivative check-floorplan"; \
+	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_PNR_DIR)/dp_bam.final.def \
+	  --floorplan $(COMPACT_PNR_DIR)/dp_bam.floorplan.def --netlist $(COMPACT_PNR_DIR)/dp_bam.final.v \
+	  --limits $(COMPACT_LIMITS) $(COMPACT_FLOORPLAN_OPTIONS) \
+	  || { echo "== compact derivative check-floorplan FAILED"; status=1; }; \
+	echo "== compact derivative pins against release 1.6"; \
+	$(MAKE) --no-print-directory compact-abstract || { echo "== compact-abstract FAILED"; status=1; }; \
+	echo "== compact derivative equivalence"; \
+	$(MAKE) --no-print-directory compact-equiv || { echo "== compact derivative equiv FAILED"; status=1; }; \
+	echo "== compact derivative scan-shift on the routed netlist"; \
+	$(COMPACT_CHECK_MAKE) scan-shift SCAN_NETLIST=$(COMPACT_PNR_DIR)/dp_bam.final.v CHECKS_DIR=$(COMPACT_DIR)/checks/final \
+	  || { echo "== compact derivative scan-shift FAILED"; status=1; }; \
+	echo "== compact derivative sign-off"; \
+	signoff run $(COMPACT_CONFIG) -j $(THREADS) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "== compact derivative check-views"; \
+	$(COMPACT_CHECK_MAKE) check-views SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) VIEWS_CHECK_DIR=$(COMPACT_DIR)/views_check \
+	  CHECK_VIEWS_OPTIONS="$(COMPACT_VIEWS_OPTIONS)" || { echo "== compact derivative check-views FAILED"; status=1; }; \
+	echo "== compact derivative port arcs against release 1.6"; \
+	$(MAKE) --no-print-directory compact-models -o $(COMPACT_PNR_DIR)/dp_bam.gds || { echo "== compact-models FAILED"; status=1; }; \
+	exit $$status
+
+compact-views: compact-gds
+	$(COMPACT_CHECK_MAKE) views
+
+# The README's picture of the derivative, drawn from its routed layout
+compact-picture: compact-gds
+	mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(COMPACT_PNR_DIR)/dp_bam.final.def LAYOUT_PNG=build/picture/dp_bam_compact_route.png \
+	  LAYOUT_MACRO_LEF=$(COMPACT_MACRO).lef \
+	  openroad -no_init -exit -threads 2 -log build/picture/compact_picture.log scripts/layout_picture.tcl > /dev/null
+	convert build/picture/dp_bam_compact_route.png -colors 64 PNG8:doc/img/dp_bam_compact_route.png
+	ls -l doc/img/dp_bam_compact_route.png
+
+# Every signal pin of the derivative's abstract on the side and layer, and
+# in the order along that side, of release 1.6's. The outline differs, so
+# positions are not compared.
+compact-abstract: $(COMPACT_ABSTRACT)
+	$(COMPACT_CHECK_MAKE) $(COMPACT_VIEWS_DIR)/dp_bam.lef
+	$(PYTHON) scripts/compare_abstract.py --order $(COMPACT_ABSTRACT) $(COMPACT_VIEWS_DIR)/dp_bam.lef
+
+# Port arcs of the derivative's SS and FF timing models against release
+# 1.6's, for the integration notes: listed by kind of arc, failing only where
+# a model can't be read or an arc is missing.
+compact-models: compact-views wide-views
+	@set -o pipefail; status=0; \
+	for corner in SS FF; do \
+	  echo "== $$corner"; \
+	  $(PYTHON) scripts/compare_models.py $(WIDE_VIEWS_DIR)/dp_bam_$$corner.lib $(COMPACT_VIEWS_DIR)/dp_bam_$$corner.lib \
+	    --list-only --top 40 | tee $(COMPACT_DIR)/models_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# Placed derivative against its floorplan and scan targets, as CI runs it
+compact-check-floorplan: $(COMPACT_PNR_DIR)/dp_bam.place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_PNR_DIR)/dp_bam.place.def \
+	  --limits $(COMPACT_LIMITS) $(COMPACT_FLOORPLAN_OPTIONS)
+
+# Placed derivative against the early sign-off, as CI runs it
+compact-early: compact-place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_PNR_DIR)/dp_bam.place.def --out build/signoff_compact_early
+
+# Placed timing of the derivative's trial at SS by path class
+compact-place-report: compact-place
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(COMPACT_PNR_DIR)/dp_bam.place.def SDC_FILE=$(abspath $(COMPACT_SDC)) \
+	  FLOW_GRADE=compact PLACE_FACTS=$(COMPACT_PNR_DIR)/reports/place_facts.tsv \
+	  openroad -no_splash -exit -threads 4 scripts/place_facts.tcl > $(COMPACT_PNR_DIR)/place_facts.log 2>&1 \
+	  || { tail -5 $(COMPACT_PNR_DIR)/place_facts.log; exit 1; }
+	$(PYTHON) scripts/path_budget.py $(COMPACT_PNR_DIR)/reports/place_facts.tsv \
+	  --from-limits $(COMPACT_LIMITS) --to-limits $(COMPACT_LIMITS) \
+	  | tee $(COMPACT_PNR_DIR)/reports/place_classes.rpt
+
+# Standard-cell area of each unit of a placed layout, with the bounding box
+# and centroid of its cells (the derivative's plan reads release 1.6's)
+UNIT_AREAS_DEF ?= $(WIDE_PNR_DIR)/dp_bam.place.def
+unit-areas:
+	$(PYTHON) scripts/unit_areas.py --def $(UNIT_AREAS_DEF) --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,\
+	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 
 # ----------------------------------------------------------------------------
 # Closure reports

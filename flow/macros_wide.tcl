@@ -89,6 +89,14 @@ proc on_track {y pin_offset origin pitch direction} {
 set row_of(0)           [on_track [expr {$core_y1 - $macro_height}] [expr {$macro_height - $clock_offset}] \
                            $track_origin $track_pitch -1]
 set row_of(1)           [on_track $core_y0 $clock_offset $track_origin $track_pitch 1]
+
+# A core too low for bands of use above and below edge rows takes both pairs
+# in the middle of its height, with the same orientations.
+if {[info exists bank_rows] && $bank_rows eq "centred"} {
+  set middle_row [expr {$core_y0 + ($core_y1 - $core_y0 - $macro_height) / 2}]
+  set row_of(0)  [on_track $middle_row [expr {$macro_height - $clock_offset}] $track_origin $track_pitch 1]
+  set row_of(1)  [on_track $middle_row $clock_offset $track_origin $track_pitch 1]
+}
 set orient_of(0,even)   R180
 set orient_of(0,odd)    MX
 set orient_of(1,even)   MY

@@ -2,9 +2,10 @@
 # pins.tcl   port groups on their edges
 # ----------------------------------------------------------------------------
 
-# A grade that replaces a release in place takes that release's pins.
-if {$pin_abstract eq "" && [info exists pins_from_abstract]} {
-  error "pins: PIN_ABSTRACT names no abstract of release 1.3"
+# A grade that replaces a release in place takes that release's pins, and a
+# derivative in an outline of its own takes them scaled to its edges.
+if {$pin_abstract eq "" && ([info exists pins_from_abstract] || [info exists pins_scaled_from_abstract])} {
+  error "pins: PIN_ABSTRACT names no released abstract"
 }
 if {$pin_abstract ne ""} {
   source $flow_dir/pins_abstract.tcl

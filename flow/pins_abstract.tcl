@@ -20,6 +20,11 @@ proc abstract_pins {path} {
   while {[gets $stream line] >= 0} {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
+      SIZE {
+        if {$name eq ""} {
+          set ::abstract_size [list [lindex $words 1] [lindex $words 3]]
+        }
+      }
       PIN {
         set name  [lindex $words 1]
         set use   SIGNAL
@@ -64,6 +69,70 @@ proc abstract_pins {path} {
 }
 
 set reference_pins [abstract_pins $pin_abstract]
+
+# Scaled pins
+# Each pin keeps its edge, layer and size and takes the same fraction of its
+# edge on this die, on the nearest track of its layer. Along each edge the
+# pins keep their order, at least two tracks apart.
+if {[info exists pins_scaled_from_abstract]} {
+  if {![info exists ::abstract_size]} {
+    error "pins: no SIZE in $pin_abstract"
+  }
+  lassign $::abstract_size old_width old_height
+  set die        [$block getDieArea]
+  set new_width  [expr {[$die xMax] / double($dbu)}]
+  set new_height [expr {[$die yMax] / double($dbu)}]
+
+  set on_edge {}
+  dict for {name rect} $reference_pins {
+    lassign $rect layer_name x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    set gaps [list west $x east [expr {$old_width - $x}] south $y north [expr {$old_height - $y}]]
+    set edge west
+    foreach {side gap} $gaps {
+      if {$gap < [dict get $gaps $edge]} {
+        set edge $side
+      }
+    }
+    set along [expr {$edge in {west east} ? $y : $x}]
+    dict lappend on_edge $edge [list $along $name]
+  }
+
+  dict for {edge entries} $on_edge {
+    set previous {}
+    foreach entry [lsort -real -index 0 $entries] {
+      lassign $entry along name
+      lassign [dict get $reference_pins $name] layer_name x0 y0 x1 y1
+      set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+      if {$edge in {west east}} {
+        set tracks [$grid getGridY]
+        set scale  [expr {$new_height / $old_height}]
+      } else {
+        set tracks [$grid getGridX]
+        set scale  [expr {$new_width / $old_width}]
+      }
+      set origin [lindex $tracks 0]
+      set pitch  [expr {[lindex $tracks 1] - $origin}]
+      set track  [expr {round(($along * $scale * $dbu - $origin) / double($pitch))}]
+      if {$previous ne "" && $track < $previous + 2} {
+        set track [expr {$previous + 2}]
+      }
+      set previous $track
+      set centre [expr {($origin + $track * $pitch) / double($dbu)}]
+
+      set half_x [expr {($x1 - $x0) / 2.0}]
+      set half_y [expr {($y1 - $y0) / 2.0}]
+      switch -- $edge {
+        west  { set rect [list $layer_name 0 [expr {$centre - $half_y}] [expr {$x1 - $x0}] [expr {$centre + $half_y}]] }
+        east  { set rect [list $layer_name [expr {$new_width - ($x1 - $x0)}] [expr {$centre - $half_y}] $new_width [expr {$centre + $half_y}]] }
+        south { set rect [list $layer_name [expr {$centre - $half_x}] 0 [expr {$centre + $half_x}] [expr {$y1 - $y0}]] }
+        north { set rect [list $layer_name [expr {$centre - $half_x}] [expr {$new_height - ($y1 - $y0)}] [expr {$centre + $half_x}] $new_height] }
+      }
+      dict set reference_pins $name $rect
+    }
+  }
+}
 
 set missing {}
 set placed 0

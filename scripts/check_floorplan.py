@@ -19,6 +19,10 @@ UTILIZATION = 0.54
 # taps are counted as placed, so the starting utilization can miss 54% by no
 # more than about 0.1 point on this die; 0.2 point allows for twice that.
 UTILIZATION_TOLERANCE = 0.002
+# The compact derivative sizes its outline at 65% from its own synthesis,
+# with the tap area of a first pass.
+COMPACT_UTILIZATION = 0.65
+COMPACT_UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
 FLUSH_TOLERANCE = 0.1
@@ -386,12 +390,19 @@ def port_clock(name):
 # ----------------------------------------------------------------------------
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    """Settings of a file in order, following 'source $flow_dir/NAME' and 'unset'."""
+    settings = {} if settings is None else settings
     with open(path) as handle:
         text = handle.read()
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
-        settings[match.group(1)] = match.group(2).strip("{}")
+    pattern = r"^(?:set\s+(\w+)\s+(\{[^}]*\}|\S+)|source\s+\$flow_dir/(\S+)|unset\s+(\w+))"
+    for match in re.finditer(pattern, text, re.M):
+        if match.group(1):
+            settings[match.group(1)] = match.group(2).strip("{}")
+        elif match.group(3):
+            read_settings(os.path.join(os.path.dirname(path), match.group(3)), settings)
+        else:
+            settings.pop(match.group(4), None)
     return settings
 
 
@@ -405,9 +416,16 @@ def layer_range(text):
 # ----------------------------------------------------------------------------
 
 
+def utilization_target(settings):
+    if settings.get("bank_rows") == "centred":
+        return COMPACT_UTILIZATION, COMPACT_UTILIZATION_TOLERANCE
+    return UTILIZATION, UTILIZATION_TOLERANCE
+
+
 def check_settings(report, settings, limits):
     utilization = float(settings.get("utilization", "nan"))
-    report.item("settings utilization", abs(utilization - UTILIZATION) < 1e-9, f"{utilization}")
+    target, _ = utilization_target(settings)
+    report.item("settings utilization", abs(utilization - target) < 1e-9, f"{utilization} (wants {target})")
     aspect = float(settings.get("aspect_ratio", "nan"))
     report.item("settings aspect", abs(aspect - ASPECT) < 1e-9, f"{aspect}")
     for key in ("signal_layers", "clock_layers"):
@@ -425,7 +443,7 @@ def check_settings(report, settings, limits):
         report.item(f"settings {key}", value > 0, f"{value} um")
 
 
-def check_outline(report, layout, masters, settings):
+def check_outline(report, layout, masters, settings, limits):
     x0, y0, x1, y1 = core_box(layout)
     width, height = x1 - x0, y1 - y0
     used = 0.0
@@ -433,11 +451,20 @@ def check_outline(report, layout, masters, settings):
         master = masters[master_name]
         used += master.width * master.height
     utilization = used / (width * height)
+    target, tolerance = utilization_target(settings)
     report.item(
         "utilization",
-        abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-        f"{100 * utilization:.2f} % of {width:.3f} x {height:.3f} um (target 54 +- {100 * UTILIZATION_TOLERANCE:.1f})",
+        abs(utilization - target) <= tolerance,
+        f"{100 * utilization:.2f} % of {width:.3f} x {height:.3f} um "
+        f"(target {100 * target:.0f} +- {100 * tolerance:.1f})",
     )
+    goal = next((g for g in limits.get("goal", []) if g.get("figure") == "die_area_um2"), None)
+    if goal is not None:
+        dx0, dy0, dx1, dy1 = layout.die
+        area = (dx1 - dx0) * (dy1 - dy0)
+        report.item("die area", goal.get("min", 0.0) <= area <= goal.get("max", float("inf")),
+                    f"{area:.1f} um2 of {dx1 - dx0:.3f} x {dy1 - dy0:.3f} um "
+                    f"(limits {goal.get('min')} to {goal.get('max')})")
     frozen = settings.get("frozen_core", "").split()
     if frozen:
         report.item("frozen outline", len(frozen) == 2 and abs(width - float(frozen[0])) < 1e-3 and abs(height - float(frozen[1])) < 1e-3,
@@ -479,7 +506,11 @@ def check_macros(report, layout, masters, settings):
         label = f"{bank} {half}" if half else bank
         expected = ORIENTATIONS.get((tunnel, bank))
         report.item(f"orient t{tunnel} {label}", place[2] == expected, f"{place[2]} (wants {expected})")
-        if tunnel == 0:
+        if settings.get("bank_rows") == "centred":
+            middle = (box[1] + box[3]) / 2 - (y0 + y1) / 2
+            report.item(f"middle row t{tunnel} {label}", abs(middle) <= FLUSH_TOLERANCE,
+                        f"{box[1]:.3f} to {box[3]:.3f}, {middle:+.3f} um from the core's middle")
+        elif tunnel == 0:
             report.item(f"north row t0 {label}", abs(box[3] - y1) <= FLUSH_TOLERANCE and box[3] <= y1 + 1e-6,
                         f"top {box[3]:.3f} against core {y1:.3f}")
         else:
@@ -722,7 +753,7 @@ def main():
     report = Report()
     try:
         check_settings(report, settings, limits)
-        check_outline(report, floorplan, masters, settings)
+        check_outline(report, floorplan, masters, settings, limits)
         check_macros(report, placed, masters, settings)
         check_pins(report, placed)
         check_routing(report, placed)

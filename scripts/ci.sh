@@ -49,6 +49,10 @@ step "wide-memory derivative placement"    make wide-place
 step "wide-memory derivative equivalence"  make wide-equiv WIDE_EQUIV_NETLISTS=place
 step "wide-memory derivative floorplan"     make wide-check-floorplan
 step "wide-memory derivative early"        make wide-early
+step "compact derivative placement"        make compact-place
+step "compact derivative equivalence"      make compact-equiv COMPACT_EQUIV_NETLISTS=place
+step "compact derivative floorplan"        make compact-check-floorplan
+step "compact derivative early"            make compact-early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

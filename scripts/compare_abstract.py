@@ -7,7 +7,9 @@
 layer, rectangle and order along its edge, and every macro's place and
 orientation. This compares the grade's LEF abstract with the release's, pin by
 pin, and, given both routed DEFs, the macros by instance name. Any difference,
-a pin or macro that only one side has, or a file that can't be read fails."""
+a pin or macro that only one side has, or a file that can't be read fails.
+With --order, for a derivative in an outline of its own, only each pin's
+edge, layer and place in the order along that edge are compared."""
 
 import argparse
 import re
@@ -87,6 +89,41 @@ def read_macros(path, master):
     return macros
 
 
+def compare_order(release_size, release_pins, grade_size, grade_pins):
+    """Each pin on the release's edge and layer, in its order along the edge."""
+    failures = []
+    for name in sorted(set(release_pins) - set(grade_pins)):
+        failures.append(f"pin {name} missing from the derivative")
+    for name in sorted(set(grade_pins) - set(release_pins)):
+        failures.append(f"pin {name} not in the release")
+    release_order, grade_order = edge_order(release_size, release_pins), edge_order(grade_size, grade_pins)
+    release_edge = {name: edge for edge, names in release_order.items() for name in names}
+    grade_edge = {name: edge for edge, names in grade_order.items() for name in names}
+    for name in sorted(set(release_pins) & set(grade_pins)):
+        if release_edge[name] != grade_edge[name]:
+            failures.append(f"pin {name} on the {grade_edge[name]} edge against the {release_edge[name]}")
+        layers = sorted({layer for layer, _ in release_pins[name]}), sorted({layer for layer, _ in grade_pins[name]})
+        if layers[0] != layers[1]:
+            failures.append(f"pin {name} on {', '.join(layers[1])} against {', '.join(layers[0])}")
+    for edge, names in release_order.items():
+        common = [name for name in names if grade_edge.get(name) == edge]
+        derived = [name for name in grade_order[edge] if release_edge.get(name) == edge]
+        for place, (expected, found) in enumerate(zip(common, derived)):
+            if expected != found:
+                failures.append(f"pin order on the {edge} edge differs at place {place + 1}: "
+                                f"{found} where the release has {expected}")
+                break
+    print(f"pins: {len(grade_pins)} signal pins of the derivative, {len(release_pins)} of the release, "
+          f"outline {grade_size[0]} x {grade_size[1]} um against {release_size[0]} x {release_size[1]} um, "
+          "order " + ", ".join(f"{edge} {len(names)}" for edge, names in grade_order.items()))
+    for failure in failures[:20]:
+        print(f"FAIL  {failure}")
+    if len(failures) > 20:
+        print(f"FAIL  and {len(failures) - 20} more")
+    print(f"{len(failures)} differences")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("release", help="LEF abstract of the release replaced")
@@ -94,9 +131,12 @@ def main():
     parser.add_argument("--release-def", help="routed DEF of the release")
     parser.add_argument("--grade-def", help="routed DEF of the grade")
     parser.add_argument("--macro", default="fakeram_256x64", help="master of the macros compared")
+    parser.add_argument("--order", action="store_true", help="compare edges, layers and order only")
     arguments = parser.parse_args()
     if bool(arguments.release_def) != bool(arguments.grade_def):
         parser.error("give both DEFs or neither")
+    if arguments.order and arguments.release_def:
+        parser.error("--order compares pins only")
 
     try:
         release_size, release_pins = read_abstract(arguments.release)
@@ -107,6 +147,9 @@ def main():
     except (OSError, ValueError, Unreadable) as error:
         print(f"FAIL  check could not run: {error}")
         return 2
+
+    if arguments.order:
+        return compare_order(release_size, release_pins, grade_size, grade_pins)
 
     failures = []
     if release_size != grade_size:
