@@ -198,7 +198,7 @@ proc pad_clock {load_iterms measured target name masters} {
     incr added
   }
   if {$last ne "" && $arrival > $target} {
-    set best [lindex $masters 0]
+    set best [[$last getMaster] getName]
     set best_error [expr {abs($arrival - $target)}]
     foreach master [lrange $masters 1 end] {
       $last swapMaster [$::db findMaster $master]
