@@ -527,7 +527,7 @@ COMPACT_TREE        := $(COMPACT_DIR)/tree
 COMPACT_DESIGN      := $(COMPACT_DIR)/design.json
 COMPACT_SIGNOFF_OUT ?= build/signoff/dp_bam_compact
 COMPACT_FLOORPLAN_OPTIONS := --grade compact
-COMPACT_VIEWS_OPTIONS     := --macro $(COMPACT_MACRO)
+COMPACT_VIEWS_OPTIONS     := --macro $(COMPACT_MACRO) --die 156.060 112.320
 
 compact-tree: $(COMPACT_DESIGN)
 

@@ -8,8 +8,9 @@
 source $flow_dir/grade_wide.tcl
 unset pins_from_abstract
 
-# Outline from the synthesis, as release 1.0's was before RTL freeze
-unset frozen_core
+# Outline at 65% as the trial's floorplan computed it from the synthesis,
+# frozen by value (section 21.1)
+set frozen_core     {153.900 110.160}
 set utilization     0.65
 
 # Pins at release 1.6's fraction of each edge, in its order on each edge

@@ -99,7 +99,21 @@ if {[info exists pins_scaled_from_abstract]} {
     dict lappend on_edge $edge [list $along $name]
   }
 
+  # End of each pin's group along its edge, as a fraction of the edge
+  proc group_end {name} {
+    foreach group $::pin_groups {
+      lassign $group side from to patterns
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          return $to
+        }
+      }
+    }
+    error "pins: $name is in no pin group"
+  }
+
   dict for {edge entries} $on_edge {
+    set placed_pins {}
     set previous {}
     foreach entry [lsort -real -index 0 $entries] {
       lassign $entry along name
@@ -107,9 +121,11 @@ if {[info exists pins_scaled_from_abstract]} {
       set grid [$block findTrackGrid [$tech findLayer $layer_name]]
       if {$edge in {west east}} {
         set tracks [$grid getGridY]
+        set length $new_height
         set scale  [expr {$new_height / $old_height}]
       } else {
         set tracks [$grid getGridX]
+        set length $new_width
         set scale  [expr {$new_width / $old_width}]
       }
       set origin [lindex $tracks 0]
@@ -119,6 +135,29 @@ if {[info exists pins_scaled_from_abstract]} {
         set track [expr {$previous + 2}]
       }
       set previous $track
+      set last_track [expr {int(floor(([group_end $name] * $length * $dbu - $origin) / double($pitch)))}]
+      lappend placed_pins [list $name $track $last_track $origin $pitch]
+    }
+
+    # A dense run that the two-track rule pushed past the end of its group
+    # moves back, pin by pin, two tracks apart.
+    set next {}
+    for {set index [expr {[llength $placed_pins] - 1}]} {$index >= 0} {incr index -1} {
+      lassign [lindex $placed_pins $index] name track last_track origin pitch
+      set limit $last_track
+      if {$next ne "" && $next - 2 < $limit} {
+        set limit [expr {$next - 2}]
+      }
+      if {$track > $limit} {
+        set track $limit
+        lset placed_pins $index 1 $track
+      }
+      set next $track
+    }
+
+    foreach placed $placed_pins {
+      lassign $placed name track last_track origin pitch
+      lassign [dict get $reference_pins $name] layer_name x0 y0 x1 y1
       set centre [expr {($origin + $track * $pitch) / double($dbu)}]
 
       set half_x [expr {($x1 - $x0) / 2.0}]

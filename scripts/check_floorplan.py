@@ -727,7 +727,7 @@ def main():
     try:
         settings = read_settings(arguments.settings)
         if arguments.grade:
-            settings.update(read_settings(os.path.join(os.path.dirname(arguments.settings), f"grade_{arguments.grade}.tcl")))
+            read_settings(os.path.join(os.path.dirname(arguments.settings), f"grade_{arguments.grade}.tcl"), settings)
         lefs = arguments.lef or [
             os.path.join(platform, "lef", name)
             for name in (

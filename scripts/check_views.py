@@ -535,9 +535,9 @@ def clock_report(path):
     return found
 
 
-def check_abstract(views, report):
+def check_abstract(views, report, die=None):
     (width, height), pins, obstructions = lef_macro(f"{views}/{DESIGN}.lef")
-    die = frozen_die()
+    die = die or frozen_die()
     layers, groups = pin_settings()
     sides = port_sides()
     ports = netlist_ports(f"{views}/{DESIGN}.v")
@@ -704,6 +704,8 @@ def main():
     parser.add_argument("--constraints", default=f"{REPO}/constraints",
                         help="folder of the committed constraints by mode, of the grade built")
     parser.add_argument("--macro", default="fakeram_256x64", help="SRAM macro of the grade built")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die of a derivative in an outline of its own, um, in place of release 1.0's")
     args = parser.parse_args()
     views, work = os.path.abspath(args.views), os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -732,7 +734,7 @@ def main():
                 report.miss(f"model session {key[1]}: {sessions[key]['problems'][0]}")
 
         check_models(views, sessions, report)
-        check_abstract(views, report)
+        check_abstract(views, report, args.die)
         check_constraints(views, os.path.abspath(args.signoff), sessions, report)
         check_netlist(views, work, args.macro, sessions, report, not args.no_yosys)
     except (Miss, KeyError, ValueError, IndexError) as error:
