@@ -7,6 +7,8 @@ PYTHON  ?= python3
 CONFIG  := signoff/dp_bam.toml
 DEPTH   ?= 32
 THREADS ?= 8
+# Cores of each early sign-off run, which CI runs four at a time
+EARLY_JOBS ?= 4
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -20,8 +22,9 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
         unit-areas clean
 
 # The hand-off of release 1.3, of the 1.2 GHz grade and of the wide-memory
-# derivative, which each take its place: routed layout, abstract, timing
-# views, parasitics, netlist, constraints and clock reports.
+# derivative, which each take its place, and of the compact derivative:
+# routed layout, abstract, timing views, parasitics, netlist, constraints and
+# clock reports.
 all: bank-views fast-views wide-views compact-views
 
 include tools/*.mk
@@ -60,16 +63,17 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 early: $(PNR_DIR)/dp_bam.place.def
-	signoff run $(CONFIG) --early $(PNR_DIR)/dp_bam.place.def --out build/signoff_early
+	signoff run $(CONFIG) --early $(PNR_DIR)/dp_bam.place.def -j $(EARLY_JOBS) --out build/signoff_early
 
 check-floorplan: $(PNR_DIR)/dp_bam.place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/dp_bam.place.def
 
 # The whole sign-off from committed files: release 1.0 from synthesis to
 # GDS, the release 1.1 ECO on its routed design, the release 1.3 bank clock
-# gates on that one and the 1.2 GHz grade from synthesis to GDS, each with its
-# hand-off views, the sign-off command and the project's own checks of the targets that the command does not
-# measure. Every step runs, and the target fails if any failed.
+# gates on that one, and the 1.2 GHz grade and both derivatives from
+# synthesis to GDS, each with its hand-off views, the sign-off command and the
+# project's own checks of the targets that the command does not measure. Every
+# step runs, and the target fails if any failed.
 SIGNOFF_FLAGS     ?= --record
 SIGNOFF_OUT       ?= build/signoff/dp_bam
 ECO_CONFIG        := signoff/dp_bam_eco.toml
@@ -245,7 +249,7 @@ picture: $(PNR_DIR)/dp_bam.final.def
 	ls -l doc/img/dp_bam_route.png
 
 # Checksums of the routed DEF and GDS of releases 1.0, 1.1, 1.3, the grade
-# and the wide-memory derivative, to show that a change outside the layout
+# and both derivatives, to show that a change outside the layout
 # leaves the layouts byte-equal. The GDS digest is also given with its write
 # dates zeroed. The layouts are not
 # prerequisites, so that the target never starts the layout flow.
@@ -253,7 +257,8 @@ LAYOUT_DIGEST_FILES = $(PNR_DIR)/dp_bam.final.def $(PNR_DIR)/dp_bam.gds \
                       $(ECO_PNR_DIR)/dp_bam.final.def $(ECO_PNR_DIR)/dp_bam.gds \
                       $(BANK_PNR_DIR)/dp_bam.final.def $(BANK_PNR_DIR)/dp_bam.gds \
                       $(FAST_PNR_DIR)/dp_bam.final.def $(FAST_PNR_DIR)/dp_bam.gds \
-                      $(WIDE_PNR_DIR)/dp_bam.final.def $(WIDE_PNR_DIR)/dp_bam.gds
+                      $(WIDE_PNR_DIR)/dp_bam.final.def $(WIDE_PNR_DIR)/dp_bam.gds \
+                      $(COMPACT_PNR_DIR)/dp_bam.final.def $(COMPACT_PNR_DIR)/dp_bam.gds
 
 layout-digest:
 	set -o pipefail; $(PYTHON) scripts/layout_digest.py $(LAYOUT_DIGEST_FILES) | tee build/layout_digest.txt
@@ -362,7 +367,7 @@ fast-models: fast-views bank-views
 
 # Placed grade against the early sign-off, as CI runs it
 fast-early: fast-place
-	signoff run $(FAST_CONFIG) --early $(FAST_PNR_DIR)/dp_bam.place.def --out build/signoff_fast_early
+	signoff run $(FAST_CONFIG) --early $(FAST_PNR_DIR)/dp_bam.place.def -j $(EARLY_JOBS) --out build/signoff_fast_early
 
 # Setup slack of release 1.3's routed design by path class, moved to the
 # grade's period, from the timing facts of its sign-off run; and its worst
@@ -503,7 +508,7 @@ wide-check-floorplan: $(WIDE_PNR_DIR)/dp_bam.place.def
 
 # Placed derivative against the early sign-off, as CI runs it
 wide-early: wide-place
-	signoff run $(WIDE_CONFIG) --early $(WIDE_PNR_DIR)/dp_bam.place.def --out build/signoff_wide_early
+	signoff run $(WIDE_CONFIG) --early $(WIDE_PNR_DIR)/dp_bam.place.def -j $(EARLY_JOBS) --out build/signoff_wide_early
 
 # Placed timing of the derivative's trial at SS by path class
 wide-place-report: wide-place
@@ -628,7 +633,7 @@ compact-check-floorplan: $(COMPACT_PNR_DIR)/dp_bam.place.def
 
 # Placed derivative against the early sign-off, as CI runs it
 compact-early: compact-place
-	signoff run $(COMPACT_CONFIG) --early $(COMPACT_PNR_DIR)/dp_bam.place.def --out build/signoff_compact_early
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_PNR_DIR)/dp_bam.place.def -j $(EARLY_JOBS) --out build/signoff_compact_early
 
 # Placed timing of the derivative's trial at SS by path class
 compact-place-report: compact-place

@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build
+mkdir -p build/ci
 
 # ----------------------------------------------------------------------------
 # Steps
@@ -27,32 +27,63 @@ step() {
     fi
 }
 
+# Independent steps side by side, each with its own log and folders; the
+# logs are printed in order once all have ended. Arguments: name, command,
+# name, command, ...
+together() {
+    local names=() logs=() pids=() index=0
+    local start=$SECONDS
+    while [ $# -ge 2 ]; do
+        local log="build/ci/step_${index}.log"
+        names+=("$1")
+        logs+=("$log")
+        bash -c "$2" > "$log" 2>&1 &
+        pids+=($!)
+        index=$((index + 1))
+        shift 2
+    done
+    for index in "${!pids[@]}"; do
+        echo "=== ${names[$index]}"
+        if wait "${pids[$index]}"; then
+            cat "${logs[$index]}"
+            passed=$((passed + 1))
+            echo "=== ${names[$index]}: pass ($((SECONDS - start)) s, side by side)"
+        else
+            cat "${logs[$index]}"
+            failed=$((failed + 1))
+            echo "=== ${names[$index]}: FAIL ($((SECONDS - start)) s, side by side)"
+        fi
+    done
+}
+
 step "reference model"      make model-test
 step "RTL lint"             make lint
-step "sign-off function"    make bench
-step "release 1.1 bench"    make eco-bench
-step "release 1.3 bench"    make bank-bench
-step "1.2 GHz grade bench"  make fast-bench
+together "sign-off function"              "make bench" \
+         "release 1.1 bench"              "make eco-bench" \
+         "release 1.3 bench"              "make bank-bench" \
+         "1.2 GHz grade bench"            "make fast-bench" \
+         "wide-memory derivative bench"   "make wide-bench"
 step "synthesis"            make synth
 step "placement"            make place
 step "equivalence"          make equiv
-step "sign-off early"       make early
 step "floorplan and scan"   make check-floorplan
 step "credit latency"       make credit-latency
 step "four-state reset"     make four-state
 step "scan shift"           make scan-shift
 step "1.2 GHz grade placement"    make fast-place
 step "1.2 GHz grade equivalence"  make fast-equiv FAST_EQUIV_NETLISTS=place
-step "1.2 GHz grade early"        make fast-early
-step "wide-memory derivative bench"        make wide-bench
 step "wide-memory derivative placement"    make wide-place
 step "wide-memory derivative equivalence"  make wide-equiv WIDE_EQUIV_NETLISTS=place
-step "wide-memory derivative floorplan"     make wide-check-floorplan
-step "wide-memory derivative early"        make wide-early
+step "wide-memory derivative floorplan"    make wide-check-floorplan
 step "compact derivative placement"        make compact-place
 step "compact derivative equivalence"      make compact-equiv COMPACT_EQUIV_NETLISTS=place
 step "compact derivative floorplan"        make compact-check-floorplan
-step "compact derivative early"            make compact-early
+
+# The early sign-off runs, four cores each
+together "sign-off early"                   "make early EARLY_JOBS=4" \
+         "1.2 GHz grade early"              "make fast-early EARLY_JOBS=4" \
+         "wide-memory derivative early"     "make wide-early EARLY_JOBS=4" \
+         "compact derivative early"         "make compact-early EARLY_JOBS=4"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
