@@ -31,6 +31,22 @@ dp_bam_bank,setup_slack_ns,0.11264
 dp_bam_bank,synth_cells,33278
 dp_bam_bank,timed_endpoints,35841
 dp_bam_bank,wire_length_um,218722
+dp_bam_compact,bench_link_words_pct,100
+dp_bam_compact,bench_window_end_ns,5417
+dp_bam_compact,bench_window_start_ns,1417
+dp_bam_compact,cell_area_um2,5728.82
+dp_bam_compact,core_area_um2,16953.6
+dp_bam_compact,die_area_um2,17528.7
+dp_bam_compact,excepted_endpoints,12719
+dp_bam_compact,exceptions,21
+dp_bam_compact,hold_slack_ns,0.005403
+dp_bam_compact,max_delays_ns,13.8
+dp_bam_compact,period_ns,1
+dp_bam_compact,power_mw,19.9552
+dp_bam_compact,setup_slack_ns,0.081138
+dp_bam_compact,synth_cells,32605
+dp_bam_compact,timed_endpoints,35761
+dp_bam_compact,wire_length_um,216770
 dp_bam_eco,bench_link_words_pct,100
 dp_bam_eco,bench_window_end_ns,5417
 dp_bam_eco,bench_window_start_ns,1417
