@@ -18,7 +18,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
         fast-signoff fast-views fast-picture fast-abstract fast-models fast-early \
         wide-tree wide-bench wide-signoff wide-views wide-picture wide-abstract wide-models wide-early \
         wide-place-report wide-check-floorplan compact-tree compact-bench compact-signoff compact-views \
-        compact-picture compact-abstract compact-models compact-check-floorplan compact-early compact-place-report \
+        compact-picture compact-abstract compact-pin-list compact-models compact-check-floorplan compact-early compact-place-report \
         unit-areas clean
 
 # The hand-off of release 1.3, of the 1.2 GHz grade and of the wide-memory
@@ -613,6 +613,12 @@ compact-picture: compact-gds
 compact-abstract: $(COMPACT_ABSTRACT)
 	$(COMPACT_CHECK_MAKE) $(COMPACT_VIEWS_DIR)/dp_bam.lef
 	$(PYTHON) scripts/compare_abstract.py --order $(COMPACT_ABSTRACT) $(COMPACT_VIEWS_DIR)/dp_bam.lef
+
+# Every pin of the derivative with its place along its edge and release
+# 1.6's, for the integration notes (doc/compact_pins.txt, generated here)
+compact-pin-list: $(COMPACT_ABSTRACT)
+	$(COMPACT_CHECK_MAKE) $(COMPACT_VIEWS_DIR)/dp_bam.lef
+	$(PYTHON) scripts/compare_abstract.py --order --list doc/compact_pins.txt $(COMPACT_ABSTRACT) $(COMPACT_VIEWS_DIR)/dp_bam.lef
 
 # Port arcs of the derivative's SS and FF timing models against release
 # 1.6's, for the integration notes: listed by kind of arc, failing only where
