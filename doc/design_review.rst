@@ -278,42 +278,42 @@ W12   Found by run 34. dp0_clk's port net ran 79 um   medium    Each clock port 
       clock tree path read 11 ps under the clock
       report.
 
-C1    The derivative keeps four 256x128 macros where  high      Section 21 states that the derivative     sign-off lock and design checks of  open
+C1    The derivative keeps four 256x128 macros where  high      Section 21 states that the derivative     sign-off lock and design checks of  passed
       the requirements ask for eight 256x64, and                keeps release 1.6's departure, defined    dp_bam_compact
       its power at 1.2 mW a macro counts half the               by the architecture plan and its limits
       requirements' macro power.                                (W1); the 2.4 mW case is estimated
                                                                 (21.4).
 
-C2    65% differs from the requirements' 54%, and     high      The 65% and the range come from the       the floorplan check on the          open
+C2    65% differs from the requirements' 54%, and     high      The 65% and the range come from the       the floorplan check on the          passed
       the 65 +- 1 point window admits outlines of               architecture plan and the limits; the     floorplan DEF (utilization, die
       17,290 to 17,820 um2 against the range of                 floorplan check holds both the            area, aspect), failing on release
       17,300 to 17,650. The outline was not frozen.             utilization and the die area, and the     1.6's layout
                                                                 trial's outline is frozen by value
                                                                 (21.1).
 
-C3    The region areas were gross. Net of keep-outs   medium    Each region is budgeted in net rows with  trial placement: unit areas by      open
+C3    The region areas were gross. Net of keep-outs   medium    Each region is budgeted in net rows with  trial placement: unit areas by      passed
       the bands hold 1,129 um2 of rows, not 1,243,              its cells, and the FIFOs' spill goes to   region, global-route overflow
       and the east strip 4,916 um2, which the FIFOs             the band ends over tunnel 1's pair
       fill to 0.60 before their trees and buffers.              (21.3).
 
-C4    The channel figures disagreed (density 0.59,    medium    The buffer fills 71% of the channel's     trial global route: overflow and    open
+C4    The channel figures disagreed (density 0.59,    medium    The buffer fills 71% of the channel's     trial global route: overflow and    passed
       30% full). A buffer of 644 um2 fills 71% of               rows, and at least 130 um2 spills into    congestion at the channel mouths
       the 907 um2 of channel rows.                              the band rows at the channel's ends;
                                                                 the mouths' congestion is read at the
                                                                 trial (21.3).
 
-C5    Distances counted only x. Tunnel 0's FIFO       medium    The budgets use both directions: 50 to    trial placement: re-pacer to FIFO   open
+C5    Distances counted only x. Tunnel 0's FIFO       medium    The budgets use both directions: 50 to    trial placement: re-pacer to FIFO   passed
       word runs up to 173 um from its re-pacer, and             173 um and at least +20 ps for tunnel 0,  slack per tunnel; routed clock
       its tree reaches sinks up to 172 um from its              and the tree's far clusters take a stage  report
       gate.                                                     more (21.5, 21.6). Under +50 ps, the
                                                                 re-pacer moves east.
 
-C6    The IR estimate scaled by die power density     medium    Corrected: 1.28 on the cells' density,    sign-off static IR drop per rail    open
+C6    The IR estimate scaled by die power density     medium    Corrected: 1.28 on the cells' density,    sign-off static IR drop per rail    passed
       (1.20, not the cells' 1.28), added 4.8 mW                 2.8 mW more at 2.4 mW a macro, and the
       where 2.4 mW a macro adds 2.8, and left out               east strip's fill; straps are added
       the east strip's fill of 0.60.                            there if the drop passes 2% (21.4).
 
-C7    The plan's checks left out orientations,        medium    Release 1.6's floorplan check runs on     CI's floorplan check on the         open
+C7    The plan's checks left out orientations,        medium    Release 1.6's floorplan check runs on     CI's floorplan check on the         passed
       keep-outs, channels, chains and layers, the               the derivative; the views and CI          placed DEF; make compact-signoff
       hand-off views and CI.                                    coverage join the targets (21.7).
 
@@ -374,3 +374,17 @@ W6: the floorplan report gives 53.97% as counted in section 11.1. W7: power
 W8: the IR drop is 0.77% and peaks at clock leaf buffers (run 36). W9: the
 routed clock report of run 36 was read against the corrected text. W10: the read slots' paths to the re-pacers
 keep over 100 ps at placement (run 36).
+
+The compact derivative's items were closed by its runs (Runs 39 to 43: the
+compact derivative built and signed off). C1: the sign-off command's lock
+and design checks pass on dp_bam_compact (run 41). C2: the outline came out
+at 65.00% and 17,528.7 um2 and was frozen (run 39), and the floorplan check
+fails release 1.6's layout on its utilization and die area. C3 and C4: every
+unit landed in its region, and global routing had no overflow, its tightest
+gcell at the read data of tunnel 0's odd macro (run 39). C5: the paths into
+tunnel 0's link FIFO keep +233.1 ps at the trial's placement (run 39) and
++189.8 ps at run 41's, over the +20 ps budget, and the flops of tunnel 0's
+tree lie at 310.5 to 315.6 ps (run 41). C6: the drop is 0.93% on
+VSS and 0.85% on VDD, its worst node in the FIFO rows of the east strip
+(run 41). C7: the floorplan check runs on the placed DEF in CI and on the
+routed one in make compact-signoff, with the views and their check (run 41).

@@ -551,3 +551,75 @@ each with release 1.3's figure from run 21.
 - The block's worst internal setup slack at SS is +73.3 ps, on the switch
   port's sw_rx_valid to the ingress gate's enable (+112.6 ps), and the worst
   hold slack +9.2 ps (func FF, +10.0 ps).
+
+14 Compact derivative
+---------------------
+
+The compact derivative is release 1.6's design, function, macros and clocks
+in a smaller outline, at 65% starting utilization in place of 54%, for a
+router die with less room (dp_bam block specification, section 21). Its
+views come from `make compact-views` in build/compact/views, with the same
+files as release 1.6's. The figures below are from run 41, the
+derivative's layout, each with release 1.6's figure from run 36.
+
+- Outline: die 156.060 x 112.320 um (17,528.7 um2), core 153.900 x
+  110.160 um, 17% under release 1.6's 171.234 x 123.120 um (21,082.3 um2).
+- Pins: every signal pin keeps its edge, layer and place in the order along
+  that edge, at the same fraction of the edge (0.912 of release 1.6's
+  position from the south or west end), on the nearest track, at least two
+  tracks apart. A run of dp1 pins that the two-track rule pushed past the
+  end of its group moves back to it. `make compact-abstract` compares the
+  abstract with release 1.6's and finds no pin out of side, layer or order.
+  Each pin's position in both, in um along its edge, is listed in
+  doc/compact_pins.txt (made by `make compact-pin-list`). By interface:
+
+  =====================  =====  =====  ===================  ===================
+  interface              edge   layer  release 1.6 (um)     compact (um)
+  =====================  =====  =====  ===================  ===================
+  sw_rx_*, sw_crd_*      west   M4     34.188 to 96.108     31.212 to 87.756
+  core_clk, core_rst_n   west   M4     65.100 to 65.196     59.388 to 59.484
+  la_*                   west   M4     109.932 to 110.700   100.284 to 101.004
+  ahb_*, hclk, hresetn   north  M5     3.468 to 44.460      3.180 to 40.572
+  scan_*                 south  M5     3.468 to 44.460      3.180 to 40.524
+  dp0_*                  east   M4     64.044 to 78.636     58.428 to 71.868
+  dp1_*                  east   M4     49.068 to 59.052     44.748 to 53.868
+  =====================  =====  =====  ===================  ===================
+
+- Macros: the four fakeram_256x128 stand in the middle of the core's
+  height, from 14.16 to 98.18 um above the die's south edge, as two facing
+  pairs back to back: tunnel 0's from 14.58 to 61.03 um from the die's west
+  edge, tunnel 1's from 63.19 to 109.65 um. M1 to M4 are taken over the
+  macros and M5 to M7 are free, as before.
+- Clocks: the flops lie at 297.4 to 322.8 ps at SS by region (301.1 to
+  319.7), the SRAM clock pins at 296.3 to 301.7 ps (302.8 to 306.8), the
+  regional gates at 46.8 to 91.7 ps (48.6 to 98.4), and the skew of core_clk
+  is 26.6 ps (18.9). The ports of dp0_clk, dp1_clk and hclk each drive one
+  BUFx12f at the pin, as in release 1.6.
+- Timing models: every port arc of release 1.6's models is present, and most
+  move, since the layout is new. Means over the arcs and table points,
+  derivative less release 1.6, from `make compact-models`:
+
+  =================================  ================  ================
+  kind (ps)                          SS                FF
+  =================================  ================  ================
+  clock to output, falling / rising  -45.4 / -42.5     -20.2 / -20.1
+  output transition, fall / rise     -0.5 / -0.4       -0.2 / -0.2
+  input setup, fall / rise           +18.4 / +18.1     +7.7 / +8.1
+  input hold, fall / rise            -18.9 / -20.1     -7.6 / -8.5
+  =================================  ================  ================
+
+  The clock-to-output arcs move by -219 to +74 ps at SS. The dp1 outputs
+  come up to 219 ps earlier, since link FIFO 1 now stands in the east strip
+  beside its pins, where in release 1.6 it also filled part of a band. The
+  minimum period arcs fall by 169 ps for dp1_clk and 33 ps for core_clk and
+  grow by 51 ps for dp0_clk (within 2.469 ns) and 15 ps for hclk.
+
+- Power at TT on the workload is 19.955 mW (19.983 mW), of which the macros
+  take 6.770 mW, an estimate as in section 11. The power density rises from
+  0.95 to 1.14 W/mm2 over the die. The static IR drop is 0.93% on VSS and
+  0.85% on VDD (0.77% and 0.68%), its worst VSS node a leaf buffer of
+  tunnel 0's FIFO tree in the north-east of the east strip.
+- The block's worst internal setup slack at SS is +81.1 ps, on sw_rx_valid
+  to the ingress gate's enable (+73.3 ps), and the worst hold slack +5.4 ps,
+  from scan_in[5] in mode shift at FF (+9.2 ps, func FF). A top level that
+  took release 1.6's views must time the block again with the derivative's.

@@ -3100,3 +3100,77 @@ routing overflows, the floorplan is redesigned at the cause, and the reason
 recorded, before the clock tree is built. If tunnel 0's re-pacer to FIFO
 paths keep under +50 ps there, its re-pacer moves east in the north band,
 and the read slot path that then grows is budgeted again.
+
+21.8 Trial and corrections
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 39 placed the derivative on the reviewed floorplan and routed it
+globally (Runs 39 to 43: the compact derivative built and signed off). The
+floorplan script computed a core of 153.900 x 110.160 um from the
+synthesis, at 65.00% with 92.1 um2 of taps, and a die of 156.060 x 112.320
+um (17,528.7 um2). The placed setup slack at SS was +67.4 ps, on the credit
+unit, global routing ended without overflow, and every unit landed in the
+region the plan gave it, so the floorplan stood and the outline was frozen
+at those figures. Run 40 routed it and passed every check of the sign-off
+command, and three faults were corrected before run 41.
+
+- The project's view check took the die from section 11.1's table and
+  missed the derivative's outline. It now takes a derivative's die from
+  make compact-signoff.
+- The two-track rule of the pin script pushed the densest run of dp1 pins
+  0.4 um past the end of its group. Such a run now moves back to the
+  group's end, in order and two tracks apart.
+- Tunnel 1's even SRAM branch landed 20 ps over its target (323.5 ps), since
+  the tree stage's last choice of threshold voltage for a pad began from
+  RVT. It now begins from the pad's own voltage, which releases 1.0, 1.5
+  and 1.6 do not notice: they rebuilt byte-equal.
+
+21.9 As built
+~~~~~~~~~~~~~
+
+Run 41 built the derivative to GDS at commit ee7b712, and run 42, `make
+signoff` from a clean checkout, built it again and gave SIGNOFF PASS with
+every project check passing. The layout flow is release 1.0's scripts with
+the derivative's settings in flow/grade_compact.tcl, which reads release
+1.6's in flow/grade_wide.tcl first; make compact-gds builds it stage by
+stage, each stage writing its database, and make compact-signoff runs the
+sign-off command and every project check on it. The table sets the plan
+against the derivative as built, at SS in mode func unless named.
+
+=========================================  ========================  ============================
+item                                       plan                      built (run 41)
+=========================================  ========================  ============================
+core, die                                  154.0 x 110.16 um,        153.900 x 110.160 um,
+                                           17,541 to 17,559 um2      17,528.7 um2
+utilization at the floorplan               65%                       65.00%
+west strip, channels, east strip           13.50, 13.0, 45.5 um      13.50, 13.014, 45.33 um
+regional gates                             40 to 90 ps               46.8 to 91.7 ps
+flops, SRAM clock pins                     315, 303 ps               297.4 to 322.8, 296.3 to
+                                                                     301.7 ps
+core_clk skew                              about 25 ps               26.6 ps (clock report),
+                                                                     25.4 ps (sign-off)
+ingress gate enable from sw_rx_valid       about +73 ps              +81.1 ps
+tunnel and bank gate enables               at least +150 ps          +207.0 ps, +237.7 ps
+setup WNS, hold WNS                        -                         +81.1 ps, +5.4 ps (shift FF)
+power at TT on the workload                19.7 mW                   19.955 mW
+macro power                                6.77 mW                   6.770 mW
+static IR drop                             0.99% VSS, 0.87% VDD,     0.93% VSS, 0.85% VDD
+                                           1.25% at the FIFOs
+pins                                       release 1.6's sides,      0 of 419 out of side, layer
+                                           layers and order          or order
+=========================================  ========================  ============================
+
+The derivative differs from the plan in these places.
+
+- Power is 19.955 mW, 0.26 mW over the estimate and 0.03 mW under release
+  1.6's 19.983 mW. The wires are 9.5% shorter (216,770 against 239,634 um)
+  and their capacitance 10.5% lower, but the switching power fell only 0.09
+  mW (3.444 against 3.536 mW), since the pins' capacitance carries most of
+  it, where the plan allowed up to 0.4 mW. The clock network took 0.04 mW
+  more, with 419 kept cells against release 1.6's 403, and the internal
+  power 0.06 mW more, with 876 hold buffers against 810.
+- The worst VSS node is a leaf buffer of tunnel 0's FIFO tree at the
+  north-east of the east strip (6.5 mV), as the plan's local case put it,
+  at 0.93%, under the 2% at which straps would have been added.
+- Hold is +5.4 ps, from scan_in[5] to a FIFO word's scan input in mode
+  shift at FF, where release 1.6 kept +9.2 ps.

@@ -53,6 +53,9 @@ run   commit      stage reached              WNS     TNS      hold    overflow  
 36    8ba4cf2     wide pairs east, sign-off  +73.3   0        +9.2    0         0      5,723      r33_wide.rst
 37    8ba4cf2     all five, all PASS         +73.3   0        +9.2    0         0      5,723      r33_wide.rst
 38    d6cedb4     1.6 release run, PASS      +73.3   0        +9.2    0         0      5,723      r33_wide.rst
+39    80a4782     compact, placement         +67.4   0        -5.4    0         -      5,585      r39_compact.rst
+40    80a4782*    compact routed, sign-off   +85.5   0        +9.4    0         0      5,742      r39_compact.rst
+41    ee7b712*    compact corrected, PASS    +81.1   0        +5.4    0         0      5,729      r39_compact.rst
 ====  ==========  =========================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -106,7 +109,12 @@ checkout of commit ebe9dee, which rebuilt the four configurations, gave
 SIGNOFF PASS for each, the layouts of 1.0, 1.1 and 1.3 byte-equal to run
 26's and the grade's to run 28's; run 32 is the release run of the grade's
 configuration on run 31's build, at the commit tagged v1.5. Their figures are
-the grade's, at 833 ps.
+the grade's, at 833 ps. Runs 33 to 38 are the wide-memory derivative, release 1.6, and
+runs 39 to 43 the compact derivative, release 1.7: run 39 is its trial
+placement and global route, whose slack is placed and whose hold is before
+repair; run 40 its first routed layout with make compact-signoff, which
+passed the sign-off command and missed the view check; run 41 the layout
+after its corrections, which passed every check.
 The verdict lines of
 run 6 are below::
 
