@@ -42,6 +42,9 @@ release  tag               change                                               
                            fakeram_256x128 in place of eight 256x64 and release
                            1.3's function, outline and pins at 1.0 GHz, built
                            from synthesis to GDS, in place of 1.3
+1.7      v1.7 (83a1dfa)    the compact derivative, release 1.6's design in an    signed off
+                           outline of its own at 65% starting utilization (die
+                           17,528.7 um2), built from synthesis to GDS
 =======  ================  ====================================================  ====================
 
 -------------
@@ -59,7 +62,8 @@ starting utilization: die 156.060 x 112.320 um (17,528.7 um2, 17% under
 which passed, and gave SIGNOFF PASS for all six. The routed DEFs of releases
 1.0, 1.1, 1.3, the grade and release 1.6 are byte-equal to run 37's, and the
 derivative's to run 41's. Every target of the requirements is met. Release
-1.7 is tagged v1.7. Its open items
+1.7 is tagged v1.7 (83a1dfa), on which the release run of the derivative's
+configuration (run 43) gave SIGNOFF PASS with nothing open. Its open items
 are release 1.6's: the mutant survivors 5 and 98 and the scan_mode branch
 (signoff/pending).
 

@@ -57,6 +57,7 @@ run   commit      stage reached              WNS     TNS      hold    overflow  
 40    80a4782*    compact routed, sign-off   +85.5   0        +9.4    0         0      5,742      r39_compact.rst
 41    ee7b712*    compact corrected, PASS    +81.1   0        +5.4    0         0      5,729      r39_compact.rst
 42    760777e     all six, all PASS          +81.1   0        +5.4    0         0      5,729      r39_compact.rst
+43    83a1dfa     1.7 release run, PASS      +81.1   0        +5.4    0         0      5,729      r39_compact.rst
 ====  ==========  =========================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -119,7 +120,8 @@ after its corrections, which passed every check; run 42 `make signoff` from a
 clean checkout of commit 760777e, which rebuilt the six configurations, gave
 SIGNOFF PASS for each, the layouts of 1.0, 1.1, 1.3, the grade and 1.6
 byte-equal to run 37's and the derivative's to run 41's. Its row gives the
-derivative's figures.
+derivative's figures; run 43 is the release run of the derivative's
+configuration on run 42's build, at the commit tagged v1.7.
 The verdict lines of
 run 6 are below::
 

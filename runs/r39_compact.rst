@@ -179,7 +179,22 @@ min 0 s on ee7b712 with its steps one after another, beside run 41, and in
 10 min 6 s on 760777e with the bench runs and the early sign-off runs side
 by side, beside run 42.
 
-6 Not checked
+6 Run 43: the release run
+=========================
+
+Run 43 was the release run of signoff/dp_bam_compact.toml on run 42's build
+at commit 83a1dfa, tagged v1.7, at 8 threads. It gave SIGNOFF PASS with
+nothing open, under the release bars, in 9 min 35 s::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dp_bam_compact: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The recorded figures of run 41 compared equal. CI passed 26 of 26 steps on
+a clean clone of the tag with an empty home folder, in 12 min 26 s beside
+run 43.
+
+7 Not checked
 =============
 
 - The SRAM timing and power rest on the macro's typical-only view with its

@@ -66,14 +66,15 @@ The configurations are listed below with their tags.
 | SRAM bank clock gating, by an ECO on 1.1 | 1.3 | v1.3 (e3d8ce5) | signed off |
 | the 1.2 GHz grade, core_clk at 833 ps | 1.5 | v1.5 (106c789) | signed off |
 | the wide-memory derivative, four fakeram_256x128 | 1.6 | v1.6 (d6cedb4) | signed off |
-| the compact derivative, release 1.6 in a smaller outline | 1.7 | v1.7 | signed off |
+| the compact derivative, release 1.6 in a smaller outline | 1.7 | v1.7 (83a1dfa) | signed off |
 
 Run 42 (`make signoff` from a clean checkout of commit 760777e) gave SIGNOFF
 PASS for all six configurations, with every project check passing, in 142
 minutes at 8 threads. The layouts of the first five came out byte-equal to
 run 37's, and the compact derivative's to run 41's, whose figures the table
 gives (commit ee7b712). The compact derivative meets every target of the
-requirements. Releases 1.4 and 1.4.1 changed the testbench alone
+requirements, and the release run of its configuration on run 42's build at
+the tag (run 43) gave SIGNOFF PASS with nothing open. Releases 1.4 and 1.4.1 changed the testbench alone
 and are signed off. Release 1.2 is not signed off and is not carried forward.
 
 The open items of releases 1.6 and 1.7 are their mutant survivors (5 and 98)
@@ -92,7 +93,8 @@ grade and the wide-memory derivative. It takes the grade and both derivatives
 through placement, with their equivalence proofs, early sign-off and, for the
 derivatives, the floorplan check. The bench runs go side by side, and so do
 the four early sign-off runs, at four cores each. CI passed 26 of 26 steps in
-10 minutes 6 seconds on a clean clone of commit 760777e, beside run 42.
+10 minutes 6 seconds on a clean clone of commit 760777e, beside run 42, and
+in 12 minutes 26 seconds on the tag v1.7, beside run 43.
 
 `make signoff` runs the machine's sign-off command `signoff` on every
 configuration beside the project's own checks. A configuration is signed off
