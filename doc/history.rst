@@ -67,11 +67,17 @@ configuration (run 43) gave SIGNOFF PASS with nothing open. Its open items
 are release 1.6's: the mutant survivors 5 and 98 and the scan_mode branch
 (signoff/pending).
 
-The routed derivative from run 41 (commit ee7b712) is drawn in
-doc/img/dp_bam_compact_route.png by ``make compact-picture``. It shows the
-four 256x128 macros in the middle of the core's height, as two facing pairs
-back to back, the west units in the narrow west strip, both link FIFOs in the
-east strip beside the dp pins, and the bands above and below the macros.
+The routed derivative is drawn below, in doc/img/dp_bam_compact_route.png.
+
+.. figure:: img/dp_bam_compact_route.png
+   :alt: routed dp_bam, compact derivative
+
+   The compact derivative's routed layout, from run 41 (commit ee7b712),
+   drawn by ``make compact-picture``: the four 256x128 macros in the middle
+   of the core's height, as two facing pairs back to back, the west units in
+   the narrow west strip, both link FIFOs in the east strip beside the dp
+   pins, and the bands above and below the macros. Run 42 (commit 760777e)
+   rebuilt this layout byte-equal.
 
 2.2 Changes
 ~~~~~~~~~~~
@@ -340,7 +346,8 @@ the timing models' port arcs by 0.2 ps at most but scan_in[8]'s setup (2.5
 ps), and the power and IR drop fall (dp_bam integration notes).
 
 Release 1.3's layout, with release 1.0's floorplan of eight macros in two
-rows, is drawn in doc/img/dp_bam_route.png by ``make bank-picture``.
+rows, is drawn in doc/img/dp_bam_route.png by ``make bank-picture``, the
+README's picture.
 
 7.2 Targets and results
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,9 +9,23 @@ returns path credits to the switch. It is one flat level on ASAP7, timed at
 SS (0.63 V, 100 C) with a 1.0 GHz core clock, behind a core clock trunk with
 four regional clock gates.
 
-![routed dp_bam, compact derivative](doc/img/dp_bam_compact_route.png)
+Release 1.3 is the block as the requirements specify it: eight 256x64
+single-port SRAMs, four per tunnel, in a 1.4:1 outline at 54% starting
+utilization, with core_clk at 1.0 GHz; it adds SRAM bank clock gates to
+releases 1.0 and 1.1. The 1.2 GHz grade (release 1.5) and the two
+derivatives, wide-memory (release 1.6, four fakeram_256x128 in release 1.3's
+outline) and compact (release 1.7, release 1.6's design at 65%), are
+variants of it. The table below gives each of them a column of its own.
 
-*The compact derivative's routed layout, from run 41 (commit ee7b712), drawn by `make compact-picture`.*
+![routed dp_bam, release 1.3](doc/img/dp_bam_route.png)
+
+*Release 1.3's routed layout, from run 21 (`make signoff` from a clean
+checkout of commit 31a8d77), drawn by `make bank-picture`: tunnel 0's four
+SRAMs in a row on the north edge, tunnel 1's on the south edge, the logic
+between and west of them. Run 42 (commit 760777e) rebuilt the layout
+byte-equal to run 21's (DEF d67dc24b...), and the picture drawn from run
+42's layout is the same pixel for pixel. The
+other configurations' pictures are in the release history.*
 
 ## Targets and results
 
@@ -117,7 +131,8 @@ output goes to build/.
 | `make fast-gds`, `make fast-signoff` | the 1.2 GHz grade to GDS in build/fast, and its sign-off |
 | `make wide-gds`, `make wide-signoff` | the wide-memory derivative to GDS in build/wide, and its sign-off |
 | `make compact-gds`, `make compact-signoff` | the compact derivative to GDS in build/compact, and its sign-off with every project check |
-| `make compact-views`, `make compact-picture` | the compact derivative's hand-off views, and the picture above |
+| `make bank-picture` | the picture above, from release 1.3's layout |
+| `make compact-views`, `make compact-picture` | the compact derivative's hand-off views, and its picture in the release history |
 | `make compact-abstract`, `make compact-models` | its pins' sides, layers and order against release 1.6's abstract, and its port arcs against release 1.6's models |
 | `make compact-pin-list` | every pin's place along its edge against release 1.6's, in doc/compact_pins.txt |
 | `make compact-check-floorplan`, `make compact-early` | its placed floorplan and scan chains, and its early sign-off on the placed design |
