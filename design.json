@@ -47,7 +47,8 @@
       "+test=link_first_access",
       "+test=reset_ahb",
       "+test=registers",
-      "+test=errors"
+      "+test=errors",
+      "+test=credit_fault"
     ]
   },
   "macros": ["fakeram_256x64"],

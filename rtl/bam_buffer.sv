@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module bam_buffer (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         reset,
   input  logic         write_valid,
   input  logic [127:0] write_data,
@@ -114,9 +115,27 @@ module bam_buffer (
   logic [63:0] even_high_data;
   logic [63:0] odd_low_data;
   logic [63:0] odd_high_data;
+  logic        even_clk;
+  logic        odd_clk;
+
+  // A bank's macros take a clock edge only where the bank is enabled, so the
+  // gate passes exactly the edges at which the macros act on it.
+  bam_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_enable),
+    .test_enable (test_enable),
+    .gated_clk   (even_clk)
+  );
+
+  bam_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (odd_enable),
+    .test_enable (test_enable),
+    .gated_clk   (odd_clk)
+  );
 
   bam_sram_256x64 u_even_low (
-    .clk        (clk),
+    .clk        (even_clk),
     .enable     (even_enable),
     .write      (write_even),
     .address    (even_address),
@@ -125,7 +144,7 @@ module bam_buffer (
   );
 
   bam_sram_256x64 u_even_high (
-    .clk        (clk),
+    .clk        (even_clk),
     .enable     (even_enable),
     .write      (write_even),
     .address    (even_address),
@@ -134,7 +153,7 @@ module bam_buffer (
   );
 
   bam_sram_256x64 u_odd_low (
-    .clk        (clk),
+    .clk        (odd_clk),
     .enable     (odd_enable),
     .write      (write_odd),
     .address    (odd_address),
@@ -143,7 +162,7 @@ module bam_buffer (
   );
 
   bam_sram_256x64 u_odd_high (
-    .clk        (clk),
+    .clk        (odd_clk),
     .enable     (odd_enable),
     .write      (write_odd),
     .address    (odd_address),

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// bam_clock_gate.sv   regional clock gate on the kit ICG cell
+// bam_clock_gate.sv   clock gate on the kit ICG cell
 // ----------------------------------------------------------------------------
 module bam_clock_gate (
   input  logic clk,

@@ -215,6 +215,8 @@ module bam_ingress (
   // Region activity
   // --------------------------------------------------------------------------
 
-  assign ingress_active = input_valid | header_valid | open | drop_event | lost_event | irq_clear_done;
+  // A beat at the port opens the gate for the edge that takes it, so that a
+  // beat sent without credit is still counted.
+  assign ingress_active = sw_rx_valid | input_valid | header_valid | open | drop_event | lost_event | irq_clear_done;
 
 endmodule

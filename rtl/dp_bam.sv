@@ -290,6 +290,7 @@ module dp_bam #(
 
     bam_buffer u_buffer (
       .clk           (tunnel_clk[n]),
+      .test_enable   (scan_en),
       .reset         (reset),
       .write_valid   (write_valid[n]),
       .write_data    (write_data),
