@@ -9,8 +9,8 @@ CHECK_SEED   ?= 1
 CHECK_RTL    ?= $(RTL_FILES)
 SCAN_NETLIST ?= build/pnr/dp_bam.place.v
 
-# Checkers bound into the RTL of a later release by the four-state run
-FOUR_STATE_PROBES ?=
+# Checkers of the bank gates' enables bound into the RTL by the four-state run
+FOUR_STATE_PROBES ?= scripts/four_state_banks.sv
 
 # SRAM model, and how the credit-latency run finds a bank's macros: split
 # (a low and a high 256x64 macro a bank) or wide (one 256x128 macro a bank)

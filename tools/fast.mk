@@ -10,14 +10,16 @@ FAST_SDC       := constraints/fast/func.sdc
 FAST_SDC_PARTS  = $(FAST_SDC) constraints/fast/shift.sdc constraints/func.sdc constraints/common.sdc constraints/shift.sdc
 FAST_RTL_FILES  = $(addprefix $(FAST_DIR)/tree/,$(RTL_FILES))
 
-# This file is read before the layout include, whose defaults are repeated
-# here, and after the release 1.3 include, whose folders it names.
+# This file is read before the layout and views includes, whose defaults are
+# repeated here.
 PNR_DIR        ?= build/pnr
-BANK_DIR       ?= build/bank
-BANK_PNR_DIR   ?= $(BANK_DIR)/pnr
+VIEWS_DIR      ?= build/views
 
-# Release 1.3's abstract, whose pins the grade keeps (specification 19.7)
-FAST_ABSTRACT  := $(BANK_DIR)/views/dp_bam.lef
+# The block's routed layout and abstract, whose pins the grade keeps
+# (specification 19.7)
+BLOCK_PNR_DIR   := build/pnr
+BLOCK_VIEWS_DIR := build/views
+FAST_ABSTRACT   := $(BLOCK_VIEWS_DIR)/dp_bam.lef
 
 # The layout flow of release 1.0 with the grade's netlist, constraints and
 # settings (flow/grade_fast.tcl)
@@ -51,12 +53,12 @@ endif
 # Layout, stage by stage, each stage writing its database
 # ----------------------------------------------------------------------------
 
-# Release 1.3's abstract comes from its routed layout alone, without the rest
+# The block's abstract comes from its routed layout alone, without the rest
 # of its views.
-ifneq ($(abspath $(VIEWS_DIR)),$(abspath $(BANK_DIR)/views))
-$(FAST_ABSTRACT): $(BANK_PNR_DIR)/dp_bam.final.odb
-	$(MAKE) --no-print-directory VIEWS_DIR=$(BANK_DIR)/views PNR_DIR=$(BANK_PNR_DIR) \
-	  -o $(BANK_PNR_DIR)/dp_bam.final.odb $@
+ifneq ($(abspath $(VIEWS_DIR)),$(abspath $(BLOCK_VIEWS_DIR)))
+$(FAST_ABSTRACT): $(BLOCK_PNR_DIR)/dp_bam.final.odb
+	$(MAKE) --no-print-directory VIEWS_DIR=$(BLOCK_VIEWS_DIR) PNR_DIR=$(BLOCK_PNR_DIR) \
+	  -o $(BLOCK_PNR_DIR)/dp_bam.final.odb $@
 endif
 
 ifneq ($(abspath $(PNR_DIR)),$(abspath $(FAST_PNR_DIR)))

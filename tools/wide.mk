@@ -11,8 +11,8 @@ WIDE_SDC       := constraints/func.sdc
 WIDE_SDC_PARTS  = $(WIDE_SDC) constraints/common.sdc constraints/shift.sdc
 WIDE_RTL_FILES  = $(addprefix $(WIDE_DIR)/tree/,$(subst bam_sram_256x64,bam_sram_256x128,$(RTL_FILES)))
 
-# Release 1.3's abstract, whose pins the derivative keeps; fast.mk builds it.
-WIDE_ABSTRACT  := $(BANK_DIR)/views/dp_bam.lef
+# The block's abstract, whose pins the derivative keeps; fast.mk builds it.
+WIDE_ABSTRACT  := $(FAST_ABSTRACT)
 
 # The layout flow of release 1.0 with the derivative's netlist and settings
 # (flow/grade_wide.tcl)
