@@ -12,8 +12,7 @@ EARLY_JOBS ?= 4
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint model model-test bench early check-floorplan ci signoff eco-signoff eco-views eco-picture eco-bench \
-        bank-signoff bank-views bank-picture bank-bench bank-except bank-duty bank-models \
+.PHONY: all lint model model-test bench early check-floorplan ci signoff \
         check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget fast-place-report \
         fast-signoff fast-views fast-picture fast-abstract fast-models fast-early \
         wide-tree wide-bench wide-signoff wide-views wide-picture wide-abstract wide-models wide-early \
@@ -21,13 +20,14 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
         compact-picture compact-abstract compact-pin-list compact-models compact-check-floorplan compact-early compact-place-report \
         unit-areas clean
 
-# The hand-off of release 1.3, of the 1.2 GHz grade and of the wide-memory
-# derivative, which each take its place, and of the compact derivative:
-# routed layout, abstract, timing views, parasitics, netlist, constraints and
-# clock reports.
-all: bank-views fast-views wide-views compact-views
+# The hand-off of the block, the 1.2 GHz grade and both derivatives: routed
+# layout, abstract, timing views, parasitics, netlist, constraints and clock
+# reports.
+all: views fast-views wide-views compact-views
 
-include tools/*.mk
+# The ECO stages of releases 1.1 and 1.3 (tools/eco.mk, tools/bank.mk) run at
+# commit 51193ab and are not part of the build.
+include $(filter-out tools/eco.mk tools/bank.mk,$(wildcard tools/*.mk))
 
 # ----------------------------------------------------------------------------
 # RTL and models
@@ -68,26 +68,24 @@ early: $(PNR_DIR)/dp_bam.place.def
 check-floorplan: $(PNR_DIR)/dp_bam.place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/dp_bam.place.def
 
-# The whole sign-off from committed files: release 1.0 from synthesis to
-# GDS, the release 1.1 ECO on its routed design, the release 1.3 bank clock
-# gates on that one, and the 1.2 GHz grade and both derivatives from
-# synthesis to GDS, each with its hand-off views, the sign-off command and the
-# project's own checks of the targets that the command does not measure. Every
-# step runs, and the target fails if any failed.
+# The whole sign-off from committed files: the block, the 1.2 GHz grade and
+# both derivatives from synthesis to GDS, each with its hand-off views, the
+# sign-off command and the project's own checks of the targets that the
+# command does not measure. Every step runs, and the target fails if any
+# failed.
 SIGNOFF_FLAGS     ?= --record
 SIGNOFF_OUT       ?= build/signoff/dp_bam
-ECO_CONFIG        := signoff/dp_bam_eco.toml
-ECO_SIGNOFF_OUT   ?= build/signoff/dp_bam_eco
-BANK_CONFIG       := signoff/dp_bam_bank.toml
-BANK_SIGNOFF_OUT  ?= build/signoff/dp_bam_bank
 
-signoff: gds
+signoff: gds synth
 	@status=0; \
-	echo "== release 1.0"; \
+	echo "== block"; \
 	for step in views clock-report slvt-share check-floorplan credit-latency four-state; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "== $$step FAILED"; status=1; }; \
 	done; \
+	echo "== credit latency on the routed netlist"; \
+	$(MAKE) --no-print-directory credit-latency-netlist CREDIT_NETLIST=$(PNR_DIR)/dp_bam.final.v CREDIT_PERIOD_NS=1.0 \
+	  || { echo "== credit-latency-netlist FAILED"; status=1; }; \
 	echo "== equivalence of the routed netlist"; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/dp_bam.final.v \
 	  || { echo "== equiv FAILED"; status=1; }; \
@@ -98,10 +96,6 @@ signoff: gds
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	echo "== check-views"; \
 	$(MAKE) --no-print-directory check-views || { echo "== check-views FAILED"; status=1; }; \
-	echo "== release 1.1 ECO"; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	echo "== release 1.3 bank clock gates"; \
-	$(MAKE) --no-print-directory bank-signoff || status=1; \
 	echo "== 1.2 GHz grade"; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	echo "== wide-memory derivative"; \
@@ -109,126 +103,6 @@ signoff: gds
 	echo "== compact derivative"; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
-
-# The release 1.1 ECO and its checks. The project's own checks run on the
-# ECO layout and the patched RTL, with the settings of the make call below.
-ECO_CHECK_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_DIR)/views \
-                 CHECKS_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" \
-                 -o $(ECO_PNR_DIR)/dp_bam.final.odb -o $(ECO_PNR_DIR)/dp_bam.final.def \
-                 -o $(ECO_PNR_DIR)/dp_bam.final.v -o $(ECO_PNR_DIR)/dp_bam.gds
-
-eco-signoff: eco-gds eco-synth
-	@status=0; \
-	for step in views clock-report slvt-share credit-latency four-state; do \
-	  echo "== ECO $$step"; \
-	  $(ECO_CHECK_MAKE) $$step || { echo "== ECO $$step FAILED"; status=1; }; \
-	done; \
-	echo "== ECO check-floorplan"; \
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_PNR_DIR)/dp_bam.final.def \
-	  --floorplan $(PNR_DIR)/dp_bam.floorplan.def --netlist $(ECO_PNR_DIR)/dp_bam.final.v \
-	  || { echo "== ECO check-floorplan FAILED"; status=1; }; \
-	echo "== ECO equivalence"; \
-	$(MAKE) --no-print-directory eco-equiv || { echo "== ECO equiv FAILED"; status=1; }; \
-	echo "== ECO scan-shift on the routed netlist"; \
-	$(ECO_CHECK_MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/dp_bam.final.v CHECKS_DIR=$(ECO_DIR)/checks/final \
-	  || { echo "== ECO scan-shift FAILED"; status=1; }; \
-	echo "== ECO sign-off"; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	echo "== ECO check-views"; \
-	$(ECO_CHECK_MAKE) check-views SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) VIEWS_CHECK_DIR=$(ECO_DIR)/views_check \
-	  || { echo "== ECO check-views FAILED"; status=1; }; \
-	exit $$status
-
-eco-views: eco-gds
-	$(ECO_CHECK_MAKE) views
-
-# Release 1.1's picture, drawn from the ECO layout
-eco-picture: eco-gds
-	$(ECO_CHECK_MAKE) picture
-
-eco-bench: eco-tree
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
-
-# Release 1.3 and its checks. The project's own checks run on the gated
-# layout and the RTL with both patches. The four-state run also checks every
-# bank gate's enable.
-BANK_CHECK_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(BANK_PNR_DIR) VIEWS_DIR=$(BANK_DIR)/views \
-                  CHECKS_DIR=$(BANK_DIR)/checks RTL_FILES="$(BANK_RTL_FILES)" \
-                  FOUR_STATE_PROBES=scripts/four_state_banks.sv \
-                  -o $(BANK_PNR_DIR)/dp_bam.final.odb -o $(BANK_PNR_DIR)/dp_bam.final.def \
-                  -o $(BANK_PNR_DIR)/dp_bam.final.v -o $(BANK_PNR_DIR)/dp_bam.gds
-BANK_EXCEPT = $(BANK_PNR_DIR)/reports/frozen_except.txt
-
-bank-signoff: bank-gds bank-synth
-	@status=0; \
-	for step in views clock-report slvt-share credit-latency four-state; do \
-	  echo "== release 1.3 $$step"; \
-	  $(BANK_CHECK_MAKE) $$step || { echo "== release 1.3 $$step FAILED"; status=1; }; \
-	done; \
-	echo "== release 1.3 check-floorplan"; \
-	$(PYTHON) scripts/check_floorplan.py --def $(BANK_PNR_DIR)/dp_bam.final.def \
-	  --floorplan $(PNR_DIR)/dp_bam.floorplan.def --netlist $(BANK_PNR_DIR)/dp_bam.final.v \
-	  || { echo "== release 1.3 check-floorplan FAILED"; status=1; }; \
-	echo "== release 1.3 equivalence"; \
-	$(MAKE) --no-print-directory bank-equiv || { echo "== release 1.3 equiv FAILED"; status=1; }; \
-	echo "== release 1.3 scan-shift on the routed netlist"; \
-	$(BANK_CHECK_MAKE) scan-shift SCAN_NETLIST=$(BANK_PNR_DIR)/dp_bam.final.v CHECKS_DIR=$(BANK_DIR)/checks/final \
-	  || { echo "== release 1.3 scan-shift FAILED"; status=1; }; \
-	echo "== release 1.3 frozen exceptions"; \
-	$(PYTHON) scripts/frozen_except.py --check $(BANK_CONFIG) $(BANK_EXCEPT) \
-	  || { echo "== release 1.3 frozen exceptions FAILED"; status=1; }; \
-	echo "== release 1.3 sign-off"; \
-	signoff run $(BANK_CONFIG) -j $(THREADS) --out $(BANK_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	echo "== release 1.3 check-views"; \
-	$(BANK_CHECK_MAKE) check-views SIGNOFF_OUT=$(BANK_SIGNOFF_OUT) VIEWS_CHECK_DIR=$(BANK_DIR)/views_check \
-	  || { echo "== release 1.3 check-views FAILED"; status=1; }; \
-	echo "== release 1.3 port arcs against release 1.1"; \
-	$(MAKE) --no-print-directory bank-models -o $(BANK_PNR_DIR)/dp_bam.gds || { echo "== bank-models FAILED"; status=1; }; \
-	exit $$status
-
-bank-views: bank-gds
-	$(BANK_CHECK_MAKE) views
-
-# The README's picture, drawn from the release 1.3 layout
-bank-picture: bank-gds
-	$(BANK_CHECK_MAKE) picture
-
-bank-bench: bank-tree
-	signoff run $(BANK_CONFIG) --only lock,design,bench --out build/signoff_bank_bench
-
-# The frozen exceptions of release 1.3 are the cells that its stage added or
-# removed. This target writes them into its configuration, and bank-signoff
-# fails where the committed list differs.
-bank-except: bank-eco
-	$(PYTHON) scripts/frozen_except.py $(BANK_CONFIG) $(BANK_EXCEPT)
-
-# Port arcs of release 1.3's SS and FF timing models against release 1.1's.
-# The port paths are not touched, so a change of over 1 ps fails unless its
-# cause is written in signoff/dp_bam_bank_arcs.txt.
-bank-models: bank-views eco-views
-	@status=0; \
-	for corner in SS FF; do \
-	  echo "== $$corner"; \
-	  $(PYTHON) scripts/compare_models.py $(ECO_DIR)/views/dp_bam_$$corner.lib $(BANK_DIR)/views/dp_bam_$$corner.lib \
-	    --explained signoff/dp_bam_bank_arcs.txt || status=1; \
-	done; \
-	exit $$status
-
-# Enabled edges of each SRAM bank on the bench's workload run of release 1.1
-# (specification 18.5). It runs in Verilator, the simulator of sign-off's
-# power check, so that it counts the same run.
-BANK_DUTY_DIR := build/bank_duty
-
-bank-duty: eco-tree
-	mkdir -p $(BANK_DUTY_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dp_bam_tb \
-	  -Mdir $(BANK_DUTY_DIR)/obj --build-jobs 4 $(CELL_MODEL) tb/fakeram_256x64.sv \
-	  $(shell $(PYTHON) -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
-	  scripts/bank_duty.sv > $(BANK_DUTY_DIR)/build.log 2>&1 || { tail -20 $(BANK_DUTY_DIR)/build.log; exit 1; }
-	$(BANK_DUTY_DIR)/obj/Vdp_bam_tb +test=workload +period_ns=1.0 > $(BANK_DUTY_DIR)/workload.log 2>&1
-	grep -q '^BENCH PASS' $(BANK_DUTY_DIR)/workload.log
-	test $$(grep -c '^BANK_DUTY' $(BANK_DUTY_DIR)/workload.log) -eq 2
-	grep '^BANK_DUTY' $(BANK_DUTY_DIR)/workload.log
 
 # Hand-off views read back as chip integration would, after the sign-off run,
 # whose figures are printed beside the views' own for information
@@ -248,14 +122,12 @@ picture: $(PNR_DIR)/dp_bam.final.def
 	convert build/picture/dp_bam_route.png -colors 64 PNG8:doc/img/dp_bam_route.png
 	ls -l doc/img/dp_bam_route.png
 
-# Checksums of the routed DEF and GDS of releases 1.0, 1.1, 1.3, the grade
-# and both derivatives, to show that a change outside the layout
+# Checksums of the routed DEF and GDS of the block, the grade and both
+# derivatives, to show that a change outside the layout
 # leaves the layouts byte-equal. The GDS digest is also given with its write
 # dates zeroed. The layouts are not
 # prerequisites, so that the target never starts the layout flow.
 LAYOUT_DIGEST_FILES = $(PNR_DIR)/dp_bam.final.def $(PNR_DIR)/dp_bam.gds \
-                      $(ECO_PNR_DIR)/dp_bam.final.def $(ECO_PNR_DIR)/dp_bam.gds \
-                      $(BANK_PNR_DIR)/dp_bam.final.def $(BANK_PNR_DIR)/dp_bam.gds \
                       $(FAST_PNR_DIR)/dp_bam.final.def $(FAST_PNR_DIR)/dp_bam.gds \
                       $(WIDE_PNR_DIR)/dp_bam.final.def $(WIDE_PNR_DIR)/dp_bam.gds \
                       $(COMPACT_PNR_DIR)/dp_bam.final.def $(COMPACT_PNR_DIR)/dp_bam.gds
@@ -267,8 +139,8 @@ layout-digest:
 # 1.2 GHz grade
 # ----------------------------------------------------------------------------
 
-# The grade starts from release 1.3's RTL with both patches, in a copy of its
-# own, with core_clk at 0.833 ns.
+# The grade builds the block's RTL, in a copy of its own, with core_clk at
+# 0.833 ns.
 FAST_DIR    ?= build/fast
 FAST_CONFIG := signoff/dp_bam_fast.toml
 FAST_TREE   := $(FAST_DIR)/tree
@@ -277,11 +149,9 @@ FAST_PERIOD := 0.833
 
 fast-tree: $(FAST_DESIGN)
 
-$(FAST_DESIGN): constraints/fast/func.sdc eco/counted_beats.patch eco/bank_clock_gating.patch design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/eco_design.py
+$(FAST_DESIGN): constraints/fast/func.sdc design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/eco_design.py
 	rm -rf $(FAST_TREE) && mkdir -p $(FAST_TREE)
 	cp -r rtl tb design.json $(FAST_TREE)/
-	patch -d $(FAST_TREE) -p1 --quiet --no-backup-if-mismatch < eco/counted_beats.patch
-	patch -d $(FAST_TREE) -p1 --quiet --no-backup-if-mismatch < eco/bank_clock_gating.patch
 	$(PYTHON) scripts/eco_design.py $(FAST_TREE) --period core_clk=$(FAST_PERIOD) --sdc constraints/fast/func.sdc > $@.part
 	mv $@.part $@
 
@@ -317,7 +187,7 @@ fast-signoff: fast-gds fast-synth $(FAST_ABSTRACT)
 	  --floorplan $(FAST_PNR_DIR)/dp_bam.floorplan.def --netlist $(FAST_PNR_DIR)/dp_bam.final.v \
 	  --limits signoff/dp_bam_fast.limits.toml \
 	  || { echo "== 1.2 GHz grade check-floorplan FAILED"; status=1; }; \
-	echo "== 1.2 GHz grade pins and macros against release 1.3"; \
+	echo "== 1.2 GHz grade pins and macros against the block"; \
 	$(MAKE) --no-print-directory fast-abstract || { echo "== fast-abstract FAILED"; status=1; }; \
 	echo "== 1.2 GHz grade equivalence"; \
 	$(MAKE) --no-print-directory fast-equiv || { echo "== 1.2 GHz grade equiv FAILED"; status=1; }; \
@@ -329,7 +199,7 @@ fast-signoff: fast-gds fast-synth $(FAST_ABSTRACT)
 	echo "== 1.2 GHz grade check-views"; \
 	$(FAST_CHECK_MAKE) check-views SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) VIEWS_CHECK_DIR=$(FAST_DIR)/views_check \
 	  || { echo "== 1.2 GHz grade check-views FAILED"; status=1; }; \
-	echo "== 1.2 GHz grade port arcs against release 1.3"; \
+	echo "== 1.2 GHz grade port arcs against the block"; \
 	$(MAKE) --no-print-directory fast-models -o $(FAST_PNR_DIR)/dp_bam.gds || { echo "== fast-models FAILED"; status=1; }; \
 	exit $$status
 
@@ -345,22 +215,22 @@ fast-picture: fast-gds
 	ls -l doc/img/dp_bam_fast_route.png
 
 # Every signal pin of the grade's abstract at the layer, rectangle and order
-# of release 1.3's, and every macro at its place and orientation.
+# of the block's, and every macro at its place and orientation.
 fast-abstract: $(FAST_ABSTRACT)
 	$(FAST_CHECK_MAKE) $(FAST_VIEWS_DIR)/dp_bam.lef
 	$(PYTHON) scripts/compare_abstract.py $(FAST_ABSTRACT) $(FAST_VIEWS_DIR)/dp_bam.lef \
-	  --release-def $(BANK_PNR_DIR)/dp_bam.final.def --grade-def $(FAST_PNR_DIR)/dp_bam.final.def
+	  --release-def $(BLOCK_PNR_DIR)/dp_bam.final.def --grade-def $(FAST_PNR_DIR)/dp_bam.final.def
 
-# Port arcs of the grade's SS and FF timing models against release 1.3's,
+# Port arcs of the grade's SS and FF timing models against the block's,
 # for the integration notes. The grade has a new tree and layout, so every
 # arc may change, and the tables' index points with it: this reads the
-# grade's tables at release 1.3's points, lists the changes by kind of arc
+# grade's tables at the block's points, lists the changes by kind of arc
 # and fails only where a model can't be read or an arc is missing.
-fast-models: fast-views bank-views
+fast-models: fast-views views
 	@set -o pipefail; status=0; \
 	for corner in SS FF; do \
 	  echo "== $$corner"; \
-	  $(PYTHON) scripts/compare_models.py $(BANK_DIR)/views/dp_bam_$$corner.lib $(FAST_VIEWS_DIR)/dp_bam_$$corner.lib \
+	  $(PYTHON) scripts/compare_models.py $(BLOCK_VIEWS_DIR)/dp_bam_$$corner.lib $(FAST_VIEWS_DIR)/dp_bam_$$corner.lib \
 	    --list-only --top 40 | tee $(FAST_DIR)/models_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
@@ -369,17 +239,17 @@ fast-models: fast-views bank-views
 fast-early: fast-place
 	signoff run $(FAST_CONFIG) --early $(FAST_PNR_DIR)/dp_bam.place.def -j $(EARLY_JOBS) --out build/signoff_fast_early
 
-# Setup slack of release 1.3's routed design by path class, moved to the
+# Setup slack of the block's routed design by path class, moved to the
 # grade's period, from the timing facts of its sign-off run; and its worst
 # SRAM read and write paths on the same parasitics. The sign-off run is not a
 # prerequisite, so that the target never starts it.
-BANK_SIGNOFF_DIR ?= build/signoff/dp_bam_bank
+BLOCK_SIGNOFF_DIR ?= build/signoff/dp_bam
 
 path-budget:
 	mkdir -p $(FAST_DIR)
-	$(PYTHON) scripts/path_budget.py $(BANK_SIGNOFF_DIR)/timing/func/SS/sta.tsv \
+	$(PYTHON) scripts/path_budget.py $(BLOCK_SIGNOFF_DIR)/timing/func/SS/sta.tsv \
 	  --from-limits signoff/dp_bam.limits.toml --to-limits signoff/dp_bam_fast.limits.toml | tee $(FAST_DIR)/path_budget.rpt
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BANK_PNR_DIR)/dp_bam.final.def LAYOUT_SPEF=$(BANK_SIGNOFF_DIR)/parasitics/SS.spef \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BLOCK_PNR_DIR)/dp_bam.final.def LAYOUT_SPEF=$(BLOCK_SIGNOFF_DIR)/parasitics/SS.spef \
 	  openroad -no_splash -exit -threads 4 scripts/sram_paths.tcl > $(FAST_DIR)/sram_paths.log 2>&1 \
 	  || { tail -5 $(FAST_DIR)/sram_paths.log; exit 1; }
 	grep -E '^(SRAM|Startpoint|Endpoint|.*slack)' $(FAST_DIR)/sram_paths.log | tee $(FAST_DIR)/sram_paths.rpt
@@ -400,14 +270,13 @@ fast-place-report: fast-place
 # Wide-memory derivative
 # ----------------------------------------------------------------------------
 
-# The derivative starts from release 1.3's RTL with both patches and a third
-# that builds each bank on one 256x128 macro, in a copy of its own, with
-# core_clk at 1.0 ns.
+# The derivative builds the block's RTL with a patch that builds each bank on
+# one 256x128 macro, in a copy of its own, with core_clk at 1.0 ns.
 WIDE_DIR    ?= build/wide
 WIDE_CONFIG := signoff/dp_bam_wide.toml
 WIDE_TREE   := $(WIDE_DIR)/tree
 WIDE_DESIGN := $(WIDE_DIR)/design.json
-WIDE_PATCHES := eco/counted_beats.patch eco/bank_clock_gating.patch eco/wide_memory.patch
+WIDE_PATCHES := eco/wide_memory.patch
 
 wide-tree: $(WIDE_DESIGN)
 
@@ -455,7 +324,7 @@ wide-signoff: wide-gds wide-synth $(WIDE_ABSTRACT)
 	  --floorplan $(WIDE_PNR_DIR)/dp_bam.floorplan.def --netlist $(WIDE_PNR_DIR)/dp_bam.final.v \
 	  --limits signoff/dp_bam_wide.limits.toml $(WIDE_FLOORPLAN_OPTIONS) \
 	  || { echo "== wide-memory derivative check-floorplan FAILED"; status=1; }; \
-	echo "== wide-memory derivative pins against release 1.3"; \
+	echo "== wide-memory derivative pins against the block"; \
 	$(MAKE) --no-print-directory wide-abstract || { echo "== wide-abstract FAILED"; status=1; }; \
 	echo "== wide-memory derivative equivalence"; \
 	$(MAKE) --no-print-directory wide-equiv || { echo "== wide-memory derivative equiv FAILED"; status=1; }; \
@@ -467,7 +336,7 @@ wide-signoff: wide-gds wide-synth $(WIDE_ABSTRACT)
 	echo "== wide-memory derivative check-views"; \
 	$(WIDE_CHECK_MAKE) check-views SIGNOFF_OUT=$(WIDE_SIGNOFF_OUT) VIEWS_CHECK_DIR=$(WIDE_DIR)/views_check \
 	  CHECK_VIEWS_OPTIONS="$(WIDE_VIEWS_OPTIONS)" || { echo "== wide-memory derivative check-views FAILED"; status=1; }; \
-	echo "== wide-memory derivative port arcs against release 1.3"; \
+	echo "== wide-memory derivative port arcs against the block"; \
 	$(MAKE) --no-print-directory wide-models -o $(WIDE_PNR_DIR)/dp_bam.gds || { echo "== wide-models FAILED"; status=1; }; \
 	exit $$status
 
@@ -484,19 +353,19 @@ wide-picture: wide-gds
 	ls -l doc/img/dp_bam_wide_route.png
 
 # Every signal pin of the derivative's abstract at the layer, rectangle and
-# order of release 1.3's. The macros differ, so only the pins are compared.
+# order of the block's. The macros differ, so only the pins are compared.
 wide-abstract: $(WIDE_ABSTRACT)
 	$(WIDE_CHECK_MAKE) $(WIDE_VIEWS_DIR)/dp_bam.lef
 	$(PYTHON) scripts/compare_abstract.py $(WIDE_ABSTRACT) $(WIDE_VIEWS_DIR)/dp_bam.lef
 
-# Port arcs of the derivative's SS and FF timing models against release
-# 1.3's, for the integration notes: listed by kind of arc, failing only where
+# Port arcs of the derivative's SS and FF timing models against the
+# block's, for the integration notes: listed by kind of arc, failing only where
 # a model can't be read or an arc is missing.
-wide-models: wide-views bank-views
+wide-models: wide-views views
 	@set -o pipefail; status=0; \
 	for corner in SS FF; do \
 	  echo "== $$corner"; \
-	  $(PYTHON) scripts/compare_models.py $(BANK_DIR)/views/dp_bam_$$corner.lib $(WIDE_VIEWS_DIR)/dp_bam_$$corner.lib \
+	  $(PYTHON) scripts/compare_models.py $(BLOCK_VIEWS_DIR)/dp_bam_$$corner.lib $(WIDE_VIEWS_DIR)/dp_bam_$$corner.lib \
 	    --list-only --top 40 | tee $(WIDE_DIR)/models_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
@@ -524,7 +393,7 @@ wide-place-report: wide-place
 # Compact derivative
 # ----------------------------------------------------------------------------
 
-# Release 1.6's design, RTL and patches unchanged, in an outline of its own
+# The wide-memory derivative's design, RTL and patch unchanged, in an outline of its own
 # at 65% starting utilization, with release 1.6's pins scaled to its edges.
 COMPACT_CONFIG      := signoff/dp_bam_compact.toml
 COMPACT_LIMITS      := signoff/dp_bam_compact.limits.toml

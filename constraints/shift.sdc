@@ -28,13 +28,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # whole of the shift.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Shift holds every flop on its scan input and every clock gate open. A layout
-# run may set ::scan_enable_free to leave scan_en switching, because a clock
-# gate whose test enable is held at 1 passes no edge in the layout timer and
-# its flops would get no hold repair there.
-if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# scan_en is left free. A clock gate whose test enable is held at 1 passes no
+# rising edge in the timer, and the flops behind every gate would go untimed.
+# Shift paths are timed through the scan inputs with scan_en switching.
 
 source [file join [file dirname [info script]] common.sdc]
 

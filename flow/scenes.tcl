@@ -12,11 +12,7 @@ proc read_libraries {} {
   }
 }
 
-# A clock gate whose test enable is held at 1 passes no edge in the timer, so
-# scan enable is left free in both modes and the gated flops keep their hold
-# repair.
 proc read_modes {} {
-  set ::scan_enable_free 1
   read_sdc -mode func  $::sdc_file
   read_sdc -mode shift [file join [file dirname $::sdc_file] shift.sdc]
 

@@ -222,8 +222,10 @@ set tunnel_gate_offset 2.16
 # ps, each reached through pads on a branch that feeds it alone (none here)
 set planned_gate_insertion    {}
 
-# Drive of the SRAM bank clock gates, where the RTL has them (none here)
-set bank_gate_cell    ""
+# Drive of the SRAM bank clock gates, which the RTL places at the wrapper's
+# drive, with the clock cells' threshold voltage (dp_bam block specification,
+# section 18.7)
+set bank_gate_cell    ICGx8DC_ASAP7_75t_L
 
 # Buffer at the pin of each clock port other than core_clk (none here)
 set clock_port_buffer ""

@@ -2,19 +2,6 @@ name,figure,value
 dp_bam,bench_link_words_pct,100
 dp_bam,bench_window_end_ns,5417
 dp_bam,bench_window_start_ns,1417
-dp_bam,cell_area_um2,5751.47
-dp_bam,core_area_um2,20451.2
-dp_bam,die_area_um2,21082.3
-dp_bam,excepted_endpoints,12719
-dp_bam,exceptions,21
-dp_bam,hold_slack_ns,0.009943
-dp_bam,max_delays_ns,13.8
-dp_bam,period_ns,1
-dp_bam,power_mw,42.4728
-dp_bam,setup_slack_ns,0.166324
-dp_bam,synth_cells,32564
-dp_bam,timed_endpoints,35833
-dp_bam,wire_length_um,218363
 dp_bam_bank,bench_link_words_pct,100
 dp_bam_bank,bench_window_end_ns,5417
 dp_bam_bank,bench_window_start_ns,1417

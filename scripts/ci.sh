@@ -59,8 +59,6 @@ together() {
 step "reference model"      make model-test
 step "RTL lint"             make lint
 together "sign-off function"              "make bench" \
-         "release 1.1 bench"              "make eco-bench" \
-         "release 1.3 bench"              "make bank-bench" \
          "1.2 GHz grade bench"            "make fast-bench" \
          "wide-memory derivative bench"   "make wide-bench"
 step "synthesis"            make synth

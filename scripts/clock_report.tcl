@@ -56,11 +56,7 @@ if {[catch {read_def $layout_file} message]} {
   fail "cannot read $layout_file: $message"
 }
 
-# Shift is read with scan_en left free, as the layout flow reads it. Held at
-# 1, it stops every rising edge at the clock gates in the timer, and the
-# registers that launch the enables would have no clock.
 set ::clock_tree_built 1
-set ::scan_enable_free 1
 foreach mode {func shift} {
   read_sdc -mode $mode $constraints_dir/$mode.sdc
 }

@@ -15,11 +15,8 @@ if {![file readable $layout_file]} {
 read_libraries
 read_db $layout_file
 
-# Both modes are read as the layout flow reads them, with scan_en free, since
-# a clock gate whose test enable is held at 1 passes no rising edge in the
-# timer.
+# scan_en is left free in both modes, as in shift.
 set ::clock_tree_built 1
-set ::scan_enable_free 1
 read_sdc -mode func  $sdc_file
 read_sdc -mode shift [file join [file dirname $sdc_file] shift.sdc]
 unset_case_analysis [get_ports scan_en]

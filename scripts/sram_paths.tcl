@@ -21,7 +21,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $layout_file
 set ::clock_tree_built 1
-set ::scan_enable_free 1
 read_sdc -mode func $repo_dir/constraints/func.sdc
 define_scene SS_func -mode func -liberty [concat $slow_libs $macro_libs]
 read_spef $spef_file
