@@ -23,6 +23,8 @@ module bam_credit (
   output logic [9:0]  outstanding0,
   output logic [9:0]  outstanding1,
   output logic [1:0]  path_enabled,
+  output logic [10:0] path_hopid0,
+  output logic [10:0] path_hopid1,
   output logic        credit_active
 );
 
@@ -45,12 +47,17 @@ module bam_credit (
   assign hopid[1] = hopid1;
 
   path_state_t state       [2];
+  logic [10:0] path_hopid  [2];
   logic [9:0]  outstanding [2];
   logic [9:0]  pending     [2];
   logic [9:0]  grant       [2];
   logic [1:0]  request;
   logic [1:0]  sent;
   logic [1:0]  path_busy;
+  logic [1:0]  idle;
+  logic [1:0]  open_request;
+  logic [1:0]  clash;
+  logic [1:0]  opening;
 
   // --------------------------------------------------------------------------
   // Input register (R1)
@@ -78,11 +85,28 @@ module bam_credit (
   end
 
   // --------------------------------------------------------------------------
+  // Path opening
+  // --------------------------------------------------------------------------
+
+  // A path opens only while no other non-idle path holds its HopID, so that
+  // the switch's count for a HopID covers one buffer. When both would open on
+  // one HopID on the same edge, path 0 opens and path 1 waits.
+  for (genvar n = 0; n < 2; n++) begin : g_request
+    assign idle[n] = state[n] == PATH_IDLE;
+    assign open_request[n] = idle[n] & enable_sampled[n] & ~packet_open[n];
+  end
+
+  assign clash[0] = ~idle[1] & path_hopid[1] == hopid[0];
+  assign clash[1] = idle[0] ? open_request[0] & hopid[0] == hopid[1] : path_hopid[0] == hopid[1];
+  assign opening = open_request & ~clash;
+
+  // --------------------------------------------------------------------------
   // Path counters (R2)
   // --------------------------------------------------------------------------
 
   for (genvar n = 0; n < 2; n++) begin : g_path
     logic       open;
+    logic       hopid_changed;
     logic       within_limit;
     logic       below_limit;
     logic       return_credit;
@@ -94,6 +118,7 @@ module bam_credit (
     logic [4:0] guard_count;
 
     assign open = state[n] == PATH_OPEN;
+    assign hopid_changed = hopid[n] != path_hopid[n];
     assign within_limit = outstanding[n] <= limit[n];
     assign below_limit = outstanding[n] < limit[n];
     assign return_credit = open & read_sampled[n] & within_limit;
@@ -108,12 +133,14 @@ module bam_credit (
       end else begin
         case (state[n])
           PATH_IDLE: begin
-            if (enable_sampled[n] & ~packet_open[n]) begin
+            if (opening[n]) begin
               state[n] <= PATH_OPEN;
             end
           end
           PATH_OPEN: begin
-            if (~enable_sampled[n]) begin
+            // A new HopID closes the path like a disable, so that the
+            // switch's credits on the old HopID are cleared.
+            if (~enable_sampled[n] | hopid_changed) begin
               state[n] <= PATH_CLEAR;
             end
           end
@@ -133,6 +160,15 @@ module bam_credit (
             end
           end
         endcase
+      end
+    end
+
+    // HopID of the path, held until it opens again
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        path_hopid[n] <= '0;
+      end else if (opening[n]) begin
+        path_hopid[n] <= hopid[n];
       end
     end
 
@@ -188,6 +224,8 @@ module bam_credit (
 
   assign outstanding0 = outstanding[0];
   assign outstanding1 = outstanding[1];
+  assign path_hopid0 = path_hopid[0];
+  assign path_hopid1 = path_hopid[1];
 
   // --------------------------------------------------------------------------
   // Credit beat register (R3)
@@ -211,7 +249,7 @@ module bam_credit (
       sw_crd_valid <= |request;
       if (|request) begin
         last_path <= chosen_path;
-        sw_crd_hopid <= hopid[chosen_path];
+        sw_crd_hopid <= path_hopid[chosen_path];
         sw_crd_count <= state[chosen_path] == PATH_CLEAR ? 10'd0 : pending[chosen_path];
       end
     end

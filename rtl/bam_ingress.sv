@@ -115,9 +115,9 @@ module bam_ingress (
   assign header_good = header_beat & header_crc_ok;
   assign payload_beat = header_valid & ~header_sop;
 
-  // tunnel 0 wins a shared HopID
+  // open paths never share a HopID
   assign wake[0] = header_good & hit0;
-  assign wake[1] = header_good & hit1 & ~hit0;
+  assign wake[1] = header_good & hit1;
   assign header_accepted = wake[0] | wake[1];
 
   // --------------------------------------------------------------------------

@@ -76,6 +76,8 @@ module dp_bam #(
   logic [10:0]  hopid0;
   logic [10:0]  hopid1;
   logic [1:0]   path_enabled;
+  logic [10:0]  path_hopid0;
+  logic [10:0]  path_hopid1;
   logic [1:0]   write_valid;
   logic [127:0] write_data;
   logic         write_first;
@@ -181,8 +183,9 @@ module dp_bam #(
   // Ingress region
   // --------------------------------------------------------------------------
 
-  // A tunnel takes beats only while its path is open in the credit unit, so
-  // that beats sent before a path clear never reach a re-advertised buffer.
+  // A tunnel takes beats only while its path is open in the credit unit, and
+  // only on the HopID that the path opened on, so that beats sent before a
+  // path clear never reach a re-advertised buffer.
   logic [1:0] tunnel_accepting;
 
   assign tunnel_accepting = tunnel_enable & path_enabled;
@@ -195,8 +198,8 @@ module dp_bam #(
     .sw_rx_eop      (sw_rx_eop),
     .sw_rx_data     (sw_rx_data),
     .tunnel_enable  (tunnel_accepting),
-    .hopid0         (hopid0),
-    .hopid1         (hopid1),
+    .hopid0         (path_hopid0),
+    .hopid1         (path_hopid1),
     .irq_clear      (irq_clear_ingress),
     .write_valid    (write_valid),
     .write_data     (write_data),
@@ -228,6 +231,8 @@ module dp_bam #(
     .outstanding0  (outstanding0),
     .outstanding1  (outstanding1),
     .path_enabled  (path_enabled),
+    .path_hopid0   (path_hopid0),
+    .path_hopid1   (path_hopid1),
     .credit_active (credit_active)
   );
 
