@@ -150,10 +150,10 @@ other              Stored and read like any packet, with credits flowing. The
 2.4 Dropped packets
 ~~~~~~~~~~~~~~~~~~~
 
-A packet is dropped when its HEC is wrong or its HopID matches no open tunnel.
-TUNn_HOPID counts only while the credit path of tunnel n is open, which takes
-CTRL bit n at 1 and the end of any guard after a path clear (section 3). When
-both tunnels have the same HopID, tunnel 0 takes the packet. The beats of a
+A packet is dropped when its HEC is wrong or its HopID matches no open path.
+The credit path of tunnel n takes the packets of the HopID that it opened on,
+and only while it is open and CTRL bit n is 1 (section 3). No two paths hold
+the same HopID, so at most one tunnel matches a header. The beats of a
 dropped packet are not stored and no credit is returned for them, because its
 HopID cannot be trusted. DROP_PACKETS counts 1, LOST_BEATS counts each of its
 beats, header included, and IRQ_STATUS.DROP is set. The counters change two
@@ -164,16 +164,21 @@ cycles after the beat is decided.
 --------------
 
 A credit beat is presented for one cycle with sw_crd_valid at 1 and carries a
-path (sw_crd_hopid, the tunnel's current TUNn_HOPID) and a count. sw_crd_hopid
+path (sw_crd_hopid, the HopID that the path opened on) and a count. sw_crd_hopid
 and sw_crd_count hold their last value while sw_crd_valid is 0. For each path, L
 is the credit limit and O the outstanding credits, the credits granted to the
 switch and not yet returned or withheld. O includes the beats in the buffer and
 the credits of dropped beats. The rules are listed below.
 
-- Enable. When CTRL bit n goes from 0 to 1, the path of tunnel n opens. On
-  opening, O is set to the buffer occupancy, one beat of L - O credits is sent
-  if that is positive, and O becomes L. Packets for the tunnel are accepted only
-  while its path is open.
+- Enable. While CTRL bit n is 1, the path of tunnel n opens on the HopID in
+  TUNn_HOPID as soon as the other path is closed with its guard ended or holds
+  a different HopID. When both paths could open on the same HopID on one edge,
+  path 0 opens. A waiting tunnel reads as a closed path. Its packets are not
+  accepted, O follows the buffer occupancy in TUNn_CREDITS[9:0], and
+  TUNn_LIMITS shows L and P as the manager computes them. On opening, the path
+  keeps its HopID until it closes, O is set to the buffer occupancy, one beat of
+  L - O credits is sent if that is positive, and O becomes L. Packets for the
+  tunnel are accepted only while its path is open.
 - Return. Each buffer read frees one entry. While O <= L its credit is returned
   and O stays. While O > L, after L has been lowered, it is withheld and O falls
   by 1. Credits already granted are never revoked.
@@ -185,10 +190,15 @@ the credits of dropped beats. The rules are listed below.
   edge that presents sw_crd_valid for that credit, 3 core cycles when only that
   path has a beat due and 4 when both have. The limit is 5.
 - Path clear. When CTRL bit n goes from 1 to 0, the path closes, and one beat
-  with count 0 is sent on it in its turn. Credits pending for the path are
-  discarded. If that beat is presented from edge t, the switch must set its
+  with count 0 is sent on its HopID in its turn. Credits pending for the path
+  are discarded. If that beat is presented from edge t, the switch must set its
   count for the path to 0, and its last beat on the path must be taken no later
   than edge t + 16.
+- HopID change. When TUNn_HOPID differs from the HopID of the open path, the
+  path closes one edge later, with the clear beat on its old HopID, as when
+  CTRL bit n goes to 0. After the guard it opens on the new HopID under the
+  enable rule. Headers judged before the path closes are taken on the old
+  HopID.
 - Closed path. Beats on a closed path are dropped. An open packet of the tunnel
   is closed at once, and its later beats count in LOST_BEATS only. No credit is
   returned, and O follows the buffer occupancy, which TUNn_CREDITS[9:0]
@@ -197,8 +207,10 @@ the credits of dropped beats. The rules are listed below.
 - Core reset. O, pending returns and both buffers are cleared. The switch shares
   core_rst_n and clears its own counts, and no tunnel is enabled after reset.
 
-With these rules the credits held by the switch plus the entries in the buffer
-stay within O, and O stays within 512.
+With these rules at most one path holds any HopID, from its opening to the end
+of its guard. The credits held by the switch for a HopID plus the entries in the
+buffer of the path that holds it stay within that path's O, and O stays within
+512.
 
 -------------
 4 Link output
@@ -334,7 +346,8 @@ changes when a recomputation completes, and P when the re-pacer takes it
 (section 4.2). The buffer occupancy in TUNn_CREDITS is defined in dp_bam block
 specification, section 3.2, and O equals it while the path is closed. A tunnel's
 HopID should be changed only while the tunnel is disabled. A change while it is
-enabled applies from the next header and to later credit beats.
+enabled closes the path and opens it again on the new HopID (section 3), so the
+later beats of a packet open on the tunnel are lost.
 
 --------------------
 7 Requests that meet
@@ -361,6 +374,13 @@ path clear with credits pending           The pending credits are discarded, and
                                           path's next turn in the round robin.
 
 both tunnels enabled or disabled at once  The two paths' beats are sent in the round-robin order.
+
+both tunnels on the same HopID            The path that opens first holds the HopID, path 0 when both open on
+                                          one edge. The other tunnel waits as a closed path until that path
+                                          has closed and its guard has ended, or until the HopIDs differ.
+
+TUNn_HOPID written to an open path        The path closes, clears the old HopID and opens on the new one
+                                          after the guard, once no other path holds it (section 3).
 
 register write during a recomputation     The write is taken and the recomputation restarts, also on the edge
                                           on which it completes, whose result is then discarded. Reads in

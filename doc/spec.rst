@@ -57,8 +57,9 @@ bam_ingress         core_clk, ingress             input register, header registe
                                                   compare, steering, tunnel wake, drop and lost-beat
                                                   counters
 
-bam_credit          core_clk, ingress             credit counters and limits per path, advertisement, path
-                                                  clear, return arbitration, credit beat register
+bam_credit          core_clk, ingress             credit counters and limits per path, HopID of each path,
+                                                  advertisement, path clear, return arbitration, credit
+                                                  beat register
 
 bam_buffer (x2)     core_clk, tunnelN             write register, even and odd bank scheduling, four SRAMs,
                                                   header flags, two-slot read register, occupancy
@@ -287,13 +288,14 @@ sequence below.
 ==============  ====================================================  ==============================
 step            block                                                 switch
 ==============  ====================================================  ==============================
-1 disable       CTRL bit n written 0. The path closes and the         receives the clear beat
-                ingress takes no new packet for the tunnel. An open
-                packet of the tunnel is closed at once, and its
-                later beats count as lost beats. One beat with
-                count 0 (path clear) is presented from edge t with
-                the current TUNn_HOPID, and credits pending for the
-                path are discarded.
+1 disable       CTRL bit n written 0, or TUNn_HOPID changed while     receives the clear beat
+                the path is open. The path closes and the ingress
+                takes no new packet for the tunnel. An open packet
+                of the tunnel is closed at once, and its later
+                beats count as lost beats. One beat with count 0
+                (path clear) is presented from edge t with the
+                HopID that the path opened on, and credits pending
+                for the path are discarded.
 
 2 guard         Edges t + 1 to t + 17. Beats of the path are          sets its count for the path to
                 dropped, because the path is closed. O follows the    0. Its last beat on the path
@@ -303,8 +305,10 @@ step            block                                                 switch
 3 end of guard  No beat of the path is left in the input or header    holds no credit for the path
                 register, and the switch holds no credit for it.
 
-4 enable        CTRL bit n written 1. The path opens no earlier than  adds the advertised credits
-                edge t + 18. On opening, O is the buffer occupancy,
+4 enable        CTRL bit n at 1. The path opens no earlier than edge  adds the advertised credits
+                t + 18, and only while the other path is idle or
+                holds a different HopID. On opening, the path takes
+                the HopID in TUNn_HOPID, O is the buffer occupancy,
                 and L - O is advertised if positive.
 ==============  ====================================================  ==============================
 
@@ -314,6 +318,21 @@ while its path is open, not from the CTRL write. While the path is closed, O
 follows the buffer occupancy, paired with the read flags still in flight so that
 each read is counted once, and TUNn_CREDITS[9:0] shows it. No credit is returned
 while the path is closed.
+
+The switch keeps one count for each HopID, so two paths on one HopID would add
+both grants into one count for the one buffer that takes its packets. Each
+path therefore holds the HopID that it opened on in a register of the credit
+unit, from the opening edge until it opens again. Its credit beats, the clear
+beat included, carry that HopID, and the ingress compares headers against it
+rather than against TUNn_HOPID. A path opens only while the other path is idle,
+that is closed with its guard ended, or holds a different HopID. When both could
+open on one HopID on the same edge, path 0 opens. The other stays idle until the
+condition clears and reads as a closed path. A TUNn_HOPID write to an open path
+is seen on the next edge and closes the path as in step 1, so the clear beat
+goes to the old HopID, and the path opens on the new HopID after the guard by
+the same rule. The change is compared against the held HopID, so the path never
+takes a header or sends a beat on the new HopID before it has closed and
+opened again.
 
 After step 4 the credits held by the switch plus the entries in the buffer equal
 L. The enable's write also starts a recomputation, so L may still be 0 at step
@@ -333,6 +352,11 @@ The protocol keeps the invariants below, which the models of section 15.2 check.
   restart recovers them.
 - Once the guard of a disabled tunnel has ended, the switch holds no credit for
   its path.
+
+The opening rule of section 5.2 adds one invariant, which the models take as
+given. At most one path holds any HopID from its opening to the end of its
+guard, so the switch's count for a HopID covers the buffer of one tunnel only,
+and the switch holds no credit for a HopID that no path holds.
 
 The switch must hold a credit for every beat of a packet before it sends the
 header. A switch that starts a packet short of credits waits inside it for
@@ -1238,8 +1262,10 @@ can drain. It leaves out packets, headers, dropped packets and core resets, and
 it holds one read slot rather than two.
 
 Neither model holds data values, the HEC, the TU timing of the re-pacer or the
-bandwidth manager, which only changes L. Each model was also run with a rule
-broken, as listed below, and each variant fails.
+bandwidth manager, which only changes L. Both give each path a HopID of its own,
+as the opening rule of section 5.2 ensures, and neither holds HopID writes.
+Each model was also run with a rule broken, as listed below, and each variant
+fails.
 
 ==============  ===============  ================================================  ============================
 variant         model            change                                            failing check
