@@ -87,7 +87,8 @@ class Entry:
 
 class Ingress:
     """Steers beats to tunnels. `accepting` is the credit unit's view of the
-    enables, which lags CTRL by the re-enable wait."""
+    enables, which lags CTRL by the re-enable wait, and `hopid` holds the
+    HopID that each path opened on. No two accepting paths share one."""
 
     def __init__(self):
         self.hopid = list(RESET_HOPIDS)
@@ -220,6 +221,7 @@ class CreditPath:
     ctrl: bool = False
     limit: int = 0
     mode: str = OFF
+    hopid: int = 0
     outstanding: int = 0
     counter_in: bool = False
     pending: int = 0
@@ -236,7 +238,10 @@ class CreditBeat:
 
 class CreditUnit:
     """R1 takes the buffer's read_issued flag, R2 updates the counters, R3
-    loads the beat register. `edge` returns the beat presented after it."""
+    loads the beat register. `edge` returns the beat presented after it.
+    A path opens on the HopID given to `edge` and keeps it until it is off
+    again. It opens only while the other path is off or holds another HopID,
+    path 0 first on one edge."""
 
     def __init__(self, clear_wait=CLEAR_WAIT):
         self.clear_wait = clear_wait
@@ -254,10 +259,17 @@ class CreditUnit:
     def accepting(self, tunnel):
         return self.paths[tunnel].mode == ON
 
-    def _turn_on(self, path, occupancy, read_issued):
+    def _clash(self, tunnel, hopid, before):
+        holders = [before[1 - tunnel]]
+        if tunnel == 1:
+            holders.append(self.paths[0])
+        return any(p.mode != OFF and p.hopid == hopid for p in holders)
+
+    def _turn_on(self, path, hopid, occupancy, read_issued):
         # A read flag still ahead of R1 is counted after the enable, so its
         # entry is part of O.
         path.mode = ON
+        path.hopid = hopid
         path.clear_age = None
         path.outstanding = occupancy + int(read_issued)
         if path.limit > path.outstanding:
@@ -279,18 +291,18 @@ class CreditUnit:
             path = self.paths[winner]
             self.round_robin = 1 - winner
             if before[winner].clear_due:
-                self.beat = CreditBeat(winner, hopid[winner], 0)
+                self.beat = CreditBeat(winner, before[winner].hopid, 0)
                 path.clear_due = False
                 path.clear_age = 0
             else:
-                self.beat = CreditBeat(winner, hopid[winner], before[winner].pending)
+                self.beat = CreditBeat(winner, before[winner].hopid, before[winner].pending)
                 path.pending = 0
 
         for tunnel, (path, old) in enumerate(zip(self.paths, before)):
             path.counter_in = bool(read_issued[tunnel])
 
             # counter (R2)
-            if old.mode == ON and old.ctrl:
+            if old.mode == ON and old.ctrl and old.hopid == hopid[tunnel]:
                 returned = False
                 if old.counter_in:
                     if old.outstanding <= old.limit:
@@ -302,20 +314,20 @@ class CreditUnit:
                     path.outstanding = old.limit
                 path.pending += int(returned)
 
-            # disable: path clear, pending and in-flight returns dropped
+            # disable or new HopID: path clear, pending and in-flight returns dropped
             elif old.mode == ON:
                 path.mode = CLEARING
                 path.clear_due = True
                 path.pending = 0
 
             elif old.mode == OFF:
-                if old.ctrl:
-                    self._turn_on(path, occupancy[tunnel], read_issued[tunnel])
+                if old.ctrl and not self._clash(tunnel, hopid[tunnel], before):
+                    self._turn_on(path, hopid[tunnel], occupancy[tunnel], read_issued[tunnel])
 
             elif old.clear_age is not None:
                 if old.clear_age + 1 >= self.clear_wait:
-                    if old.ctrl:
-                        self._turn_on(path, occupancy[tunnel], read_issued[tunnel])
+                    if old.ctrl and not self._clash(tunnel, hopid[tunnel], before):
+                        self._turn_on(path, hopid[tunnel], occupancy[tunnel], read_issued[tunnel])
                     else:
                         path.mode = OFF
                         path.clear_age = None
@@ -415,10 +427,13 @@ def link_words(entries, pace_limit=TU_WORDS, words_per_tu=TU_WORDS,
 # ----------------------------------------------------------------------------
 
 def steer(beats, enabled=(True, True), hopid=RESET_HOPIDS):
-    """Entries stored a tunnel, and the ingress counters."""
+    """Entries stored a tunnel, and the ingress counters. Tunnels enabled
+    together on one HopID open path 0 only, and tunnel 1 waits."""
     ingress = Ingress()
     ingress.hopid = list(hopid)
     ingress.accepting = list(enabled)
+    if all(enabled) and hopid[0] == hopid[1]:
+        ingress.accepting[1] = False
     stored = [[] for _ in range(TUNNELS)]
     for beat in beats:
         taken = ingress.beat(beat)

@@ -191,6 +191,49 @@ def test_reenable_counts_read_ahead_of_r1():
     beats = run(unit, 4)
     assert sum(b.count for b in beats if b) == 3
 
+def switch_counts(unit, edges, hopid, counts=None):
+    """Credits per HopID as the switch adds them, a clear setting 0."""
+    counts = {} if counts is None else counts
+    for _ in range(edges):
+        beat = unit.edge([False, False], (0, 0), hopid)
+        if beat is not None:
+            counts[beat.hopid] = counts.get(beat.hopid, 0) + beat.count if beat.count else 0
+    return counts
+
+
+def test_shared_hopid_opens_path_0_and_path_1_waits():
+    unit = m.CreditUnit()
+    for n in range(2):
+        unit.set_limit(n, 282)
+        unit.set_ctrl(n, True)
+    counts = switch_counts(unit, 40, (8, 8))
+    assert counts == {8: 282}
+    assert unit.accepting(0) and not unit.accepting(1)
+    assert unit.paths[1].outstanding == 0
+    unit.set_ctrl(0, False)
+    counts = switch_counts(unit, m.CLEAR_WAIT + 4, (8, 8), counts)
+    assert counts == {8: 282}
+    assert unit.accepting(1) and unit.paths[1].hopid == 8
+
+
+def test_hopid_change_clears_old_hopid_and_reopens():
+    unit = enabled_unit()
+    beats = [unit.edge([False, False], (0, 0), (10, 9)) for _ in range(m.CLEAR_WAIT + 3)]
+    sent = [(b.tunnel, b.hopid, b.count) for b in beats if b]
+    assert sent == [(0, 8, 0), (0, 10, 4)]
+    assert unit.paths[0].hopid == 10
+
+
+def test_hopid_change_onto_held_hopid_waits():
+    unit = enabled_unit()
+    counts = switch_counts(unit, 40, (9, 9), {8: 4, 9: 4})
+    assert counts == {8: 0, 9: 4}
+    assert not unit.accepting(0)
+    unit.set_ctrl(1, False)
+    counts = switch_counts(unit, m.CLEAR_WAIT + 4, (9, 9), counts)
+    assert counts == {8: 0, 9: 4}
+    assert unit.accepting(0) and unit.paths[0].hopid == 9
+
 # ----------------------------------------------------------------------------
 # Re-pacer and link stream
 # ----------------------------------------------------------------------------
