@@ -184,8 +184,9 @@ the credits of dropped beats. The rules are listed below.
   by 1. Credits already granted are never revoked.
 - Raised limit. When L rises above O, L - O credits are sent and O becomes L.
 - Beats. At most one beat is presented per cycle, and it carries all credits
-  pending for its path, up to 512. When both paths have a beat due, their beats
-  alternate, path 0 first after reset.
+  pending for its path, up to 512. The round robin turns after every beat, so
+  when both paths have a beat due, the path that did not send the last beat
+  goes first. Path 0 goes first after reset.
 - Latency. From the edge on which the buffer issues the SRAM read command to the
   edge that presents sw_crd_valid for that credit, 3 core cycles when only that
   path has a beat due and 4 when both have. The limit is 5.
@@ -193,7 +194,8 @@ the credits of dropped beats. The rules are listed below.
   with count 0 is sent on its HopID in its turn. Credits pending for the path
   are discarded. If that beat is presented from edge t, the switch must set its
   count for the path to 0, and its last beat on the path must be taken no later
-  than edge t + 16.
+  than edge t + 16. A CTRL bit that falls before its path has opened sends no
+  beat.
 - HopID change. When TUNn_HOPID differs from the HopID of the open path, the
   path closes one edge later, with the clear beat on its old HopID, as when
   CTRL bit n goes to 0. After the guard it opens on the new HopID under the
@@ -246,7 +248,9 @@ The re-pacer forms the stream from transfer units (TU) under the rules below.
   holds a word, the re-pacer waits for it. The TU keeps its length.
 - A new P is first sampled into the re-pacer, which takes one cycle. It is then
   taken at the end of a TU, or in any cycle while the re-pacer is not streaming
-  or is stopped by a link reset. The P in use is 0 after reset.
+  or is stopped by a link reset. The P in use is 0 after reset. A P computed
+  while an earlier one still waits for its TU boundary is offered once that
+  one is taken, and is taken at the next boundary.
 - A clock-sync setting applies from the first TU boundary after every data word
   ahead of the packet has been sent. A second clock-sync packet before that
   boundary replaces the pending setting.
@@ -292,11 +296,13 @@ The registers are reached as an AHB-Lite slave under the rules below.
   ahb_hready and ahb_htrans[1] are 1. SEQ is handled like NONSEQ, and IDLE and
   BUSY get an OKAY without wait states.
 - A transfer with ahb_hsize other than 3'b010 or with ahb_haddr[1:0] other than
-  0 gets ERROR and has no effect. ERROR takes two cycles, the first with
-  ahb_hreadyout low.
+  0 gets ERROR at once, with no wait state, and has no effect. ERROR takes
+  two cycles, the first with ahb_hreadyout low.
 - Transfers are served with wait states while the request crosses into core_clk
-  and back. A normal transfer takes 5, the first transfer after hresetn up to
-  14, and none more than 16.
+  and back. A normal transfer takes 4 to 6 wait states by the ratio and phase
+  of the clocks (4 or 5 at 250 MHz and 1.0 GHz), the first transfer after
+  hresetn up to 14, and none more than 16. ahb_hreadyout is 1 whenever no
+  transfer of the slave is in its data phase.
 - ahb_hrdata changes only on a read answered OKAY. It is left unchanged by
   ERROR and by a write, and it is 0 after hresetn.
 - Offsets with no register read 0 and ignore writes, with OKAY. Writes to

@@ -173,7 +173,10 @@ read from the edge after its SRAM write.
 
 The occupancy counts the entries written to the SRAM that have not yet had their
 read command. The beat in the write register and the up to two entries in the
-read slots are not counted, and neither is shown in TUNn_CREDITS. The counter
+read slots are not counted, nor the up to two video entries in the re-pacer's
+gearbox, with the headers and other packets that it has discarded, which it
+takes also while no data word is due. None of them is shown in TUNn_CREDITS.
+The counter
 runs from 0 to 512 and takes 10 bits.
 
 3.3 Link FIFO depth

@@ -77,7 +77,7 @@ reason = "single-bit toggle request and acknowledge of the AHB handshake, link-r
 [[crossing]]
 scheme = "qualified"
 from   = ["g_tunnel[*].u_link_fifo.words"]
-reason = "FIFO words are written a cycle before the write pointer moves and are read only when the synchronised write pointer shows them"
+reason = "FIFO words are written on the edge that moves the write pointer and are read one link clock after the synchronised pointer shows them, at least two link periods later"
 
 [[crossing]]
 scheme = "qualified"
