@@ -48,7 +48,9 @@
       "+test=reset_ahb",
       "+test=registers",
       "+test=errors",
-      "+test=credit_fault"
+      "+test=credit_fault",
+      "+test=shared_hopid",
+      "+test=shared_hopid_join"
     ]
   },
   "macros": ["fakeram_256x64"],
