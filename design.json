@@ -50,7 +50,8 @@
       "+test=errors",
       "+test=credit_fault",
       "+test=shared_hopid",
-      "+test=shared_hopid_join"
+      "+test=shared_hopid_join",
+      "+test=link_gaps"
     ]
   },
   "macros": ["fakeram_256x64"],
