@@ -9,6 +9,7 @@ module bam_link_fifo #(
   input  logic        write,
   input  logic [71:0] write_word,
   output logic        full,
+  output logic [5:0]  level,
   input  logic        read_clk,
   input  logic        read_reset,
   output logic [63:0] tx_data,
@@ -48,16 +49,31 @@ module bam_link_fifo #(
     end
   end
 
+  // Level as the writer sees it. The synchronized read pointer lags, so the
+  // level can only overstate the words that the read side still holds.
+  logic [ADDRESS_BITS:0] read_binary_synced;
+  logic [ADDRESS_BITS:0] level_next;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index <= ADDRESS_BITS; bit_index++) begin
+      read_binary_synced[bit_index] = ^(read_gray_synced >> bit_index);
+    end
+  end
+
+  assign level_next = write_binary_next - read_binary_synced;
+
   // Full stays asserted during reset, so no word is taken then
   always_ff @(posedge write_clk) begin
     if (write_reset) begin
       write_binary <= '0;
       write_gray   <= '0;
       full         <= 1'b1;
+      level        <= '0;
     end else begin
       write_binary <= write_binary_next;
       write_gray   <= write_gray_next;
       full         <= write_gray_next == full_pattern;
+      level        <= 6'(level_next);
     end
   end
 

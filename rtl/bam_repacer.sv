@@ -15,6 +15,7 @@ module bam_repacer (
   input  logic [6:0]   pace_limit,
   input  logic         pace_req,
   input  logic         fifo_full,
+  input  logic [5:0]   fifo_level,
   input  logic         irq_clear,
   output logic         entry_ready,
   output logic         pace_ack,
@@ -32,6 +33,10 @@ module bam_repacer (
   localparam logic [6:0] TU_WORDS       = 7'd64;
   localparam logic [7:0] FILL_RESET     = 8'hBC;
   localparam logic [8:0] IDLE_TIMEOUT   = 9'd256;
+  // At 405 MHz the link can read four words that the level does not yet
+  // show before a fill decided now reaches it. Five keep it fed, six leave
+  // one word spare.
+  localparam logic [6:0] LINK_RESERVE   = 7'd6;
 
   typedef enum logic [1:0] {
     PACKET_DISCARD,
@@ -284,10 +289,29 @@ module bam_repacer (
   assign out_taken  = fifo_write & ~fifo_full;
   assign out_free   = ~out_valid | ~fifo_full;
 
-  // A due data word goes out as fill and counts as an underrun only when the
-  // whole buffer is empty. While it holds entries, even ones held back by a
-  // bank conflict or still being stripped, the slot waits instead.
-  assign load          = streaming & ~link_reset & out_free & (~data_part | word_ready | ~buffer_active);
+  // Link reserve
+  logic       link_low;
+  logic       stream_begun;
+  logic       slot_may_wait;
+
+  // The word in the output register is already on its way into the FIFO
+  assign link_low = ({1'b0, fifo_level} + {6'd0, out_valid}) <= LINK_RESERVE;
+
+  always_ff @(posedge clk) begin
+    if (reset || tu_stopped) begin
+      stream_begun <= 1'b0;
+    end else if (load) begin
+      stream_begun <= 1'b1;
+    end
+  end
+
+  // Before the first word of a stream the link reads nothing, so a due data
+  // word waits while the buffer holds entries. Once the link is reading it
+  // waits only while the FIFO keeps its reserve, and goes out as fill, an
+  // underrun, when the FIFO would otherwise run empty.
+  assign slot_may_wait = stream_begun ? ~link_low : buffer_active;
+
+  assign load          = streaming & ~link_reset & out_free & (~data_part | word_ready | ~slot_may_wait);
   assign load_data     = load & data_part & word_ready;
   assign load_underrun = load & data_part & ~word_ready;
 

@@ -285,6 +285,7 @@ module dp_bam #(
     logic         entry_first;
     logic         entry_ready;
     logic         fifo_full;
+    logic [5:0]   fifo_level;
     logic         fifo_write;
     logic [71:0]  fifo_word;
 
@@ -319,6 +320,7 @@ module dp_bam #(
       .pace_limit     (pace_limit[n]),
       .pace_req       (pace_req[n]),
       .fifo_full      (fifo_full),
+      .fifo_level     (fifo_level),
       .irq_clear      (irq_clear_tunnel[n]),
       .entry_ready    (entry_ready),
       .pace_ack       (pace_ack[n]),
@@ -339,6 +341,7 @@ module dp_bam #(
       .write       (fifo_write),
       .write_word  (fifo_word),
       .full        (fifo_full),
+      .level       (fifo_level),
       .read_clk    (dp_clk[n]),
       .read_reset  (link_read_reset[n]),
       .tx_data     (tx_data[n]),
