@@ -227,11 +227,18 @@ The re-pacer forms the stream from transfer units (TU) under the rules below.
   64 after reset.
 - Data words are taken in order from the video payload, and each is sent exactly
   once.
-- A data word that is due becomes a fill word only when the whole buffer is
-  empty, from the write register through the SRAM, a read in flight and the
-  read slots to the gearbox. TUNn_UNDERRUNS then counts 1 and
-  IRQ_STATUS.UNDERRUNn is set, one cycle after the fill word. While any of them
-  holds a word, the re-pacer waits for it. The TU keeps its length.
+- A due data word that has not reached the re-pacer is waited for only while
+  the link FIFO holds more than 6 words as the core side counts them (section
+  4.3). Otherwise the slot is sent as a fill word. A data slot can therefore
+  become fill while the buffer still holds video, as behind a run of other
+  packets at P = 64.
+- The first word of a stream, and the first after a link reset, is waited for
+  instead while the buffer holds an entry, from the write register through the
+  SRAM, a read in flight and the read slots to the gearbox. It becomes fill
+  when the buffer is empty.
+- A data slot sent as fill is an underrun. TUNn_UNDERRUNS then counts 1 and
+  IRQ_STATUS.UNDERRUNn is set, one cycle after the fill word. The TU keeps its
+  length.
 - A new P is first sampled into the re-pacer, which takes one cycle. It is then
   taken at the end of a TU, or in any cycle while the re-pacer is not streaming
   or is stopped by a link reset. The P in use is 0 after reset.
@@ -254,9 +261,16 @@ The link FIFO holds DEPTH = 32 words, written in core_clk and read in dpN_clk.
 The link side reads a word in each dpN_clk cycle in which the FIFO is not empty
 and presents it with dpN_tx_valid at 1 in the next cycle. dpN_tx_data and
 dpN_tx_k are cleared by the reset and hold their last word while dpN_tx_valid is
-0. While the re-pacer is not streaming it writes nothing, and dpN_tx_valid falls
-once the FIFO has drained. In steady streaming every dpN_clk cycle carries a
-word.
+0. The core side counts the words in the FIFO as its write pointer less the
+synchronized read pointer, plus the word in the re-pacer's output register.
+Because the read pointer arrives late, this count can exceed the words that the
+link side still holds.
+
+From the first word of a stream, and from the first word after a link reset,
+dpN_tx_valid is 1 in every dpN_clk cycle until the stream ends or a link reset
+cuts it. This holds for any legal mix of packet types and idle cycles on the
+switch port and at any DEPTH from 8 to 32. After the stream ends the re-pacer
+writes nothing, and dpN_tx_valid falls once the FIFO has drained.
 
 ---------------------
 5 Lane-adapter inputs

@@ -185,6 +185,37 @@ three core_clk edges. At 405 MHz that round trip spans about 3 + 3 x 0.405 = 4.2
 link cycles. Eight entries therefore keep a word ready in each link cycle, and
 throughput does not depend on DEPTH between 8 and 32.
 
+Once a stream has started, a due data word waits for its entry only while the
+FIFO holds more than a reserve of R = 6 words (dp_bam interface, section 4.2).
+bam_link_fifo registers its level in core_clk from the write pointer and the
+synchronized read pointer, and the re-pacer adds the word in its output
+register. The reserve must cover the link reads that the level does not yet
+show, up to the edge at which a fill decided now can be read. The terms of that
+window at 405 MHz (T_L = 2.469 ns) and 1.0 GHz (T_C = 1.0 ns) are listed below.
+
+========================================================  ========  =======
+term                                                      count     time
+========================================================  ========  =======
+read pointer capture, second stage and level register     3 T_C     3.0 ns
+output register into the FIFO                             1 T_C     1.0 ns
+write pointer capture, second stage and output register   3 T_L     7.4 ns
+window                                                              11.4 ns
+========================================================  ========  =======
+
+A synchronizer stage that resolves late moves its capture to the next edge,
+which the capture terms already allow for. In 11.4 ns the link reads at most
+four words (11.4 / 2.469 = 4.6). Five words keep one for the link, and R = 6
+leaves one word, 2.5 ns, of margin. At the 1.2 GHz grade the window is 10.7 ns
+and holds the same four reads, and slower link clocks read fewer.
+
+Below the reserve every due slot is written in the core cycle it is decided,
+with data or fill, so the FIFO cannot run empty at any DEPTH from 8 to 32. At
+DEPTH 8 a due word can wait only while 7 or 8 words are counted, so a stall of
+the buffer longer than about two link words, such as a run of other packets at
+P = 64, turns data slots into fill where a deeper FIFO would have waited.
+Steady video does not stall the buffer, and its throughput does not depend on
+DEPTH.
+
 DEPTH is a power of two, for the Gray pointers, and is the size lever of the
 block. Each entry holds 72 bits, so going from 16 to 32 entries adds
 2 x 16 x 72 = 2,304 flops. The first synthesis (run 1) gave 22,150 cells at DEPTH 16 and
@@ -450,7 +481,8 @@ step  when              what happens
 7     steps 1 to 6      the re-pacer still sends 32 data words per TU while the narrower
                         link delivers about 25. The buffer absorbs the difference, a few
                         entries per TU. If it runs empty, a fill word takes the data
-                        word's place and an underrun is counted.
+                        word's place once the link FIFO is down to its reserve, and an
+                        underrun is counted.
 ====  ================  ==================================================================
 
 Data words leave the buffer once and in order throughout. The credit limit falls
@@ -680,7 +712,8 @@ and the registers go on working.
   against the credits that the switch holds.
 - After release the re-pacer starts the next TU with the kept word at position
   0, followed by the next words of buffer N in order. If that TU has D = 0, the
-  word waits for the next TU. Settings that wait for a TU boundary apply from
+  word waits for the next TU. The kept word is the first word of the restarted
+  stream, so the FIFO reserve applies from the word after it. Settings that wait for a TU boundary apply from
   this TU.
 - The tunnelN gate is open while the synchronized dpN reset is asserted, and the
   write side of the FIFO resets even when the tunnel was idle.
