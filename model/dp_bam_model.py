@@ -24,6 +24,7 @@ INGRESS_CHECK  = 2             # edges from the input register to the write regi
 CLEAR_WAIT     = SWITCH_STOP + INGRESS_CHECK
 CREDIT_LATENCY = 5
 FILL_K         = 0xFF
+LINK_RESERVE   = 6             # link FIFO words below which a due data word is not waited for
 
 MASK64  = (1 << 64) - 1
 MASK128 = (1 << 128) - 1
@@ -360,6 +361,16 @@ def stream_items(entries):
     return items
 
 
+def due_data_slot(word_ready, link_level, stream_begun, buffer_holds):
+    """'data', 'fill' or 'wait' for a due data slot. link_level is the core's
+    count of link FIFO words, the output register included."""
+    if word_ready:
+        return "data"
+    if stream_begun:
+        return "wait" if link_level > LINK_RESERVE else "fill"
+    return "wait" if buffer_holds else "fill"
+
+
 @dataclass
 class TuResult:
     words: list = field(default_factory=list)
@@ -369,7 +380,8 @@ class TuResult:
 
 def link_words(entries, pace_limit=TU_WORDS, words_per_tu=TU_WORDS,
                fill_code=FILL_RESET, extra_tus=0):
-    """Link words of one tunnel with every entry already in the buffer.
+    """Link words of one tunnel with every entry already in the buffer and
+    delivered ahead of the link, so that only a drained buffer gives fill.
 
     Clock-sync packets are decoded as soon as the words ahead of them have
     been sent, and apply from the next TU boundary. The stream ends with the

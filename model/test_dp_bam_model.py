@@ -227,6 +227,14 @@ def test_clock_sync_zero_and_large_mean_64():
     assert m.clock_sync_settings(0x3A05) == (5, 0x3A)
 
 
+def test_due_slot_waits_only_above_reserve():
+    assert m.due_data_slot(True, 0, True, True) == "data"
+    assert m.due_data_slot(False, m.LINK_RESERVE + 1, True, True) == "wait"
+    assert m.due_data_slot(False, m.LINK_RESERVE, True, True) == "fill"
+    assert m.due_data_slot(False, 0, False, True) == "wait"
+    assert m.due_data_slot(False, 0, False, False) == "fill"
+
+
 def test_checker_accepts_underruns_and_late_pacing_change():
     entries = stored_for(m.video_packet(8, list(range(1, 9))))
     fill = m.fill_word(m.FILL_RESET)
