@@ -12,7 +12,7 @@ EARLY_JOBS ?= 4
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint model model-test bench early check-floorplan ci signoff \
+.PHONY: all lint model model-test bench early check-floorplan ci signoff block-signoff \
         check-views picture regions timing-classes layout-digest fast-tree fast-bench path-budget fast-place-report \
         fast-signoff fast-views fast-picture fast-abstract fast-models fast-early \
         wide-tree wide-bench wide-signoff wide-views wide-picture wide-abstract wide-models wide-early \
@@ -76,9 +76,21 @@ check-floorplan: $(PNR_DIR)/dp_bam.place.def
 SIGNOFF_FLAGS     ?= --record
 SIGNOFF_OUT       ?= build/signoff/dp_bam
 
-signoff: gds synth
+signoff:
 	@status=0; \
 	echo "== block"; \
+	$(MAKE) --no-print-directory block-signoff || status=1; \
+	echo "== 1.2 GHz grade"; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	echo "== wide-memory derivative"; \
+	$(MAKE) --no-print-directory wide-signoff || status=1; \
+	echo "== compact derivative"; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
+	exit $$status
+
+# The block and its checks
+block-signoff: gds synth
+	@status=0; \
 	for step in views clock-report slvt-share check-floorplan credit-latency four-state; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "== $$step FAILED"; status=1; }; \
@@ -96,12 +108,6 @@ signoff: gds synth
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	echo "== check-views"; \
 	$(MAKE) --no-print-directory check-views || { echo "== check-views FAILED"; status=1; }; \
-	echo "== 1.2 GHz grade"; \
-	$(MAKE) --no-print-directory fast-signoff || status=1; \
-	echo "== wide-memory derivative"; \
-	$(MAKE) --no-print-directory wide-signoff || status=1; \
-	echo "== compact derivative"; \
-	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 # Hand-off views read back as chip integration would, after the sign-off run,
