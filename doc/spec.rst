@@ -1534,7 +1534,7 @@ Release 1.1 counts every beat taken at the switch port (section 9.2). It is
 made as an ECO on the routed design of release 1.0, so that the frozen RTL,
 testbench and layout scripts still rebuild release 1.0 exactly. The RTL and
 testbench changes are one patch, which make applies to a copy of the sources.
-The layout change is a scripted stage on release 1.0's routed database.
+The layout change is a scripted stage on release 1.0's routed database. Since release 1.8 the change is part of the RTL (section 22).
 
 16.1 Change
 ~~~~~~~~~~~
@@ -1771,7 +1771,8 @@ enabled only on its own writes and reads. Release 1.3 gates each bank's clock
 on that bank's enable. It changes no function and keeps every target. Release
 1.2 (section 17) is not carried forward: release 1.3 is an ECO on release 1.1's
 routed database, made as release 1.1 was made on release 1.0's, with its RTL
-change as a second patch that make applies after release 1.1's.
+change as a second patch that make applies after release 1.1's. Since release 1.8 both changes are part of the RTL and the block
+is built with its bank gates from synthesis (section 22).
 
 18.1 Change
 ~~~~~~~~~~~
@@ -2768,6 +2769,7 @@ The derivative differs from the plan in these places.
   edge of the band north of tunnel 1's pair, beside the keep-out gap (5.41 mV
   on VSS, 4.75 mV on VDD), not in a channel.
 
+---------------------
 21 Compact derivative
 ---------------------
 
@@ -2904,8 +2906,9 @@ unit                             cells (um2)  core at 0.62   where
 ingress, manager, credit,        673.8        1,087          west strip and the west ends
 registers, AHB, clock control,                               of both bands
 resets and unassigned cells
-tunnel 0 buffer (write register, 644.2        1,039          tunnel 0 channel, its ends in
-read slots, flags, hold)                                     the bands
+tunnel 0 buffer (write           644.2        1,039          tunnel 0 channel, its ends in
+register, read slots, flags,                                 the bands
+hold)
 tunnel 1 buffer                  638.8        1,030          tunnel 1 channel, its ends
 tunnel 0 re-pacer                295.4        476            north band over tunnel 0's
                                                              channel and odd bank
@@ -3236,3 +3239,45 @@ The derivative differs from the plan in these places.
   at 0.93%, under the 2% at which straps would have been added.
 - Hold is +5.4 ps, from scan_in[5] to a FIFO word's scan input in mode
   shift at FF, where release 1.6 kept +9.2 ps.
+
+------------------------------
+22 Release 1.8, the mended RTL
+------------------------------
+
+Release 1.8 mends three faults that releases 1.0 to 1.7 share, two in the RTL
+and one in the shift constraints. Both RTL mends change the netlist, so the
+block is built again from synthesis to GDS, and the grade and both
+derivatives are built from the same RTL.
+
+22.1 Build
+~~~~~~~~~~
+
+The RTL carries release 1.1's change (section 16) and release 1.3's bank
+gates (section 18) as its own source. The block is laid out by release 1.0's
+layout scripts in release 1.0's outline, macro rows and trunk, with the pins
+where the pin placer puts them, which are release 1.3's, since the ports are
+unchanged. The bank gates come from the RTL and take the drive and threshold
+voltage that section 18.7 chose, ICGx8DC_ASAP7_75t_L. The grade and the
+wide-memory derivative keep the pins of the block's abstract, and the compact
+derivative those of the wide-memory derivative. The ECO stages of sections 16
+and 18 are kept in the tree and run at commit 51193ab.
+
+22.2 Mends
+~~~~~~~~~~
+
+The mends are listed below.
+
+================================  ==========================================  ==============================
+fault                             mend                                        rules
+================================  ==========================================  ==============================
+both tunnels on one HopID were    each path holds the HopID that it opened    dp_bam interface, sections
+granted credits into one buffer   on (11 flops a path), opens only while no   2.4, 3 and 6.2, sections 5.2
+                                  other path holds it, and closes on a        and 5.3
+                                  HopID write
+the link went without a word      a due word that is not ready goes out as    dp_bam interface, sections
+while the re-pacer waited         fill once the link FIFO falls to its        4.2 and 4.3, section 3.3
+                                  reserve (a 6-bit level register in each
+                                  FIFO)
+shift hold behind the clock       mode shift leaves scan_en free, so that     constraints of mode shift
+gates was not timed at sign-off   the flops behind every gate are timed
+================================  ==========================================  ==============================
