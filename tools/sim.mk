@@ -14,7 +14,7 @@ SIM_BINARY   := $(SIM_DIR)/verilator/Vdp_bam_tb
 
 # A run passes when its last line, after the simulator's own closing report, is BENCH PASS
 define sim_judge
-	name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 	last=$$(grep -v '^- ' $(SIM_DIR)/$$name.$(1).log | tail -n 1); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.$(1).log; then \
 	  echo "pass  $$name"; \
@@ -38,7 +38,7 @@ $(SIM_BINARY): $(RTL_FILES) $(SIM_BENCH) $(SIM_MACROS)
 sim: $(SIM_BINARY)
 	@failed=0; \
 	while read -r args; do \
-	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 	  $(SIM_BINARY) $$args +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/$$name.verilator.log 2>&1; \
 	  $(call sim_judge,verilator); \
 	done < <($(SIM_RUNS)); \
@@ -53,7 +53,7 @@ sim-poppy:
 	@mkdir -p $(SIM_DIR)/poppy; \
 	failed=0; \
 	while read -r args; do \
-	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 	  poppy sim --top dp_bam_tb --timescale 1ns/1ps --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy \
 	    -v $(SIM_CELLS) $(SIM_MACROS) $(RTL_FILES) $(SIM_BENCH) $$args +period_ns=$(SIM_PERIOD) \
 	    > $(SIM_DIR)/$$name.poppy.log 2>&1; \
