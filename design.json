@@ -41,17 +41,14 @@
       "+test=lane_drop",
       "+test=bank_conflict",
       "+test=wake",
-      "+test=credits",
+      "+test=credits+credit_fault",
       "+test=reset_core",
       "+test=reset_link",
       "+test=link_first_access",
       "+test=reset_ahb",
       "+test=registers",
       "+test=errors",
-      "+test=credit_fault",
-      "+test=shared_hopid",
-      "+test=shared_hopid_join",
-      "+test=link_gaps"
+      "+test=shared_hopid+shared_hopid_join+link_gaps"
     ]
   },
   "macros": ["fakeram_256x64"],

@@ -456,10 +456,9 @@ puts $report "6. Gate enable setup"
 puts $report ""
 puts $report "Each enable is timed to its gate in both modes. The clock arrivals are"
 puts $report "those of the check, early at the gate and late at the launching register."
-puts $report "Mode shift is read with scan_en free, as the layout flow reads it, since"
-puts $report "a clock gate whose test enable is held at 1 passes no rising edge in the"
-puts $report "timer and the registers behind the gates would launch nothing. The"
-puts $report "bar is zero slack, so the slack is also the margin."
+puts $report "The constraints of mode shift leave scan_en free, so the registers behind"
+puts $report "the gates launch in both modes. The bar is zero slack, so the slack is"
+puts $report "also the margin."
 puts $report ""
 puts $report [format "%-10s %-6s %8s %8s %8s  %s" gate mode slack gate launch startpoint]
 foreach region [lsort [array names gate_inst]] {
