@@ -12,6 +12,11 @@ SIM_PERIOD   = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(SIM_DE
 SIM_RUNS     = $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))'
 SIM_BINARY   := $(SIM_DIR)/verilator/Vdp_bam_tb
 
+# A link FIFO depth other than the design's default reaches the design only
+# through BENCH_DEPTH (make sim SIM_DEPTH=8 SIM_DIR=build/sim8)
+SIM_DEPTH    ?=
+SIM_PARAMS    = $(if $(SIM_DEPTH),-GDEPTH=$(SIM_DEPTH) +define+BENCH_DEPTH)
+
 # A run passes when its last line, after the simulator's own closing report, is BENCH PASS
 define sim_judge
 	name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
@@ -32,7 +37,7 @@ endef
 $(SIM_BINARY): $(RTL_FILES) $(SIM_BENCH) $(SIM_MACROS)
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module dp_bam_tb -Mdir $(SIM_DIR)/verilator --build-jobs $(SIM_THREADS) \
+	  --top-module dp_bam_tb -Mdir $(SIM_DIR)/verilator --build-jobs $(SIM_THREADS) $(SIM_PARAMS) \
 	  $(SIM_CELLS) $(SIM_MACROS) $(RTL_FILES) $(SIM_BENCH) > $(SIM_DIR)/verilator.log 2>&1
 
 sim: $(SIM_BINARY)
