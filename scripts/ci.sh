@@ -58,6 +58,7 @@ together() {
 
 step "reference model"      make model-test
 step "RTL lint"             make lint
+step "bench at DEPTH 8"     make sim SIM_DEPTH=8 SIM_DIR=build/sim8
 together "sign-off function"              "make bench" \
          "1.2 GHz grade bench"            "make fast-bench" \
          "wide-memory derivative bench"   "make wide-bench"
