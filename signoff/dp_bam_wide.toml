@@ -46,6 +46,12 @@ reason = "scan flops and chains are added by the layout flow after the floorplan
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "dp0_rst_n", "dp1_rst_n", "hresetn", "sw_rx_*", "la_*", "ahb_*"]
+modes  = ["shift"]
+reason = "functional inputs and resets, held still by the tester through the shift; mode shift leaves scan_en free, so their paths into the flops stay in the netlist, bounded to one shift period without a hold check"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
