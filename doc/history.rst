@@ -48,10 +48,10 @@ release  tag               change                                               
 =======  ================  ====================================================  ====================
 
 -------------
-2 Release 1.7
+3 Release 1.7
 -------------
 
-2.1 Status
+3.1 Status
 ~~~~~~~~~~
 
 Release 1.7, the compact derivative, puts release 1.6's design, with its
@@ -79,7 +79,7 @@ The routed derivative is drawn below, in doc/img/dp_bam_compact_route.png.
    pins, and the bands above and below the macros. Run 42 (commit 760777e)
    rebuilt this layout byte-equal.
 
-2.2 Changes
+3.2 Changes
 ~~~~~~~~~~~
 
 The derivative's settings are flow/grade_compact.tcl, which reads release
@@ -102,10 +102,10 @@ integration notes, section 14. The targets and the derivative's figures are
 in the README's table.
 
 -------------------------------------
-3 Release 1.6, wide-memory derivative
+4 Release 1.6, wide-memory derivative
 -------------------------------------
 
-3.1 Status
+4.1 Status
 ~~~~~~~~~~
 
 Release 1.6, the wide-memory derivative, is signed off. The derivative keeps
@@ -132,7 +132,7 @@ manager logic in the west strip, tunnel 0's re-pacer and link FIFO in the band
 north of tunnel 1's pair and tunnel 1's in the east strip, with cell density
 shaded.
 
-3.2 Changes
+4.2 Changes
 ~~~~~~~~~~~
 
 A third patch, eco/wide_memory.patch, builds each bank of the credit buffer on
@@ -156,7 +156,7 @@ The credit-latency check on a routed netlist now ends as a failure at the
 first unknown credit beat or after 20,000 core cycles, so its bad input fails
 in 1.6 s where it ran to the 900 s bound.
 
-3.3 Targets and results
+4.3 Targets and results
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below gives each target of the requirements against the derivative's
@@ -208,10 +208,10 @@ mutants caught                                  85%, 70% in control           96
 ==============================================  ============================  ==============================================  ==================
 
 ----------------------------
-4 Release 1.5, 1.2 GHz grade
+5 Release 1.5, 1.2 GHz grade
 ----------------------------
 
-4.1 Changes
+5.1 Changes
 ~~~~~~~~~~~
 
 The grade's layout flow is release 1.0's scripts with the grade's settings
@@ -232,7 +232,7 @@ port arcs among it, is in dp_bam integration notes, section 12. Releases 1.0,
 to run 26's. The routed grade is drawn in doc/img/dp_bam_fast_route.png by
 ``make fast-picture``.
 
-4.2 Targets and results
+5.2 Targets and results
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below gives each target of the requirements at the grade's period
@@ -285,7 +285,7 @@ mutants caught                                  85%, 70% in control           93
 ==============================================  ============================  ==============================================  ==================
 
 ---------------
-5 Release 1.4.1
+6 Release 1.4.1
 ---------------
 
 Every wait, window, sweep and bound of the bench that counts core cycles is
@@ -304,7 +304,7 @@ closed, each by a check seen failing on its bad input. The record is
 runs/r26_bench.rst.
 
 -------------
-6 Release 1.4
+7 Release 1.4
 -------------
 
 The bench tests each reset alone, in mid-traffic and with an access in the
@@ -324,10 +324,10 @@ specification, section 15.4 gives as a finding for a later functional change.
 The record is runs/r23_bench.rst.
 
 -------------------------------------
-7 Release 1.3, SRAM bank clock gating
+8 Release 1.3, SRAM bank clock gating
 -------------------------------------
 
-7.1 Changes
+8.1 Changes
 ~~~~~~~~~~~
 
 Against release 1.1, each tunnel's two SRAM banks get a clock gate of their
@@ -349,7 +349,7 @@ Release 1.3's layout, with release 1.0's floorplan of eight macros in two
 rows, is drawn in doc/img/dp_bam_route.png by ``make bank-picture``, the
 README's picture.
 
-7.2 Targets and results
+8.2 Targets and results
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below gives each target of the requirements against the figure of
@@ -402,7 +402,7 @@ mutants caught                                  85%, 70% in control           93
                                                                               and 1.3, release 1.0 90%, 90%)
 ==============================================  ============================  ==============================================  ==================
 
-7.3 Goals
+8.3 Goals
 ~~~~~~~~~
 
 The goals of release 1.3, derived in dp_bam block specification, section 18,
@@ -422,7 +422,7 @@ setup slack at SS, func and shift   at least 10 ps        +112.6 ps, +5,321.8 ps
 hold slack at FF, func and shift    at least 9.9 ps       +10.0 ps, +10.0 ps                +10.0 ps, +9.9 ps
 ==================================  ====================  ================================  ========================
 
-7.4 Clock gates
+8.4 Clock gates
 ~~~~~~~~~~~~~~~
 
 The clock figures come from the project's clock report of the routed design
@@ -457,7 +457,7 @@ the requirements assume and the specification's limits add (dp_bam integration
 notes, section 10).
 
 --------------------------------------
-8 Release 1.2, power and area recovery
+9 Release 1.2, power and area recovery
 --------------------------------------
 
 Release 1.2 removed 379 hold buffers and gave 1,273 cells a higher threshold
@@ -482,7 +482,7 @@ power-gds`` and ``make power-signoff`` build release 1.2 once release 1.1's
 layout stands in build/eco/pnr.
 
 ----------------------
-9 Releases 1.1 and 1.0
+10 Releases 1.1 and 1.0
 ----------------------
 
 Release 1.1 (commit 7c4481c, tag v1.1) counts a beat that the switch sends
@@ -492,41 +492,43 @@ the ingress gate's enable, with its patch eco/counted_beats.patch and its
 configuration signoff/dp_bam_eco.toml. Release 1.0 is commit 6ac3e85, tag
 v1.0.
 
-``make gds`` rebuilds release 1.0's routed database exactly from this checkout
-into build/pnr, since its RTL, bench and layout scripts are frozen. ``make
-eco-gds`` applies the release 1.1 ECO on it in build/eco/pnr, and ``make
-bank-gds`` the release 1.3 gates on that in build/bank/pnr. The cells of
+At commit 51193ab (tag v1.7), ``make gds`` rebuilds release 1.0's routed
+database exactly into build/pnr, ``make eco-gds`` applies the release 1.1 ECO
+on it in build/eco/pnr, and ``make bank-gds`` the release 1.3 gates on that in
+build/bank/pnr. Since release 1.8 the RTL carries both changes and ``make gds``
+builds release 1.8's block. The cells of
 release 1.0 by clock region are drawn in doc/img/dp_bam_regions.png by ``make
 regions``. Release 1.1's figures, and release 1.0's coverage and mutant
 figures, are given beside release 1.3's in section 7.
 
 ---------------
-10 Make targets
+11 Make targets
 ---------------
 
-The make targets of releases 1.0 to 1.6 are listed below.
+The make targets are listed below. Those of releases 1.1 and 1.3 alone
+(eco-* and bank-*) run at commit 51193ab, where the RTL is release 1.0's.
 
 ===============================  ======================================================================
 command                          result
 ===============================  ======================================================================
 ``make place``                   synthesis, floorplan, scan swap, placement and chain stitching in
                                  build/pnr
-``make signoff``                 release 1.0 from synthesis to GDS, the release 1.1 ECO on it and the
-                                 release 1.3 bank gates on that, the 1.2 GHz grade and the wide-memory
-                                 derivative from synthesis to GDS, each with its hand-off views, own
-                                 checks, whole sign-off run recorded in runs/signoff.csv and check of
-                                 the views, release 1.3's port arcs against release 1.1's and the
-                                 grade's and the derivative's against release 1.3's
-``make``                         the hand-off views of release 1.3 in build/bank/views, of the 1.2 GHz
-                                 grade in build/fast/views and of the wide-memory derivative in
-                                 build/wide/views, which are GDS, abstract LEF, SS, TT and FF Liberty
-                                 and SPEF, netlist, SDC of each mode and corner, and the clock report
-                                 of each corner
+``make signoff``                 the block, the 1.2 GHz grade and both derivatives from synthesis to
+                                 GDS, each with its hand-off views, own checks, whole sign-off run
+                                 recorded in runs/signoff.csv and check of the views, and the grade's
+                                 and the wide-memory derivative's port arcs against the block's
+``make block-signoff``           the block's part of make signoff
+``make``                         the hand-off views of the block in build/views, of the 1.2 GHz grade
+                                 in build/fast/views and of both derivatives in build/wide/views and
+                                 build/compact/views, which are GDS, abstract LEF, SS, TT and FF
+                                 Liberty and SPEF, netlist, SDC of each mode and corner, and the clock
+                                 report of each corner
+``make sim SIM_DEPTH=8``         the bench in Verilator with the link FIFO at depth 8
 ``make wide-gds``                the wide-memory derivative from synthesis to GDS in build/wide, stage
                                  by stage (wide-floorplan, wide-place, wide-cts, wide-route)
 ``make wide-signoff``            the derivative's sign-off with every project check
-``make wide-abstract``           the derivative's pins against release 1.3's abstract
-``make wide-models``             the derivative's port arcs against release 1.3's models
+``make wide-abstract``           the derivative's pins against the block's abstract
+``make wide-models``             the derivative's port arcs against the block's models
 ``make wide-check-floorplan``    the derivative's placed floorplan and scan chains
 ``make wide-equiv``              the derivative's proofs
 ``make wide-early``              the derivative's early sign-off
@@ -536,14 +538,14 @@ command                          result
 ``make fast-gds``                the 1.2 GHz grade from synthesis to GDS in build/fast, stage by stage
                                  (fast-floorplan, fast-place, fast-cts, fast-route)
 ``make fast-signoff``            the grade's sign-off with every project check
-``make fast-abstract``           the grade's pins and macros against release 1.3's abstract and layout
-``make fast-models``             the grade's port arcs against release 1.3's models
+``make fast-abstract``           the grade's pins and macros against the block's abstract and layout
+``make fast-models``             the grade's port arcs against the block's models
 ``make fast-equiv``              the grade's proofs of its synthesized, scan and routed netlists
 ``make fast-early``              the grade's early sign-off on the placed design
 ``make fast-picture``            the grade's layout picture
 ``make fast-bench``              the sign-off command's lock, design and bench checks of the 1.2 GHz
-                                 grade's configuration, release 1.3's sources at 833 ps
-``make path-budget``             release 1.3's routed setup slack by path class, moved to the grade's
+                                 grade's configuration, the block's sources at 833 ps
+``make path-budget``             the block's routed setup slack by path class, moved to the grade's
                                  period, and its worst SRAM paths
 ``make fast-place-report``       the grade's placed timing by path class, at the planned clock arrivals
 ``make bank-gds``                the release 1.3 bank clock gates on release 1.1's routed database, in
@@ -557,22 +559,22 @@ command                          result
 ``make bank-models``             every port arc of release 1.3's SS and FF models against release 1.1's
 ``make bank-margins``            setup endpoints within 25 and 50 ps of zero at SS, releases 1.1 and
                                  1.3
-``make layout-digest``           checksums of the routed DEF and GDS of releases 1.0, 1.1, 1.3, the
-                                 grade and the derivative, the GDS also with its write dates zeroed
+``make layout-digest``           checksums of the routed DEF and GDS of the block, the grade and both
+                                 derivatives, the GDS also with its write dates zeroed
 ``make eco-gds``                 the release 1.1 ECO on release 1.0's routed database, in build/eco/pnr
 ``make eco-bench``               the sign-off command's lock, design and bench checks of the release
                                  1.1 patch
 ``make eco-views``               the same views of release 1.1 in build/eco/views
-``make views``                   the same views of release 1.0 in build/views
+``make views``                   the block's views in build/views
 ``make check-views``             the views read back as a top level uses them
-``make bank-picture``            release 1.3's layout picture
+``make picture``                 the block's layout picture
 ``make regions``                 the cells by clock region with their tables
 ``make timing-classes``          hold buffers by endpoint class and the worst paths by group, on the
                                  sign-off run's parasitics
 ===============================  ======================================================================
 
 ----------------------------
-11 Sign-off and CI run times
+12 Sign-off and CI run times
 ----------------------------
 
 The times of ``make signoff`` from a clean checkout, and of CI on a clean
@@ -590,7 +592,7 @@ Release 1.0 and the grade needed no ECO stage of timing, since their routed
 designs met every check.
 
 ------------
-12 Estimates
+13 Estimates
 ------------
 
 Two kinds of figure rest on estimates. The timing of paths that touch the
