@@ -227,8 +227,10 @@ set planned_gate_insertion    {}
 # section 18.7)
 set bank_gate_cell    ICGx8DC_ASAP7_75t_L
 
-# Buffer at the pin of each clock port other than core_clk (none here)
-set clock_port_buffer ""
+# Each clock port other than core_clk drives one buffer at its pin, so that
+# the port net stays short and the hand-off model's clock arcs hold for the
+# top's driver (dp_bam block specification, section 22.1)
+set clock_port_buffer BUFx12f_ASAP7_75t_L
 
 # Mean insertion at SS on the routed design as sign-off times it, ps. The
 # SRAMs sit 12 ps before the flops, and the registers that drive them stay

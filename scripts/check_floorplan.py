@@ -319,7 +319,7 @@ def single_input(netlist, masters, cell):
     """Input and output pin of a buffer or inverter, else None."""
     master_name, pins = netlist.cells[cell]
     master = masters.get(master_name)
-    if master is None or not master_name.startswith(("BUF", "INV", "HB")):
+    if master is None or not master_name.startswith(("BUF", "INV", "CKINV", "HB")):
         return None
     inputs = [p for p, d in master.pins.items() if d == "INPUT"]
     outputs = [p for p, d in master.pins.items() if d == "OUTPUT"]

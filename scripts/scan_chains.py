@@ -12,7 +12,7 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "tri", "supply0
 
 FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUFx|HB\d+x)")
-INVERTER = re.compile(r"^INVx")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 AND2 = re.compile(r"^AND2x")
 NAND2 = re.compile(r"^NAND2x")
 NO_FUNCTION = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp5)")
