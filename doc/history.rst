@@ -8,13 +8,15 @@ dp_bam release history
 ======================
 
 Every release of dp_bam is built from this repository and tagged in it. The
-RTL is frozen at commit 346f8a3 with DEPTH 32, and the core outline at 169.074
-x 120.960 um (die 171.234 x 123.120 um, 21,082 um2), as dp_bam block
-specification, section 11.1 gives it. Release 1.1 is an ECO on release 1.0's
-routed database, and release 1.3 one on release 1.1's. The 1.2 GHz grade and
-the wide-memory derivative are built anew from synthesis to GDS, each in place
-of release 1.3, and the compact derivative is release 1.6's design built anew
-in an outline of its own.
+core outline is 169.074 x 120.960 um (die 171.234 x 123.120 um, 21,082 um2),
+as dp_bam block specification, section 11.1 gives it, and DEPTH is 32.
+Releases 1.0 to 1.7 build the RTL frozen at commit 346f8a3. Release 1.1 is an
+ECO on release 1.0's routed database, and release 1.3 one on release 1.1's.
+The 1.2 GHz grade and the wide-memory derivative are built anew from
+synthesis to GDS, each in place of release 1.3, and the compact derivative is
+release 1.6's design built anew in an outline of its own. Release 1.8 mends
+three faults that they share, and builds the block, the grade and both
+derivatives anew from its RTL.
 
 ----------
 1 Releases
@@ -45,7 +47,55 @@ release  tag               change                                               
 1.7      v1.7 (83a1dfa)    the compact derivative, release 1.6's design in an    signed off
                            outline of its own at 65% starting utilization (die
                            17,528.7 um2), built from synthesis to GDS
+1.8      v1.8              one path per HopID, the link fed from every due       signed off
+                           slot, shift hold timed behind the clock gates; the
+                           block, the grade and both derivatives built from
+                           synthesis to GDS
 =======  ================  ====================================================  ====================
+
+-------------
+2 Release 1.8
+-------------
+
+2.1 Status
+~~~~~~~~~~
+
+Release 1.8 mends three faults that releases 1.0 to 1.7 share, and builds
+the block, the 1.2 GHz grade and both derivatives anew from the mended RTL.
+Run 44 (``make signoff`` from a clean checkout of commit d61aa86) gave SIGNOFF
+PASS for all four, with every project check passing, in 104 minutes. Every
+target of the requirements is met, and the figures are in the README's
+table. The open items stand in signoff/pending: the mutant survivors, the
+scan_mode branch, the block's pins, which moved along their edges from
+release 1.3's places, and three weaknesses of the bench and of the link
+FIFO's reserve that no run shows. The README's picture is release 1.8's
+layout.
+
+2.2 Changes
+~~~~~~~~~~~
+
+Two tunnels enabled on one HopID were each granted credits on it while
+tunnel 0 took every packet, so the switch could send more beats than tunnel
+0's buffer holds. Each credit path now holds the HopID that it opened on,
+opens only while no other path holds it, and closes on a HopID write as on a
+disable, with its clear beat on the old HopID (dp_bam interface, sections
+2.4 and 3). The re-pacer held a due data slot for as long as the buffer held
+any entry, so the link went without a word behind a run of other packets or
+at the start of a stream. A due slot whose word has not arrived now goes out
+as fill, an underrun, once the link FIFO holds 6 words or fewer (sections 4.2
+and 4.3, and dp_bam block specification, section 3.3). Mode shift held scan_en
+at 1, which stops every edge at the kit's clock gates in the timer, so the
+shift hold of the flops behind the gates was not timed at sign-off. The
+constraints of mode shift now leave scan_en free.
+
+The RTL carries the release 1.1 and 1.3 patches, and the block is built from
+synthesis to GDS by release 1.0's layout scripts, with the bank gates from
+the RTL and a buffer at each clock port other than core_clk. The grade and
+the wide-memory derivative take their pins from the block's abstract. The
+bench gained three checks, which failed on the RTL before the mends, and
+runs at DEPTH 8 in CI. The runs are in runs/r44_mends.rst, the build in dp_bam
+block specification, section 22, and what changes for chip integration in
+dp_bam integration notes, section 15.
 
 -------------
 3 Release 1.7
@@ -481,9 +531,9 @@ Release 1.2 still builds from its own checkout. After ``git checkout v1.2``,
 power-gds`` and ``make power-signoff`` build release 1.2 once release 1.1's
 layout stands in build/eco/pnr.
 
-----------------------
+-----------------------
 10 Releases 1.1 and 1.0
-----------------------
+-----------------------
 
 Release 1.1 (commit 7c4481c, tag v1.1) counts a beat that the switch sends
 without credit while neither tunnel is enabled (dp_bam interface, section
@@ -506,7 +556,7 @@ figures, are given beside release 1.3's in section 7.
 ---------------
 
 The make targets are listed below. Those of releases 1.1 and 1.3 alone
-(eco-* and bank-*) run at commit 51193ab, where the RTL is release 1.0's.
+(eco and bank targets) run at commit 51193ab, where the RTL is release 1.0's.
 
 ===============================  ======================================================================
 command                          result

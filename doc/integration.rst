@@ -11,7 +11,8 @@ dp_bam is placed once in a USB4 dock router. The switch and the lane adapter
 connect on its west edge, the two DP OUT adapters on its east edge and the AHB
 fabric on its north edge. It is one flat hard block on ASAP7, 171.234 x 123.120
 um, with signals on M1 to M7 and its supply on M8 and M9. The ports and
-registers are specified in dp_bam interface. These notes describe release 1.3.
+registers are specified in dp_bam interface. These notes describe release 1.3,
+and section 15 what release 1.8 changes.
 Their figures come from run 21, the whole sign-off run from a clean checkout,
 which built release 1.0, the release 1.1 ECO on its routed design and the
 release 1.3 bank clock gates on that. Release 1.2 (tag v1.2) is not carried
@@ -623,3 +624,28 @@ derivative's layout, each with release 1.6's figure from run 36.
   to the ingress gate's enable (+73.3 ps), and the worst hold slack +5.4 ps,
   from scan_in[5] in mode shift at FF (+9.2 ps, func FF). A top level that
   took release 1.6's views must time the block again with the derivative's.
+
+--------------
+15 Release 1.8
+--------------
+
+Release 1.8 is built from its RTL from synthesis to GDS in release 1.3's
+outline, with release 1.3's pins, macros and trunk, and each clock port other
+than core_clk now drives one buffer at its pin. Its views come from `make
+views` in build/views. The ports are unchanged. For chip integration the
+behaviour listed below changes (dp_bam interface, sections 3, 4.2 and 4.3).
+
+- A credit beat carries the HopID that its path opened on. At most one path
+  holds a HopID, from its opening to the end of its guard, so the switch's
+  count for a HopID covers one buffer. Tunnels enabled on one HopID share it
+  in turn: the other tunnel waits as a closed path.
+- A TUNn_HOPID write to an enabled tunnel closes its path with a clear beat
+  on the old HopID, and the path opens on the new HopID after the guard. The
+  switch must treat that clear beat as any other.
+- Once a stream has started, dpN_tx_valid is 1 in every dpN_clk cycle until
+  the stream ends or a link reset cuts it. A due data word that has not
+  reached the re-pacer goes out as fill, counted as an underrun, once the
+  link FIFO holds 6 words or fewer, so TUNn_UNDERRUNS can count while video
+  waits behind other packets, and more often at DEPTH 8 than at 32.
+- The scan shift of every chain is timed in mode shift with scan_en free, so
+  the views' shift SDC leaves scan_en without a case value.

@@ -58,6 +58,7 @@ run   commit      stage reached              WNS     TNS      hold    overflow  
 41    ee7b712*    compact corrected, PASS    +81.1   0        +5.4    0         0      5,729      r39_compact.rst
 42    760777e     all six, all PASS          +81.1   0        +5.4    0         0      5,729      r39_compact.rst
 43    83a1dfa     1.7 release run, PASS      +81.1   0        +5.4    0         0      5,729      r39_compact.rst
+44    d61aa86     1.8, all four, all PASS    +62.4   0        +9.8    0         0      5,756      r44_mends.rst
 ====  ==========  =========================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -122,6 +123,10 @@ SIGNOFF PASS for each, the layouts of 1.0, 1.1, 1.3, the grade and 1.6
 byte-equal to run 37's and the derivative's to run 41's. Its row gives the
 derivative's figures; run 43 is the release run of the derivative's
 configuration on run 42's build, at the commit tagged v1.7.
+Run 44 is `make signoff` from a clean checkout of commit d61aa86, release
+1.8, which built the block, the grade and both derivatives from the mended
+RTL and gave SIGNOFF PASS for each; its row gives the block's figures. Two
+attempts before it on the same clone were stopped, as its record says.
 The verdict lines of
 run 6 are below::
 
