@@ -55,6 +55,11 @@ endif
 
 # The block's abstract comes from its routed layout alone, without the rest
 # of its views.
+# In a make call on the block's own folders the views include gives the recipe,
+# whose layout is named so that it never starts the flow, so the routed
+# layout is named here as well.
+$(FAST_ABSTRACT): $(BLOCK_PNR_DIR)/dp_bam.final.odb
+
 ifneq ($(abspath $(VIEWS_DIR)),$(abspath $(BLOCK_VIEWS_DIR)))
 $(FAST_ABSTRACT): $(BLOCK_PNR_DIR)/dp_bam.final.odb
 	$(MAKE) --no-print-directory VIEWS_DIR=$(BLOCK_VIEWS_DIR) PNR_DIR=$(BLOCK_PNR_DIR) \
