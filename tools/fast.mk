@@ -19,7 +19,7 @@ VIEWS_DIR      ?= build/views
 # (specification 19.7)
 BLOCK_PNR_DIR   := build/pnr
 BLOCK_VIEWS_DIR := build/views
-FAST_ABSTRACT   := $(BLOCK_VIEWS_DIR)/dp_bam.lef
+FAST_ABSTRACT   := build/abstract/dp_bam.lef
 
 # The layout flow of release 1.0 with the grade's netlist, constraints and
 # settings (flow/grade_fast.tcl)
@@ -53,18 +53,14 @@ endif
 # Layout, stage by stage, each stage writing its database
 # ----------------------------------------------------------------------------
 
-# The block's abstract comes from its routed layout alone, without the rest
-# of its views.
-# In a make call on the block's own folders the views include gives the recipe,
-# whose layout is named so that it never starts the flow, so the routed
-# layout is named here as well.
-$(FAST_ABSTRACT): $(BLOCK_PNR_DIR)/dp_bam.final.odb
-
-ifneq ($(abspath $(VIEWS_DIR)),$(abspath $(BLOCK_VIEWS_DIR)))
+# A copy of the block's abstract, written from its routed layout alone. The
+# views include names the layout so that it never starts the flow, so the
+# routed layout is made here first.
 $(FAST_ABSTRACT): $(BLOCK_PNR_DIR)/dp_bam.final.odb
 	$(MAKE) --no-print-directory VIEWS_DIR=$(BLOCK_VIEWS_DIR) PNR_DIR=$(BLOCK_PNR_DIR) \
-	  -o $(BLOCK_PNR_DIR)/dp_bam.final.odb $@
-endif
+	  -o $(BLOCK_PNR_DIR)/dp_bam.final.odb $(BLOCK_VIEWS_DIR)/dp_bam.lef
+	mkdir -p $(dir $@)
+	cp $(BLOCK_VIEWS_DIR)/dp_bam.lef $@
 
 ifneq ($(abspath $(PNR_DIR)),$(abspath $(FAST_PNR_DIR)))
 $(FAST_PNR_DIR)/dp_bam.floorplan.odb: $(FAST_SYNTH_DIR)/dp_bam.synth.v $(FAST_ABSTRACT) $(FAST_SDC_PARTS) $(wildcard flow/*.tcl)
