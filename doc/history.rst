@@ -633,6 +633,8 @@ clone beside it, are listed below.
 =====  ==========================  ====================================  ======================================
 run    configurations              make signoff                          CI
 =====  ==========================  ====================================  ======================================
+44     four, release 1.8           104 minutes at 7 threads, two         20 minutes 22 seconds, commit 7d8d9c7
+                                   streams side by side
 37     all five                    101 minutes 48 seconds at 8 threads   11 minutes 48 seconds, commit 8ba4cf2
 31     four                        80 minutes 44 seconds                 -
 26     releases 1.0, 1.1 and 1.3   53 minutes 49 seconds                 4 minutes 59 seconds, commit d3a2c85

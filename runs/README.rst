@@ -59,6 +59,7 @@ run   commit      stage reached              WNS     TNS      hold    overflow  
 42    760777e     all six, all PASS          +81.1   0        +5.4    0         0      5,729      r39_compact.rst
 43    83a1dfa     1.7 release run, PASS      +81.1   0        +5.4    0         0      5,729      r39_compact.rst
 44    d61aa86     1.8, all four, all PASS    +62.4   0        +9.8    0         0      5,756      r44_mends.rst
+45    480a5cb     1.8 release run, PASS      +62.4   0        +9.8    0         0      5,756      r44_mends.rst
 ====  ==========  =========================  ======  =======  ======  ========  =====  =========  ============================
 
 Runs 3 and 4 give the router's extracted slack, runs 5 and 6 the sign-off
@@ -126,7 +127,8 @@ configuration on run 42's build, at the commit tagged v1.7.
 Run 44 is `make signoff` from a clean checkout of commit d61aa86, release
 1.8, which built the block, the grade and both derivatives from the mended
 RTL and gave SIGNOFF PASS for each; its row gives the block's figures. Two
-attempts before it on the same clone were stopped, as its record says.
+attempts before it were stopped, as its record says. Run 45 is the release
+run of the block's configuration on run 44's build, at commit 480a5cb.
 The verdict lines of
 run 6 are below::
 

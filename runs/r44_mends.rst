@@ -131,7 +131,27 @@ wide-memory derivative keep the block's pins, with none moved, and the
 compact derivative the wide-memory derivative's sides, layers and order;
 doc/compact_pins.txt was written again from run 44.
 
-4 Not checked
+4 Run 45: the release run
+=========================
+
+Run 45 was the release run of signoff/dp_bam.toml on run 44's build at
+commit 480a5cb, with the recorded figures of run 44 committed. It gave
+SIGNOFF PASS with nothing open, in 30 minutes beside a CI trial::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dp_bam: 29 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+
+CI first failed the grade's and the derivatives' placements on clean clones
+at 480a5cb and after, since they read the block's abstract from its views
+folder, whose rule never starts the layout flow, and CI had only placed the
+block. They now read a copy of the abstract in build/abstract, made after
+the block's routed layout. CI then passed 25 of 25 steps on a clean clone of
+7d8d9c7 with an empty home folder, in 20 min 22 s, and its placed DEFs of the
+grade and both derivatives, and the block's abstract, came out byte-equal to
+run 44's.
+
+5 Not checked
 =============
 
 - The link FIFO's reserve rests on analysis and on simulation without

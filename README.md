@@ -93,6 +93,8 @@ four configurations of release 1.8 from synthesis to GDS and gave SIGNOFF PASS
 for each, with every project check passing, in 104 minutes at 7 threads in
 two streams side by side. Each of the three faults has a bench check that
 fails on the RTL before the mends and passes on release 1.8 (runs/r44_mends.rst).
+The release run of the block's configuration on run 44's build (run 45) gave
+SIGNOFF PASS with nothing open.
 
 Releases 1.4 and 1.4.1 changed the testbench alone. Release 1.2 is not signed
 off and is not carried forward. The ECO stages of releases 1.1 and 1.3, their
@@ -117,7 +119,9 @@ checks of the block, the grade and the wide-memory derivative. It takes the
 grade and both derivatives through placement, with their equivalence proofs,
 early sign-off and, for the derivatives, the floorplan check. The bench runs
 go side by side, and so do the four early sign-off runs, at four cores each.
-«CITEXT»
+CI passed 25 of 25 steps in 20 minutes 22 seconds on a clean clone of commit
+7d8d9c7 with an empty home folder, beside run 44's build; its placed layouts of
+the grade and both derivatives came out byte-equal to run 44's.
 
 `make signoff` runs the machine's sign-off command `signoff` on every
 configuration beside the project's own checks. A configuration is signed off
