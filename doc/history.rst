@@ -542,7 +542,7 @@ the ingress gate's enable, with its patch eco/counted_beats.patch and its
 configuration signoff/dp_bam_eco.toml. Release 1.0 is commit 6ac3e85, tag
 v1.0.
 
-At commit 51193ab (tag v1.7), ``make gds`` rebuilds release 1.0's routed
+At commit 51193ab, ``make gds`` rebuilds release 1.0's routed
 database exactly into build/pnr, ``make eco-gds`` applies the release 1.1 ECO
 on it in build/eco/pnr, and ``make bank-gds`` the release 1.3 gates on that in
 build/bank/pnr. Since release 1.8 the RTL carries both changes and ``make gds``

@@ -630,10 +630,12 @@ derivative's layout, each with release 1.6's figure from run 36.
 --------------
 
 Release 1.8 is built from its RTL from synthesis to GDS in release 1.3's
-outline, with release 1.3's pins, macros and trunk, and each clock port other
-than core_clk now drives one buffer at its pin. Its views come from `make
-views` in build/views. The ports are unchanged. For chip integration the
-behaviour listed below changes (dp_bam interface, sections 3, 4.2 and 4.3).
+outline, with its macros, trunk and pin edges, layers and groups. The pins lie
+at new places along their edges, so a top routed to release 1.3's abstract must
+be routed again to release 1.8's. Each clock port other than core_clk now
+drives one buffer at its pin. Its views come from `make views` in
+build/views. The ports are unchanged. For chip integration the behaviour
+listed below changes (dp_bam interface, sections 3, 4.2 and 4.3).
 
 - A credit beat carries the HopID that its path opened on. At most one path
   holds a HopID, from its opening to the end of its guard, so the switch's

@@ -3254,12 +3254,11 @@ derivatives are built from the same RTL.
 
 The RTL carries release 1.1's change (section 16) and release 1.3's bank
 gates (section 18) as its own source. The block is laid out by release 1.0's
-layout scripts in release 1.0's outline, macro rows and trunk, with the pins
-where the pin placer puts them, which are release 1.3's, since the ports are
-unchanged. The bank gates come from the RTL and take the drive and threshold
-voltage that section 18.7 chose, ICGx8DC_ASAP7_75t_L. Each clock port other
-than core_clk drives one BUFx12f at its pin, as in the derivatives (section
-20.8). The first build without them left the hand-off model's dp0_clk
+layout scripts in release 1.0's outline, macro rows and trunk, with release
+1.3's pin edges, layers and groups and the pins placed anew along their edges.
+The bank gates come from the RTL and take the drive and threshold voltage
+that section 18.7 chose, ICGx8DC_ASAP7_75t_L. Each clock port other than
+core_clk drives one BUFx12f at its pin, as in the derivatives (section 20.8). The first build without them left the hand-off model's dp0_clk
 insertion 6 ps under the clock report at the top's driver. The grade and the
 wide-memory derivative keep the pins of the block's abstract, and the compact
 derivative those of the wide-memory derivative. The ECO stages of sections 16

@@ -99,7 +99,7 @@ SIGNOFF PASS with nothing open.
 Releases 1.4 and 1.4.1 changed the testbench alone. Release 1.2 is not signed
 off and is not carried forward. The ECO stages of releases 1.1 and 1.3, their
 patches and their configurations stay in the tree outside the build and CI,
-and run at commit 51193ab (tag v1.7).
+and run at commit 51193ab.
 
 The open items stand in signoff/pending, each with its figure: the mutant survivors of each configuration (5, 20, 28
 and 98, and 11 in the block and the grade), the scan_mode branch that a
