@@ -489,8 +489,8 @@ compact-abstract: $(COMPACT_ABSTRACT)
 	$(COMPACT_CHECK_MAKE) $(COMPACT_VIEWS_DIR)/dp_bam.lef
 	$(PYTHON) scripts/compare_abstract.py --order $(COMPACT_ABSTRACT) $(COMPACT_VIEWS_DIR)/dp_bam.lef
 
-# Every pin of the derivative with its place along its edge and release
-# 1.6's, for the integration notes (doc/compact_pins.txt, generated here)
+# Every pin of the derivative with its place along its edge and the
+# wide-memory derivative's, for the integration notes (doc/compact_pins.txt, generated here)
 compact-pin-list: $(COMPACT_ABSTRACT)
 	$(COMPACT_CHECK_MAKE) $(COMPACT_VIEWS_DIR)/dp_bam.lef
 	$(PYTHON) scripts/compare_abstract.py --order --list doc/compact_pins.txt $(COMPACT_ABSTRACT) $(COMPACT_VIEWS_DIR)/dp_bam.lef

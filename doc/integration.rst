@@ -465,10 +465,11 @@ sign-off on its routed layout, each with release 1.3's figure from run 21.
   crossing bounds of one core period and the hresetn bound follow it (section
   19.1). dp0_clk, dp1_clk and hclk, the port budgets in ps and mode shift are
   unchanged.
-- Abstract: the outline, every signal pin's layer and rectangle and the pin
-  order along each edge are release 1.3's. `make fast-abstract` compares the
-  grade's LEF with release 1.3's pin by pin and the eight macros' places and
-  orientations, and found no difference.
+- Abstract: the outline is release 1.3's, and every signal pin's layer and
+  rectangle and the pin order along each edge are the block's (section 15).
+  `make fast-abstract` compares the grade's LEF with the block's abstract pin
+  by pin and the eight macros' places and orientations, and found no
+  difference in run 44.
 - Timing models: every port arc of release 1.3's models is present. The
   grade's output ports have stronger drivers, which timing repair at 833 ps
   sized up, and its input paths meet a tree built anew. Means over the arcs
@@ -503,9 +504,9 @@ sign-off on its routed layout, each with release 1.3's figure from run 21.
 
 The wide-memory derivative holds each credit-buffer bank in one
 fakeram_256x128 and runs core_clk at 1.0 ns. It takes release 1.3's place on
-the die: its function at every port, its outline and its pins are release
-1.3's, and it is built anew from synthesis to GDS (dp_bam block
-specification, section 20). Its views come from `make wide-views` in
+the die: its function at every port and its outline are release 1.3's, its
+pins are the block's (section 15), and it is built anew from synthesis to
+GDS (dp_bam block specification, section 20). Its views come from `make wide-views` in
 build/wide/views, with the same files as release 1.3's. The figures below are
 from run 36, the derivative's layout, which run 37 rebuilt and signed off,
 each with release 1.3's figure from run 21.
@@ -520,9 +521,10 @@ each with release 1.3's figure from run 21.
   regional gates at 48.6 to 98.4 ps (48.7 to 97.2), and the skew of core_clk
   is 18.9 ps (20.0). The ports of dp0_clk, dp1_clk and hclk each drive one
   BUFx12f at the pin, so a top sees that buffer's input as the clock load.
-- Abstract: the outline, every signal pin's layer and rectangle and the pin
-  order along each edge are release 1.3's. `make wide-abstract` compares the
-  derivative's LEF with release 1.3's pin by pin and found no difference.
+- Abstract: the outline is release 1.3's, and every signal pin's layer and
+  rectangle and the pin order along each edge are the block's (section 15).
+  `make wide-abstract` compares the derivative's LEF with the block's abstract
+  pin by pin and found no difference in run 44.
 - Timing models: every port arc of release 1.3's models is present. The
   layout is new, so most arcs move. Means over the arcs and table points,
   derivative less release 1.3, from `make wide-models`:
@@ -565,24 +567,25 @@ derivative's layout, each with release 1.6's figure from run 36.
 
 - Outline: die 156.060 x 112.320 um (17,528.7 um2), core 153.900 x
   110.160 um, 17% under release 1.6's 171.234 x 123.120 um (21,082.3 um2).
-- Pins: every signal pin keeps its edge, layer and place in the order along
-  that edge, at the same fraction of the edge (0.912 of release 1.6's
-  position from the south or west end), on the nearest track, at least two
-  tracks apart. A run of dp1 pins that the two-track rule pushed past the
-  end of its group moves back to it. `make compact-abstract` compares the
-  abstract with release 1.6's and finds no pin out of side, layer or order.
-  Each pin's position in both, in um along its edge, is listed in
-  doc/compact_pins.txt (made by `make compact-pin-list`). By interface:
+- Pins: every signal pin keeps the wide-memory derivative's edge, layer and
+  place in the order along that edge, at the same fraction of the edge (0.912
+  of the wide-memory derivative's position from the south or west end), on
+  the nearest track, at least two tracks apart. A run of dp1 pins that the
+  two-track rule pushed past the end of its group moves back to it. `make
+  compact-abstract` compares the abstract with the wide-memory derivative's
+  and finds no pin out of side, layer or order. Each pin's position in both,
+  in um along its edge, is listed in doc/compact_pins.txt (made by `make
+  compact-pin-list`). By interface, from run 44:
 
   =====================  =====  =====  ===================  ===================
-  interface              edge   layer  release 1.6 (um)     compact (um)
+  interface              edge   layer  wide-memory (um)     compact (um)
   =====================  =====  =====  ===================  ===================
-  sw_rx_*, sw_crd_*      west   M4     34.188 to 96.108     31.212 to 87.756
+  sw_rx_*, sw_crd_*      west   M4     37.644 to 94.476     34.332 to 86.220
   core_clk, core_rst_n   west   M4     65.100 to 65.196     59.388 to 59.484
-  la_*                   west   M4     109.932 to 110.700   100.284 to 101.004
+  la_*                   west   M4     109.740 to 110.796   100.092 to 101.100
   ahb_*, hclk, hresetn   north  M5     3.468 to 44.460      3.180 to 40.572
   scan_*                 south  M5     3.468 to 44.460      3.180 to 40.524
-  dp0_*                  east   M4     64.044 to 78.636     58.428 to 71.868
+  dp0_*                  east   M4     64.044 to 75.276     58.428 to 68.700
   dp1_*                  east   M4     49.068 to 59.052     44.748 to 53.868
   =====================  =====  =====  ===================  ===================
 
@@ -632,8 +635,9 @@ derivative's layout, each with release 1.6's figure from run 36.
 Release 1.8 is built from its RTL from synthesis to GDS in release 1.3's
 outline, with its macros, trunk and pin edges, layers and groups. The pins lie
 at new places along their edges, so a top routed to release 1.3's abstract must
-be routed again to release 1.8's. Each clock port other than core_clk now
-drives one buffer at its pin. Its views come from `make views` in
+be routed again to release 1.8's. The grade and both derivatives follow the
+block's pins (sections 12 to 14), so their tops are routed again too. Each
+clock port other than core_clk now drives one buffer at its pin. Its views come from `make views` in
 build/views. The ports are unchanged. For chip integration the behaviour
 listed below changes (dp_bam interface, sections 3, 4.2 and 4.3).
 
